@@ -1,0 +1,413 @@
+Cordonbleu-RUDP interface
+=========================
+
+This document gives everything that is seen at the ports and registers of
+``rudp_top`` and at the boundary of the ``rudp_link`` partition, fully enough
+to write a testbench from. Sizes and the reasons behind them are in the
+Cordonbleu-RUDP specification (doc/specification.rst).
+
+Clocks and resets
+-----------------
+
+=============== ======== ==================================================
+Port            Domain   Notes
+=============== ======== ==================================================
+``core_clk``    core     115 MHz (8.695 ns) in operation, 25 MHz in scan shift
+``core_rst_n``  core     active low, asserted asynchronously
+``reg_clk``     reg      20 MHz, asynchronous to ``core_clk``
+``reg_rst_n``   reg      active low, asserted asynchronously
+=============== ======== ==================================================
+
+Each reset is released through a two-stage synchronizer in its own domain.
+``core_rst_n`` is also the AXI reset of the link, NACK and host interfaces, so
+the MACs and the host interconnect must be reset with it.
+
+Minimum reset lengths are:
+
+============== ===================== =========================================
+Reset          Minimum assertion     What it must cover
+============== ===================== =========================================
+``core_rst_n`` 16 ``core_clk`` cycles two synchronizer stages and the one-cycle
+                                     partition release, with margin
+``reg_rst_n``  32 ``reg_clk`` cycles a register access that the core side has
+                                     already started (at most 100 core cycles)
+============== ===================== =========================================
+
+A reset of one domain alone behaves as follows.
+
+* ``core_rst_n`` alone clears every core register, the partitions, the link,
+  NACK and host interfaces and the range queue. Writes and NACKs in progress
+  are abandoned. After release an initialization sweep of 512 cycles writes an
+  empty window to every stream-state word (head 0, highest 0xFFFFFFFF), zero
+  to every bitmap word and a disabled descriptor to both descriptor copies.
+  ``linkN_tready`` stays low until the sweep ends. A register access that was
+  in progress in the reg domain is performed once the core domain is out of
+  reset, and table accesses wait for the sweep, so the access completes with
+  post-reset contents.
+* ``reg_rst_n`` alone clears the register port. The access in progress is
+  abandoned and ``cfg_ack`` goes low. If the core side has already started the
+  access it finishes it (a write takes effect), otherwise it drops it. Either
+  way the core side is idle again within the minimum ``reg_rst_n`` length, so
+  the first access after the release is served normally.
+* Both together act as both of the above.
+
+No port accepts a transfer while the logic behind it is in reset or
+initializing: ``linkN_tready`` is low, ``host_awvalid``, ``host_wvalid`` and
+``nack_tvalid`` are low, ``host_bready`` is low during ``core_rst_n``, and
+``cfg_ack`` stays low during ``reg_rst_n``.
+
+Top-level ports
+---------------
+
+All ``core_clk`` ports are sampled and driven on the rising edge.
+
+========================= ===== ====== ========= ==============================
+Port                      Dir   Width  Clock     Notes
+========================= ===== ====== ========= ==============================
+``linkN_tdata``           in    32     core_clk  N = 0..3, AXI4-Stream from MAC N
+``linkN_tvalid``          in    1      core_clk
+``linkN_tlast``           in    1      core_clk  on the last payload word
+``linkN_tready``          out   1      core_clk
+``nack_tdata``            out   32     core_clk  NACK packets to the MACs
+``nack_tvalid``           out   1      core_clk
+``nack_tlast``            out   1      core_clk
+``nack_tdest``            out   2      core_clk  link that must send the NACK
+``nack_tready``           in    1      core_clk
+``host_awaddr``           out   48     core_clk  AXI4 write address
+``host_awid``             out   2      core_clk  link number
+``host_awvalid``          out   1      core_clk
+``host_awready``          in    1      core_clk
+``host_wdata``            out   128    core_clk
+``host_wstrb``            out   16     core_clk
+``host_wlast``            out   1      core_clk  always 1
+``host_wvalid``           out   1      core_clk
+``host_wready``           in    1      core_clk
+``host_bid``              in    2      core_clk
+``host_bresp``            in    2      core_clk
+``host_bvalid``           in    1      core_clk
+``host_bready``           out   1      core_clk
+``cfg_req``               in    1      reg_clk   four-phase request
+``cfg_we``                in    1      reg_clk   1 for a write
+``cfg_addr``              in    16     reg_clk   byte address, bits 1:0 ignored
+``cfg_wdata``             in    32     reg_clk
+``cfg_ack``               out   1      reg_clk
+``cfg_rdata``             out   32     reg_clk   valid while ``cfg_ack`` is 1
+``test_mode``             in    1      static    1 in scan shift and capture
+``scan_en``               in    1      core_clk  1 in scan shift
+``mbist_en``              in    1      async     starts memory BIST
+``scan_in``               in    20     see below
+``scan_out``              out   20     see below
+``mbist_done``            out   1      core_clk
+``mbist_fail``            out   1      core_clk
+``core_clk``              in    1
+``core_rst_n``            in    1      async
+``reg_clk``               in    1
+``reg_rst_n``             in    1      async
+========================= ===== ====== ========= ==============================
+
+Scan chains 0 to 15 are the partitions' (chain ``4*N + k`` is chain ``k`` of
+``u_linkN``), 16 to 18 are the top's ``core_clk`` chains and 19 is the top's
+``reg_clk`` chain. In the RTL the scan outputs are driven low; chains are
+inserted after synthesis.
+
+Host writes
+~~~~~~~~~~~
+
+Every host write is one 16-byte beat: ``AWLEN`` 0, ``AWSIZE`` 16 bytes,
+``AWBURST`` INCR. These fields are tied by the fabric adapter and are not
+ports. ``host_awaddr`` is 16-byte aligned, ``host_awid`` is the link that
+received the packet, and ``host_wstrb`` enables the four bytes of each 32-bit
+payload word that the beat carries. The AW and W of one write are offered in
+the same cycle, and each channel stays valid until its own handshake, so
+either may be accepted first. No W is sent before its AW is offered.
+
+At most 32 writes may be outstanding (accepted on AW, no response yet). Each
+B response decrements the count, and a response that arrives with the count
+at zero is ignored. ``host_bready`` is 1 outside reset. The first response
+with ``BRESP`` other than OKAY is latched in ``HOST_ERROR`` with its link and
+stream.
+
+Payload word ``i`` (0 based) of a packet with offset ``o`` goes to byte
+address ``A = {base, 12'b0} + o + 4*i``. It lands in the beat at
+``A[47:4]``, lane ``A[3:2]`` (lane 0 is ``wdata[31:0]``, strobes 3:0). Words
+of one packet that fall in the same beat are written together, so a packet of
+``n`` words at lane ``l`` takes ``ceil((l + n) / 4)`` beats. Beats of one
+link stay in order. Beats of different links are merged round-robin, one
+beat a cycle, and the host writer never leaves a cycle idle while a beat is
+ready and the port can accept it.
+
+Link input
+~~~~~~~~~~
+
+Each link carries packets of 32-bit words: a 16-byte header and the payload,
+with ``tlast`` on the last payload word.
+
+==== ========= ================================================================
+Word Bits      Field
+==== ========= ================================================================
+0    31:16     magic, 0x5244
+0    15:8      version, 0x01
+0    7:0       stream number, below 64
+1    31:0      sequence number
+2    31:0      byte offset into the stream's host buffer, a multiple of 4
+3    31:16     payload length in bytes, 4 to 1024, a multiple of 4
+3    15:0      header checksum
+==== ========= ================================================================
+
+The checksum is the ones'-complement of the ones'-complement sum of the seven
+16-bit halves that precede it (word 0 high and low, word 1 high and low, word
+2 high and low, word 3 high). A header is bad when the magic, version, stream
+number, length, offset alignment or checksum is wrong, or when ``tlast``
+comes within the header. A bad header's packet is dropped up to its
+``tlast`` and counted in ``HEADER_ERRORS``.
+
+For a good header with stream ``st`` and sequence ``s``, let ``head`` and
+``highest`` be the stream's state and ``base = head & ~63``. Arithmetic is
+modulo 2^32.
+
+================================= ==============================================
+Condition, first that holds       Outcome
+================================= ==============================================
+``s - head >= 2^31``              old: dropped, counted in ``DUPLICATES``
+``s - base < 512``, bit set       duplicate: dropped, counted in ``DUPLICATES``
+``s - base < 512``, bit clear     accepted: a record goes to the top, then the
+                                  commit described below
+otherwise                         beyond the window: ``highest`` is raised to
+                                  ``s`` if ``s - highest`` is below 2^31 and
+                                  not 0; the payload is dropped; counted in
+                                  ``BEYOND_WINDOW``
+================================= ==============================================
+
+A packet whose sequence equals that of an earlier accepted packet of the same
+stream that has not yet committed is a duplicate too, whatever the later
+verdict of the earlier one.
+
+An accepted packet commits, which sets its arrival bit and raises ``highest``
+to ``s`` where ``s - highest`` is below 2^31 and not 0, when all of the
+following hold: ``tlast`` came exactly on the word that the length gives, the
+top's verdict is good, and the stream has not been restarted since the header
+was checked. Otherwise it is dropped without a commit (``LENGTH_ERRORS`` for
+an early or late ``tlast``, ``REJECTED`` for a bad verdict) and its sequence
+stays missing, so it will be requested again. Words after the length are
+never forwarded; a packet whose ``tlast`` comes early is closed toward the top
+with ``abort``, and words already written to the host stay written.
+
+``head`` means that every packet below it has been handed to the host port
+(or was received before a restart). It does not mean that the host has
+acknowledged the writes.
+
+``linkN_tready`` is low during reset and the initialization sweep, during
+memory BIST, while the payload buffer has no room for another word, and
+while a ``tlast`` is held because the four-entry commit queue is full.
+
+NACK output
+~~~~~~~~~~~
+
+Each pending range that the top takes becomes one NACK packet of three words,
+with ``nack_tdest`` set to the link that found the range, held for the whole
+packet, and ``tlast`` on word 2.
+
+==== ========= ================================================================
+Word Bits      Field
+==== ========= ================================================================
+0    31:16     magic, 0x4E4B
+0    15:8      version, 0x01
+0    7:0       stream number
+1    31:0      first missing sequence number
+2    31:16     count of missing packets, 1 to 512
+2    15:0      checksum, computed as for the data header over the five halves
+               before it
+==== ========= ================================================================
+
+A range is sent only while its stream's descriptor has both enable and NACK
+enable set at the time the range leaves the queue. Otherwise it is dropped
+and counted in ``RANGES_DROPPED``.
+
+Gap scanning and pending ranges
+-------------------------------
+
+Each partition walks its 64 streams in turn. For a stream whose ``highest``
+is not ``head - 1`` it moves ``head`` up past received packets, clearing each
+bitmap word that ``head`` leaves, and reports every run of missing sequences
+between ``head`` and the lower of ``highest`` and ``base + 511``.
+
+A partition holds ``PENDING_RANGES`` pending ranges (stream, first sequence,
+count, retry age). A run is ignored when its first sequence lies inside a
+pending range of the same stream, that is ``(first - entry.first) mod 2^32 <
+entry.count``. Otherwise it takes a free entry, or is lost and counted in
+``RANGES_LOST`` when none is free. The top takes untaken entries one at a time.
+A taken entry is freed ``RETRY_TICKS`` retry ticks (256 cycles each) after it
+was taken, so a gap that is still open is found and sent again. An untaken
+entry that ``head`` passes is dropped. So, after a burst loss of sequences
+100 to 104 and a NACK for (100, 5), the resent 100 leaves the run (101, 4),
+which is already held, and no second NACK is sent until the retry interval
+has passed.
+
+Requests that meet
+------------------
+
+=================================================== =================================================
+Requests                                            Outcome
+=================================================== =================================================
+Header read, commit, register operation and         The stream-state and bitmap ports serve the
+scanner on the stream-state or bitmap port          arrival path first (header read, then commit),
+                                                    then a register operation, then the scanner. A
+                                                    register operation waits at most 8 cycles.
+Header read against a scanner update of the         Both reads are issued in one cycle, and the
+same stream                                         scanner writes ``head`` and clears the word in
+                                                    one cycle, so the header sees the state wholly
+                                                    before or wholly after the update.
+Commit against the scanner on the same word         The commit's write is masked to its own bit and
+                                                    to ``highest``; the scanner writes only ``head``
+                                                    and clears only words below the new ``head``.
+Stream restart against scanner visit                The scanner drops its write-back for a stream
+                                                    restarted during its visit.
+Stream restart against packets of that stream       Every packet of the stream that is being
+                                                    received, waits for its verdict or waits in
+                                                    the commit queue is dropped without a commit.
+Two links on one descriptor copy in one cycle       The lower-numbered link is served first, the
+                                                    other a cycle later.
+Descriptor register write against a lookup          A lookup in the same cycle as the write sees
+                                                    the old descriptor; any later lookup the new
+                                                    one. Both copies are written in the same cycle.
+Four links on the host port                         Round-robin over links with a beat ready.
+Four links on the range queue                       Round-robin over links with a range ready. When
+                                                    the queue is full, links wait.
+=================================================== =================================================
+
+Software rules
+--------------
+
+* A stream is configured by writing its descriptor with enable set. The low
+  half is staged and both copies are written when the high half is written.
+* Before a stream is restarted, its descriptor is disabled.
+* After a descriptor is disabled, software waits until ``BUSY`` reads 0 for
+  that stream before it reuses the buffer. ``BUSY`` is 1 from a packet's
+  descriptor lookup until its last write response, or until it is discarded.
+* A stream is restarted by writing the new head to ``RESTART_HEAD`` and then
+  the stream number to ``RESTART``. The restart writes ``head`` and
+  ``highest = head - 1`` together, clears the stream's eight bitmap words and
+  drops its pending ranges. The register access completes when this is done.
+
+Register port
+-------------
+
+An access is a four-phase handshake in the ``reg_clk`` domain. The host raises
+``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, the block
+raises ``cfg_ack`` (with ``cfg_rdata`` valid for a read), the host lowers
+``cfg_req``, and the block lowers ``cfg_ack``. ``cfg_rdata`` is 0 after a
+write. An access to an unmapped address completes and reads 0.
+
+================ ======================= ==== ====================================
+Address          Name                    Type Contents
+================ ======================= ==== ====================================
+0x0000           ``ID``                  RO   0x52554450
+0x0004           ``CONTROL``             RW   bit 0: NACK output enable (reset 1)
+0x0008           ``STATUS``              RW   bit 0 initialization done (RO);
+                                              bit 1 host error (write 1 to clear);
+                                              bit 2 BIST done, bit 3 BIST fail (RO)
+0x000C           ``HOST_ERROR``          RO   bits 1:0 BRESP, 3:2 link,
+                                              13:8 stream, of the first error
+0x0010           ``BUSY_SELECT``         RW   bits 5:0 stream
+0x0014           ``BUSY``                RO   bit 0: the selected stream is busy
+0x0020           ``BEATS``               RO   host beats written
+0x0024           ``NACKS``               RO   NACK packets sent
+0x0028           ``RANGES_DROPPED``      RO   ranges dropped at the top
+0x002C           ``PACKETS_REJECTED``    RO   records given a bad verdict
+0x0030           ``WRITE_ERRORS``        RO   error responses
+0x0400 + 8*st    ``DESC_LOW[st]``        RW   base[43:12] (staged on write)
+0x0404 + 8*st    ``DESC_HIGH[st]``       RW   bits 3:0 base[47:44], 24:4 size in
+                                              4 KiB pages, 30 NACK enable,
+                                              31 enable; a write commits
+0x1000 + 0x1000*N Link N registers        --   below, at offset ``addr[11:0]``
+================ ======================= ==== ====================================
+
+Counters are 32 bits, count from reset and wrap.
+
+Link registers, at ``0x1000 * (N + 1)`` plus:
+
+======== ======================= ==== ==========================================
+Offset   Name                    Type Contents
+======== ======================= ==== ==========================================
+0x000    ``RETRY_TICKS``         RW   bits 7:0, retry interval in ticks of 256
+                                      cycles (reset 64)
+0x004    ``STATUS``              RO   bit 0 initialization done, bit 1 restart
+                                      in progress
+0x008    ``RESTART_HEAD``        RW   new head for the next restart
+0x00C    ``RESTART``             WO   bits 5:0 stream to restart
+0x010    ``STATE_SELECT``        RW   bits 5:0 stream
+0x014    ``STATE_HEAD``          RO   head of the selected stream
+0x018    ``STATE_HIGHEST``       RO   highest of the selected stream
+0x020    ``PACKETS_COMMITTED``   RO
+0x024    ``HEADER_ERRORS``       RO
+0x028    ``DUPLICATES``          RO   duplicates and old packets
+0x02C    ``BEYOND_WINDOW``       RO
+0x030    ``LENGTH_ERRORS``       RO   early or late ``tlast``
+0x034    ``REJECTED``            RO   bad verdict from the top
+0x038    ``RANGES_FOUND``            RO   runs that took a pending entry
+0x03C    ``RANGES_SENT``         RO   entries taken by the top
+0x040    ``RANGES_LOST``         RO   runs lost with every entry in use
+======== ======================= ==== ==========================================
+
+Partition boundary
+------------------
+
+``rudp_link`` has the following ports. Every group is registered on both
+sides of the boundary, and all are in the ``core_clk`` domain.
+
+==================== ===== ===== ==================================================
+Port                 Dir   Width Notes
+==================== ===== ===== ==================================================
+``core_clk``         in    1
+``core_rst_n``       in    1     released synchronously by the top
+``link_tdata``       in    32    west edge, from ``linkN_*``
+``link_tvalid``      in    1
+``link_tlast``       in    1
+``link_tready``      out   1
+``pkt_valid``        out   1     record of an accepted packet
+``pkt_ready``        in    1
+``pkt_stream``       out   6
+``pkt_offset``       out   32
+``pkt_length``       out   11    bytes
+``word_valid``       out   1     payload words, in record order
+``word_ready``       in    1
+``word_data``        out   32
+``word_last``        out   1     last word of the packet
+``word_abort``       out   1     with ``word_last``: the packet ended early
+``verdict_valid``    in    1     one a record, in record order
+``verdict_ok``       in    1
+``range_valid``      out   1     a pending range as four 16-bit beats
+``range_ready``      in    1
+``range_data``       out   16    beat 0 first[15:0], 1 first[31:16],
+                                 2 count, 3 stream in bits 5:0
+``range_last``       out   1     on beat 3
+``rbus_req_valid``   in    1     register request bytes
+``rbus_req_data``    in    8
+``rbus_rsp_valid``   out   1     register response bytes
+``rbus_rsp_data``    out   8
+``mbist_en``         in    1     synchronized by the top
+``mbist_start``      in    1     level, from the top's controller
+``mbist_done``       out   1
+``mbist_fail``       out   1
+``scan_in``          in    4
+``scan_out``         out   4
+``scan_en``          in    1
+``test_mode``        in    1
+==================== ===== ===== ==================================================
+
+A record, a word and a range beat each transfer in a cycle in which valid and
+ready are both 1. A packet's record may leave before, with or after its first
+word. The verdict of a record is returned by the top at most once a cycle,
+in record order, and may come before the packet's last word.
+
+A register request is a frame of bytes on consecutive cycles, one with
+``rbus_req_valid`` high each cycle: byte 0 is ``{we, 3'b000, addr[11:8]}``,
+byte 1 is ``addr[7:0]``, and a write adds four data bytes, least significant
+first. The partition answers with four bytes of read data (zero for a write),
+least significant first, on consecutive cycles with ``rbus_rsp_valid`` high,
+once the access is done. The top sends no new frame until the answer has
+arrived.
+
+A memory BIST is run by ``mbist_en`` high, then ``mbist_start`` high. The
+partition raises ``mbist_done`` when its three macros have been tested and
+holds it, with ``mbist_fail``, until ``mbist_start`` falls.

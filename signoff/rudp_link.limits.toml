@@ -1,0 +1,33 @@
+# Cordonbleu-RUDP link partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 28000                  # twice the planned 14,000 placed cells
+
+[limits]
+ir_drop_pct = 0.96             # 1.2% at 1.25 times full load, read at full load
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[decks]
+density = true
+
+[power]
+workload = "test=full_load"     # all links saturated with 64-byte payloads, scanner and NACK path busy
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func", "scan_capture", "mbist"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["scan_shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.05, 0.26]

@@ -1,0 +1,82 @@
+# Cordonbleu-RUDP top: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 23200                  # twice the planned 11,600 placed cells of the top's own
+
+[limits]
+ir_drop_pct = 0.64             # 0.8% at 1.25 times full load, read at full load
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+[decks]
+density = true
+
+[power]
+workload = "test=full_load"     # all links saturated with 64-byte payloads, scanner and NACK path busy
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func", "scan_capture", "mbist"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["scan_shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["func", "scan_capture", "mbist"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["scan_shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.port]]
+name = "link*"
+modes = ["func", "scan_capture", "mbist"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "nack_*"
+modes = ["func", "scan_capture", "mbist"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "host_*"
+modes = ["func", "scan_capture", "mbist"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func", "scan_capture", "mbist"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[goal]]
+figure = "bench_host_busy_pct"   # FIGURE host_busy_pct, printed by the throughput run alone
+min = 94.0
+
+[[goal]]
+figure = "bench_latency_max_cycles"   # FIGURE latency_max_cycles, printed by the latency run alone
+max = 12
