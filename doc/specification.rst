@@ -1,0 +1,446 @@
+Cordonbleu-RUDP specification
+==============================
+
+Cordonbleu-RUDP is the reliable-UDP receive engine of the detector
+data-acquisition chip. Front-ends stripe each stream's UDP packets over four
+links, and every link keeps its own sequence space per stream. The block
+checks each packet's 16-byte header, writes the payload into host memory at
+the offset that the header gives, records which packets of each stream have
+arrived, and sends NACK packets back through the MACs for the ones that are
+missing. It is built in IHP SG13G2 at 115 MHz as four copies of one hardened
+link partition and a top that shares host access, descriptors and NACK
+generation between them.
+
+Everything that is seen at the ports and registers is given in the
+Cordonbleu-RUDP interface. This document gives the structure, the sizes and
+the reasons behind them.
+
+Levels and names
+----------------
+
+========= ============= ===================== ================= =======
+Level     Module        Instances             Placed cells      Macros
+========= ============= ===================== ================= =======
+partition ``rudp_link`` ``u_link0..u_link3``  14,000 each       3 each
+top       ``rudp_top``  one                   11,600 of its own 4
+========= ============= ===================== ================= =======
+
+The whole block has about 68,000 placed cells and 16 SRAM macros. The
+partition parameter ``PENDING_RANGES`` sets the number of pending gap ranges
+held per link. It starts at 24 and is set once, after the first synthesis,
+to the value between 16 and 32 that brings a partition nearest 14,000 placed
+cells (an entry costs about 120 cells).
+
+Clocks, resets and modes
+------------------------
+
+========== ================================ ============ ==================
+Clock      func, scan_capture, mbist        scan_shift   Used in
+========== ================================ ============ ==================
+core_clk   8.695 ns (115 MHz)               40 ns        both levels
+reg_clk    50 ns (20 MHz), async to core    40 ns        top only
+========== ================================ ============ ==================
+
+Every clock has 0.26 ns setup and 0.05 ns hold uncertainty in every mode.
+Setup is signed off at the slow corner (1.08 V, 125 C) and hold at the slow
+and fast (1.32 V, -40 C) corners, with 5% OCV. Power is read at the typical
+corner. Note that the kit's fast SRAM models are characterized at -55 C, so
+the fast corner pairs them with -40 C standard cells.
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer wrapper in their own domain. ``core_rst_n`` is also the
+AXI reset of the link, NACK and host interfaces, so the MACs and the host
+interconnect are reset with it. The top releases the partitions' reset from
+one register, so all four leave reset in the same cycle. What a reset of one
+domain alone does is given in the Cordonbleu-RUDP interface, section Clocks
+and resets.
+
+============== ====================== ======== =======================================================
+Reset          Minimum length         Time     What it covers
+============== ====================== ======== =======================================================
+``core_rst_n`` 16 ``core_clk`` cycles 139 ns   two synchronizer stages, the partition release and margin
+``reg_rst_n``  32 ``reg_clk`` cycles  1,600 ns a started core-side access (at most 100 cycles, 870 ns)
+============== ====================== ======== =======================================================
+
+After every core reset an initialization sweep of 512 cycles writes an empty
+window to every stream-state word, zero to every bitmap word and a disabled
+descriptor to both descriptor copies. ``linkN_tready`` stays low until it
+ends, about 515 cycles after release. The core side accepts a register access
+to a table only after the sweep, so an access that is still waiting for the
+sweep has not started, and a ``reg_rst_n`` drops it. This keeps the 100-cycle
+bound behind the ``reg_rst_n`` minimum length true after a core reset.
+
+============ ============= =========== ============ ================================
+Mode         ``test_mode`` ``scan_en`` ``mbist_en`` What runs
+============ ============= =========== ============ ================================
+func         0             0           0            normal operation
+scan_shift   1             1           0            chains shift at 25 MHz
+scan_capture 1             0           0            one capture at 8.695 ns
+mbist        0             0           1            March C- at speed on every macro
+============ ============= =========== ============ ================================
+
+In test mode the reset synchronizers are bypassed and every clock gate is
+open. No scan chain mixes clock domains, so no lockup latches are needed.
+
+Partition
+---------
+
+A packet enters at the west edge as 32-bit words at up to one a cycle. The
+units below handle it in this order.
+
+============== ================================================================
+Unit           Function
+============== ================================================================
+link_rx        Input skid register, header capture and checks (magic, version,
+               stream, length, offset alignment, checksum). Once word 1 is held
+               it reads the stream state and the bitmap in the same cycle.
+arrival        Window and duplicate test, then commit through a four-entry
+               in-order queue, each entry with its own verdict.
+payload_path   Payload words into the two-port buffer (port A) and out through
+               port B behind the packet's ``pkt_`` record.
+gap_scanner    Walks the streams in turn, moves ``head`` past received packets,
+               clears the words it leaves and finds missing runs.
+pending_ranges ``PENDING_RANGES`` entries of stream, first sequence, count and
+               retry age, offered to the top as ``range_`` beats.
+link_regs      Counters, configuration and the stream restart operation.
+link_mbist     March C- through the BIST ports of the three macros.
+============== ================================================================
+
+For a good header with sequence ``s`` the arrival unit compares ``s`` with
+the stream's ``head`` and ``highest`` and with ``base = head & ~63``. A packet
+inside the 512-sequence window whose arrival bit is clear is accepted. Its
+record goes east at once, so the top can look up the descriptor while the
+payload is still arriving. The commit, which sets the arrival bit and raises
+``highest`` by masked writes, waits until ``tlast`` has matched the length
+and the top's verdict has come back. A new header is compared with every
+queue entry and the newest match is bypassed, so back-to-back packets of one
+stream see each other's commits. ``link_rx`` holds a ``tlast`` only while the
+queue is full.
+
+Three rules keep a stream from stalling or from being corrupted by late work.
+
+* A good header beyond the window raises ``highest`` without a commit, and
+  the scanner reports gaps only up to the lower of ``highest`` and
+  ``base + 511``. Without the raise, losing 512 packets in a row would leave
+  every later packet beyond the window and no gap would ever be seen.
+* A stream restart cancels every commit of that stream that is being
+  received, waiting for its verdict or waiting in the queue. Otherwise a
+  packet approved before the restart would set a bit in the new window and a
+  later packet with that sequence would be dropped as a duplicate.
+* The top keeps a ``BUSY`` flag per stream, set at a packet's descriptor
+  lookup and cleared at its last write response or its discard. After
+  disabling a descriptor, software waits for ``BUSY`` to read 0 before it
+  reuses the buffer, because up to 128 beats of packets already looked up can
+  still be on their way to memory.
+
+The stream-state and bitmap macros are single-port. Their arbiter serves the
+arrival path first (header read, then commit), then a register operation, then
+the scanner, and a register operation waits at most 8 cycles. A packet takes
+one read and one masked write of each macro, so minimum packets (5 words)
+take 2 of every 5 cycles and 64-byte payloads (20 words) 2 of every 20,
+leaving the rest to the scanner. The scanner drops its write-back for a
+stream restarted during its visit. It finds the next gap in a registered
+64-bit word from a start bit and carries an open run into the next word in
+one cycle, which is the longest logic path of the partition.
+
+Top
+---
+
+============================== ================================================
+Unit                           Function
+============================== ================================================
+link_port (four)               Registers each partition's groups, keeps a
+                               two-deep record queue so lookups go on during
+                               host stalls, packs words into 128-bit beats with
+                               strobes by ``offset[3:2]``.
+descriptor_table               Two copies of 64 descriptors, one for links 0
+                               and 1, one for links 2 and 3. Both are written
+                               in the same cycle when ``DESC_HIGH`` is written.
+host_writer                    Lookup, bounds check, verdict, round-robin
+                               merge onto the AXI4 port (one beat a cycle),
+                               outstanding-write count, ``BUSY`` flags, first
+                               error response.
+range_collector, range_queue   Round-robin over the links into a queue of 512
+                               ranges in two macros side by side.
+nack_builder                   One three-word NACK packet a range, ``tdest``
+                               set to the link.
+cfg_port, reg_fabric           Four-phase handshake crossing into
+                               ``core_clk``, top registers, descriptors,
+                               counters and the partitions over ``rbus_``.
+top_mbist                      March C- on the top's macros, then starts and
+                               collects the partitions' controllers.
+============================== ================================================
+
+A descriptor is ``base[47:12]``, the buffer size in 4 KiB pages (21 bits),
+enable and NACK enable, 59 of the 64 bits. The base is 4 KiB aligned so that
+the beat lane of a payload word follows from the packet offset alone.
+
+Memories
+--------
+
+===== ============== =================================== ===== =============
+Level Use            Macro                               Count Size (um)
+===== ============== =================================== ===== =============
+link  payload buffer ``RM_IHPSG13_2P_512x32_c2_bm_bist`` 1     685.5 x 219.8
+link  stream state   ``RM_IHPSG13_1P_64x64_c2_bm_bist``  1     784.5 x 64.4
+link  arrival bitmap ``RM_IHPSG13_1P_512x64_c2_bm_bist`` 1     784.5 x 191.3
+top   descriptors    ``RM_IHPSG13_1P_64x64_c2_bm_bist``  2     784.5 x 64.4
+top   range queue    ``RM_IHPSG13_2P_512x32_c2_bm_bist`` 2     685.5 x 219.8
+===== ============== =================================== ===== =============
+
+Each macro sits behind a wrapper in ``rtl/common`` that ties ``A_DLY`` and
+``B_DLY`` to 1 and selects the BIST port. All pins are on one long edge.
+The figures below are read from the kit's slow-corner Liberty models
+(1.08 V, 125 C) at a clock slew of 0.107 ns, a data slew of 0.192 ns and a
+load of 10 fF on the read data. Setup is the larger of rise and fall.
+
+============ ========= ========== ====== ====== ======== ========
+Macro (ns)   Clock to  Setup      Setup  Setup  Setup    Hold
+             read data MEN, WEN   REN    ADDR   DIN, BM  DIN, BM
+============ ========= ========== ====== ====== ======== ========
+1P 64x64     5.22      0.53       0.20   -0.52  -0.69    0.92
+1P 512x64    6.48      0.53       0.20   -0.52  -0.68    0.91
+2P 512x32    6.62      0.53       0.20   -0.52  -0.72    0.90
+============ ========= ========== ====== ====== ======== ========
+
+Every read data output goes straight into a register placed at the macro's
+pins. The read path budget is the period less the uncertainty, the late
+derate on the access time, the capturing scan flop's setup (0.34 ns for
+``sg13g2_sdfrbpq_1``) and about 0.05 ns of clock OCV on the uncommon part of
+the tree.
+
+============= ====================================== ========
+Macro         8.435 ns - 1.05 x access - 0.39 ns     Margin
+============= ====================================== ========
+1P 64x64      8.435 - 5.48 - 0.39                    2.56 ns
+1P 512x64     8.435 - 6.80 - 0.39                    1.24 ns
+2P 512x32     8.435 - 6.95 - 0.39                    1.09 ns
+============= ====================================== ========
+
+At the worst point of the tables (0.595 ns clock slew, 64 fF) the margins
+fall to 2.31, 0.98 and 0.84 ns, so no logic can be placed between a macro
+output and its register. On the input side the worst control setup is
+0.53 ns (``A_MEN``), which leaves (8.435 - 0.53 - 0.05) / 1.05 = 7.48 ns for
+the launching flop and the logic in front of the macro. Hold at the data and
+mask pins is 0.92 ns at the slow corner against about 0.44 ns of flop
+clock-to-output, so every driven data and mask net needs about 0.5 ns of
+added delay, one ``sg13g2_dlygate4sd3_1`` (16.3 um2). That is about 320 cells
+a partition (5,200 um2), close to one point of utilization.
+
+Latency
+-------
+
+Latency counts the cycles from the edge that accepts the last header word to
+the first edge at which the host samples ``host_wvalid`` high for that packet,
+without contention. The limit is 12 cycles. The count below assumes lane 0
+and at least four payload words, which is the longest case.
+
+==== ========================================== ===============================
+Edge Record and descriptor                      Payload
+==== ========================================== ===============================
+0    word 3 accepted
+1    header verdict registered                  word 0 accepted
+2    ``pkt_`` record leaves the partition       word 0 written through port A
+3    record registered in ``link_port``         word 0 read through port B
+4    descriptor macro read                      word 0 in the read register,
+                                                which drives ``word_``
+5    descriptor registered                      word 0 in ``link_port``
+6    address, bounds check, verdict registered
+7    verdict leaves the top                     word 3 in the read register
+8    verdict reaches the partition              word 3 packed into the beat
+9                                               beat and address in the host
+                                                output registers
+10                                              ``host_wvalid`` sampled high
+==== ========================================== ===============================
+
+The planned latency is 10 cycles against the limit of 12, a margin of two.
+Two links on the same descriptor copy in the same cycle add one cycle for the
+higher-numbered link, which is contention and stays within the margin.
+
+Throughput
+----------
+
+A 272-byte packet is 68 words (16 bytes of header and 256 of payload), so
+back-to-back packets give each link 64 payload words, or 16 beats, in every
+68 cycles. Four links offer 64 beats in 68 cycles, which is 64 / 68 = 94.1%
+of the host port. The host writer never leaves a cycle idle while a beat is
+ready. With offsets that are not 16-byte aligned a packet takes 17 beats, so the
+links offer 68 beats in 68 cycles, the whole port, and any host stall backs
+up into the payload buffers and then into ``tready``.
+
+At most 32 writes may be outstanding. At 0.941 writes a cycle the port stays
+busy only while the interconnect returns each response within
+32 / 0.941 = 34 cycles of its write.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The first estimate of the partition outline is 1,540 x 650 um (1,001,000 um2).
+The bitmap is in the north-west corner (R0, pins south) and the stream state
+in the south-west corner (MX, pins north), so the header check, arrival and
+scanner sit in the 394 um band between the two macros that they share, next
+to the west link pins. The payload buffer is in the north-east corner (R0,
+pins south), with the payload path, pending ranges and register slave below
+it, next to the east pins.
+
+======================================== ===========
+Item                                     um2
+======================================== ===========
+outline 1,540 x 650                      1,001,000
+payload buffer 685.5 x 219.8             150,673
+stream state 784.5 x 64.4                50,522
+arrival bitmap 784.5 x 191.3             150,075
+area outside macros                      649,730
+cells at 53%                             344,357
+======================================== ===========
+
+That is 344,357 / 14,000 = 24.6 um2 a placed cell. The outline is corrected
+once synthesis gives the real area, and utilization is held to 53% within
+one point.
+
+========== ====== ===========================================================
+Edge       Nets   Groups
+========== ====== ===========================================================
+west       35     ``link_`` (32 data, valid, last, ready)
+east       142    ``pkt_`` 51, ``word_`` 36, ``verdict_`` 2, ``range_`` 19,
+                  ``rbus_`` 18, ``mbist_`` 4, scan 10, clock and reset 2
+========== ====== ===========================================================
+
+The 142 east nets sit at a pitch of about 4.6 um along the 650 um edge.
+Signals use Metal1 to Metal5. The grid is horizontal Metal5 straps, which
+also cross the macros' vertical Metal4 supply pins, and vertical TopMetal1
+straps over the full height, which are the partition's supply pins. At least
+100 um of each rail's TopMetal1 crosses the partition's width, at the same
+places in all four instances.
+
+Top outline
+~~~~~~~~~~~
+
+The partitions sit in one column along the west edge, ``u_link0`` and
+``u_link1`` north of a centre band and ``u_link2`` and ``u_link3`` south of
+it. Each partition's west pins meet its ``linkN_`` pins directly. A strip
+along the partitions' east edges carries their nets to the band. Its width
+comes from the routed demand, about 120 um for 560 nets at its widest. The
+band holds the range queue macros (R0, north side, pins south) and the
+descriptor macros (MX, south side, pins north), with the NACK pins at its
+west end and the host pins on the east edge.
+
+The top's cells come to about 11,600 x 24.6 = 285,000 um2, which at 54% needs
+528,000 um2 outside the macros and partitions. With the strip and channels
+used for routing alone, the band could not hold them.
+
+=================================== ============== ==============
+Area (um2)                          30 um channels 15 um channels
+=================================== ============== ==============
+outside macros and partitions       528,400        528,400
+strip, 120 um x column height       319,200        315,600
+channels, 2 x width x 1,540         92,400         46,200
+band, outside its macros            116,800        166,600
+band height                         313 um         343 um
+cells over strip and band           65%            59%
+=================================== ============== ==============
+
+The band alone would need its cells at 285,000 / 116,800 = 244%. The top
+therefore places the link ports, the range collector and the register fabric
+along the strip, beside the partitions whose groups they register, and the
+register port and test logic at the strip's south end next to their pins.
+The descriptor lookup, host writer, range queue control and NACK builder stay
+in the band. The channels carry no logic and no signals, only the TopMetal2
+that crosses them, so they are narrowed to 15 um. The core is then about
+1,660 x 2,970 um (4,004,000 um2 of partitions, 402,400 um2 of macros and
+528,400 um2 around them). The strip carries both logic and the partitions'
+nets, which the top's first global route must confirm. These figures are
+estimates. The outline follows from the synthesized top area at 54%, within
+one point.
+
+======= ======================================================================
+Edge    Ports
+======= ======================================================================
+west    ``linkN_`` beside each partition (4 x 35), ``nack_`` at the band (37)
+east    ``host_`` (205), ``core_clk``, ``core_rst_n``
+south   ``cfg_`` (83), test ports (45), ``reg_clk``, ``reg_rst_n``
+north   none
+======= ======================================================================
+
+Top signals use Metal1 to TopMetal1, and TopMetal2 carries power only.
+
+Supply
+~~~~~~
+
+The chip grid feeds five taps per rail on TopMetal2, three on the north edge
+and two on the south edge. TopMetal2 is the only top layer over the
+partitions, so it runs east-west over everything, spreads each tap's current
+and joins each partition's TopMetal1 straps to the next across the channels
+and the band. The partitions' straps are the column's north-south feeders,
+and the top's grid model contains them, so the top's share of the drop
+includes current passing through them. Where TopMetal2 lines wider than 5 um
+run side by side for over 50 um they are kept 5 um apart.
+
+The static IR budget of 2% per rail at 1.25 times full-load power is shared
+between the levels, because their drops add. Drop scales with current, so
+sign-off, which reads the drop at the full-load workload's own power, uses
+the shares divided by 1.25.
+
+========= ======================= ================= ==========================
+Level     Share at 1.25 x load    Read at full load At 1.2 V, full load
+========= ======================= ================= ==========================
+top       0.8%                    0.64%             7.7 mV, taps to partition
+                                                    pins
+partition 1.2%                    0.96%             11.5 mV, pins to cells
+total     2.0%                    1.6%              19.2 mV
+========= ======================= ================= ==========================
+
+Supply current density stays under 70% of the LEF DC limit at 1.25 times
+full load. Full load is the bench run ``test=full_load``: all four links
+saturated with 64-byte payloads, with gaps injected so that the scanner and
+the NACK path stay busy. It is the sign-off power workload.
+
+Clocking and power
+------------------
+
+The top's ``core_clk`` tree starts in the centre band and reaches the four
+partitions' clock pins, each taken as a sink with the partition's own
+insertion delay, and the top's root gates. Each partition gates its logic at
+its root. A small always-on part (input wake detect, register bus front,
+retry timer tick and the synchronized ``mbist_en``) enables one root gate,
+and synthesis infers finer gates below it. The top gates its link ports,
+host writer, NACK path and register fabric the same way. ``reg_clk`` reaches
+only ``cfg_port``.
+
+Idle standard-cell power, with the links idle and the register port quiet,
+must be at most 15% of full-load standard-cell power. With every root gate
+closed what remains is the top's trunk to the four partitions' clock pins,
+the always-on parts, ``cfg_port`` on ``reg_clk`` and leakage. The ratio is
+measured by the bench runs ``test=idle`` and ``test=full_load`` at the typical
+corner and has not been measured yet.
+
+Test
+----
+
+Every flop is a mux-D scan flop. A partition has 4 chains. The top has 3
+``core_clk`` chains and 1 ``reg_clk`` chain, so 20 chains reach the top's
+ports. No chain is over 1,000 flops, and none ends on a synchronizer's first
+stage. The limit allows 4,000 scan flops a partition (29% of 14,000 cells)
+and 3,000 ``core_clk`` flops at the top, and the first synthesis must show
+that both counts fit. A chain shifts in 1,000 x 40 ns = 40 us.
+
+Memory BIST runs in mode mbist. The synchronized ``mbist_en`` opens every
+root gate, holds ``tready`` low, stops the scanner and commits, and keeps
+the functional enables low for a cycle on each side of every BIST enable
+change, as the macro datasheets require. The top's controller then starts
+the five controllers, and ``mbist_done`` and ``mbist_fail`` report the result.
+March C- takes 10 operations a word, so a controller that marches its macros
+one after another at one operation a cycle needs 640 + 5,120 + 2 x 5,120 =
+16,000 cycles in a partition and 2 x 640 + 4 x 5,120 = 21,760 cycles (189 us)
+at the top. The bench run ``test=mbist`` allows 50,000 cycles for
+``mbist_done``. A core reset, with its sweep, follows BIST. Scan and BIST
+must pass in simulation on the final netlist.
+
+Protocol models
+---------------
+
+Two Murphi models, run by ``make model``, check the message protocol between
+front-end, link and receiver and the partition pipeline cycle by cycle.
