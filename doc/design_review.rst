@@ -1,0 +1,209 @@
+Cordonbleu-RUDP design review
+=============================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row below is a fault that a case showed, the change that
+fixed it and the test or run that must cover it. R1 to R15 come from the
+review of the first plan and S1 to S4 from the review of the fixed plan.
+Bench runs are named by their plusarg (``+test=NAME``). The status column
+says whether the covering test exists and has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 18 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Stream 9 has head 1000. The MAC idles a cycle between header words 0
+       and 1, and in that cycle the scanner moves head to 1024 and clears
+       word 7. The state read saw head 1000 and the bitmap read sees the
+       cleared word, so a resend of 1000 sets the bit that now stands for
+       1512, and the real 1512 is later dropped as a duplicate.
+     - serious
+     - ``link_rx`` issues both reads in one cycle once word 1 is held, and
+       the scanner writes head and clears the word in one cycle.
+     - pipeline model with word 1 late; ``test=random`` (seed 7) with
+       ``tvalid`` gaps in headers
+     - not run yet
+   * - R2
+     - Short packets alternate between streams 3 and 4. Packet A waits for
+       its verdict at edge 8 while packet B ends at edge 6, and packet C of
+       stream 3 reads its state before A's commit. A single pending-commit
+       register loses a commit or pairs it with the wrong verdict.
+     - serious
+     - Four-entry in-order commit queue with a verdict per entry, every
+       entry compared with a new header and the newest match bypassed,
+       ``tlast`` held only while the queue is full.
+     - pipeline model; ``test=ordering``
+     - not run yet
+   * - R3
+     - From an all-ones start every descriptor reads as enabled and every
+       packet as a duplicate. Restarting stream 9 from head 4133 to 0 leaves
+       bits 0 to 36 set and highest at 4132, so those packets are dropped
+       without a NACK.
+     - serious
+     - Initialization sweep after every core reset with ``tready`` low until
+       it ends. A restart operation writes head and highest together, clears
+       the stream's eight bitmap words and drops its ranges, with the
+       descriptor disabled.
+     - ``test=resets`` on the netlist from all-ones and random starts;
+       ``test=restart``
+     - not run yet
+   * - R4
+     - The scanner reads stream 9 at cycle t, a register write sets head 5000
+       at t+2, and the scanner writes head 1088 at t+3 from its old read.
+       Every later packet falls beyond the window. Without an arbiter slot a
+       register access can also wait without bound and leave a stale
+       acknowledge after ``reg_rst_n``.
+     - serious
+     - Arbiter order arrival, register operation, scanner, with the register
+       wait bounded at 8 cycles. The scanner drops its write-back for a
+       stream restarted during its visit. The ``reg_rst_n`` minimum length
+       covers the bounded access.
+     - pipeline model with a restart; ``test=resets``; ``test=restart``
+     - not run yet
+   * - R5
+     - Packets 100 to 104 are lost and NACK (100, 5) is taken. After 100 is
+       resent the scanner finds (101, 4), which matches no entry's first
+       sequence, and a second NACK goes out. A burst of n losses costs up to
+       n NACKs.
+     - serious
+     - A run is held when its first sequence lies inside an entry of the same
+       stream. Untaken entries that head passes are dropped.
+     - message model; ``test=loss``, one NACK per lost range per retry
+       interval
+     - not run yet
+   * - R6
+     - A 48-bit base, a 33-bit size and two flags do not fit a 64-bit
+       descriptor. With base 0x1000_0004 every beat lands one word low.
+     - serious
+     - Base aligned to 4 KiB, size in 4 KiB pages (21 bits), beats packed in
+       the top by ``offset[3:2]``.
+     - ``test=random`` with offsets at every lane; ``test=errors`` with
+       packets ending at a buffer's last byte
+     - not run yet
+   * - R7
+     - With the links idle each root gate is closed and ``mbist_en`` wakes
+       nothing, so ``mbist_done`` never rises. The scanner may also touch a
+       macro next to a BIST enable change.
+     - serious
+     - The synchronized ``mbist_en`` opens every root gate, holds ``tready``
+       low, stops the scanner and commits, and keeps functional enables low
+       for a cycle on each side of a BIST enable change. A core reset
+       follows BIST.
+     - ``test=mbist`` from idle, on RTL and the final netlist
+     - not run yet
+   * - R8
+     - ``core_rst_n`` falls after an AW is accepted and before its W. The
+       slave pairs the next data with the old address, old responses drive
+       the outstanding count below zero, and a NACK packet is left without
+       ``tlast``.
+     - serious
+     - ``core_rst_n`` is the AXI reset of the host, link and NACK
+       interfaces, so the MACs and interconnect reset with it. The response
+       count never goes below zero.
+     - ``test=resets``, ``core_rst_n`` alone in mid-traffic with the bus
+       models reset and a transfer in the first cycle after
+     - not run yet
+   * - R9
+     - The first top outline of 5.51 mm2, less 4.00 mm2 of partitions and
+       0.40 mm2 of macros, leaves 1.11 mm2 for 0.29 mm2 of cells, 26%.
+     - serious
+     - The outline follows from the synthesized top area at 54%. The band is
+       only as tall as its macros and rows, and the strip is sized by
+       routing demand.
+     - utilization script at the first placement and on the final layout
+     - not run yet
+   * - R10
+     - About 344 nets a partition put 688 nets north of the band and about
+       800 south of it, against 670 vertical tracks in a 150 um strip.
+     - serious
+     - A narrow partition interface of about 140 nets (words packed in the
+       top, a byte-wide register bus, ranges in 16-bit beats). Register and
+       test logic at the strip's south end.
+     - top global route, overflow and congestion map
+     - not run yet
+   * - R11
+     - TopMetal2 is horizontal and the only top layer over the partitions.
+       TopMetal1 in the strip alone drops about 17.5 mV (1.46%) at the
+       centre against a share of 0.64%.
+     - serious
+     - The partitions' TopMetal1 straps (at least 100 um a rail, full
+       height, aligned in all four) feed the column north-south. The top's
+       TopMetal2 joins them, and the top's grid model includes them.
+     - sign-off IR at both levels; IR script summing both levels at 1.25
+       times full load; current-density script
+     - not run yet
+   * - R12
+     - The latency count skipped the payload buffer's read register.
+     - minor
+     - Words leave the partition from that register and are packed in the
+       top. The count is 10 cycles.
+     - ``test=latency`` and its goal of 12 cycles
+     - not run yet
+   * - R13
+     - Commits do not wait for the host write, and an error response leaves
+       its packet marked received.
+     - minor
+     - Head is defined as handed to the host port. The first error response
+       is latched with its link and stream.
+     - ``test=errors`` with injected error responses
+     - not run yet
+   * - R14
+     - A packet that ends early had no end mark toward the top.
+     - minor
+     - ``word_`` carries ``last`` and ``abort``.
+     - ``test=errors`` with an early ``tlast``
+     - not run yet
+   * - R15
+     - A descriptor written as two 32-bit halves can be used half updated.
+     - minor
+     - The low half is staged, and both copies are written with the high
+       half.
+     - ``test=registers``
+     - not run yet
+   * - S1
+     - Head 1000, highest 999, base 960. Packets 1000 to 1511 are lost.
+       1512 is beyond the window and dropped, highest stays at 999, and the
+       scanner sees no gap. The stream stops with no NACK.
+     - serious
+     - A good header beyond the window raises highest without a commit. The
+       scanner stops at the lower of highest and base + 511.
+     - message model; ``test=loss``
+     - not run yet
+   * - S2
+     - A packet gets its good verdict at edge 8, then the MAC pauses and its
+       ``tlast`` comes at edge 256. Meanwhile the stream is restarted and its
+       bitmap cleared. The commit then sets bit 100 and highest 100 in the
+       new window, so the new packet 100 is dropped as a duplicate and lost.
+     - serious
+     - A restart cancels every commit of that stream that is being received,
+       waiting for its verdict or queued.
+     - pipeline model; ``test=restart``
+     - not run yet
+   * - S3
+     - Lookups are done and the host port stalls. Software disables the
+       descriptor and reuses the pages, and up to 128 beats then land in
+       memory that belongs to something else.
+     - serious
+     - A ``BUSY`` flag per stream from descriptor lookup to the last write
+       response or discard. Software waits for it to read 0 after disabling
+       a descriptor before reusing the buffer.
+     - ``test=registers``
+     - not run yet
+   * - S4
+     - At the partition's 24.6 um2 a cell, 11,600 top cells need about
+       285,000 um2, and 54% allows 528,000 um2 outside macros and
+       partitions. A 120 um strip takes 319,000 and the channels 92,000,
+       leaving 117,000 in the band.
+     - serious
+     - The strip is planned as logic area (link ports, range collector,
+       register fabric) and the channels are narrowed. The outline follows
+       from the synthesized area.
+     - utilization script at the top's placement
+     - not run yet
