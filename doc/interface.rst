@@ -4,7 +4,7 @@ Cordonbleu-RUDP interface
 This document gives everything that is seen at the ports and registers of
 ``rudp_top`` and at the boundary of the ``rudp_link`` partition, fully enough
 to write a testbench from. Sizes and the reasons behind them are in the
-Cordonbleu-RUDP specification (doc/specification.rst).
+Cordonbleu-RUDP specification.
 
 Clocks and resets
 -----------------
@@ -24,14 +24,19 @@ the MACs and the host interconnect must be reset with it.
 
 Minimum reset lengths are:
 
-============== ===================== =========================================
-Reset          Minimum assertion     What it must cover
-============== ===================== =========================================
-``core_rst_n`` 16 ``core_clk`` cycles two synchronizer stages and the one-cycle
-                                     partition release, with margin
-``reg_rst_n``  32 ``reg_clk`` cycles a register access that the core side has
-                                     already started (at most 100 core cycles)
-============== ===================== =========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum assertion
+     - What it must cover
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - two synchronizer stages and the one-cycle partition release, with margin
+   * - ``reg_rst_n``
+     - 32 ``reg_clk`` cycles
+     - a register access that the core side has already started (at most 100
+       core cycles)
 
 A reset of one domain alone behaves as follows.
 
@@ -43,10 +48,12 @@ A reset of one domain alone behaves as follows.
   ``linkN_tready`` stays low until the sweep ends. A register access that was
   in progress in the reg domain is performed once the core domain is out of
   reset, and table accesses wait for the sweep, so the access completes with
-  post-reset contents.
+  post-reset contents. A table access counts as started only once the sweep
+  has ended.
 * ``reg_rst_n`` alone clears the register port. The access in progress is
   abandoned and ``cfg_ack`` goes low. If the core side has already started the
-  access it finishes it (a write takes effect), otherwise it drops it. Either
+  access it finishes it (a write takes effect), otherwise it drops it. An
+  access that still waits for the initialization sweep has not started. Either
   way the core side is idle again within the minimum ``reg_rst_n`` length, so
   the first access after the release is served normally.
 * Both together act as both of the above.
@@ -319,7 +326,7 @@ Address          Name                    Type Contents
 0x0404 + 8*st    ``DESC_HIGH[st]``       RW   bits 3:0 base[47:44], 24:4 size in
                                               4 KiB pages, 30 NACK enable,
                                               31 enable; a write commits
-0x1000 + 0x1000*N Link N registers        --   below, at offset ``addr[11:0]``
+0x1000*(N+1)     Link N registers        --   below, at offset ``addr[11:0]``
 ================ ======================= ==== ====================================
 
 Counters are 32 bits, count from reset and wrap.
@@ -344,7 +351,7 @@ Offset   Name                    Type Contents
 0x02C    ``BEYOND_WINDOW``       RO
 0x030    ``LENGTH_ERRORS``       RO   early or late ``tlast``
 0x034    ``REJECTED``            RO   bad verdict from the top
-0x038    ``RANGES_FOUND``            RO   runs that took a pending entry
+0x038    ``RANGES_FOUND``        RO   runs that took a pending entry
 0x03C    ``RANGES_SENT``         RO   entries taken by the top
 0x040    ``RANGES_LOST``         RO   runs lost with every entry in use
 ======== ======================= ==== ==========================================
