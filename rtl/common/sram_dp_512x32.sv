@@ -1,3 +1,4 @@
+// Two-port memory, 512 words of 32 bits
 module sram_dp_512x32 (
   input  logic        clk,
   input  logic        a_en,
@@ -26,4 +27,42 @@ module sram_dp_512x32 (
   input  logic [31:0] bist_b_wdata,
   input  logic [31:0] bist_b_wmask
 );
+
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (a_en),
+    .A_WEN       (a_we),
+    .A_REN       (a_en & ~a_we),
+    .A_ADDR      (a_addr),
+    .A_DIN       (a_wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (a_rdata),
+    .A_BM        (a_wmask),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_a_men),
+    .A_BIST_WEN  (bist_a_wen),
+    .A_BIST_REN  (bist_a_ren),
+    .A_BIST_ADDR (bist_a_addr),
+    .A_BIST_DIN  (bist_a_wdata),
+    .A_BIST_BM   (bist_a_wmask),
+    .B_CLK       (clk),
+    .B_MEN       (b_en),
+    .B_WEN       (b_we),
+    .B_REN       (b_en & ~b_we),
+    .B_ADDR      (b_addr),
+    .B_DIN       (b_wdata),
+    .B_DLY       (1'b1),
+    .B_DOUT      (b_rdata),
+    .B_BM        (b_wmask),
+    .B_BIST_CLK  (clk),
+    .B_BIST_EN   (bist_en),
+    .B_BIST_MEN  (bist_b_men),
+    .B_BIST_WEN  (bist_b_wen),
+    .B_BIST_REN  (bist_b_ren),
+    .B_BIST_ADDR (bist_b_addr),
+    .B_BIST_DIN  (bist_b_wdata),
+    .B_BIST_BM   (bist_b_wmask)
+  );
+
 endmodule

@@ -1,3 +1,4 @@
+// Two-stage synchronizer for one level signal
 module sync_bit #(
   parameter logic RESET_VALUE = 1'b0
 ) (
@@ -6,4 +7,17 @@ module sync_bit #(
   input  logic d,
   output logic q
 );
+
+  logic meta;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta <= RESET_VALUE;
+      q    <= RESET_VALUE;
+    end else begin
+      meta <= d;
+      q    <= meta;
+    end
+  end
+
 endmodule
