@@ -1,0 +1,50 @@
+#!/bin/sh
+# Proves a layout netlist equal to the RTL with eqcheck, scan held off.
+# eqcheck refuses paths through symbolic links and inputs in its working folder, so the run takes
+# the real path of the build folder and keeps its inputs one folder below.
+set -e
+top=$1; out=$2; netlist=$3; macros=$4; shift 4
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+run=$(realpath "$out")/equivalence
+rm -rf "$run"
+mkdir -p "$run/in"
+
+libs=""
+for macro in $macros; do libs="$libs --lib $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib"; done
+gatesyn ref --top "$top" --lib "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" $libs \
+    --remove-port scan_out --findings "$run/in/findings.txt" -o "$run/in/ref.v" "$@" > "$run/ref.log" 2>&1 \
+    || { tail -20 "$run/ref.log"; exit 1; }
+
+# The chains' outputs exist only in the layout, so they leave the copy as they left the reference.
+python3 - "$netlist" "$run/in/net.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r'\n\s*scan_out,', '', text, count=1)
+text = re.sub(r'output (\[\d+:\d+\] )?scan_out;', r'wire \1scan_out;', text, count=1)
+open(sys.argv[2], 'w').write(text)
+PY
+cp -r "$(dirname "$netlist")/synth/stages" "$run/in/stages"
+
+srams=""
+for macro in $macros; do srams="$srams, '$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib'"; done
+cat > "$run/job.yaml" <<JOB
+input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: ['$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib'$srams]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['core_clk']
+constants: {scan_en: 0, test_mode: 0}
+hints: ['in/stages']
+threads: 4
+budget_wall_s: 1800
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+JOB
+cd "$run"
+eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$?
+tail -5 run.log
+[ "$status" -eq 0 ] || { echo "equivalence: eqcheck exit $status"; exit 1; }
+echo "equivalence: proved"

@@ -1,0 +1,45 @@
+# How the flow runs its tools: synthesis (gatesyn), place and route (laypnr), simulation (poppy)
+# and equivalence (eqcheck). The Makefile names only the variables and functions below.
+
+THREADS := 4
+KIT := $(PDK_ROOT)/ihp-sg13g2
+KIT_CELLS := $(KIT)/libs.ref/sg13g2_stdcell
+KIT_SRAMS := $(KIT)/libs.ref/sg13g2_sram
+
+SYNTH := gatesyn
+PNR := laypnr -threads $(THREADS) -exit
+SIM := poppy
+EQUIV := eqcheck
+
+# Cells that synthesis must not pick: the hold-only delay cells and the gate without a test enable.
+SYNTH_DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+SYNTH_CLOCK_GATE := sg13g2_slgcp_1
+
+tool_versions = $(SYNTH) --version; laypnr -version; $(SIM) --version; $(EQUIV) --version
+
+# $(call synthesize,LEVEL): $(LEVEL)_top, _rtl, _include, _synth_sdc, _macros and _out name the design.
+define synthesize
+	@mkdir -p $($(1)_out)/synth
+	SYNTH_TOP=$($(1)_top) SYNTH_OUT=$($(1)_out)/synth SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$($(1)_macros),$(KIT_SRAMS)/lib/$(m)_slow_1p08V_125C.lib)" \
+	SYNTH_TECH_LEF=$(KIT_CELLS)/lef/sg13g2_tech.lef \
+	SYNTH_LEFS="$(KIT_CELLS)/lef/sg13g2_stdcell.lef $(foreach m,$($(1)_macros),$(KIT_SRAMS)/lef/$(m).lef)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+	SYNTH_INCLUDE="$($(1)_include)" SYNTH_RTL="$($(1)_rtl)" SYNTH_SDC="$($(1)_synth_sdc)" \
+	$(SYNTH) tools/synth.tcl > $($(1)_out)/synth/synth.log 2>&1 || { tail -30 $($(1)_out)/synth/synth.log; exit 1; }
+	tools/hooks/check_log.sh $($(1)_out)/synth/synth.log
+	cp $($(1)_out)/synth/synth.v $($(1)_out)/synth.v
+endef
+
+# $(call layout,LEVEL,SCRIPT,STAGE,LOG)
+define layout
+	@mkdir -p $($(1)_out)/logs
+	FLOW_OUT=$($(1)_out) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$($(1)_out)/synth.v FLOW_STAGE=$(3) \
+	$(PNR) $(2) > $($(1)_out)/logs/$(4).log 2>&1 || { tail -40 $($(1)_out)/logs/$(4).log; exit 1; }
+	tools/hooks/check_log.sh $($(1)_out)/logs/$(4).log
+endef
+
+# $(call equivalence,LEVEL,NETLIST): the netlist against the RTL, scan held off
+define equivalence
+	tools/hooks/equivalence.sh $($(1)_top) $($(1)_out) $(2) "$($(1)_macros)" $($(1)_rtl)
+endef
