@@ -5,6 +5,7 @@ THREADS := 4
 KIT := $(PDK_ROOT)/ihp-sg13g2
 KIT_CELLS := $(KIT)/libs.ref/sg13g2_stdcell
 KIT_SRAMS := $(KIT)/libs.ref/sg13g2_sram
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 SYNTH := gatesyn
 PNR := laypnr -threads $(THREADS) -exit
@@ -22,8 +23,8 @@ define synthesize
 	@mkdir -p $($(1)_out)/synth
 	SYNTH_TOP=$($(1)_top) SYNTH_OUT=$($(1)_out)/synth SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$($(1)_macros),$(KIT_SRAMS)/lib/$(m)_slow_1p08V_125C.lib)" \
-	SYNTH_TECH_LEF=$(KIT_CELLS)/lef/sg13g2_tech.lef \
-	SYNTH_LEFS="$(KIT_CELLS)/lef/sg13g2_stdcell.lef $(foreach m,$($(1)_macros),$(KIT_SRAMS)/lef/$(m).lef)" \
+	SYNTH_TECH_LEF=$(KIT_PLATFORM)/lef/sg13g2_tech.lef \
+	SYNTH_LEFS="$(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach m,$($(1)_macros),$(firstword $(wildcard $(KIT_PLATFORM)/lef/$(m).lef) $(KIT_SRAMS)/lef/$(m).lef))" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
 	SYNTH_INCLUDE="$($(1)_include)" SYNTH_RTL="$($(1)_rtl)" SYNTH_SDC="$($(1)_synth_sdc)" \
 	$(SYNTH) tools/synth.tcl > $($(1)_out)/synth/synth.log 2>&1 || { tail -30 $($(1)_out)/synth/synth.log; exit 1; }

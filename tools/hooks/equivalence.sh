@@ -28,7 +28,9 @@ cp -r "$(dirname "$netlist")/synth/stages" "$run/in/stages"
 srams=""
 for macro in $macros; do srams="$srams, '$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib'"; done
 cat > "$run/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: ['$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib'$srams]
