@@ -1,0 +1,76 @@
+# Stage reports and the checks that stop the flow
+
+proc report_stage {name} {
+    set file $::flow_out/reports/$name.rpt
+    set out [open $file w]
+    puts $out "stage $name"
+    puts $out "worst setup slack [format %.3f [sta::worst_slack -max]]"
+    puts $out "total negative setup slack [format %.3f [sta::total_negative_slack -max]]"
+    puts $out "instances [llength [[ord::get_db_block] getInsts]]"
+    close $out
+    report_design_area
+    report_worst_slack -max
+    report_tns
+    report_checks -path_delay max -group_path_count 10 -format end > $::flow_out/reports/$name.ends.rpt
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $::flow_out/reports/$name.paths.rpt
+}
+
+# Every endpoint must be timed, every supply pin connected and every macro legal before the flow
+# goes on. A constraint that matches nothing is caught by the run's log check.
+# Before detailed placement the cells are off their rows, so the grid is checked as at the floorplan.
+proc check_flow_rules {{timing 1} {legal 0}} {
+    set failures {}
+
+    if {$timing} {
+        with_output_to_variable text {
+            check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock -generated_clocks
+        }
+        set lines [lsearch -all -inline -regexp [split $text "\n"] {\S}]
+        if {[llength $lines]} {
+            puts $text
+            lappend failures "check_setup reports [llength $lines] lines"
+        }
+    }
+
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+            }
+        }
+    }
+
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend failures "macro [$inst getName] lies outside the core"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend failures "macro [$inst getName] is not fixed"
+        }
+        foreach other [$block getInsts] {
+            if {$other eq $inst || ![[$other getMaster] isBlock]} continue
+            set obox [$other getBBox]
+            if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
+                [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+                lappend failures "macro [$inst getName] overlaps [$other getName]"
+            }
+        }
+    }
+
+    foreach net {VDD VSS} {
+        set option [expr {$legal ? {} : {-floorplanning}}]
+        if {[catch {check_power_grid -net $net {*}$option} message]} { lappend failures "$net grid: $message" }
+    }
+
+    if {[llength $failures]} {
+        foreach failure $failures { puts "FLOW RULE: $failure" }
+        error "[llength $failures] flow rule failures"
+    }
+    puts "flow rules: all endpoints constrained, supplies connected, macros legal"
+}

@@ -1,0 +1,65 @@
+# rudp_link clock tree and post-tree repair
+
+source flow/lib/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/report.tcl
+source flow/rudp_link/setup.tcl
+
+load_stage 3_place {slow fast}
+estimate_parasitics -placement
+
+# root gate
+# The partition's root gate is the clock gate on the clock port that drives the most registers.
+# It goes next to the core_clk pin, so the tree starts behind it and the always-on part stays short.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm core_clk] getNet]
+set root ""
+set widest 0
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || [$inst findITerm GCLK] eq "NULL"} continue
+    set loads [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+    if {$loads > $widest} {
+        set root $inst
+        set widest $loads
+    }
+}
+if {$root ne ""} {
+    set pin [lindex [[$block findBTerm core_clk] getBPins] 0]
+    set box [$pin getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set width [[$root getMaster] getWidth]
+    $root setLocation [expr {[$box xMin] - $width - 10 * $dbu}] [$box yMin]
+    $root setPlacementStatus PLACED
+    detailed_placement
+    $root setPlacementStatus FIRM
+    puts "clock: root gate [$root getName] at the core_clk pin, driving $widest pins"
+}
+
+# tree
+# The kit's fanout limit of 8 binds the tree too, so leaves are clustered by 8.
+set_wire_rc -clock -layer Metal4
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100
+repair_clock_nets
+detailed_placement
+
+# Port budgets follow the built tree, so the constraints are read again behind it.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::flow_sdc
+estimate_parasitics -placement
+
+# repair
+# Hold into the SRAMs' pins needs a margin of 0.1 ns to survive extraction.
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+check_flow_rules 1 1
+report_clock_skew
+report_stage 4_cts
+save_stage 4_cts

@@ -1,0 +1,37 @@
+# rudp_link placement: global placement with pins and scan chains, then repair and detailed placement
+
+source flow/lib/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/report.tcl
+source flow/lib/scan.tcl
+source flow/rudp_link/setup.tcl
+
+if {$::env(FLOW_STAGE) eq "global"} {
+    load_stage 1_floorplan slow
+
+    # A first placement without the pins' pull gives the pins their places, and the chains their
+    # order; the second placement then sees both.
+    global_placement -skip_io -density $::place_density
+    source flow/rudp_link/pins.tcl
+    place_pins -hor_layers $::pin_layer -ver_layers Metal2
+    stitch_scan_chains
+
+    global_placement -timing_driven -density $::place_density
+    estimate_parasitics -placement
+    check_flow_rules
+    report_stage 2_global_place
+    save_stage 2_global_place
+} else {
+    load_stage 2_global_place slow
+    estimate_parasitics -placement
+
+    # The scan enable and every other high-fanout net get their buffer trees here.
+    repair_design
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+    estimate_parasitics -placement
+    check_flow_rules 1 1
+    report_stage 3_place
+    save_stage 3_place
+}

@@ -1,0 +1,69 @@
+# rudp_link routing: global route, repair, decap, antennas and detailed route
+
+source flow/lib/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/report.tcl
+source flow/rudp_link/setup.tcl
+
+load_stage 4_cts {slow fast}
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::flow_sdc
+
+# global route
+# Crowding Metal2 slows the router most, so it keeps the most room there.
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_report_file $::flow_out/reports/congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# decap
+# Decap goes in before detailed routing, so the router sees it, at 5% of the cell area.
+set decap_area 0.0
+set cell_area 0.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set decap [[ord::get_db] findMaster sg13g2_decap_8]
+set decap_cell [expr {double([$decap getWidth]) * [$decap getHeight] / $dbu / $dbu}]
+set decap_count [expr {int(ceil(0.05 * $cell_area / $decap_cell))}]
+set placed 0
+filler_placement sg13g2_decap_8
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_decap_8"} continue
+    if {[incr placed] > $decap_count} { odb::dbInst_destroy $inst }
+}
+global_connect
+puts "route: [expr {min($placed, $decap_count)}] decap cells of 8 sites"
+
+# antennas
+repair_antennas -ratio_margin 30
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# detailed route
+detailed_route -output_drc $::flow_out/reports/route_drc.rpt -bottom_routing_layer Metal1 \
+    -top_routing_layer Metal5 -droute_end_iter 64
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_antennas
+check_placement -verbose
+
+extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+check_flow_rules 1 1
+report_stage 5_route
+save_stage 5_route
