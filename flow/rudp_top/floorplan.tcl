@@ -1,0 +1,175 @@
+# rudp_top floorplan: outline, partitions, macros, pins, scan flops and power grid
+
+source flow/lib/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/report.tcl
+source flow/lib/scan.tcl
+source flow/rudp_top/setup.tcl
+
+read_physical
+read_lef $::partition_views/$::partition_master.lef
+read_timing slow
+read_partition_views slow
+read_verilog $::env(FLOW_NETLIST)
+link_design $::design
+read_constraints
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+
+proc instances_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found [list [$inst getName] $inst] }
+    }
+    lmap item [lsort -index 0 $found] { lindex $item 1 }
+}
+
+# measured sizes
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [$master getName]
+    if {[dict exists $::scan_masters $name]} { set master [$db findMaster [dict get $::scan_masters $name]] }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+set partitions [instances_of $::partition_master]
+set queues [instances_of $::queue_master]
+set descriptors [instances_of $::descriptor_master]
+if {[llength $partitions] != 4 || [llength $queues] != 2 || [llength $descriptors] != 2} {
+    error "expected 4 partitions, 2 range queue and 2 descriptor macros"
+}
+set part_master [[lindex $partitions 0] getMaster]
+set part_width [microns [$part_master getWidth]]
+set part_height [microns [$part_master getHeight]]
+set queue_width [microns [[[lindex $queues 0] getMaster] getWidth]]
+set queue_height [microns [[[lindex $queues 0] getMaster] getHeight]]
+set desc_width [microns [[[lindex $descriptors 0] getMaster] getWidth]]
+set desc_height [microns [[[lindex $descriptors 0] getMaster] getHeight]]
+set blocked_area [expr {4 * $part_width * $part_height + 2 * $queue_width * $queue_height + 2 * $desc_width * $desc_height}]
+
+# routing demand
+# Every partition net that leaves by the east edge reaches top logic through the strip. Beside
+# the band the strip carries the nets of both partitions on that side.
+set part_nets 0
+foreach iterm [[lindex $partitions 0] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[string match link_* [[$iterm getMTerm] getName]]} continue
+    incr part_nets
+}
+set east_ports 0
+foreach bterm [$block getBTerms] {
+    foreach pattern $::east_pins { if {[string match $pattern [$bterm getName]]} { incr east_ports; break } }
+}
+
+proc tracks_per_micron {layers} {
+    set tech [[ord::get_db] getTech]
+    set sum 0.0
+    foreach name $layers { set sum [expr {$sum + 1.0 / [microns [[$tech findLayer $name] getPitch]]}] }
+    return $sum
+}
+set strip_route [expr {2 * $part_nets / ([tracks_per_micron $::strip_layers] * $::route_share)}]
+set band_route [expr {$east_ports / ([tracks_per_micron $::band_layers] * $::route_share)}]
+
+# outline
+# The band is as tall as its two macro rows and the channel between their pin edges, which must
+# carry the host bus to the east edge. The strip and channels then take the rest of the free area
+# that the cells need at the target utilization: first the strip, never narrower than its routing
+# demand, then the channels, narrowed from 30 um toward 10 um if the strip alone gives too much.
+set row_height 3.78
+set site_width 0.48
+set band_channel [expr {max($::band_channel_min, $band_route)}]
+set band_height [expr {2 * $::partition_halo + $queue_height + $band_channel + $desc_height}]
+set band_height [expr {ceil($band_height / $row_height) * $row_height}]
+set free_area [expr {$cell_area * $::area_growth / $::target_utilization}]
+set needed [expr {$free_area + $blocked_area}]
+
+set channel $::channel_max
+set column_height [expr {4 * $part_height + 2 * $channel + $band_height}]
+set strip_width [expr {$needed / $column_height - $part_width}]
+if {$strip_width < $strip_route} {
+    set strip_width $strip_route
+    set channel [expr {($needed / ($part_width + $strip_width) - 4 * $part_height - $band_height) / 2}]
+    set channel [expr {min($::channel_max, max($::channel_min, $channel))}]
+}
+set desc_row [expr {2 * $desc_width + 3 * $::macro_halo_x}]
+set core_width [expr {max($part_width + $strip_width, $desc_row)}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set channel [expr {ceil($channel / $row_height) * $row_height}]
+set part_rows [expr {ceil($part_height / $row_height) * $row_height}]
+set core_height [expr {4 * $part_rows + 2 * $channel + $band_height}]
+set core_area [expr {$core_width * $core_height}]
+set expected [expr {100.0 * $cell_area * $::area_growth / ($core_area - $blocked_area)}]
+puts [format "floorplan: cells %.0f um2 (%.0f um2 after growth), partitions and macros %.0f um2" \
+    $cell_area [expr {$cell_area * $::area_growth}] $blocked_area]
+puts [format "floorplan: %d east nets a partition, strip routing needs %.1f um, band channel %.1f um for %d ports" \
+    $part_nets $strip_route $band_channel $east_ports]
+puts [format "floorplan: strip %.1f um, channels %.2f um, band %.2f um, core %.2f x %.2f um, expected utilization %.1f%%" \
+    [expr {$core_width - $part_width}] $channel $band_height $core_width $core_height $expected]
+if {abs($expected - 100.0 * $::target_utilization) > 1.0} {
+    utl::warn FLW 1 [format "expected utilization %.1f%% misses the target by more than one point" $expected]
+}
+
+set die_width [expr {$core_width + 2 * $::core_margin_x}]
+set die_height [expr {$core_height + 2 * $::core_margin_y}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $::core_margin_x $::core_margin_y [expr {$die_width - $::core_margin_x}] [expr {$die_height - $::core_margin_y}]]
+make_signal_tracks
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
+
+# partitions
+# One column on the west edge, u_link0 at the north and u_link3 at the south, all in R0 so that
+# their TopMetal1 straps line up. Each partition's rows start on the row grid.
+proc place_block {inst x y orient} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu / 5) * 5}] [expr {round($y * $dbu / 5) * 5}]
+    $inst setPlacementStatus FIRM
+}
+
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set band_bottom [expr {$core_bottom + 2 * $part_rows + $channel}]
+set band_top [expr {$band_bottom + $band_height}]
+set part_y [list \
+    [expr {$band_top + $part_rows + $channel}] \
+    $band_top \
+    [expr {$core_bottom + $part_rows + $channel}] \
+    $core_bottom]
+foreach inst $partitions y $part_y { place_block $inst $core_left $y R0 }
+
+# band macros
+# The range queue takes the band's north side, pins south, at its west end beside the NACK pins.
+# The descriptor copies take the south side, pins north, at its east end beside the strip's link
+# ports. Both pin edges face the channel where the band's logic sits.
+set queue_y [expr {$band_top - $::partition_halo - $queue_height}]
+place_block [lindex $queues 0] $core_left $queue_y R0
+place_block [lindex $queues 1] [expr {$core_left + $queue_width + $::macro_halo_x}] $queue_y R0
+set desc_y [expr {$band_bottom + $::partition_halo}]
+place_block [lindex $descriptors 1] [expr {$core_right - $desc_width}] $desc_y MX
+place_block [lindex $descriptors 0] [expr {$core_right - 2 * $desc_width - $::macro_halo_x}] $desc_y MX
+
+cut_rows -halo_width_x $::macro_halo_x -halo_width_y $::macro_halo_y -row_min_width 20
+
+source flow/rudp_top/pins.tcl
+place_pins -hor_layers $::pin_layer -ver_layers $::south_pin_layers
+
+# scan flops and clock gate test enables
+swap_scan_flops
+tie_gate_test_enables
+
+source flow/rudp_top/grid.tcl
+
+check_flow_rules 0
+report_stage 1_floorplan
+save_stage 1_floorplan

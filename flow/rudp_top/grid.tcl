@@ -1,0 +1,192 @@
+# rudp_top power grid
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# partition straps
+# The partitions' TopMetal1 straps are the column's north-south feeders. We read their places from
+# the abstract and continue them with the top's own TopMetal1 at the same x, across the channels,
+# the band and the margins, so that the column has unbroken straps from edge to edge.
+set grid_block [ord::get_db_block]
+set grid_dbu [$grid_block getDbUnitsPerMicron]
+set strap_x {}
+foreach net {VDD VSS} {
+    set lefts {}
+    foreach mpin [[$part_master findMTerm $net] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+            lappend lefts [$box xMin]
+            set strap_width [expr {([$box xMax] - [$box xMin]) / double($grid_dbu)}]
+        }
+    }
+    dict set strap_x $net [lsort -integer $lefts]
+}
+set part_x [expr {[lindex [[lindex $partitions 0] getLocation] 0] / double($grid_dbu)}]
+set vdd_x [dict get $strap_x VDD]
+set vss_x [dict get $strap_x VSS]
+set strap_pitch [expr {([lindex $vdd_x 1] - [lindex $vdd_x 0]) / double($grid_dbu)}]
+set strap_spacing [expr {([lindex $vss_x 0] - [lindex $vdd_x 0]) / double($grid_dbu) - $strap_width}]
+for {set k 1} {$k < [llength $vdd_x]} {incr k} {
+    if {abs(([lindex $vdd_x $k] - [lindex $vdd_x [expr {$k - 1}]]) / double($grid_dbu) - $strap_pitch) > 0.01} {
+        error "partition VDD straps are not evenly spaced"
+    }
+}
+# pdngen counts a strap's offset to its centre line, from the core's edge.
+set strap_offset [expr {fmod([lindex $vdd_x 0] / double($grid_dbu) + $part_x - $core_left + $strap_width / 2, $strap_pitch)}]
+puts [format "grid: partition TopMetal1 straps %.2f um wide, VSS %.2f um after VDD, pitch %.2f um, first VDD at %.2f um" \
+    $strap_width [expr {$strap_width + $strap_spacing}] $strap_pitch [expr {[lindex $vdd_x 0] / double($grid_dbu)}]]
+
+# core grid
+# TopMetal2 runs east-west over everything in pairs of 10 um lines, 10 um apart, which keeps the
+# 5 um that the kit asks between wide TopMetal2 lines running side by side.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset $strap_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width $::tm2_width -spacing $::tm2_spacing -pitch $::tm2_pitch \
+    -offset $::tm2_offset
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 6
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# partitions
+# A partition's supply pins are its TopMetal1 straps, joined from TopMetal2 where they cross.
+define_pdn_grid -name partition -macro -cells $::partition_master -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# SRAMs
+# Their VDD!, VDDARRAY! and VSS! pins run upright on Metal4 along the pin edge. Metal5 straps over
+# each macro cross them and join the TopMetal1 straps above.
+define_pdn_grid -name sram -macro -cells $::macro_masters -voltage_domains CORE \
+    -halo [list $::macro_halo_x $::macro_halo_y] -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 6.0 -pitch 16.0 -offset 2.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# column straps
+# pdngen keeps the top's TopMetal1 clear of the partitions' own straps. We join each strap to the
+# next with TopMetal1 of its width across the channels, the band and the margins, overlapping the
+# partition's strap by 1 um, and drop a via wherever TopMetal2 of the same net crosses a join.
+proc supply_wire {net} {
+    set found [lindex [$net getSWires] 0]
+    if {$found eq ""} { set found [odb::dbSWire_create $net ROUTED] }
+    return $found
+}
+
+proc via_between {bottom top width height} {
+    foreach via [[ord::get_db_block] getVias] {
+        set box [$via getBBox]
+        if {[[$via getBottomLayer] getName] eq $bottom && [[$via getTopLayer] getName] eq $top &&
+            [$box getDX] == $width && [$box getDY] == $height} { return $via }
+    }
+    error "no $bottom to $top via of [expr {$width / 1000.0}] x [expr {$height / 1000.0}] um in the grid"
+}
+
+set tm1 [$tech findLayer TopMetal1]
+set tm2 [$tech findLayer TopMetal2]
+set die [$grid_block getDieArea]
+set overlap [expr {round(1.0 * $grid_dbu)}]
+set width_dbu [expr {round($strap_width * $grid_dbu)}]
+set tm2_dbu [expr {round($::tm2_width * $grid_dbu)}]
+set cross_via [via_between TopMetal1 TopMetal2 $width_dbu $tm2_dbu]
+
+set edges [list [$die yMin]]
+foreach inst [lreverse $partitions] {
+    set box [$inst getBBox]
+    lappend edges [expr {[$box yMin] + $overlap}] [expr {[$box yMax] - $overlap}]
+}
+lappend edges [$die yMax]
+set part_left [lindex [[lindex $partitions 0] getLocation] 0]
+set joins 0
+set join_vias 0
+foreach name {VDD VSS} {
+    set net [$grid_block findNet $name]
+    set wire [supply_wire $net]
+    set crossings {}
+    set vias {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                if {[[[$box getBlockVia] getTopLayer] getName] eq "TopMetal2"} { lappend vias [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] }
+            } elseif {[$box getTechLayer] eq $tm2} {
+                lappend crossings [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    foreach left [dict get $strap_x $name] {
+        set x0 [expr {$part_left + $left}]
+        set x1 [expr {$x0 + $width_dbu}]
+        set xc [expr {($x0 + $x1) / 2}]
+        foreach {y0 y1} $edges {
+            odb::dbSBox_create $wire $tm1 $x0 $y0 $x1 $y1 STRIPE
+            incr joins
+            foreach crossing $crossings {
+                lassign $crossing cx0 cx1 cy0 cy1
+                if {$cx0 > $x0 || $cx1 < $x1 || $cy0 < $y0 || $cy1 > $y1 || $cy1 - $cy0 != $tm2_dbu} continue
+                set yc [expr {($cy0 + $cy1) / 2}]
+                set taken 0
+                foreach via $vias {
+                    lassign $via vx0 vx1 vy0 vy1
+                    if {$vx0 < $xc && $xc < $vx1 && $vy0 < $yc && $yc < $vy1} { set taken 1 }
+                }
+                if {$taken} continue
+                odb::dbSBox_create $wire $cross_via $xc $yc STRIPE
+                incr join_vias
+            }
+        }
+    }
+}
+puts "grid: $joins TopMetal1 joins between partition straps, $join_vias vias to TopMetal2 on them"
+
+# supply taps
+# The chip grid lands on five taps a rail on TopMetal2, three on the north edge and two on the
+# south edge. Each tap covers the end of a column strap of its own net, where the join reaches the
+# die edge, and is a pin of the block.
+set tap_height [expr {round($::tap_height * $grid_dbu)}]
+set tap_via [via_between TopMetal1 TopMetal2 $width_dbu $tap_height]
+set taps {}
+foreach {name edge share} $::supply_taps {
+    set net [$grid_block findNet $name]
+    set wire [supply_wire $net]
+    set aim [expr {[$die xMin] + $share * [$die dx]}]
+    set best {}
+    foreach left [dict get $strap_x $name] {
+        set x0 [expr {$part_left + $left}]
+        if {$best eq "" || abs($x0 + $width_dbu / 2 - $aim) < abs($best + $width_dbu / 2 - $aim)} { set best $x0 }
+    }
+    set x0 [expr {$best - round($::tap_overhang * $grid_dbu)}]
+    set x1 [expr {$best + $width_dbu + round($::tap_overhang * $grid_dbu)}]
+    if {$edge eq "north"} {
+        set y0 [expr {[$die yMax] - $tap_height}]
+        set y1 [$die yMax]
+    } else {
+        set y0 [$die yMin]
+        set y1 [expr {[$die yMin] + $tap_height}]
+    }
+    odb::dbSBox_create $wire $tm2 $x0 $y0 $x1 $y1 STRIPE
+    odb::dbSBox_create $wire $tap_via [expr {$best + $width_dbu / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+    set bterm [$grid_block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $name]
+        $bterm setIoType INOUT
+        $bterm setSigType [$net getSigType]
+        $bterm setSpecial
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $tm2 $x0 $y0 $x1 $y1
+    $pin setPlacementStatus FIRM
+    lappend taps [list $name $edge [expr {($x0 + $x1) / 2.0 / $grid_dbu}] [expr {($y0 + $y1) / 2.0 / $grid_dbu}]]
+}
+set out [open $::flow_out/taps.txt w]
+foreach tap $taps {
+    puts $out [format "%s %s %.3f %.3f" {*}$tap]
+    puts [format "grid: %s tap on the %s edge at %.3f %.3f um" {*}$tap]
+}
+close $out

@@ -1,0 +1,109 @@
+# rudp_top: settings of the top's flow
+
+set ::design rudp_top
+set ::flow_sdc constraints/rudp_top/func.sdc
+set ::mode_sdcs {
+    func constraints/rudp_top/func.sdc
+    scan_shift constraints/rudp_top/scan_shift.sdc
+    scan_capture constraints/rudp_top/scan_capture.sdc
+    mbist constraints/rudp_top/mbist.sdc
+}
+
+# macros, by master
+set ::queue_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set ::descriptor_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set ::macro_masters [list $::queue_master $::descriptor_master]
+
+# partitions
+# The partition's abstract and timing views come from its own flow. Until they exist, FLOW_PARTITION_VIEWS
+# points at a folder with rudp_link.lef and rudp_link_CORNER.lib of the same outline and pins.
+set ::partition_master rudp_link
+set ::partition_views $::env(FLOW_PARTITION_VIEWS)
+set ::partitions {u_link0 u_link1 u_link2 u_link3}
+
+proc read_partition_views {corners} {
+    foreach corner $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        read_liberty {*}$option $::partition_views/${::partition_master}_$corner.lib
+    }
+}
+
+proc load_top_stage {name corners} {
+    read_timing $corners
+    read_partition_views $corners
+    read_db $::flow_out/$name.odb
+    read_constraints
+}
+
+# floorplan
+# The outline follows from the netlist (floorplan.tcl). Tree, repair and hold buffers add about
+# 15% to the synthesized and scan-swapped area.
+set ::target_utilization 0.54
+set ::area_growth 1.15
+set ::core_margin_x 9.6
+set ::core_margin_y 15.12
+set ::channel_max 30.0
+set ::channel_min 10.0
+set ::partition_halo 5.0
+set ::macro_halo_x 10.0
+set ::macro_halo_y 12.0
+set ::band_channel_min 60.0
+
+# Half of each layer's tracks is left for the strip's and band's own cells and the grid.
+set ::route_share 0.5
+set ::strip_layers {Metal2 Metal4 TopMetal1}
+set ::band_layers {Metal3 Metal5}
+
+# pins
+set ::link_pins {link*_*}
+set ::nack_pins {nack_*}
+set ::east_pins {host_* core_clk core_rst_n}
+set ::south_pins {cfg_* test_mode scan_en mbist_en scan_in* scan_out* mbist_done mbist_fail reg_clk reg_rst_n}
+set ::pin_layer Metal3
+set ::south_pin_layers {Metal2 Metal4}
+
+# routing layers
+set ::signal_layers Metal2-TopMetal1
+set ::clock_layers Metal3-Metal5
+
+# scan
+# Chains 16 to 18 shift on core_clk and chain 19 on reg_clk; 0 to 15 are the partitions'.
+set ::scan_enable scan_en
+set ::test_mode test_mode
+set ::scan_chain_domains {16 core_clk 17 core_clk 18 core_clk 19 reg_clk}
+
+# placement
+set ::place_density 0.62
+
+# clock tree
+set ::clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set ::clock_root_buffer sg13g2_buf_16
+set ::clock_leaf_fanout 8
+set ::clock_buffer_distance 100
+
+# power grid
+set ::tm2_width 10.0
+set ::tm2_spacing 10.0
+set ::tm2_pitch 60.0
+set ::tm2_offset 10.0
+set ::tap_height 10.0
+set ::tap_overhang 5.0
+set ::supply_taps {
+    VDD north 0.17 VSS north 0.21
+    VDD north 0.50 VSS north 0.54
+    VDD north 0.79 VSS north 0.83
+    VDD south 0.25 VSS south 0.29
+    VDD south 0.71 VSS south 0.75
+}
+set ::clock_max_skew 0.15
+set ::hold_margin 0.1
+
+# global route
+# Metal2 and Metal3 carry most pin access, so they keep more room in reserve than the upper layers.
+set ::route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# power estimate
+# Before the full-load workload runs on a netlist, a partition is counted as its planned cells at
+# the top's own average power a cell, plus its three macros. Data toggle once in five cycles.
+set ::partition_cells 14000
+set ::estimate_activity 0.2
