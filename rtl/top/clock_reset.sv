@@ -1,6 +1,6 @@
 // Reset synchronizers, the synchronized mbist_en and the top's root clock gates.
 // Each gate opens while its unit has work or a neighbour wakes it, and every
-// gate is open during memory BIST.
+// gate is open during reset and memory BIST.
 module clock_reset (
   input  logic       core_clk,
   input  logic       core_rst_n,
@@ -38,11 +38,13 @@ module clock_reset (
     .q     (mbist_sync)
   );
 
-  // root gates: link ports, host writer, NACK path, register fabric
+  // Root gates: link ports, host writer, NACK path, register fabric. They
+  // stay open during reset, so every register behind them sees clock edges
+  // while its reset is low, also where reset is low from the first instant.
   for (genvar g = 0; g < 4; g++) begin : g_gate
     clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (wake[g] | mbist_sync),
+      .enable      (wake[g] | mbist_sync | ~core_reset_n),
       .test_enable (test_mode),
       .gated_clk   (gated_clk[g])
     );
