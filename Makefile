@@ -20,6 +20,8 @@ help:
 	@echo "make cts-link       clock tree of rudp_link"
 	@echo "make route-link     routing of rudp_link"
 	@echo "make views-link     abstract and timing views of rudp_link"
+	@echo "make timing-modes-link rudp_link_check_stage=3_place   slow-corner slack in each mode"
+	@echo "make check-floorplan-faults-link   the floorplan check on a copy with planted faults"
 	@echo "make versions       tool versions"
 
 versions:
@@ -76,7 +78,7 @@ $$($(1)_out)/views/$(1).lef: $$($(1)_keys)/views
 
 .PHONY: synth-$$($(1)_short) floorplan-$$($(1)_short) global-place-$$($(1)_short) place-$$($(1)_short)
 .PHONY: cts-$$($(1)_short) route-$$($(1)_short) views-$$($(1)_short) check-floorplan-$$($(1)_short)
-.PHONY: equivalence-$$($(1)_short) early-$$($(1)_short) ci-$$($(1)_short)
+.PHONY: timing-modes-$$($(1)_short) equivalence-$$($(1)_short) early-$$($(1)_short) ci-$$($(1)_short) check-floorplan-faults-$$($(1)_short)
 synth-$$($(1)_short): $$($(1)_out)/synth.v
 floorplan-$$($(1)_short): $$($(1)_out)/1_floorplan.odb
 global-place-$$($(1)_short): $$($(1)_out)/2_global_place.odb
@@ -85,12 +87,28 @@ cts-$$($(1)_short): $$($(1)_out)/4_cts.odb
 route-$$($(1)_short): $$($(1)_out)/5_route.odb
 views-$$($(1)_short): $$($(1)_out)/views/$(1).lef
 
+# Setup slack of a saved stage in each mode at the slow corner, with the mode's own constraints
+timing-modes-$$($(1)_short): $$($(1)_out)/$$($(1)_check_stage).odb
+	for mode in func scan_shift scan_capture mbist; do \
+	FLOW_OUT=$$($(1)_out) FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_MODE=$$$$mode FLOW_STAGE=$$($(1)_check_stage) \
+	$(PNR) flow/lib/mode_timing.tcl > $$($(1)_out)/logs/timing_$$$$mode.log 2>&1 || exit 1; \
+	grep "^mode" $$($(1)_out)/logs/timing_$$$$mode.log; done
+
 # The floorplan and scan check reads the latest placement given, by default the global one.
 $(1)_check_stage ?= 2_global_place
 check-floorplan-$$($(1)_short): $$($(1)_out)/$$($(1)_check_stage).odb
 	FLOW_OUT=$$($(1)_out) FLOW_THREADS=$(THREADS) FLOW_LEVEL=$(1) FLOW_CHECK_STAGE=$$($(1)_check_stage) \
 	$(PNR) scripts/check_floorplan.tcl > $$($(1)_out)/logs/check_floorplan.log 2>&1; \
 	status=$$$$?; grep -E "^(check|floorplan|FAIL|PASS)" $$($(1)_out)/logs/check_floorplan.log; exit $$$$status
+
+# The same check on a copy with planted faults must fail.
+check-floorplan-faults-$$($(1)_short): $$($(1)_out)/3_place.odb
+	FLOW_OUT=$$($(1)_out) FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_CHECK_STAGE=3_place \
+	FLOW_CHECK_DB=$$($(1)_out)/faults.odb $(PNR) tests/cases/floorplan_faults.tcl > $$($(1)_out)/logs/faults.log 2>&1
+	FLOW_OUT=$$($(1)_out) FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_CHECK_STAGE=3_place \
+	FLOW_CHECK_DB=$$($(1)_out)/faults.odb $(PNR) scripts/check_floorplan.tcl > $$($(1)_out)/logs/check_faults.log 2>&1; \
+	status=$$$$?; grep -E "^(FAIL|check_floorplan)" $$($(1)_out)/logs/check_faults.log; \
+	if [ $$$$status -eq 0 ]; then echo "planted faults were not found"; exit 1; fi
 
 equivalence-$$($(1)_short): $$($(1)_out)/2_global_place.odb
 	$$(call equivalence,$(1),$$($(1)_out)/2_global_place.v)

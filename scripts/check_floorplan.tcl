@@ -71,7 +71,7 @@ foreach {master place} $expected {
     set at_east [expr {abs([$box xMax] - [$core xMax]) < 1000}]
     if {![set at_$vertical] || ![set at_$horizontal]} { fail "[$inst getName] ($master) is not in the $vertical-$horizontal corner" }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { fail "[$inst getName] is not fixed" }
-    puts "check macro [$inst getName]: $master $orient [format "(%.2f, %.2f)" [um [$box xMin]] [um [$box yMin]]]"
+    puts "check macro [$inst getName]: $master [$inst getOrient] [format "(%.2f, %.2f)" [um [$box xMin]] [um [$box yMin]]]"
 }
 set halo_x [expr {round($::macro_halo_x * $dbu) - 10}]
 set halo_y [expr {round($::macro_halo_y * $dbu) - 10}]
