@@ -91,16 +91,19 @@ set band_height [expr {ceil($band_height / $row_height) * $row_height}]
 set free_area [expr {$cell_area * $::area_growth / $::target_utilization}]
 set needed [expr {$free_area + $blocked_area}]
 
+# The descriptor row is wider than a partition and reaches into the strip, so the strip must also
+# leave the south partitions' nets their routing width beside it.
+set desc_row [expr {2 * $desc_width + 2 * $::macro_halo_x}]
+set strip_min [expr {max($strip_route, $desc_row + $strip_route - $part_width)}]
 set channel $::channel_max
 set column_height [expr {4 * $part_height + 2 * $channel + $band_height}]
 set strip_width [expr {$needed / $column_height - $part_width}]
-if {$strip_width < $strip_route} {
-    set strip_width $strip_route
+if {$strip_width < $strip_min} {
+    set strip_width $strip_min
     set channel [expr {($needed / ($part_width + $strip_width) - 4 * $part_height - $band_height) / 2}]
     set channel [expr {min($::channel_max, max($::channel_min, $channel))}]
 }
-set desc_row [expr {2 * $desc_width + 3 * $::macro_halo_x}]
-set core_width [expr {max($part_width + $strip_width, $desc_row)}]
+set core_width [expr {$part_width + $strip_width}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set channel [expr {ceil($channel / $row_height) * $row_height}]
 set part_rows [expr {ceil($part_height / $row_height) * $row_height}]
@@ -109,8 +112,8 @@ set core_area [expr {$core_width * $core_height}]
 set expected [expr {100.0 * $cell_area * $::area_growth / ($core_area - $blocked_area)}]
 puts [format "floorplan: cells %.0f um2 (%.0f um2 after growth), partitions and macros %.0f um2" \
     $cell_area [expr {$cell_area * $::area_growth}] $blocked_area]
-puts [format "floorplan: %d east nets a partition, strip routing needs %.1f um, band channel %.1f um for %d ports" \
-    $part_nets $strip_route $band_channel $east_ports]
+puts [format "floorplan: %d east nets a partition, strip routing needs %.1f um (%.1f um beside the descriptors), band channel %.1f um for %d ports" \
+    $part_nets $strip_route $strip_min $band_channel $east_ports]
 puts [format "floorplan: strip %.1f um, channels %.2f um, band %.2f um, core %.2f x %.2f um, expected utilization %.1f%%" \
     [expr {$core_width - $part_width}] $channel $band_height $core_width $core_height $expected]
 if {abs($expected - 100.0 * $::target_utilization) > 1.0} {
@@ -150,16 +153,23 @@ foreach inst $partitions y $part_y { place_block $inst $core_left $y R0 }
 
 # band macros
 # The range queue takes the band's north side, pins south, at its west end beside the NACK pins.
-# The descriptor copies take the south side, pins north, at its east end beside the strip's link
-# ports. Both pin edges face the channel where the band's logic sits.
+# The descriptor copies take the south side, pins north, also from the west end, so that the
+# strip keeps its width beside them. Both pin edges face the channel where the band's logic sits.
 set queue_y [expr {$band_top - $::partition_halo - $queue_height}]
 place_block [lindex $queues 0] $core_left $queue_y R0
 place_block [lindex $queues 1] [expr {$core_left + $queue_width + $::macro_halo_x}] $queue_y R0
 set desc_y [expr {$band_bottom + $::partition_halo}]
-place_block [lindex $descriptors 1] [expr {$core_right - $desc_width}] $desc_y MX
-place_block [lindex $descriptors 0] [expr {$core_right - 2 * $desc_width - $::macro_halo_x}] $desc_y MX
+place_block [lindex $descriptors 0] $core_left $desc_y MX
+place_block [lindex $descriptors 1] [expr {$core_left + $desc_width + $::macro_halo_x}] $desc_y MX
 
 cut_rows -halo_width_x $::macro_halo_x -halo_width_y $::macro_halo_y -row_min_width 20
+
+# The south partitions' nets pass the descriptor row in the strip. A soft blockage there keeps the
+# placer's fill out of that passage, while repair and the tree may still use it.
+set passage [odb::dbBlockage_create $block \
+    [expr {round(($core_left + 2 * $desc_width + 2 * $::macro_halo_x) * $dbu)}] [expr {round($band_bottom * $dbu)}] \
+    [expr {round($core_right * $dbu)}] [expr {round(($desc_y + $desc_height + $::macro_halo_y) * $dbu)}]]
+$passage setSoft
 
 source flow/rudp_top/pins.tcl
 place_pins -hor_layers $::pin_layer -ver_layers $::south_pin_layers

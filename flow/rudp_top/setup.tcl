@@ -73,7 +73,7 @@ set ::test_mode test_mode
 set ::scan_chain_domains {16 core_clk 17 core_clk 18 core_clk 19 reg_clk}
 
 # placement
-set ::place_density 0.62
+set ::place_density 0.55
 
 # clock tree
 set ::clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
@@ -100,7 +100,7 @@ set ::hold_margin 0.1
 
 # global route
 # Metal2 and Metal3 carry most pin access, so they keep more room in reserve than the upper layers.
-set ::route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set ::route_adjustments {Metal2 0.2 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 
 # power estimate
 # Before the full-load workload runs on a netlist, a partition is counted as its planned cells at

@@ -1,0 +1,89 @@
+# Cordonbleu-RUDP top: sign-off configuration
+include = "signoff/rudp_top.limits.toml"
+design = "$design"
+
+[vars]
+design = "design.json"
+flow = "build/flow_top"
+partition = "build/flow_link"
+
+[files]
+synth = "$flow/synth.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rudp_top/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/rudp_top/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/rudp_top/scan_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/rudp_top/mbist.sdc"]
+
+# partitions and macros
+[[macro]]
+name = "rudp_link"
+lef = "$partition/rudp_link.lef"
+gds = "$partition/rudp_link.gds"
+lib = { slow = "$partition/rudp_link_slow.lib", typical = "$partition/rudp_link_typ.lib", fast = "$partition/rudp_link_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+reason = "outside pin, synchronized in the core_clk domain before any logic reads it"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func", "mbist"]
+reason = "asserted asynchronously and released through a synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["scan_shift", "scan_capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets inactive while it shifts and captures"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.*"]
+to = ["u_reg_fabric.*"]
+reason = "register request from the reg_clk domain, taken into core_clk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_fabric.*"]
+to = ["u_cfg_port.*"]
+reason = "register acknowledge from the core_clk domain, taken into reg_clk through a two-stage synchronizer"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops become scan flops after the floorplan and are stitched into chains 16 to 19 after the first placement"
+
+# supply taps
+# The chip grid lands on these TopMetal2 taps, which follow the outline until the outline is frozen.
+[power]
+sources.VDD = [["TopMetal2", 294.6, 3041.68], ["TopMetal2", 934.6, 3041.68], ["TopMetal2", 1318.6, 3041.68], ["TopMetal2", 422.6, 5.0], ["TopMetal2", 1190.6, 5.0]]
+sources.VSS = [["TopMetal2", 358.6, 3041.68], ["TopMetal2", 998.6, 3041.68], ["TopMetal2", 1510.6, 3041.68], ["TopMetal2", 486.6, 5.0], ["TopMetal2", 1254.6, 5.0]]
