@@ -48,6 +48,7 @@ module gap_scanner (
   typedef enum logic [2:0] {
     STATE_READ,
     STATE_WAIT,
+    STATE_CHECK,
     WORD_READ,
     WORD_WAIT,
     SEARCH,
@@ -116,60 +117,63 @@ module gap_scanner (
   assign empty         = (state_highest - state_head) >= 32'h8000_0000;
 
   // Search of one word
-  // We take the clear bits from the start bit to the end bit, find the
-  // first of them and then the first set bit above it. Both are prefix ORs,
-  // so the path stays logarithmic in the word width.
-  logic [5:0]  start_bit;
+  // The gap starts at the first clear bit from the start bit. It ends at the
+  // first set bit that follows a clear one above the start bit, which needs
+  // no knowledge of where the gap starts, so both searches run side by side.
+  // A set bit just above the end bit also ends a gap there, which gives the
+  // same run as a gap that reaches the end. The mask of the bits to search
+  // is registered every cycle, because position moves at least a cycle
+  // before a search.
   logic [5:0]  end_bit;
   logic        limit_word;
-  logic [63:0] from_start;
-  logic [63:0] to_end;
+  logic        limit_here;
+  logic [5:0]  end_here;
+  logic [63:0] search_mask;
   logic [63:0] clear_bits;
-  logic [63:0] clear_prefix;
-  logic [63:0] set_after;
-  logic [63:0] set_prefix;
+  logic [63:0] rising_bits;
   logic        found_gap;
   logic        found_end;
   logic [5:0]  gap_bit;
   logic [5:0]  end_of_gap_bit;
 
-  function automatic logic [63:0] prefix_or(input logic [63:0] value);
-    logic [63:0] result;
-    result = value;
-    for (int step = 1; step < 64; step = step * 2) begin
-      result = result | (result << step);
-    end
-    return result;
-  endfunction
+  assign limit_here = (position[8:6] == limit_offset[8:6]) && !position[9];
+  assign end_here   = limit_here ? limit_offset[5:0] : 6'd63;
 
-  function automatic logic [5:0] encode(input logic [63:0] one_hot);
-    logic [5:0] index;
-    index = 6'd0;
+  always_ff @(posedge clk) begin
+    limit_word <= limit_here;
+    end_bit    <= end_here;
     for (int i = 0; i < 64; i++) begin
-      index = index | (one_hot[i] ? 6'(i) : 6'd0);
-    end
-    return index;
-  endfunction
-
-  assign start_bit  = position[5:0];
-  assign limit_word = (position[8:6] == limit_offset[8:6]) && !position[9];
-  assign end_bit    = limit_word ? limit_offset[5:0] : 6'd63;
-
-  always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      from_start[i] = (6'(i) >= start_bit);
-      to_end[i]     = (6'(i) <= end_bit);
+      search_mask[i] <= (6'(i) >= position[5:0]) && (6'(i) <= end_here);
     end
   end
 
-  assign clear_bits     = ~word & from_start & to_end;
-  assign clear_prefix   = prefix_or(clear_bits);
-  assign set_after      = word & (clear_prefix << 1) & to_end;
-  assign set_prefix     = prefix_or(set_after);
-  assign found_gap      = clear_prefix[63];
-  assign found_end      = set_prefix[63];
-  assign gap_bit        = encode(clear_prefix & ~(clear_prefix << 1));
-  assign end_of_gap_bit = encode(set_prefix & ~(set_prefix << 1));
+  // First set bit, by groups of eight
+  function automatic logic [6:0] first_set(input logic [63:0] value);
+    logic [7:0] group_any;
+    logic [2:0] group_low [8];
+    logic [2:0] group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = (value[8*g +: 8] != 8'd0);
+      group_low[g] = 3'd0;
+      for (int i = 7; i >= 0; i--) begin
+        if (value[8*g + i]) begin
+          group_low[g] = 3'(i);
+        end
+      end
+    end
+    group = 3'd0;
+    for (int g = 7; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 3'(g);
+      end
+    end
+    return {group_any != 8'd0, group, group_low[group]};
+  endfunction
+
+  assign clear_bits                  = ~word & search_mask;
+  assign rising_bits                 = word & ~(word << 1) & (search_mask << 1);
+  assign {found_gap, gap_bit}        = first_set(clear_bits);
+  assign {found_end, end_of_gap_bit} = first_set(rising_bits);
 
   // Search results, registered
   logic       result_gap;
@@ -194,15 +198,29 @@ module gap_scanner (
   assign open_run_closed = run_open && !(result_gap && (result_gap_bit == position[5:0]));
   assign run_start       = run_open ? run_first : gap_offset;
 
-  function automatic logic [31:0] absolute(input logic [25:0] high, input logic [9:0] offset);
-    return {high + {22'd0, offset[9:6]}, offset[5:0]};
-  endfunction
+  // Absolute sequence numbers
+  // The high part of the current word and of the next one are registered
+  // whenever position moves, so that the outcome of a search needs no adder.
+  logic [25:0] word_high;
+  logic [25:0] next_high;
+  logic [31:0] run_first_value;
+  logic [31:0] gap_value;
+  logic [31:0] past_value;
+
+  always_ff @(posedge clk) begin
+    word_high <= base_high + {22'd0, position[9:6]};
+    next_high <= base_high + {22'd0, position[9:6]} + 26'd1;
+  end
+
+  assign gap_value  = {word_high, result_gap_bit};
+  assign past_value = (result_last_bit == 6'd63) ? {next_high, 6'd0} : {word_high, result_last_bit + 6'd1};
 
   // Outcome of a search
   phase_t      decide_after;
   logic [9:0]  decide_position;
   logic        decide_run_open;
   logic [9:0]  decide_run_first;
+  logic [31:0] decide_run_value;
   logic        decide_head_phase;
   logic [9:0]  decide_head_offset;
   logic        decide_write;
@@ -218,14 +236,15 @@ module gap_scanner (
     decide_position    = position;
     decide_run_open    = run_open;
     decide_run_first   = run_first;
+    decide_run_value   = run_first_value;
     decide_head_phase  = head_phase;
     decide_head_offset = head_offset;
     decide_write       = 1'b0;
-    decide_write_head  = absolute(base_high, past_offset);
+    decide_write_head  = past_value;
     decide_clear       = 1'b0;
     decide_event       = 1'b0;
     decide_run         = 1'b0;
-    decide_value       = absolute(base_high, run_start);
+    decide_value       = run_open ? run_first_value : gap_value;
     decide_count       = past_offset - run_start;
 
     if (open_run_closed) begin
@@ -233,7 +252,7 @@ module gap_scanner (
       // search the same word again with no run open.
       decide_event    = 1'b1;
       decide_run      = 1'b1;
-      decide_value    = absolute(base_high, run_first);
+      decide_value    = run_first_value;
       decide_count    = position - run_first;
       decide_run_open = 1'b0;
       decide_after    = SEARCH;
@@ -241,10 +260,10 @@ module gap_scanner (
       decide_head_phase = 1'b0;
       if (head_phase && (gap_offset != head_offset)) begin
         decide_write       = 1'b1;
-        decide_write_head  = absolute(base_high, gap_offset);
+        decide_write_head  = gap_value;
         decide_head_offset = gap_offset;
         decide_event       = 1'b1;
-        decide_value       = absolute(base_high, gap_offset);
+        decide_value       = gap_value;
       end
       if (result_end) begin
         decide_event    = 1'b1;
@@ -261,6 +280,7 @@ module gap_scanner (
       end else begin
         decide_run_open  = 1'b1;
         decide_run_first = run_start;
+        decide_run_value = run_open ? run_first_value : gap_value;
         decide_position  = past_offset;
       end
     end else begin
@@ -269,7 +289,7 @@ module gap_scanner (
         decide_clear       = (result_last_bit == 6'd63);
         decide_head_offset = past_offset;
         decide_event       = 1'b1;
-        decide_value       = absolute(base_high, past_offset);
+        decide_value       = past_value;
       end
       decide_position = past_offset;
       if (result_limit) begin
@@ -281,15 +301,16 @@ module gap_scanner (
   // Sequencing
   logic flush_done;
   logic visit_start;
+  logic visit_empty;
   logic next_stream;
 
   assign flush_done  = !(write_pending && !scan_grant) && !(event_valid && !event_ready);
-  assign visit_start = (phase == STATE_WAIT) && scan_state_ready && !empty;
+  assign visit_start = (phase == STATE_WAIT) && scan_state_ready;
 
   always_comb begin
     next_stream = 1'b0;
     case (phase)
-      STATE_WAIT: next_stream = scan_state_ready && empty;
+      STATE_CHECK: next_stream = visit_empty;
       WORD_READ:  next_stream = cancelled;
       FLUSH:      next_stream = cancelled || (flush_done && (after_flush == STATE_READ));
       default:    next_stream = 1'b0;
@@ -322,8 +343,12 @@ module gap_scanner (
 
         STATE_WAIT: begin
           if (visit_start) begin
-            phase <= WORD_READ;
+            phase <= STATE_CHECK;
           end
+        end
+
+        STATE_CHECK: begin
+          phase <= WORD_READ;
         end
 
         WORD_READ: begin
@@ -390,6 +415,7 @@ module gap_scanner (
   // Visit registers
   always_ff @(posedge clk) begin
     if (visit_start) begin
+      visit_empty  <= empty;
       base_high    <= state_head[31:6];
       head_offset  <= {4'd0, state_head[5:0]};
       position     <= {4'd0, state_head[5:0]};
@@ -400,7 +426,8 @@ module gap_scanner (
     if (phase == DECIDE) begin
       position    <= decide_position;
       run_open    <= decide_run_open;
-      run_first   <= decide_run_first;
+      run_first       <= decide_run_first;
+      run_first_value <= decide_run_value;
       head_phase  <= decide_head_phase;
       head_offset <= decide_head_offset;
       if (decide_write) begin

@@ -25,6 +25,7 @@ module link_regs (
   output logic [5:0]  register_stream,
   output logic [2:0]  register_word,
   output logic [31:0] register_head,
+  output logic [31:0] register_highest,
   input  logic        register_grant,
   input  logic        register_state_ready,
   input  logic [63:0] state_data,
@@ -97,6 +98,7 @@ module link_regs (
 
   // Configuration
   logic [31:0] restart_head;
+  logic [31:0] restart_highest;
   logic [5:0]  state_select;
   logic [5:0]  restart_stream;
   logic [9:0]  word_address;
@@ -127,7 +129,8 @@ module link_regs (
   logic        read_highest;
 
   assign register_stream = (step == TABLE_READ) ? state_select : restart_stream;
-  assign register_head   = restart_head;
+  assign register_head    = restart_head;
+  assign register_highest = restart_highest;
   assign register_request = (step == TABLE_READ) || (step == RESTART_CLEAR) || (step == RESTART_STATE);
 
   always_comb begin
@@ -147,6 +150,7 @@ module link_regs (
       register_word  <= 3'd0;
       retry_ticks    <= 8'd64;
       restart_head   <= 32'd0;
+      restart_highest <= 32'hFFFF_FFFF;
       state_select   <= 6'd0;
       restart_stream <= 6'd0;
       read_highest   <= 1'b0;
@@ -162,7 +166,10 @@ module link_regs (
             if (request_write) begin
               case (word_address)
                 RETRY_TICKS:  retry_ticks  <= request_wdata[7:0];
-                RESTART_HEAD: restart_head <= request_wdata;
+                RESTART_HEAD: begin
+                  restart_head    <= request_wdata;
+                  restart_highest <= request_wdata - 32'd1;
+                end
                 STATE_SELECT: state_select <= request_wdata[5:0];
                 RESTART: begin
                   restart_stream <= request_wdata[5:0];

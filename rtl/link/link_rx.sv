@@ -115,16 +115,18 @@ module link_rx (
   assign record_length = length_field;
 
   // Checksum of word 3
-  // The running sum of the first six halves is plain binary; the ones'
-  // complement fold is done once, on word 3.
+  // We add all eight halves in plain binary and test for a ones' complement
+  // sum of 0xFFFF, which needs one adder on word 3: the total has 0xFFFF in
+  // its low bits less its carries into bits 18:16. A checksum of 0xFFFF
+  // passes that test also when 0x0000 is the right one, so it is accepted
+  // only when the other seven halves are all zero.
   logic [18:0] checksum_total;
-  logic [16:0] checksum_fold;
-  logic [15:0] checksum_value;
+  logic        checksum_ok;
   logic        length_ok;
 
-  assign checksum_total = checksum_sum + {3'd0, main_data[31:16]};
-  assign checksum_fold  = {1'b0, checksum_total[15:0]} + {14'd0, checksum_total[18:16]};
-  assign checksum_value = checksum_fold[15:0] + {15'd0, checksum_fold[16]};
+  assign checksum_total = checksum_sum + {3'd0, main_data[31:16]} + {3'd0, main_data[15:0]};
+  assign checksum_ok    = (checksum_total[15:3] == 13'h1FFF) && (checksum_total[2:0] == ~checksum_total[18:16]) &&
+                          ((main_data[15:0] != 16'hFFFF) || (checksum_total == 19'h0FFFF));
   assign length_ok      = (main_data[31:16] >= 16'd4) && (main_data[31:16] <= 16'd1024) &&
                           (main_data[17:16] == 2'b00);
 
@@ -148,7 +150,7 @@ module link_rx (
   assign header_seq    = main_data;
   assign header_end    = take && !in_body && ((header_index == 2'd3) || main_last);
   assign header_good   = (header_index == 2'd3) && !main_last && word0_ok && offset_ok && length_ok &&
-                         (checksum_value == ~main_data[15:0]);
+                         checksum_ok;
 
   // Payload outputs
   assign payload_write = take && forward;

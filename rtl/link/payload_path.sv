@@ -67,6 +67,8 @@ module payload_path (
   // Packet ends
   logic [8:0] end_address [8];
   logic [7:0] end_aborted;
+  logic [2:0] end_write;
+  logic [2:0] end_read;
   logic [3:0] end_count;
   logic       end_push;
   logic       end_pop;
@@ -77,20 +79,23 @@ module payload_path (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_count <= 4'd0;
+      end_write <= 3'd0;
+      end_read  <= 3'd0;
     end else begin
       end_count <= end_count + {3'd0, end_push} - {3'd0, end_pop};
+      if (end_push) begin
+        end_write <= end_write + 3'd1;
+      end
+      if (end_pop) begin
+        end_read <= end_read + 3'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (end_push && (4'(i) == end_count - {3'd0, end_pop})) begin
-        end_address[i] <= write_pointer[8:0];
-        end_aborted[i] <= write_abort;
-      end else if (end_pop && (i < 7)) begin
-        end_address[i] <= end_address[(i + 1) % 8];
-        end_aborted[i] <= end_aborted[(i + 1) % 8];
-      end
+    if (end_push) begin
+      end_address[end_write] <= write_pointer[8:0];
+      end_aborted[end_write] <= write_abort;
     end
   end
 
@@ -106,7 +111,7 @@ module payload_path (
   assign held_take = held_valid && (!word_valid || word_ready);
   assign b_en      = enable && (write_pointer != read_pointer) && (!held_valid || held_take);
   assign b_addr    = read_pointer[8:0];
-  assign read_last = (end_count != 4'd0) && (end_address[0] == read_pointer[8:0]);
+  assign read_last = (end_count != 4'd0) && (end_address[end_read] == read_pointer[8:0]);
   assign end_pop   = b_en && read_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -134,7 +139,7 @@ module payload_path (
   always_ff @(posedge clk) begin
     if (b_en) begin
       held_last  <= read_last;
-      held_abort <= read_last && end_aborted[0];
+      held_abort <= read_last && end_aborted[end_read];
     end
     if (held_take) begin
       word_data  <= b_rdata;
@@ -150,49 +155,55 @@ module payload_path (
   logic [5:0]  queue_stream [4];
   logic [31:0] queue_offset [4];
   logic [10:0] queue_length [4];
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_read;
   logic [2:0]  queue_count;
+  logic        queue_empty;
   logic        queue_pop;
   logic        queue_push;
   logic        output_load;
 
+  assign queue_empty = (queue_count == 3'd0);
   assign output_load = !pkt_valid || pkt_ready;
-  assign queue_pop   = output_load && (queue_count != 3'd0);
-  assign queue_push  = record_push && !(output_load && (queue_count == 3'd0));
+  assign queue_pop   = output_load && !queue_empty;
+  assign queue_push  = record_push && !(output_load && queue_empty);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 3'd0;
+      queue_write <= 2'd0;
+      queue_read  <= 2'd0;
       pkt_valid   <= 1'b0;
     end else begin
       queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
+      if (queue_push) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_read <= queue_read + 2'd1;
+      end
       if (output_load) begin
-        pkt_valid <= (queue_count != 3'd0) || record_push;
+        pkt_valid <= !queue_empty || record_push;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (output_load) begin
-      if (queue_count != 3'd0) begin
-        pkt_stream <= queue_stream[0];
-        pkt_offset <= queue_offset[0];
-        pkt_length <= queue_length[0];
+      if (!queue_empty) begin
+        pkt_stream <= queue_stream[queue_read];
+        pkt_offset <= queue_offset[queue_read];
+        pkt_length <= queue_length[queue_read];
       end else begin
         pkt_stream <= record_stream;
         pkt_offset <= record_offset;
         pkt_length <= record_length;
       end
     end
-    for (int i = 0; i < 4; i++) begin
-      if (queue_push && (3'(i) == queue_count - {2'd0, queue_pop})) begin
-        queue_stream[i] <= record_stream;
-        queue_offset[i] <= record_offset;
-        queue_length[i] <= record_length;
-      end else if (queue_pop && (i < 3)) begin
-        queue_stream[i] <= queue_stream[(i + 1) % 4];
-        queue_offset[i] <= queue_offset[(i + 1) % 4];
-        queue_length[i] <= queue_length[(i + 1) % 4];
-      end
+    if (queue_push) begin
+      queue_stream[queue_write] <= record_stream;
+      queue_offset[queue_write] <= record_offset;
+      queue_length[queue_write] <= record_length;
     end
   end
 

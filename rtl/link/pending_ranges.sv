@@ -1,10 +1,11 @@
 // Pending ranges: missing runs held until the top takes them.
-// A scanner event is compared with every entry in one cycle and applied in
-// the next. A run is ignored when its first sequence lies inside an entry of
-// its stream, and otherwise takes the lowest free entry. A head move drops the
-// untaken entries of the stream that head has passed. Taken entries age by
-// retry ticks and are freed when the interval is over, so an open gap is
-// found and sent again.
+// One comparator walks the entries, one a cycle. A scanner event is checked
+// against every entry in one round: a run is ignored when its first sequence
+// lies inside an entry of its stream and otherwise takes a free entry at the
+// end of the round, and a head move drops the untaken entries of the stream
+// that head has passed. The walk also hands untaken entries to the top. A
+// taken entry holds the tick count at which it expires and is freed by that
+// tick, so an open gap is found and sent again.
 module pending_ranges #(
   parameter int ENTRIES = 24
 ) (
@@ -47,89 +48,98 @@ module pending_ranges #(
   logic [5:0]         entry_stream [ENTRIES];
   logic [31:0]        entry_first  [ENTRIES];
   logic [9:0]         entry_count  [ENTRIES];
-  logic [7:0]         entry_age    [ENTRIES];
+  logic [7:0]         entry_expiry [ENTRIES];
 
-  // Event compare stage
-  logic        compare_valid;
-  logic [5:0]  compare_stream;
-  logic [31:0] compare_value;
-  logic [9:0]  compare_count;
-  logic        compare_run;
-  logic        compare_head;
+  // Restart and expiry, all entries at once
+  logic [7:0]         tick_count;
+  logic [7:0]         tick_next;
+  logic [ENTRIES-1:0] restart_drop;
+  logic [ENTRIES-1:0] expired;
 
-  assign event_ready = !compare_valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      compare_valid <= 1'b0;
-    end else begin
-      compare_valid <= event_valid && event_ready &&
-                       !(restart_write && (restart_stream == event_stream));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (event_valid && event_ready) begin
-      compare_stream <= event_stream;
-      compare_value  <= event_value;
-      compare_count  <= event_count;
-      compare_run    <= event_run;
-      compare_head   <= event_head;
-    end
-  end
-
-  // Inside and passed tests, one subtractor an entry
-  logic [ENTRIES-1:0] held;
-  logic [ENTRIES-1:0] passed;
+  assign tick_next = tick_count + 8'd1;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      logic [31:0] distance;
-      logic        same;
-      logic        below_count;
-      distance    = compare_value - entry_first[i];
-      same        = entry_valid[i] && (entry_stream[i] == compare_stream);
-      below_count = (distance[31:10] == 22'd0) && (distance[9:0] < entry_count[i]);
-      held[i]   = same && below_count;
-      passed[i]   = same && !entry_taken[i] && !below_count && !distance[31];
+      restart_drop[i] = restart_write && (entry_stream[i] == restart_stream);
+      expired[i]      = tick && entry_taken[i] && (entry_expiry[i] == tick_next);
     end
   end
-
-  // Apply stage
-  logic               apply_valid;
-  logic [5:0]         apply_stream;
-  logic [31:0]        apply_value;
-  logic [9:0]         apply_count;
-  logic               apply_run;
-  logic [ENTRIES-1:0] apply_drop;
-  logic               apply_held;
-  logic               apply_kill;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      apply_valid <= 1'b0;
-    end else begin
-      apply_valid <= compare_valid && !(restart_write && (restart_stream == compare_stream));
+      tick_count <= 8'd0;
+    end else if (tick) begin
+      tick_count <= tick_next;
     end
   end
+
+  logic                   allocate_next;
+  logic                   allocate;
+  logic [INDEX_WIDTH-1:0] allocate_index;
+
+  // Walk
+  // The first sequence of the entry under the pointer is registered, so the
+  // compare of a cycle concerns the entry that the pointer showed a cycle
+  // before. Its other fields are read at that place when they are used, so
+  // a change in between is seen.
+  logic [ENTRIES-1:0]     untaken_entries;
+  logic                   walking;
+  logic [INDEX_WIDTH-1:0] pointer;
+  logic [INDEX_WIDTH-1:0] here;
+  logic                   here_valid;
+  logic                   here_taken;
+  logic [5:0]             here_stream;
+  logic [31:0]            here_first;
+  logic [9:0]             here_count;
+
+  assign untaken_entries = entry_valid & ~entry_taken;
+  assign here_valid      = entry_valid[here];
+  assign here_taken      = entry_taken[here];
+  assign here_stream     = entry_stream[here];
+  assign here_count      = entry_count[here];
 
   always_ff @(posedge clk) begin
-    if (compare_valid) begin
-      apply_stream <= compare_stream;
-      apply_value  <= compare_value;
-      apply_count  <= compare_count;
-      apply_run    <= compare_run;
-      apply_drop   <= compare_head ? passed : '0;
-      apply_held   <= |held;
+    if (allocate && (allocate_index == pointer)) begin
+      here_first <= active_value;
+    end else begin
+      here_first <= entry_first[pointer];
     end
   end
 
-  assign apply_kill = restart_write && (restart_stream == apply_stream);
+  // Event in progress
+  logic                   event_active;
+  logic [INDEX_WIDTH-1:0] event_steps;
+  logic [5:0]             active_stream;
+  logic [31:0]            active_value;
+  logic [9:0]             active_count;
+  logic                   active_run;
+  logic                   active_head;
+  logic                   active_held;
+  logic                   event_kill;
+  logic                   event_last;
 
-  // Free entry for a new run
+  assign walking     = event_active || event_valid || (untaken_entries != '0);
+  assign event_ready = !event_active;
+  assign event_kill  = restart_write && (restart_stream == active_stream);
+  assign event_last  = event_active && (event_steps == INDEX_WIDTH'(ENTRIES - 1));
+
+  // Compare with the entry under the pointer
+  logic [31:0] distance;
+  logic        same_stream;
+  logic        below_count;
+  logic        held_here;
+  logic        passed_here;
+
+  assign distance     = active_value - here_first;
+  assign same_stream  = event_active && here_valid && (here_stream == active_stream);
+  assign below_count  = (distance[31:10] == 22'd0) && (distance[9:0] < here_count);
+  assign held_here    = same_stream && below_count;
+  assign passed_here  = same_stream && active_head && !here_taken && !below_count && !distance[31];
+
+  // Free entry for a new run, taken in the cycle after the round
   logic                   free_found;
   logic [INDEX_WIDTH-1:0] free_index;
-  logic                   allocate;
+  logic                   run_new;
 
   always_comb begin
     free_found = 1'b0;
@@ -142,33 +152,33 @@ module pending_ranges #(
     end
   end
 
-  assign allocate = apply_valid && !apply_kill && apply_run && !apply_held && free_found;
+  assign run_new = event_last && !event_kill && active_run && !active_held && !held_here;
 
-  // Oldest-index untaken entry for the top
-  logic                   offer_found;
-  logic [INDEX_WIDTH-1:0] offer_index;
-  logic                   load;
-
-  always_comb begin
-    offer_found = 1'b0;
-    offer_index = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (entry_valid[i] && !entry_taken[i]) begin
-        offer_found = 1'b1;
-        offer_index = INDEX_WIDTH'(i);
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allocate_next <= 1'b0;
+    end else begin
+      allocate_next <= run_new && free_found;
     end
   end
 
+  assign allocate = allocate_next && !event_kill;
+
+  always_ff @(posedge clk) begin
+    allocate_index <= free_index;
+  end
+
   // Beat output
+  logic        load;
+  logic        beat_done;
   logic [1:0]  beat;
   logic [15:0] first_high;
   logic [9:0]  out_count;
   logic [5:0]  out_stream;
-  logic        beat_done;
 
   assign beat_done = range_valid && range_ready;
-  assign load      = offer_found && (!range_valid || (beat_done && range_last));
+  assign load      = here_valid && !here_taken && !restart_drop[here] &&
+                     (!range_valid || (beat_done && range_last));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,16 +200,53 @@ module pending_ranges #(
 
   always_ff @(posedge clk) begin
     if (load) begin
-      range_data <= entry_first[offer_index][15:0];
-      first_high <= entry_first[offer_index][31:16];
-      out_count  <= entry_count[offer_index];
-      out_stream <= entry_stream[offer_index];
+      range_data <= here_first[15:0];
+      first_high <= here_first[31:16];
+      out_count  <= here_count;
+      out_stream <= here_stream;
     end else if (beat_done) begin
       case (beat)
         2'd0:    range_data <= first_high;
         2'd1:    range_data <= {6'd0, out_count};
         default: range_data <= {10'd0, out_stream};
       endcase
+    end
+  end
+
+  // Walk and event sequencing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer      <= '0;
+      here         <= '0;
+      event_active <= 1'b0;
+      event_steps  <= '0;
+      active_held  <= 1'b0;
+    end else begin
+      here <= pointer;
+      if (walking) begin
+        pointer <= (pointer == INDEX_WIDTH'(ENTRIES - 1)) ? '0 : pointer + 1'b1;
+      end
+      if (event_valid && event_ready) begin
+        event_active <= !(restart_write && (restart_stream == event_stream));
+        event_steps  <= '0;
+        active_held  <= 1'b0;
+      end else if (event_active) begin
+        event_steps <= event_steps + 1'b1;
+        active_held <= active_held || held_here;
+        if (event_last || event_kill) begin
+          event_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_valid && event_ready) begin
+      active_stream <= event_stream;
+      active_value  <= event_value;
+      active_count  <= event_count;
+      active_run    <= event_run;
+      active_head   <= event_head;
     end
   end
 
@@ -210,17 +257,13 @@ module pending_ranges #(
       entry_taken <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (allocate && (free_index == INDEX_WIDTH'(i))) begin
+        if (allocate && (allocate_index == INDEX_WIDTH'(i))) begin
           entry_valid[i] <= 1'b1;
           entry_taken[i] <= 1'b0;
-        end else if (restart_write && (restart_stream == entry_stream[i])) begin
-          entry_valid[i] <= 1'b0;
-        end else if (apply_valid && apply_drop[i] && !entry_taken[i]) begin
-          entry_valid[i] <= 1'b0;
-        end else if (tick && entry_taken[i] && (entry_age[i] <= 8'd1)) begin
+        end else if (restart_drop[i] || expired[i] || ((here == INDEX_WIDTH'(i)) && passed_here)) begin
           entry_valid[i] <= 1'b0;
           entry_taken[i] <= 1'b0;
-        end else if (load && (offer_index == INDEX_WIDTH'(i))) begin
+        end else if ((here == INDEX_WIDTH'(i)) && load) begin
           entry_taken[i] <= 1'b1;
         end
       end
@@ -229,37 +272,18 @@ module pending_ranges #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (allocate && (free_index == INDEX_WIDTH'(i))) begin
-        entry_stream[i] <= apply_stream;
-        entry_first[i]  <= apply_value;
-        entry_count[i]  <= apply_count;
+      if (allocate && (allocate_index == INDEX_WIDTH'(i))) begin
+        entry_stream[i] <= active_stream;
+        entry_first[i]  <= active_value;
+        entry_count[i]  <= active_count;
       end
-      if (load && (offer_index == INDEX_WIDTH'(i))) begin
-        entry_age[i] <= retry_ticks;
-      end else if (tick && entry_taken[i]) begin
-        entry_age[i] <= entry_age[i] - 8'd1;
+      if ((here == INDEX_WIDTH'(i)) && load) begin
+        entry_expiry[i] <= (tick ? tick_next : tick_count) + retry_ticks;
       end
     end
   end
 
   // Counters and status
-  logic entry_freed;
-
-  always_comb begin
-    entry_freed = 1'b0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (entry_valid[i] && restart_write && (restart_stream == entry_stream[i])) begin
-        entry_freed = 1'b1;
-      end
-      if (entry_valid[i] && apply_valid && apply_drop[i] && !entry_taken[i]) begin
-        entry_freed = 1'b1;
-      end
-      if (entry_valid[i] && tick && entry_taken[i] && (entry_age[i] <= 8'd1)) begin
-        entry_freed = 1'b1;
-      end
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_found <= 1'b0;
@@ -269,12 +293,12 @@ module pending_ranges #(
     end else begin
       count_found <= allocate;
       count_sent  <= beat_done && range_last;
-      count_lost  <= apply_valid && !apply_kill && apply_run && !apply_held && !free_found;
-      changed     <= allocate || entry_freed;
+      count_lost  <= run_new && !free_found;
+      changed     <= allocate || passed_here || (((restart_drop | expired) & entry_valid) != '0);
     end
   end
 
-  assign untaken = offer_found || range_valid || compare_valid || apply_valid;
-  assign ageing  = |entry_taken;
+  assign untaken = (untaken_entries != '0) || range_valid || event_active || allocate_next;
+  assign ageing  = (entry_taken != '0);
 
 endmodule

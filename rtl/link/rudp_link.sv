@@ -177,6 +177,7 @@ module rudp_link #(
   logic [5:0]  register_stream;
   logic [2:0]  register_word;
   logic [31:0] register_head;
+  logic [31:0] register_highest;
   logic        register_grant;
   logic        scan_request;
   logic [1:0]  scan_op;
@@ -212,6 +213,7 @@ module rudp_link #(
     .register_stream      (register_stream),
     .register_word        (register_word),
     .register_head        (register_head),
+    .register_highest     (register_highest),
     .register_grant       (register_grant),
     .scan_request         (scan_request),
     .scan_op              (scan_op),
@@ -410,6 +412,7 @@ module rudp_link #(
     .register_stream      (register_stream),
     .register_word        (register_word),
     .register_head        (register_head),
+    .register_highest     (register_highest),
     .register_grant       (register_grant),
     .register_state_ready (register_state_ready),
     .state_data           (state_data),

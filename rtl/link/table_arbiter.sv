@@ -30,6 +30,7 @@ module table_arbiter (
   input  logic [5:0]  register_stream,
   input  logic [2:0]  register_word,
   input  logic [31:0] register_head,
+  input  logic [31:0] register_highest,
   output logic        register_grant,
 
   // scanner
@@ -171,7 +172,7 @@ module table_arbiter (
         REGISTER_WRITE_STATE: begin
           state_en    = 1'b1;
           state_we    = 1'b1;
-          state_wdata = {register_head - 32'd1, register_head};
+          state_wdata = {register_highest, register_head};
           state_wmask = {64{1'b1}};
         end
         default: ;
