@@ -37,23 +37,13 @@ if {$root ne ""} {
 }
 
 # tree
-# The kit's fanout limit of 8 binds the tree too, so leaves are clustered by 8. Synthesis leaves
-# several hundred small clock gates; a gate that drives 8 pins or fewer needs no tree of its own,
-# so only the clock port's net, the root gate's net and the larger gated nets are built. The
-# small gates then stand as sinks of the tree above them.
-set tree_nets [list [$clock_net getName]]
-foreach inst [$block getInsts] {
-    set output [$inst findITerm GCLK]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set net [$output getNet]
-    if {$inst eq $root || [llength [$net getITerms]] - 1 > 8} { lappend tree_nets [$net getName] }
-}
-puts "clock: tree on [llength $tree_nets] nets"
+# The kit's fanout limit of 8 binds the tree too, so leaves are clustered by 8. Every gated net
+# gets its own tree; leaving the small gated nets out, with the gates as sinks, gave the same skew
+# and ten times the hold buffers.
 set_wire_rc -clock -layer Metal4
-clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-    -distance_between_buffers 150
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100
 repair_clock_nets
 detailed_placement
 
