@@ -39,7 +39,7 @@ if {$root ne ""} {
 # tree
 # The kit's fanout limit of 8 binds the tree too, so leaves are clustered by 8. Every gated net
 # gets its own tree; leaving the small gated nets out, with the gates as sinks, gave the same skew
-# and ten times the hold buffers.
+# and nine times the hold buffers.
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
