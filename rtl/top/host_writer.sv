@@ -22,7 +22,8 @@ module host_writer #(
   output logic [1:0][35:0]  result_page,
 
   input  logic [3:0]        beat_valid,
-  input  logic [3:0][127:0] beat_data,
+  input  logic [3:0][1:0][127:0] slot_words,
+  input  logic [3:0]        beat_slot,
   input  logic [3:0][3:0]   beat_lanes,
   input  logic [3:0][43:0]  beat_address,
   input  logic [3:0][5:0]   beat_stream,
@@ -123,10 +124,12 @@ module host_writer #(
     grant = 4'd0;
     grant_link = 2'd0;
     for (int k = 4; k >= 1; k--) begin
-      if (request[2'(int'(last_link) + k)]) begin
+      logic [1:0] candidate;
+      candidate = last_link + 2'(k);
+      if (request[candidate]) begin
         grant = 4'd0;
-        grant[2'(int'(last_link) + k)] = 1'b1;
-        grant_link = 2'(int'(last_link) + k);
+        grant[candidate] = 1'b1;
+        grant_link = candidate;
       end
     end
   end
@@ -134,6 +137,19 @@ module host_writer #(
   assign port_free = (~host_awvalid | host_awready) & (~host_wvalid | host_wready);
   assign load = port_free & |request & ~block;
   assign beat_take = grant & {4{load}};
+
+  // One AND-OR over the eight slots of the four links
+  logic [127:0] beat_data;
+
+  always_comb begin
+    beat_data = 128'd0;
+    for (int l = 0; l < 4; l++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (grant[l] && beat_slot[l] == 1'(slot))
+          beat_data = beat_data | slot_words[l][slot];
+      end
+    end
+  end
 
   // AW and W registers
   logic [3:0] strobe_lanes;
@@ -152,7 +168,7 @@ module host_writer #(
       host_wvalid <= 1'b1;
       host_awaddr <= {beat_address[grant_link], 4'd0};
       host_awid <= grant_link;
-      host_wdata <= beat_data[grant_link];
+      host_wdata <= beat_data;
       strobe_lanes <= beat_lanes[grant_link];
       last_link <= grant_link;
     end else begin

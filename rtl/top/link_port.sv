@@ -8,6 +8,7 @@
 module link_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         pkt_valid,
   output logic         pkt_ready,
@@ -32,7 +33,8 @@ module link_port (
   input  logic [35:0]  check_page,
 
   output logic         beat_valid,
-  output logic [127:0] beat_data,
+  output logic [1:0][127:0] slot_words,
+  output logic         beat_slot,
   output logic [3:0]   beat_lanes,
   output logic [43:0]  beat_address,
   output logic [5:0]   beat_stream,
@@ -101,7 +103,8 @@ module link_port (
 
   // beat offer
   assign beat_valid = slot_looked & entry_ok[head] & ~slot_empty;
-  assign beat_data = slot_data[out_slot];
+  assign slot_words = slot_data;
+  assign beat_slot = out_slot;
   assign beat_lanes = slot_lanes[out_slot];
   assign beat_address = {entry_page[head], entry_line[head]};
   assign beat_stream = entry_stream[head];
@@ -256,10 +259,25 @@ module link_port (
     end
   end
 
-  // slot data
-  always_ff @(posedge clk) begin
-    if (word_push)
-      slot_data[fill_slot][word_lane] <= word_data;
+  // Slot data, one clock gate per lane of each slot
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      logic        lane_clk;
+      logic [31:0] lane_data;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (word_push && fill_slot == 1'(slot) && word_lane == 2'(lane)),
+        .test_enable (test_mode),
+        .gated_clk   (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        lane_data <= word_data;
+      end
+
+      assign slot_data[slot][lane] = lane_data;
+    end
   end
 
   // stream compare for BUSY

@@ -40,7 +40,7 @@ module nack_builder (
   logic        send;
   logic [1:0]  word;
   logic        word_done;
-  logic [18:0] sum;
+  logic [17:0] sum;
   logic [15:0] checksum;
   logic        start;
 
@@ -74,14 +74,15 @@ module nack_builder (
   // folded in the next cycle, used two handshakes later.
   always_ff @(posedge clk) begin
     if (send)
-      sum <= 19'(MAGIC) + 19'({VERSION, 2'b00, range_stream}) + 19'(range_first[31:16])
-           + 19'(range_first[15:0]) + 19'(range_count);
+      sum <= 18'(MAGIC) + 18'({VERSION, 2'b00, range_stream}) + 18'(range_first[31:16])
+           + 18'(range_first[15:0]) + 18'(range_count);
     checksum <= ~fold(sum);
   end
 
-  function automatic logic [15:0] fold(input logic [18:0] value);
+  // The five halves sum to less than 2^18, because the magic and version halves are fixed.
+  function automatic logic [15:0] fold(input logic [17:0] value);
     logic [16:0] partial;
-    partial = {1'b0, value[15:0]} + {14'd0, value[18:16]};
+    partial = {1'b0, value[15:0]} + {15'd0, value[17:16]};
     return partial[15:0] + {15'd0, partial[16]};
   endfunction
 

@@ -35,10 +35,12 @@ module range_collector (
     choice = 4'd0;
     choice_link = 2'd0;
     for (int k = 4; k >= 1; k--) begin
-      if (range_valid[2'(int'(last_link) + k)]) begin
+      logic [1:0] candidate;
+      candidate = last_link + 2'(k);
+      if (range_valid[candidate]) begin
         choice = 4'd0;
-        choice[2'(int'(last_link) + k)] = 1'b1;
-        choice_link = 2'(int'(last_link) + k);
+        choice[candidate] = 1'b1;
+        choice_link = candidate;
       end
     end
   end

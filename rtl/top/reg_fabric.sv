@@ -283,16 +283,11 @@ module reg_fabric (
       packets_rejected <= 32'd0;
       write_errors <= 32'd0;
     end else begin
-      if (beat_event)
-        beats <= beats + 32'd1;
-      if (sent_event)
-        nacks <= nacks + 32'd1;
-      if (drop_event)
-        ranges_dropped <= ranges_dropped + 32'd1;
-      if (|reject_event)
-        packets_rejected <= packets_rejected + 32'(reject_event[0]) + 32'(reject_event[1]);
-      if (error_event)
-        write_errors <= write_errors + 32'd1;
+      beats <= beats + 32'(beat_event);
+      nacks <= nacks + 32'(sent_event);
+      ranges_dropped <= ranges_dropped + 32'(drop_event);
+      packets_rejected <= packets_rejected + 32'(reject_event[0]) + 32'(reject_event[1]);
+      write_errors <= write_errors + 32'(error_event);
     end
   end
 

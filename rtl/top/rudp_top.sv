@@ -110,7 +110,8 @@ module rudp_top (
   logic [1:0]        result_ok;
   logic [1:0][35:0]  result_page;
   logic [3:0]        beat_valid;
-  logic [3:0][127:0] beat_data;
+  logic [3:0][1:0][127:0] slot_words;
+  logic [3:0]        beat_slot;
   logic [3:0][3:0]   beat_lanes;
   logic [3:0][43:0]  beat_address;
   logic [3:0][5:0]   beat_stream;
@@ -370,6 +371,7 @@ module rudp_top (
     link_port u_port (
       .clk           (link_clk),
       .rst_n         (core_reset_n),
+      .test_mode     (test_mode),
       .pkt_valid     (pkt_valid[l]),
       .pkt_ready     (pkt_ready[l]),
       .pkt_stream    (pkt_stream[l]),
@@ -391,7 +393,8 @@ module rudp_top (
       .check_ok      (result_ok[l/2]),
       .check_page    (result_page[l/2]),
       .beat_valid    (beat_valid[l]),
-      .beat_data     (beat_data[l]),
+      .slot_words    (slot_words[l]),
+      .beat_slot     (beat_slot[l]),
       .beat_lanes    (beat_lanes[l]),
       .beat_address  (beat_address[l]),
       .beat_stream   (beat_stream[l]),
@@ -445,7 +448,8 @@ module rudp_top (
     .result_ok     (result_ok),
     .result_page   (result_page),
     .beat_valid    (beat_valid),
-    .beat_data     (beat_data),
+    .slot_words    (slot_words),
+    .beat_slot     (beat_slot),
     .beat_lanes    (beat_lanes),
     .beat_address  (beat_address),
     .beat_stream   (beat_stream),
