@@ -62,7 +62,6 @@ module gap_scanner (
   // Visit
   // Positions inside a visit are offsets from base = head & ~63, 0 to 512.
   logic [5:0]  stream;
-  logic [25:0] base_high;
   logic [9:0]  head_offset;
   logic [8:0]  limit_offset;
   logic [9:0]  position;
@@ -86,7 +85,7 @@ module gap_scanner (
   always_comb begin
     scan_request = 1'b0;
     scan_op      = SCAN_READ_STATE;
-    scan_word    = base_high[2:0] + position[8:6];
+    scan_word    = word_high[2:0];
     if (enable && !quiet && (phase == STATE_READ)) begin
       scan_request = 1'b1;
     end
@@ -198,19 +197,21 @@ module gap_scanner (
   assign open_run_closed = run_open && !(result_gap && (result_gap_bit == position[5:0]));
   assign run_start       = run_open ? run_first : gap_offset;
 
+  // Position moves to the next word when the search ran to bit 63 and did
+  // not stop at the end of a gap.
+  logic next_word;
+
+  assign next_word = (result_last_bit == 6'd63) && !open_run_closed && !(result_gap && result_end);
+
   // Absolute sequence numbers
-  // The high part of the current word and of the next one are registered
-  // whenever position moves, so that the outcome of a search needs no adder.
+  // The high parts of the current word and of the next one are kept in
+  // registers, so that the outcome of a search needs no adder. Position
+  // only ever moves on by one word.
   logic [25:0] word_high;
   logic [25:0] next_high;
   logic [31:0] run_first_value;
   logic [31:0] gap_value;
   logic [31:0] past_value;
-
-  always_ff @(posedge clk) begin
-    word_high <= base_high + {22'd0, position[9:6]};
-    next_high <= base_high + {22'd0, position[9:6]} + 26'd1;
-  end
 
   assign gap_value  = {word_high, result_gap_bit};
   assign past_value = (result_last_bit == 6'd63) ? {next_high, 6'd0} : {word_high, result_last_bit + 6'd1};
@@ -416,12 +417,17 @@ module gap_scanner (
   always_ff @(posedge clk) begin
     if (visit_start) begin
       visit_empty  <= empty;
-      base_high    <= state_head[31:6];
+      word_high    <= state_head[31:6];
+      next_high    <= state_head[31:6] + 26'd1;
       head_offset  <= {4'd0, state_head[5:0]};
       position     <= {4'd0, state_head[5:0]};
       limit_offset <= (span[31:9] != 23'd0) ? 9'd511 : span[8:0];
       head_phase   <= 1'b1;
       run_open     <= 1'b0;
+    end
+    if ((phase == DECIDE) && next_word) begin
+      word_high <= next_high;
+      next_high <= next_high + 26'd1;
     end
     if (phase == DECIDE) begin
       position    <= decide_position;
@@ -433,7 +439,7 @@ module gap_scanner (
       if (decide_write) begin
         write_head  <= decide_write_head;
         write_clear <= decide_clear;
-        write_word  <= base_high[2:0] + position[8:6];
+        write_word  <= word_high[2:0];
       end
       if (decide_event) begin
         event_value <= decide_value;

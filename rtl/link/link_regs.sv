@@ -82,6 +82,8 @@ module link_regs (
   assign counter_event = {count_lost, count_sent, count_found, count_rejected, count_length_error,
                           count_beyond, count_duplicate, count_header_error, count_committed};
 
+  // The high half takes the carry from a compare of the low half, which
+  // keeps the increment short.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < COUNTERS; i++) begin
@@ -90,7 +92,10 @@ module link_regs (
     end else begin
       for (int i = 0; i < COUNTERS; i++) begin
         if (counter_event[i]) begin
-          counter[i] <= counter[i] + 32'd1;
+          counter[i][15:0] <= counter[i][15:0] + 16'd1;
+          if (counter[i][15:0] == 16'hFFFF) begin
+            counter[i][31:16] <= counter[i][31:16] + 16'd1;
+          end
         end
       end
     end
@@ -166,13 +171,11 @@ module link_regs (
             if (request_write) begin
               case (word_address)
                 RETRY_TICKS:  retry_ticks  <= request_wdata[7:0];
-                RESTART_HEAD: begin
-                  restart_head    <= request_wdata;
-                  restart_highest <= request_wdata - 32'd1;
-                end
+                RESTART_HEAD: restart_head <= request_wdata;
                 STATE_SELECT: state_select <= request_wdata[5:0];
                 RESTART: begin
-                  restart_stream <= request_wdata[5:0];
+                  restart_stream  <= request_wdata[5:0];
+                  restart_highest <= restart_head - 32'd1;
                   register_word  <= 3'd0;
                   step           <= RESTART_CLEAR;
                 end

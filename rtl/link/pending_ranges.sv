@@ -78,10 +78,11 @@ module pending_ranges #(
   logic [INDEX_WIDTH-1:0] allocate_index;
 
   // Walk
-  // The first sequence of the entry under the pointer is registered, so the
-  // compare of a cycle concerns the entry that the pointer showed a cycle
-  // before. Its other fields are read at that place when they are used, so
-  // a change in between is seen.
+  // The fields of the entry under the pointer are registered, so the compare
+  // of a cycle concerns the entry that the pointer showed a cycle before.
+  // Valid and taken are read at that place when they are used, so a change
+  // in between is seen; the other fields change only when an entry is
+  // allocated, which is passed on at once.
   logic [ENTRIES-1:0]     untaken_entries;
   logic                   walking;
   logic [INDEX_WIDTH-1:0] pointer;
@@ -95,14 +96,16 @@ module pending_ranges #(
   assign untaken_entries = entry_valid & ~entry_taken;
   assign here_valid      = entry_valid[here];
   assign here_taken      = entry_taken[here];
-  assign here_stream     = entry_stream[here];
-  assign here_count      = entry_count[here];
 
   always_ff @(posedge clk) begin
     if (allocate && (allocate_index == pointer)) begin
-      here_first <= active_value;
+      here_stream <= active_stream;
+      here_first  <= active_value;
+      here_count  <= active_count;
     end else begin
-      here_first <= entry_first[pointer];
+      here_stream <= entry_stream[pointer];
+      here_first  <= entry_first[pointer];
+      here_count  <= entry_count[pointer];
     end
   end
 
@@ -119,22 +122,44 @@ module pending_ranges #(
   logic                   event_last;
 
   assign walking     = event_active || event_valid || (untaken_entries != '0);
-  assign event_ready = !event_active;
+  assign event_ready = !event_active && !event_finish;
   assign event_kill  = restart_write && (restart_stream == active_stream);
   assign event_last  = event_active && (event_steps == INDEX_WIDTH'(ENTRIES - 1));
 
   // Compare with the entry under the pointer
-  logic [31:0] distance;
-  logic        same_stream;
-  logic        below_count;
-  logic        held_here;
-  logic        passed_here;
+  // The outcome is registered and applied a cycle later. A passed entry is
+  // dropped only if it is still untaken then, since the walk may have handed
+  // it to the top in between.
+  logic [31:0]            distance;
+  logic                   same_stream;
+  logic                   below_count;
+  logic                   held_result;
+  logic                   passed_result;
+  logic [INDEX_WIDTH-1:0] result_index;
+  logic                   passed_here;
+  logic                   event_finish;
 
-  assign distance     = active_value - here_first;
-  assign same_stream  = event_active && here_valid && (here_stream == active_stream);
-  assign below_count  = (distance[31:10] == 22'd0) && (distance[9:0] < here_count);
-  assign held_here    = same_stream && below_count;
-  assign passed_here  = same_stream && active_head && !here_taken && !below_count && !distance[31];
+  assign distance    = active_value - here_first;
+  assign same_stream = event_active && here_valid && (here_stream == active_stream);
+  assign below_count = (distance[31:10] == 22'd0) && (distance[9:0] < here_count);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_result   <= 1'b0;
+      passed_result <= 1'b0;
+      event_finish  <= 1'b0;
+    end else begin
+      held_result   <= same_stream && below_count;
+      passed_result <= same_stream && active_head && !below_count && !distance[31];
+      event_finish  <= event_last && !event_kill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_index <= here;
+  end
+
+  assign passed_here = passed_result && entry_valid[result_index] && !entry_taken[result_index];
 
   // Free entry for a new run, taken in the cycle after the round
   logic                   free_found;
@@ -152,7 +177,7 @@ module pending_ranges #(
     end
   end
 
-  assign run_new = event_last && !event_kill && active_run && !active_held && !held_here;
+  assign run_new = event_finish && !event_kill && active_run && !active_held && !held_result;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -232,7 +257,7 @@ module pending_ranges #(
         active_held  <= 1'b0;
       end else if (event_active) begin
         event_steps <= event_steps + 1'b1;
-        active_held <= active_held || held_here;
+        active_held <= active_held || held_result;
         if (event_last || event_kill) begin
           event_active <= 1'b0;
         end
@@ -260,7 +285,7 @@ module pending_ranges #(
         if (allocate && (allocate_index == INDEX_WIDTH'(i))) begin
           entry_valid[i] <= 1'b1;
           entry_taken[i] <= 1'b0;
-        end else if (restart_drop[i] || expired[i] || ((here == INDEX_WIDTH'(i)) && passed_here)) begin
+        end else if (restart_drop[i] || expired[i] || ((result_index == INDEX_WIDTH'(i)) && passed_here)) begin
           entry_valid[i] <= 1'b0;
           entry_taken[i] <= 1'b0;
         end else if ((here == INDEX_WIDTH'(i)) && load) begin
@@ -298,7 +323,7 @@ module pending_ranges #(
     end
   end
 
-  assign untaken = (untaken_entries != '0) || range_valid || event_active || allocate_next;
+  assign untaken = (untaken_entries != '0) || range_valid || event_active || event_finish || allocate_next;
   assign ageing  = (entry_taken != '0);
 
 endmodule
