@@ -1,0 +1,850 @@
+// Runs of the rudp_top testbench, selected by +test=NAME
+
+  task automatic require(input bit condition, input string what);
+    if (!condition) model.fail($sformatf("run did not reach its traffic: %s", what));
+  endtask
+
+  task automatic wait_until_sent(input int link, input int timeout);
+    int n;
+    n = 0;
+    while (model.send_queue[link].size() > 0 || mac_active[link]) begin
+      @(posedge core_clk);
+      n++;
+      if (n > timeout) begin
+        model.fail($sformatf("link %0d: sender stuck", link));
+        break;
+      end
+    end
+  endtask
+
+  function automatic bit stream_settled(int link, int stream);
+    stream_track t;
+    t = model.track[link][stream];
+    foreach (t.sent[q]) if (!t.received.exists(q)) return 0;
+    foreach (model.send_queue[link][k]) if (model.send_queue[link][k].stream == stream) return 0;
+    foreach (model.resend_queue[link][k]) if (model.resend_queue[link][k].stream == stream) return 0;
+    foreach (model.resend_wait[k])
+      if (model.resend_wait[k].link == link && model.resend_wait[k].stream == stream) return 0;
+    if (mac_active[link] && mac_packet[link].stream == stream) return 0;
+    return 1;
+  endfunction
+
+  // Every packet of the stream arrived; its commits follow within the wait
+  task automatic wait_stream_received(input int link, input int stream, input int timeout);
+    int n;
+    n = 0;
+    while (!stream_settled(link, stream)) begin
+      wait_cycles(16);
+      n += 16;
+      if (n > timeout) begin
+        model.fail($sformatf("link %0d stream %0d: packets never arrived", link, stream));
+        break;
+      end
+    end
+    wait_cycles(100);
+  endtask
+
+  task automatic expect_state(input int link, input int stream, input bit [31:0] head, input bit [31:0] highest,
+                              input string what);
+    bit [31:0] got_head;
+    bit [31:0] got_highest;
+    bit done;
+    read_state(link, stream, got_head, got_highest, done);
+    if (!done || got_head != head || got_highest != highest)
+      model.fail($sformatf("%s: link %0d stream %0d head %h highest %h, expected %h %h", what, link, stream, got_head,
+                           got_highest, head, highest));
+  endtask
+
+  // Throughput: back-to-back 272-byte packets on all links, host always ready
+
+  task automatic test_throughput();
+    int first;
+    int last;
+    longint unsigned cycles;
+    longint unsigned beats;
+    real busy;
+    int n;
+    configure_streams(0, 7, 1);
+    for (int l = 0; l < LINKS; l++)
+      for (int k = 0; k < 44; k++) send_new(l, 2 * l + k % 2, 256, 0);
+
+    // the window spans 32 packets of link 0, from its sixth on
+    first = 6;
+    last = first + 32;
+    n = 0;
+    while (mac_start_cycle[0].size() <= last) begin
+      @(posedge core_clk);
+      n++;
+      if (n > 20000) break;
+    end
+    if (mac_start_cycle[0].size() <= last) model.fail("throughput: link 0 never reached the end of the window");
+    else begin
+      for (int l = 1; l < LINKS; l++)
+        if (mac_start_cycle[l].size() < first || model.send_queue[l].size() == 0 && !mac_active[l])
+          model.fail($sformatf("throughput: link %0d was not busy over the whole window", l));
+      cycles = mac_start_cycle[0][last] - mac_start_cycle[0][first];
+      beats = mac_start_beats[0][last] - mac_start_beats[0][first];
+      busy = 100.0 * real'(beats) / real'(cycles);
+      model.note($sformatf("throughput: %0d beats in %0d cycles", beats, cycles));
+      $display("FIGURE host_busy_pct %0.2f", busy);
+      if (busy < 94.0) model.fail($sformatf("host port busy %0.2f%%, below 94.0%%", busy));
+    end
+    wait_complete(20000, "throughput");
+    required_beats = 4 * 44 * 16;
+    required_committed = 4 * 44;
+  endtask
+
+  // Latency: one packet at a time, every lane and many lengths
+
+  task automatic test_latency();
+    int lengths[$];
+    lengths = '{4, 8, 12, 16, 20, 32, 64, 256, 1024};
+    configure_streams(0, 7, 1);
+    for (int l = 0; l < LINKS; l++)
+      foreach (lengths[k]) begin
+        send_new(l, 2 * l + k % 2, lengths[k], (k + l) % 4);
+        wait_until_sent(l, 2000);
+        wait_quiet(2000, "latency");
+        wait_cycles(24);
+      end
+    $display("FIGURE latency_max_cycles %0d", model.latency_max);
+    model.note($sformatf("latency measured on %0d packets", model.latency_count));
+    if (model.latency_count < 4 * lengths.size()) model.fail("latency: too few packets measured");
+    if (model.latency_max > 12) model.fail($sformatf("latency %0d cycles, above 12", model.latency_max));
+    required_beats = 4 * (1 + 1 + 1 + 1 + 2 + 2 + 4 + 16 + 64);
+    required_committed = 4 * lengths.size();
+  endtask
+
+  // Full load: 64-byte payloads on every link, losses keep the scanner and NACKs busy
+
+  task automatic test_full_load();
+    configure_streams(0, 15, 1);
+    set_all_retry(2);
+    for (int l = 0; l < LINKS; l++) begin
+      generator(l, 4 * l, 4, 64, 64, 4, 3);
+      model.ignore_nacks[l][4 * l] = 2;
+    end
+    for (int l = 0; l < LINKS; l++) gen_on[l] = 1;
+    wait_cycles(600);
+    $display("FIGURE load_start_ns %0d", longint'($realtime));
+    for (int k = 0; k < 6; k++) begin
+      bit [31:0] value;
+      wait_cycles(900);
+      reg_read(link_reg(k % LINKS, LREG_RANGES_FOUND), value);
+    end
+    $display("FIGURE load_end_ns %0d", longint'($realtime));
+    generators_off();
+    wait_complete(60000, "full_load");
+    required_beats = 4 * 250 * 4;
+    required_nacks = 40;
+    required_committed = 4 * 250;
+  endtask
+
+  // Ordering: header-word gaps against the scanner, short packets on shared
+  // descriptor copies, and every offset alignment up to a buffer's last byte
+
+  task automatic test_ordering();
+    int lengths[$];
+    configure_streams(0, 23, 1);
+    set_all_retry(2);
+
+    // gaps between header words while resends meet the scanner
+    mac_gaps(10, 60, 3);
+    for (int l = 0; l < LINKS; l++) begin
+      generator(l, 8, 4, 4, 64, 8, 3);
+      gen_limit[l] = 70;
+      gen_on[l] = 1;
+    end
+    wait_cycles(200);
+    while (gen_count[0] < 70 || gen_count[1] < 70 || gen_count[2] < 70 || gen_count[3] < 70) wait_cycles(50);
+    generators_off();
+    wait_complete(40000, "ordering header gaps");
+    mac_gaps(0, 0, 1);
+
+    // back-to-back 4-byte packets, alternating streams, two links per descriptor copy
+    w_stall_percent = 30;
+    for (int k = 0; k < 160; k++)
+      for (int l = 0; l < LINKS; l++) send_new(l, (l < 2 ? 3 : 5) + k % 2, 4, k % 4);
+    wait_complete(40000, "ordering short packets");
+    w_stall_percent = 0;
+
+    // every alignment, and packets that end on the last byte of a one-page buffer
+    write_descriptor(20, stream_base(20) | 48'hF000_0000_0000, 1, 1, 1);
+    lengths = '{4, 8, 12, 16, 20, 24, 28, 32, 36, 44, 60, 64, 68};
+    foreach (lengths[k])
+      for (int lane = 0; lane < 4; lane++) begin
+        int l;
+        stream_track t;
+        l = (k + lane) % LINKS;
+        t = model.track[l][20];
+        send(model.make_packet(l, 20, t.next_seq, 32'(80 * k + 4 * lane), lengths[k]));
+        t.next_seq = t.next_seq + 1;
+      end
+    lengths = '{4, 8, 12, 16, 20, 64, 1024, 1020, 1016};
+    foreach (lengths[k]) begin
+      int l;
+      stream_track t;
+      l = k % LINKS;
+      t = model.track[l][20];
+      send(model.make_packet(l, 20, t.next_seq, 32'(4096 - lengths[k]), lengths[k]));
+      t.next_seq = t.next_seq + 1;
+    end
+    wait_complete(40000, "ordering alignment");
+    required_beats = 4 * 160 + 4 * 70 * 2;
+    required_committed = 4 * 160 + 4 * 70 + 13 * 4 + 9;
+  endtask
+
+  // Restart: stream restarts in mid-traffic and against the scanner
+
+  task automatic test_restart();
+    packet_t long_packet;
+    int n;
+    configure_streams(12, 15, 1);
+    write_descriptor(30, stream_base(30), 16, 1, 1);
+    write_descriptor(31, stream_base(31), 16, 1, 1);
+    write_descriptor(32, stream_base(32), 16, 1, 0);
+    set_all_retry(2);
+    for (int l = 0; l < LINKS; l++) begin
+      generator(l, 12, 4, 16, 64, 5, 2);
+      gen_on[l] = 1;
+    end
+
+    // restart between packets
+    for (int k = 0; k < 40; k++) begin
+      if (k > 0 && k < 39 && model.rng.percent(5)) lose(next_packet(1, 30, 32, 0));
+      send_new(1, 30, 32, 0);
+    end
+    wait_stream_received(1, 30, 20000);
+    wait_cycles(100);
+    write_descriptor(30, stream_base(30), 16, 0, 1);
+    restart_stream(1, 30, 32'h1234_0000);
+    expect_state(1, 30, 32'h1234_0000, 32'h1233_FFFF, "after restart");
+    wait_cycles(1500);
+    expect_state(1, 30, 32'h1234_0000, 32'h1233_FFFF, "restart held against the scanner");
+    write_descriptor(30, stream_base(30), 16, 1, 1);
+    for (int k = 0; k < 40; k++) begin
+      if (k > 0 && k < 39 && model.rng.percent(8)) lose(next_packet(1, 30, 32, 0));
+      send_new(1, 30, 32, 0);
+    end
+
+    // restart while a long packet of the stream is still arriving
+    for (int k = 0; k < 10; k++) send_new(2, 31, 16, 0);
+    wait_stream_received(2, 31, 20000);
+    wait_cycles(100);
+    long_packet = next_packet(2, 31, 1024, 0);
+    long_packet.pause_after = 16;
+    send(long_packet);
+    n = 0;
+    while (!mac_paused[2] && n < 20000) begin
+      @(posedge core_clk);
+      n++;
+    end
+    if (!mac_paused[2]) model.fail("restart: long packet never started");
+    wait_cycles(100);
+    write_descriptor(31, stream_base(31), 16, 0, 1);
+    restart_stream(2, 31, 32'd5);
+    mac_release[2] = 1;
+    n = 0;
+    while (mac_active[2] && mac_packet[2].stream == 31 && n < 20000) begin
+      @(posedge core_clk);
+      n++;
+    end
+    wait_cycles(200);
+    expect_state(2, 31, 32'd5, 32'd4, "restart during a long packet");
+
+    // the dropped commit must not have marked its sequence in the new window
+    write_descriptor(31, stream_base(31), 16, 1, 1);
+    for (int k = 0; k < 16; k++) send_new(2, 31, 16, 0);
+
+    // restarts while the scanner is moving the head of that stream
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      bit [31:0] head;
+      stream_track t;
+      t = model.track[3][32];
+      head = t.next_seq;
+      for (int block = 0; block < 4; block++) begin
+        for (int k = 1; k < 8; k++)
+          send(model.make_packet(3, 32, head + 32'(8 * block + k), plan_offset(3, head + 32'(8 * block + k), 0), 16));
+        send(model.make_packet(3, 32, head + 32'(8 * block), plan_offset(3, head + 32'(8 * block), 0), 16));
+      end
+      t.next_seq = head + 32;
+      n = 0;
+      while ((model.send_queue[3].size() > 2 || mac_active[3] && mac_packet[3].stream == 32) && n < 20000) begin
+        @(posedge core_clk);
+        n++;
+      end
+      foreach (model.send_queue[3][k])
+        if (model.send_queue[3][k].stream == 32) begin
+          wait_until_sent(3, 20000);
+          break;
+        end
+      wait_cycles(64 + 50 * iteration);
+      write_descriptor(32, stream_base(32), 16, 0, 0);
+      head = 32'h0100_0000 * 32'(iteration + 1) + 32'(iteration * 37);
+      restart_stream(3, 32, head);
+      expect_state(3, 32, head, head - 1, "restart against the scanner");
+      write_descriptor(32, stream_base(32), 16, 1, 0);
+      wait_cycles(800);
+      expect_state(3, 32, head, head - 1, "restart against the scanner, later");
+    end
+    for (int k = 0; k < 20; k++) send_new(3, 32, 16, 0);
+
+    generators_off();
+    wait_complete(60000, "restart");
+    check_stream(1, 30);
+    check_stream(2, 31);
+    check_stream(3, 32);
+    required_beats = 2000;
+    required_nacks = 10;
+    required_committed = 400;
+  endtask
+
+  // Loss: burst loss and partial refill, a window-sized burst, wraparound, retry
+
+  task automatic test_loss();
+    nack_t first_nacks[$];
+    configure_streams(0, 7, 1);
+    set_all_retry(3);
+    set_retry_ticks(1, 16);
+    write_descriptor(3, stream_base(3), 16, 0, 1);
+    restart_stream(2, 3, 32'hFFFF_FF00);
+    write_descriptor(3, stream_base(3), 16, 1, 1);
+
+    // a burst of five, refilled from its first packet only
+    model.resend_first_only[0][1] = 1;
+    for (int k = 0; k <= 120; k++) begin
+      if (k >= 100 && k <= 104) lose(next_packet(0, 1, 16, 0));
+      else send_new(0, 1, 16, 0);
+    end
+
+    // 600 lost in a row, then packets beyond the window
+    for (int k = 0; k < 630; k++) begin
+      if (k >= 20 && k < 620) lose(next_packet(1, 2, 4, 0));
+      else send_new(1, 2, 4, 0);
+    end
+
+    // across sequence wraparound
+    for (int k = 0; k < 512; k++) begin
+      bit [31:0] q;
+      q = 32'hFFFF_FF00 + 32'(k);
+      if (k < 511 && (q >= 32'hFFFF_FFFD || q <= 32'h2 || model.rng.percent(4))) lose(next_packet(2, 3, 4, k % 4));
+      else send_new(2, 3, 4, k % 4);
+    end
+
+    // the first request is ignored, so the retry interval must send it again
+    model.ignore_nacks[3][4] = 1;
+    for (int k = 0; k < 50; k++) begin
+      if (k >= 10 && k <= 14) lose(next_packet(3, 4, 16, 0));
+      else send_new(3, 4, 16, 0);
+    end
+
+    wait_complete(250000, "loss");
+
+    foreach (model.nack_log[k])
+      if (model.nack_log[k].link == 0 && model.nack_log[k].stream == 1) first_nacks.push_back(model.nack_log[k]);
+    if (first_nacks.size() < 2) model.fail("loss: the partly refilled burst was not requested twice");
+    else begin
+      if (first_nacks[0].first != 100 || first_nacks[0].count != 5)
+        model.fail($sformatf("loss: first NACK (%0d, %0d), expected (100, 5)", first_nacks[0].first, first_nacks[0].count));
+      if (first_nacks[1].first != 101 || first_nacks[1].count != 4)
+        model.fail($sformatf("loss: second NACK (%0d, %0d), expected (101, 4)", first_nacks[1].first, first_nacks[1].count));
+      if (first_nacks[1].cycle - first_nacks[0].cycle > 64'(3 * 256 + 3000))
+        model.fail("loss: the refilled burst waited far beyond the retry interval");
+    end
+    if (model.nacks_for(1, 2) < 2) model.fail("loss: the 600-packet burst was not requested window by window");
+    if (model.nacks_for(3, 4) < 2) model.fail("loss: the ignored request was never sent again");
+    check_stream(0, 1);
+    check_stream(1, 2);
+    check_stream(2, 3);
+    check_stream(3, 4);
+    required_beats = 121 + 630 + 512 + 50;
+    required_nacks = 8;
+    required_committed = 121 + 630 + 512 + 50;
+  endtask
+
+  // Errors: bad headers, early and late tlast, disabled streams, bounds, error responses
+
+  task automatic test_errors();
+    fault_e faults[$];
+    int arguments[$];
+    stream_track t;
+    packet_t p;
+    bit [31:0] head;
+    bit [31:0] highest;
+    bit done;
+    configure_streams(40, 41, 1);
+    write_descriptor(44, stream_base(44), 16, 1, 1);
+    write_descriptor(45, stream_base(45), 16, 1, 0);
+    write_descriptor(43, stream_base(43), 1, 1, 0);
+    set_all_retry(2);
+
+    // malformed headers on link 0, each followed by a good packet
+    faults = '{FAULT_MAGIC, FAULT_VERSION, FAULT_STREAM, FAULT_STREAM, FAULT_LENGTH, FAULT_LENGTH, FAULT_LENGTH,
+               FAULT_LENGTH, FAULT_ALIGN, FAULT_CHECKSUM, FAULT_HEADER_TLAST, FAULT_HEADER_TLAST, FAULT_HEADER_TLAST};
+    arguments = '{0, 0, 64, 200, 0, 1028, 6, 2, 2, 0, 1, 3, 0};
+    foreach (faults[k]) begin
+      send_new(0, 40, 32, k % 4);
+      t = model.track[0][40];
+      p = model.make_packet(0, 40, t.next_seq, plan_offset(0, t.next_seq, 0), 32);
+      p.fault = faults[k];
+      p.fault_arg = arguments[k];
+      send(p);
+    end
+    send_new(0, 40, 32, 0);
+
+    // early and late tlast on link 1
+    for (int k = 0; k < 5; k++) send_new(1, 41, 64, 0);
+    p = next_packet(1, 41, 64, 0);
+    p.fault = FAULT_EARLY_TLAST;
+    p.fault_arg = 6;
+    send(p);
+    send_new(1, 41, 64, 0);
+    send_new(1, 41, 64, 0);
+    p = next_packet(1, 41, 16, 1);
+    p.fault = FAULT_LATE_TLAST;
+    p.fault_arg = 3;
+    send(p);
+    p = next_packet(1, 41, 64, 2);
+    p.fault = FAULT_EARLY_TLAST;
+    p.fault_arg = 1;
+    send(p);
+    for (int k = 0; k < 10; k++) send_new(1, 41, 64, 3);
+
+    // disabled stream and buffer bounds on link 2
+    for (int k = 0; k < 3; k++) send_new(2, 42, 16, 0);
+    model.track[2][42].no_completion = 1;
+    send(model.make_packet(2, 43, 0, 32'd4088, 16));
+    send(model.make_packet(2, 43, 1, 32'd4080, 16));
+    send(model.make_packet(2, 43, 2, 32'd4096, 4));
+    send(model.make_packet(2, 43, 3, 32'd3072, 1024));
+    model.track[2][43].no_completion = 1;
+
+    // error responses on link 3
+    error_stream = 44;
+    error_plan[3] = 2'b10;
+    error_plan[7] = 2'b11;
+    for (int k = 0; k < 12; k++) send_new(3, 44, 32, 0);
+
+    // duplicate, old and beyond the window on link 0
+    for (int k = 0; k < 10; k++) send_new(0, 45, 16, 0);
+    model.track[0][45].no_completion = 1;
+    wait_stream_received(0, 45, 20000);
+    send(model.track[0][45].sent[5]);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      read_state(0, 45, head, highest, done);
+      if (done) model.head_read(0, 45, head);
+      if (head == 10) break;
+      wait_cycles(200);
+    end
+    if (head != 10) model.fail($sformatf("errors: head of stream 45 stays at %0d", head));
+    send(model.track[0][45].sent[3]);
+    send(model.make_packet(0, 45, 610, plan_offset(0, 610, 0), 16));
+
+    wait_complete(60000, "errors");
+    check_stream(0, 45);
+    check_stream(2, 43);
+    if (model.count_header[0] != 13 || model.count_length[1] != 3 || model.count_rejected[2] != 5 ||
+        model.write_errors != 2 || model.count_beyond[0] != 1 || model.count_duplicate[0] < 2)
+      model.fail("errors: the bench did not produce every planned error");
+
+    // host error latch clears on a write of one
+    reg_expect(REG_HOST_ERROR, model.host_error_value, 32'h3F0F, "HOST_ERROR");
+    reg_expect(REG_STATUS, 32'h3, 32'h3, "STATUS with a host error");
+    reg_write(REG_STATUS, 32'h2);
+    model.host_error_latched = 0;
+    reg_expect(REG_STATUS, 32'h1, 32'h3, "STATUS after clearing the host error");
+    required_beats = 100;
+    required_nacks = 2;
+    required_committed = 50;
+  endtask
+
+  // Registers: every register, descriptor halves, BUSY, NACK enable
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [47:0] first_base;
+    bit [47:0] second_base;
+    bit [15:0] unmapped [$];
+
+    reg_expect(REG_ID, 32'h5255_4450, 32'hFFFF_FFFF, "ID");
+    reg_expect(REG_CONTROL, 32'h1, 32'h1, "CONTROL after reset");
+    reg_expect(REG_STATUS, 32'h1, 32'hF, "STATUS after reset");
+    reg_expect(REG_BEATS, 0, 32'hFFFF_FFFF, "BEATS after reset");
+    reg_expect(REG_NACKS, 0, 32'hFFFF_FFFF, "NACKS after reset");
+    reg_expect(REG_RANGES_DROPPED, 0, 32'hFFFF_FFFF, "RANGES_DROPPED after reset");
+    reg_expect(REG_PACKETS_REJECTED, 0, 32'hFFFF_FFFF, "PACKETS_REJECTED after reset");
+    reg_expect(REG_WRITE_ERRORS, 0, 32'hFFFF_FFFF, "WRITE_ERRORS after reset");
+    for (int l = 0; l < LINKS; l++) begin
+      reg_expect(link_reg(l, LREG_RETRY_TICKS), 32'd64, 32'hFF, "RETRY_TICKS after reset");
+      reg_expect(link_reg(l, LREG_STATUS), 32'h1, 32'h3, "link STATUS after reset");
+      for (bit [11:0] offset = LREG_PACKETS_COMMITTED; offset <= LREG_RANGES_LOST; offset += 4)
+        reg_expect(link_reg(l, offset), 0, 32'hFFFF_FFFF, "link counter after reset");
+      expect_state(l, 0, 32'h0, 32'hFFFF_FFFF, "stream state after the sweep");
+      expect_state(l, 63, 32'h0, 32'hFFFF_FFFF, "stream state after the sweep");
+    end
+    reg_expect(REG_DESC + 16'(8 * 17 + 4), 32'h0, 32'h8000_0000, "descriptor enable after the sweep");
+    reg_expect(REG_DESC + 16'(8 * 63 + 4), 32'h0, 32'h8000_0000, "descriptor enable after the sweep");
+
+    // read and write registers
+    set_control(0);
+    reg_expect(REG_CONTROL, 32'h0, 32'h1, "CONTROL");
+    set_control(1);
+    reg_expect(REG_CONTROL, 32'h1, 32'h1, "CONTROL");
+    reg_write(REG_BUSY_SELECT, 32'h2A);
+    reg_expect(REG_BUSY_SELECT, 32'h2A, 32'h3F, "BUSY_SELECT");
+    reg_expect(REG_BUSY, 32'h0, 32'h1, "BUSY of an idle stream");
+    for (int l = 0; l < LINKS; l++) begin
+      reg_write(link_reg(l, LREG_RETRY_TICKS), 32'h5A + 32'(l));
+      reg_expect(link_reg(l, LREG_RETRY_TICKS), 32'h5A + 32'(l), 32'hFF, "RETRY_TICKS");
+      reg_write(link_reg(l, LREG_RESTART_HEAD), 32'hDEAD_BEE0 + 32'(l));
+      reg_expect(link_reg(l, LREG_RESTART_HEAD), 32'hDEAD_BEE0 + 32'(l), 32'hFFFF_FFFF, "RESTART_HEAD");
+      reg_write(link_reg(l, LREG_STATE_SELECT), 32'h15 + 32'(l));
+      reg_expect(link_reg(l, LREG_STATE_SELECT), 32'h15 + 32'(l), 32'h3F, "STATE_SELECT");
+      set_retry_ticks(l, 2);
+    end
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, 32'h5255_4450, 32'hFFFF_FFFF, "ID after a write");
+    unmapped = '{16'h0034, 16'h0100, 16'h03FC, 16'h0600, 16'h0FFC, 16'h1044, 16'h1800, 16'h4FFC, 16'h5000, 16'h8000,
+                 16'hFFFC};
+    foreach (unmapped[k]) begin
+      reg_write(unmapped[k], 32'hFFFF_FFFF);
+      reg_expect(unmapped[k], 32'h0, 32'hFFFF_FFFF, "unmapped address");
+    end
+
+    // a descriptor is used only once both halves are written
+    first_base = 48'h7_1234_5000;
+    second_base = 48'hC_0042_0000;
+    write_descriptor(50, first_base, 16, 1, 1);
+    reg_expect(REG_DESC + 16'(8 * 50), first_base[43:12], 32'hFFFF_FFFF, "DESC_LOW");
+    reg_expect(REG_DESC + 16'(8 * 50 + 4), model.desc_high_word(50), 32'hC1FF_FFFF, "DESC_HIGH");
+    send_new(0, 50, 64, 1);
+    wait_until_sent(0, 2000);
+    wait_quiet(4000, "registers");
+    reg_write(REG_DESC + 16'(8 * 50), second_base[43:12]);
+    send_new(1, 50, 64, 2);
+    wait_until_sent(1, 2000);
+    wait_quiet(4000, "registers");
+    reg_write(REG_DESC + 16'(8 * 50 + 4), {1'b1, 1'b1, 5'h0, 21'd16, second_base[47:44]});
+    model.set_descriptor(50, second_base, 16, 1, 1);
+    send_new(2, 50, 64, 3);
+    send_new(3, 50, 64, 0);
+    wait_until_sent(2, 2000);
+    wait_until_sent(3, 2000);
+    wait_quiet(4000, "registers");
+    reg_expect(REG_DESC + 16'(8 * 50), second_base[43:12], 32'hFFFF_FFFF, "DESC_LOW after the high half");
+    reg_expect(REG_DESC + 16'(8 * 50 + 4), model.desc_high_word(50), 32'hC1FF_FFFF, "DESC_HIGH after the high half");
+
+    // BUSY stays set after a disable until the last write response
+    write_descriptor(51, stream_base(51), 16, 1, 1);
+    b_hold = 1;
+    send_new(0, 51, 64, 0);
+    send_new(0, 51, 64, 0);
+    wait_until_sent(0, 2000);
+    while (!model.link_drained(0)) wait_cycles(8);
+    reg_write(REG_BUSY_SELECT, 32'd51);
+    reg_expect(REG_BUSY, 32'h1, 32'h1, "BUSY with responses outstanding");
+    write_descriptor(51, stream_base(51), 16, 0, 1);
+    reg_expect(REG_BUSY, 32'h1, 32'h1, "BUSY after a disable with responses outstanding");
+    wait_cycles(300);
+    reg_expect(REG_BUSY, 32'h1, 32'h1, "BUSY while responses are held");
+    b_hold = 0;
+    while (b_queue.size() > 0) wait_cycles(4);
+    wait_cycles(20);
+    reg_expect(REG_BUSY, 32'h0, 32'h1, "BUSY after the last response");
+    reg_write(REG_BUSY_SELECT, 32'd52);
+    reg_expect(REG_BUSY, 32'h0, 32'h1, "BUSY of an idle stream");
+
+    // no NACK leaves while the NACK output is disabled
+    write_descriptor(53, stream_base(53), 16, 1, 1);
+    set_control(0);
+    for (int k = 0; k < 10; k++) begin
+      if (k == 3) lose(next_packet(1, 53, 16, 0));
+      else send_new(1, 53, 16, 0);
+    end
+    wait_cycles(3000);
+    if (model.nacks_for(1, 53) != 0) model.fail("registers: NACK sent while CONTROL disables NACKs");
+    set_control(1);
+    wait_complete(20000, "registers");
+    if (model.nacks_for(1, 53) == 0) model.fail("registers: the gap was never requested after NACKs were enabled");
+    reg_expect(REG_STATUS, 32'h1, 32'h3, "STATUS at the end");
+    required_beats = 20;
+    required_nacks = 1;
+    required_committed = 13;
+  endtask
+
+  // Resets: each alone in mid-traffic at its minimum length, both together,
+  // reg_rst_n in every cycle of an access, and transfers right after each
+
+  task automatic traffic_on();
+    configure_streams(0, 7, 1);
+    set_all_retry(2);
+    for (int l = 0; l < LINKS; l++) begin
+      generator(l, 2 * l, 2, 16, 128, 3, 2);
+      gen_on[l] = 1;
+    end
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] value;
+    bit [31:0] old_select;
+    bit done;
+    int access_cycles;
+    longint unsigned start;
+    bit [31:0] in_progress;
+
+    w_stall_percent = 20;
+    b_delay_max = 20;
+    traffic_on();
+    wait_cycles(1500);
+
+    // core reset alone, with a register read waiting on the core side
+    in_progress = 32'hFFFF_FFFF;
+    fork
+      begin
+        bit [31:0] got;
+        reg_read(REG_DESC + 16'(8 * 3 + 4), got);
+        in_progress = got;
+      end
+    join_none
+    while (!cfg_req) @(posedge core_clk);
+    wait_cycles(3);
+    generators_off();
+    core_reset_pulse(CORE_RESET_MIN);
+    send(model.make_packet(0, 60, 0, 0, 16));
+    model.track[0][60].no_completion = 1;
+    wait_sweep();
+    while (in_progress == 32'hFFFF_FFFF && since_release < 4 * SWEEP_CYCLES) wait_cycles(8);
+    if (in_progress[31] !== 1'b0) model.fail($sformatf("read across a core reset returned %h, not the swept descriptor",
+                                                       in_progress));
+    wait_quiet(4000, "core reset");
+    if (model.count_rejected[0] != 1) model.fail("the first packet after the core reset was not judged");
+    check_counters("after core reset");
+    traffic_on();
+    wait_cycles(1500);
+
+    // reg_rst_n alone, during an access, then an access in the first cycle after
+    fork
+      begin
+        bit [31:0] got;
+        reg_read(link_reg(1, LREG_PACKETS_COMMITTED), got);
+      end
+    join_none
+    while (!cfg_req) @(posedge core_clk);
+    repeat (2) @(posedge reg_clk);
+    reg_reset_pulse(REG_RESET_MIN);
+    reg_expect(REG_ID, 32'h5255_4450, 32'hFFFF_FFFF, "ID in the first access after reg_rst_n");
+    wait_cycles(1000);
+
+    // reg_rst_n in each cycle of a register access
+    reg_read(REG_BUSY_SELECT, old_select);
+    start = reg_cycle;
+    reg_write(REG_BUSY_SELECT, 32'h11);
+    access_cycles = int'(reg_cycle - start);
+    old_select = 32'h11;
+    for (int k = 0; k <= access_cycles + 1; k++) begin
+      bit [31:0] next;
+      next = 32'(k + 1) & 32'h3F;
+      fork
+        reg_write(REG_BUSY_SELECT, next);
+      join_none
+      while (!cfg_req) @(posedge reg_clk);
+      repeat (k) @(posedge reg_clk);
+      reg_reset_pulse(REG_RESET_MIN);
+      reg_read(REG_BUSY_SELECT, value);
+      if (value[5:0] != old_select[5:0] && value[5:0] != next[5:0])
+        model.fail($sformatf("reg_rst_n at cycle %0d of a write left BUSY_SELECT %h (was %h, write %h)", k, value,
+                             old_select, next));
+      old_select = value;
+    end
+    model.note($sformatf("reg_rst_n applied in each of %0d cycles of an access", access_cycles + 2));
+
+    // both resets together
+    wait_cycles(500);
+    generators_off();
+    @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    core_resets++;
+    model.core_reset();
+    fork
+      begin
+        #(core_period_ns * real'(CORE_RESET_MIN));
+        core_rst_n = 1;
+        send(model.make_packet(1, 61, 0, 0, 16));
+        model.track[1][61].no_completion = 1;
+      end
+      begin
+        #(REG_PERIOD_NS * real'(REG_RESET_MIN));
+        reg_rst_n = 1;
+      end
+    join
+    reg_expect(REG_ID, 32'h5255_4450, 32'hFFFF_FFFF, "ID in the first access after both resets");
+    wait_sweep();
+    wait_quiet(4000, "both resets");
+    if (model.count_rejected[1] != 1) model.fail("the first packet after both resets was not judged");
+    traffic_on();
+    wait_cycles(1500);
+    generators_off();
+    wait_complete(60000, "resets");
+    required_beats = 200;
+    required_committed = 50;
+  endtask
+
+  // Memory BIST from idle, then a core reset and traffic
+
+  task automatic test_mbist();
+    int n;
+    bit [31:0] status;
+    wait_cycles(300);
+    if (s_mbist_done !== 1'b0 || s_mbist_fail !== 1'b0) model.fail("mbist_done or mbist_fail set before BIST");
+    #(core_period_ns * 0.37);
+    mbist_en = 1;
+    bist_seen = 1;
+    wait_cycles(20);
+    send(model.make_packet(0, 0, 0, 0, 16));
+    n = 0;
+    while (s_mbist_done !== 1'b1 && n < 400000) begin
+      @(posedge core_clk);
+      n++;
+    end
+    if (s_mbist_done !== 1'b1) model.fail("mbist_done never rose");
+    else model.note($sformatf("memory BIST done after %0d cycles", n));
+    if (s_mbist_fail !== 1'b0) model.fail("mbist_fail set");
+    wait_cycles(50);
+    if (s_mbist_done !== 1'b1 || s_mbist_fail !== 1'b0) model.fail("BIST result not held");
+    reg_read(REG_STATUS, status);
+    if (status[3:2] != 2'b01) model.fail($sformatf("STATUS BIST bits %b, expected done and no fail", status[3:2]));
+    mbist_en = 0;
+    wait_cycles(20);
+    core_reset_pulse(CORE_RESET_MIN);
+    bist_seen = 0;
+    wait_sweep();
+    configure_streams(0, 7, 1);
+    set_all_retry(2);
+    for (int l = 0; l < LINKS; l++)
+      for (int k = 0; k < 12; k++) begin
+        if (k == 5) lose(next_packet(l, 2 * l, 64, 0));
+        else send_new(l, 2 * l, 64, l);
+      end
+    wait_complete(30000, "mbist");
+    required_beats = 4 * 11 * 4;
+    required_nacks = 4;
+    required_committed = 4 * 12;
+  endtask
+
+  // Idle: a short burst, then links and register port quiet
+
+  task automatic test_idle();
+    configure_streams(0, 7, 1);
+    set_all_retry(2);
+    for (int l = 0; l < LINKS; l++)
+      for (int k = 0; k < 12; k++) begin
+        if (k == 4) lose(next_packet(l, 2 * l + 1, 64, 0));
+        else send_new(l, 2 * l + 1, 64, 0);
+      end
+    wait_complete(30000, "idle");
+    wait_cycles(200);
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    for (int k = 0; k < 4000; k++) begin
+      @(posedge core_clk);
+      if (s_awvalid || s_wvalid || s_nack_tvalid) begin
+        model.fail("idle: output activity while links are quiet");
+        break;
+      end
+    end
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    required_beats = 4 * 12 * 4;
+    required_nacks = 4;
+    required_committed = 4 * 12;
+  endtask
+
+  // Random mix of everything with random stalls
+
+  task automatic test_random();
+    configure_streams(0, 15, 1);
+    for (int l = 0; l < LINKS; l++) set_retry_ticks(l, model.rng.range(2, 4));
+    mac_gaps(10, 20, 4);
+    aw_stall_percent = 25;
+    w_stall_percent = 25;
+    b_delay_max = 30;
+    nack_ready_percent = 70;
+    model.lag_cycles = 3000;
+    error_stream = 7;
+    error_plan[5] = 2'b10;
+    for (int l = 0; l < LINKS; l++) begin
+      generator(l, 0, 16, 4, 256, 3, 4);
+      gen_random_lane[l] = 1;
+      gen_fault_percent[l] = 2;
+      gen_duplicate_percent[l] = 2;
+      gen_on[l] = 1;
+    end
+    for (int k = 0; k < 8; k++) begin
+      bit [31:0] value;
+      int l;
+      wait_cycles(model.rng.range(500, 1200));
+      l = model.rng.below(LINKS);
+      reg_read(link_reg(l, LREG_PACKETS_COMMITTED), value);
+      if (k == 4) begin
+        write_descriptor(9, stream_base(9), 16, 1, 1);
+        reg_write(REG_DESC + 16'(8 * 10), stream_base(10) >> 12);
+        reg_write(REG_DESC + 16'(8 * 10 + 4), model.desc_high_word(10));
+      end
+    end
+    generators_off();
+    wait_complete(150000, "random");
+    required_beats = 1000;
+    required_nacks = 10;
+    required_committed = 300;
+  endtask
+
+  // Run selection
+
+  initial begin : main
+    int watchdog_cycles;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    model.verbose = $test$plusargs("verbose");
+    required_beats = 0;
+    required_nacks = 0;
+    required_committed = 0;
+    bist_seen = 0;
+    reg_reset_edges = 0;
+    reg_accesses = 0;
+    reg_cycle = 0;
+    watchdog_cycles = (test_name == "mbist") ? 700000 : 500000;
+    fork
+      begin
+        #(core_period_ns * real'(watchdog_cycles));
+        $display("BENCH FAIL watchdog: %s still running after %0d cycles", test_name, watchdog_cycles);
+        $finish;
+      end
+    join_none
+    #0.5;
+    start_bench();
+    case (test_name)
+      "throughput": test_throughput();
+      "latency": test_latency();
+      "full_load": test_full_load();
+      "ordering": test_ordering();
+      "restart": test_restart();
+      "loss": test_loss();
+      "errors": test_errors();
+      "registers": test_registers();
+      "resets": test_resets();
+      "mbist": test_mbist();
+      "idle": test_idle();
+      "random": test_random();
+      default: model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    final_checks(test_name);
+    require(model.total_beats >= required_beats, $sformatf("%0d host beats of %0d", model.total_beats, required_beats));
+    require(model.total_nacks >= required_nacks, $sformatf("%0d NACKs of %0d", model.total_nacks, required_nacks));
+    require(model.total_committed >= required_committed,
+            $sformatf("%0d packets committed of %0d", model.total_committed, required_committed));
+    model.note($sformatf("%s: %0d packets, %0d committed, %0d beats, %0d NACKs, %0d register accesses", test_name,
+                         model.total_packets, model.total_committed, model.total_beats, model.total_nacks,
+                         reg_accesses));
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", model.errors);
+    $finish;
+  end
