@@ -29,12 +29,48 @@ sdc = ["constraints/rudp_top/scan_capture.sdc"]
 name = "mbist"
 sdc = ["constraints/rudp_top/mbist.sdc"]
 
+# port budgets
+# The test ports have no budget of the specification's. We give them 4 ns outside the block in
+# every mode, and keep the functional budgets in scan shift, whose 40 ns period they fit easily.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "mbist_*"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "link*"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "nack_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "host_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
 # partitions and macros
 [[macro]]
 name = "rudp_link"
-lef = "$partition/rudp_link.lef"
-gds = "$partition/rudp_link.gds"
-lib = { slow = "$partition/rudp_link_slow.lib", typical = "$partition/rudp_link_typ.lib", fast = "$partition/rudp_link_fast.lib" }
+lef = "$partition/views/rudp_link.lef"
+gds = "$partition/6_final.gds"
+lib = { slow = "$partition/views/rudp_link_slow.lib", typical = "$partition/views/rudp_link_typ.lib", fast = "$partition/views/rudp_link_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -85,5 +121,5 @@ reason = "the top's flops become scan flops after the floorplan and are stitched
 # supply taps
 # The chip grid lands on these TopMetal2 taps, which follow the outline until the outline is frozen.
 [power]
-sources.VDD = [["TopMetal2", 294.6, 3041.68], ["TopMetal2", 934.6, 3041.68], ["TopMetal2", 1318.6, 3041.68], ["TopMetal2", 422.6, 5.0], ["TopMetal2", 1190.6, 5.0]]
-sources.VSS = [["TopMetal2", 358.6, 3041.68], ["TopMetal2", 998.6, 3041.68], ["TopMetal2", 1510.6, 3041.68], ["TopMetal2", 486.6, 5.0], ["TopMetal2", 1254.6, 5.0]]
+sources.VDD = [["TopMetal2", 294.6, 3030.34], ["TopMetal2", 806.6, 3030.34], ["TopMetal2", 1318.6, 3030.34], ["TopMetal2", 422.6, 5.0], ["TopMetal2", 1190.6, 5.0]]
+sources.VSS = [["TopMetal2", 358.6, 3030.34], ["TopMetal2", 998.6, 3030.34], ["TopMetal2", 1382.6, 3030.34], ["TopMetal2", 486.6, 5.0], ["TopMetal2", 1254.6, 5.0]]

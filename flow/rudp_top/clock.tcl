@@ -65,10 +65,10 @@ repair_timing -setup
 repair_timing -hold -hold_margin $::hold_margin
 if {[llength $link_nets]} {
     report_checks -path_delay min -through [get_nets $link_nets] -group_path_count 4 -format end \
-        > $::flow_out/reports/4_clock.link_hold.rpt
+        > $::flow_out/reports/4_cts.link_hold.rpt
 }
 detailed_placement
 estimate_parasitics -placement
 check_flow_rules
-report_stage 4_clock
-save_stage 4_clock
+report_stage 4_cts
+save_stage 4_cts

@@ -6,7 +6,7 @@ source flow/lib/report.tcl
 source flow/rudp_top/setup.tcl
 
 set ::clock_tree_built 1
-load_top_stage 4_clock {slow fast}
+load_top_stage 4_cts {slow fast}
 set_propagated_clock [all_clocks]
 
 source flow/rudp_top/antenna.tcl
