@@ -1,4 +1,4 @@
-# rudp_top clocks, shared by every mode
+# rudp_top clocks, common to every mode
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]

@@ -1,4 +1,4 @@
-# rudp_top ports and crossings, shared by every mode
+# rudp_top ports and crossings, common to every mode
 
 source /opt/signoff/sdc.tcl
 
