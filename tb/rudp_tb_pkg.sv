@@ -296,6 +296,7 @@ package rudp_tb_pkg;
     // timing allowances
     int              lag_cycles;
     int              stale_cycles;
+    int              settle_cycles;
     longint unsigned nack_stall_cycles;
 
     // latency
@@ -309,6 +310,7 @@ package rudp_tb_pkg;
       max_errors = 20;
       lag_cycles = 400;
       stale_cycles = 4000;
+      settle_cycles = 300;
       front_end_resends = 1;
       nack_stall_cycles = 0;
       total_beats = 0;
@@ -525,7 +527,7 @@ package rudp_tb_pkg;
       if (header_bad(p)) return OUT_HEADER_ERROR;
       t = track[p.link][p.stream];
       if (t.failing.exists(p.seq)) begin
-        if (t.failing[p.seq] == 0 || cycle < t.failing[p.seq] + 64'(lag_cycles)) return OUT_AMBIGUOUS;
+        if (t.failing[p.seq] == 0 || cycle < t.failing[p.seq] + 64'(settle_cycles)) return OUT_AMBIGUOUS;
       end
       return window_outcome(t, p.seq);
     endfunction

@@ -770,6 +770,7 @@
     b_delay_max = 30;
     nack_ready_percent = 70;
     model.lag_cycles = 3000;
+    model.settle_cycles = 1000;
     error_stream = 7;
     error_plan[5] = 2'b10;
     for (int l = 0; l < LINKS; l++) begin
