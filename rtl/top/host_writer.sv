@@ -10,6 +10,7 @@ module host_writer #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
   input  logic              block,
 
   input  logic [1:0]        read_valid,
@@ -151,26 +152,41 @@ module host_writer #(
     end
   end
 
-  // AW and W registers
+  // AW and W registers. The address and data load through their own clock
+  // gate, which also opens in reset so that they start from zero.
   logic [3:0] strobe_lanes;
+  logic       load_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
-      host_awvalid <= 1'b0;
-      host_wvalid <= 1'b0;
       host_awaddr <= 48'd0;
       host_awid <= 2'd0;
       host_wdata <= 128'd0;
       strobe_lanes <= 4'd0;
       last_link <= 2'd3;
-    end else if (load) begin
-      host_awvalid <= 1'b1;
-      host_wvalid <= 1'b1;
+    end else begin
       host_awaddr <= {beat_address[grant_link], 4'd0};
       host_awid <= grant_link;
       host_wdata <= beat_data;
       strobe_lanes <= beat_lanes[grant_link];
       last_link <= grant_link;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_awvalid <= 1'b0;
+      host_wvalid <= 1'b0;
+    end else if (load) begin
+      host_awvalid <= 1'b1;
+      host_wvalid <= 1'b1;
     end else begin
       host_awvalid <= host_awvalid & ~host_awready;
       host_wvalid <= host_wvalid & ~host_wready;

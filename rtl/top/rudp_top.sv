@@ -438,6 +438,7 @@ module rudp_top (
   host_writer u_host (
     .clk           (host_clk),
     .rst_n         (core_reset_n),
+    .test_mode     (test_mode),
     .block         (block),
     .read_valid    (read_valid),
     .read_link     (read_link),
