@@ -115,12 +115,21 @@ module rudp_top_tb;
 
   // Clocks
 
+  // the halves are whole picoseconds that add up to the period exactly
   initial begin
+    longint period_ps;
+    real low_ns;
+    real high_ns;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 8.695;
+    period_ps = longint'(core_period_ns * 1000.0);
+    low_ns = real'(period_ps / 2) / 1000.0;
+    high_ns = real'(period_ps - period_ps / 2) / 1000.0;
     core_clk = 1'b0;
     forever begin
-      #(core_period_ns / 2.0);
-      core_clk = ~core_clk;
+      #(low_ns);
+      core_clk = 1'b1;
+      #(high_ns);
+      core_clk = 1'b0;
     end
   end
 
