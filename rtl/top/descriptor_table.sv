@@ -10,10 +10,14 @@ module descriptor_table (
 
   input  logic [3:0]       lookup_valid,
   input  logic [3:0][5:0]  lookup_stream,
+  input  logic [3:0][31:0] lookup_offset,
+  input  logic [3:0][10:0] lookup_length,
   output logic [3:0]       lookup_grant,
   output logic [1:0]       read_valid,
   output logic [1:0]       read_link,
   output logic [1:0][63:0] read_word,
+  output logic [1:0][31:0] read_offset,
+  output logic [1:0][10:0] read_length,
 
   input  logic             access_request,
   input  logic             access_write,
@@ -130,6 +134,15 @@ module descriptor_table (
   // cycle holds a lookup or a register read.
   always_ff @(posedge clk) begin
     read_word <= macro_rdata;
+  end
+
+  // The record's offset and length are taken beside its descriptor, from the
+  // link that the tag names; its entry holds them until the check returns.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      read_offset[c] <= issued_link[c] ? lookup_offset[2*c+1] : lookup_offset[2*c];
+      read_length[c] <= issued_link[c] ? lookup_length[2*c+1] : lookup_length[2*c];
+    end
   end
 
   // sweep, access and read tags

@@ -16,8 +16,8 @@ module host_writer #(
   input  logic [1:0]        read_valid,
   input  logic [1:0]        read_link,
   input  logic [1:0][63:0]  read_word,
-  input  logic [3:0][31:0]  lookup_offset,
-  input  logic [3:0][10:0]  lookup_length,
+  input  logic [1:0][31:0]  read_offset,
+  input  logic [1:0][10:0]  read_length,
   output logic [3:0]        check_valid,
   output logic [1:0]        result_ok,
   output logic [1:0][35:0]  result_page,
@@ -71,9 +71,7 @@ module host_writer #(
         result_valid[c] <= read_valid[c];
         if (read_valid[c]) begin
           result_link[c] <= read_link[c];
-          result_ok[c] <= read_word[c][63] & check_fits(read_word[c][56:36],
-                                                        lookup_offset[2*c + int'(read_link[c])],
-                                                        lookup_length[2*c + int'(read_link[c])]);
+          result_ok[c] <= read_word[c][63] & check_fits(read_word[c][56:36], read_offset[c], read_length[c]);
         end
       end
     end
@@ -82,7 +80,7 @@ module host_writer #(
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
       if (read_valid[c])
-        result_page[c] <= read_word[c][35:0] + {16'd0, lookup_offset[2*c + int'(read_link[c])][31:12]};
+        result_page[c] <= read_word[c][35:0] + {16'd0, read_offset[c][31:12]};
     end
   end
 

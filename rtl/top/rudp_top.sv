@@ -106,6 +106,8 @@ module rudp_top (
   logic [1:0]        read_valid;
   logic [1:0]        read_link;
   logic [1:0][63:0]  read_word;
+  logic [1:0][31:0]  read_offset;
+  logic [1:0][10:0]  read_length;
   logic [3:0]        check_valid;
   logic [1:0]        result_ok;
   logic [1:0][35:0]  result_page;
@@ -412,10 +414,14 @@ module rudp_top (
     .block          (block),
     .lookup_valid   (lookup_valid),
     .lookup_stream  (lookup_stream),
+    .lookup_offset  (lookup_offset),
+    .lookup_length  (lookup_length),
     .lookup_grant   (lookup_grant),
     .read_valid     (read_valid),
     .read_link      (read_link),
     .read_word      (read_word),
+    .read_offset    (read_offset),
+    .read_length    (read_length),
     .access_request (desc_request),
     .access_write   (desc_write),
     .access_stream  (desc_stream),
@@ -443,8 +449,8 @@ module rudp_top (
     .read_valid    (read_valid),
     .read_link     (read_link),
     .read_word     (read_word),
-    .lookup_offset (lookup_offset),
-    .lookup_length (lookup_length),
+    .read_offset   (read_offset),
+    .read_length   (read_length),
     .check_valid   (check_valid),
     .result_ok     (result_ok),
     .result_page   (result_page),
