@@ -1,8 +1,9 @@
 // Two copies of the 64 stream descriptors, copy 0 for links 0 and 1 and copy 1
 // for links 2 and 3. Each copy serves one lookup a cycle, the lower link first.
-// A register write goes to both copies in one cycle that neither looks up, a
-// register read to copy 0; an access that has waited three cycles goes ahead
-// of the lookups. After reset both copies are swept with disabled descriptors.
+// A register write goes to both copies in one cycle that neither looks up, and
+// a register read goes to copy 0. An access that has waited three cycles goes
+// ahead of the lookups. After reset both copies are swept with disabled
+// descriptors.
 module descriptor_table (
   input  logic             clk,
   input  logic             rst_n,
@@ -129,7 +130,7 @@ module descriptor_table (
     );
   end
 
-  // Read data is captured every cycle straight from the macro pins; the
+  // Read data is captured every cycle straight from the macro pins. The
   // macro holds its output between reads, and the valid flags say which
   // cycle holds a lookup or a register read.
   always_ff @(posedge clk) begin
@@ -137,7 +138,7 @@ module descriptor_table (
   end
 
   // The record's offset and length are taken beside its descriptor, from the
-  // link that the tag names; its entry holds them until the check returns.
+  // link that the tag names. Its entry holds them until the check returns.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
       read_offset[c] <= issued_link[c] ? lookup_offset[2*c+1] : lookup_offset[2*c];

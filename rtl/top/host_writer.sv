@@ -3,8 +3,8 @@
 // verdict and the host page of the packet. Beats of the four link ports are
 // merged round-robin, one beat a cycle, into AW and W registers that are
 // offered together and held until each channel's own handshake. A small FIFO
-// per link keeps the stream of each write until its response; it also bounds
-// the writes in flight and lets responses with none outstanding be ignored.
+// per link keeps the stream of each write until its response. It also bounds
+// the writes in flight, and a response with none outstanding is ignored.
 module host_writer #(
   parameter int OUTSTANDING = 8
 ) (
@@ -218,7 +218,7 @@ module host_writer #(
     end
   end
 
-  // A write is counted from its load; one whose AW is still offered has no response yet.
+  // A write is counted from its load, but one whose AW is still offered has no response yet.
   assign response_known = pending_count[response_id] > (PW+1)'(host_awvalid && host_awid == response_id);
   assign response_pop = response_valid & response_known;
   assign response_stream = pending_stream[response_id][pending_read[response_id]];

@@ -46,7 +46,7 @@ module link_port (
 );
 
   // Record entries. The page field holds offset bits 31:12 until the lookup
-  // returns, then host address bits 47:12; with the line field it counts beats.
+  // returns, then host address bits 47:12. With the line field it counts beats.
   logic [1:0]        entry_valid;
   logic [1:0]        entry_looked;
   logic [1:0]        entry_ok;
@@ -84,7 +84,7 @@ module link_port (
   logic        record_pop;
   logic [43:0] next_address;
 
-  // Offsets are word aligned; the partition rejects a header whose bits 1:0 are set.
+  // Offsets are word aligned, since the partition rejects a header whose bits 1:0 are set.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0] offset_bytes;
   assign offset_bytes = pkt_offset[1:0];

@@ -1,8 +1,8 @@
 // One three-word NACK packet for each range that leaves the queue, sent to the
-// link that found it. A range leaves only while NACK output is enabled; it is
+// link that found it. A range leaves only while NACK output is enabled. It is
 // sent when its stream's descriptor has enable and NACK enable set, and is
-// otherwise dropped and counted. Those two bits are kept for every stream in a
-// shadow of flops, written with the descriptor's high half.
+// otherwise dropped and counted. One bit a stream, set when both are, is kept
+// in a shadow of flops that is written with the descriptor's high half.
 module nack_builder (
   input  logic        clk,
   input  logic        rst_n,
@@ -62,7 +62,7 @@ module nack_builder (
   assign word_done = nack_tvalid & nack_tready;
   assign head_take = (start & ~allowed) | (word_done & nack_tlast);
 
-  // enable and NACK enable of each stream
+  // send permission of each stream
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       send_enable <= 64'd0;

@@ -1,6 +1,6 @@
 // Pending ranges from the four links, round-robin, gathered into queue entries.
 // A link is chosen among those offering a range and keeps the grant until its
-// fourth beat; the entry then waits until the queue takes it.
+// fourth beat, and the entry then waits until the queue takes it.
 module range_collector (
   input  logic            clk,
   input  logic            rst_n,
@@ -92,7 +92,7 @@ module range_collector (
     end
   end
 
-  // Queue entry: first sequence in the low word; count, stream and link in the high word.
+  // queue entry: first sequence low, count, stream and link high
   assign entry_data = {6'd0, link, 2'd0, stream, count, first};
 
   assign active = collecting | entry_valid;

@@ -73,7 +73,7 @@ module range_queue (
     );
   end
 
-  // The head register captures port B every cycle; port B only reads, and
+  // The head register captures port B every cycle. Port B only reads, and
   // no read is issued while the head is held.
   always_ff @(posedge clk) begin
     head_data <= macro_b_rdata;

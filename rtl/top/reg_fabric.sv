@@ -2,8 +2,8 @@
 // access, and the byte-frame register bus to the four partitions. An access
 // is taken when the synchronized request rises and acknowledged with its read
 // data held until the request falls. A descriptor access that still waits for
-// the sweep, or for memory BIST to end, is dropped if the request falls first;
-// any other access, once taken, is finished.
+// the sweep, or for memory BIST to end, is dropped if the request falls first.
+// Any other access, once taken, is finished.
 module reg_fabric (
   input  logic            clk,
   input  logic            rst_n,
