@@ -40,7 +40,8 @@ define layout
 	tools/hooks/check_log.sh $($(1)_out)/logs/$(4).log
 endef
 
-# $(call equivalence,LEVEL,NETLIST): the netlist against the RTL, scan held off
+# $(call equivalence,LEVEL,NETLIST): the netlist against the RTL, scan held off; $(LEVEL)_clocks
+# and _reset name the clock inputs and the active-low reset
 define equivalence
-	tools/hooks/equivalence.sh $($(1)_top) $($(1)_out) $(2) "$($(1)_macros)" $($(1)_rtl)
+	tools/hooks/equivalence.sh $($(1)_top) $($(1)_out) $(2) "$($(1)_macros)" "$($(1)_clocks)" $($(1)_reset) $($(1)_rtl)
 endef

@@ -1,9 +1,10 @@
 #!/bin/sh
-# Proves a layout netlist equal to the RTL with eqcheck, scan held off.
+# Proves a layout netlist equal to the RTL with eqcheck, scan held off, from a reset of two clocks.
+# The kit's clock gates stand for the enables of their flops.
 # eqcheck refuses paths through symbolic links and inputs in its working folder, so the run takes
 # the real path of the build folder and keeps its inputs one folder below.
 set -e
-top=$1; out=$2; netlist=$3; macros=$4; shift 4
+top=$1; out=$2; netlist=$3; macros=$4; clocks=$5; reset=$6; shift 6
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 run=$(realpath "$out")/equivalence
 rm -rf "$run"
@@ -37,7 +38,10 @@ liberty_files: ['$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib'$sra
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['core_clk']
+clock: [$(echo $clocks | sed "s/[^ ]*/'&'/g; s/ /, /g")]
+reset: {$reset: 0}
+reset_cycles: 2
+clock_gates: as_enables
 constants: {scan_en: 0, test_mode: 0}
 hints: ['in/stages']
 threads: 4
