@@ -10,3 +10,5 @@ rudp_link_synth_sdc := constraints/rudp_link/func.sdc
 rudp_link_sdc := $(wildcard constraints/rudp_link/*.sdc)
 rudp_link_flow := $(wildcard flow/rudp_link/*.tcl)
 rudp_link_signoff := signoff/rudp_link.toml
+rudp_link_clocks := core_clk
+rudp_link_reset := core_rst_n
