@@ -128,11 +128,14 @@ payload word that the beat carries. The AW and W of one write are offered in
 the same cycle, and each channel stays valid until its own handshake, so
 either may be accepted first. No W is sent before its AW is offered.
 
-At most 32 writes may be outstanding (accepted on AW, no response yet). Each
-B response decrements the count, and a response that arrives with the count
-at zero is ignored. ``host_bready`` is 1 outside reset. The first response
-with ``BRESP`` other than OKAY is latched in ``HOST_ERROR`` with its link and
-stream.
+At most 8 writes of each link, 32 in all, may be outstanding (accepted on
+AW, no response yet). Each B response decrements its link's count, and a
+response that arrives for a link with none outstanding is ignored, neither
+counted nor latched. To keep the port full, the interconnect must answer each
+write within 34 cycles. ``host_bready`` is 1 outside reset. The first
+response with ``BRESP`` other than OKAY is latched in ``HOST_ERROR`` with its
+link and stream. ``HOST_ERROR`` keeps its fields after a clear until the next
+error, and an error that arrives in the cycle of the clear is latched.
 
 Payload word ``i`` (0 based) of a packet with offset ``o`` goes to byte
 address ``A = {base, 12'b0} + o + 4*i``. It lands in the beat at
@@ -196,8 +199,10 @@ top's verdict is good, and the stream has not been restarted since the header
 was checked. Otherwise it is dropped without a commit (``LENGTH_ERRORS`` for
 an early or late ``tlast``, ``REJECTED`` for a bad verdict) and its sequence
 stays missing, so it will be requested again. Words after the length are
-never forwarded; a packet whose ``tlast`` comes early is closed toward the top
-with ``abort``, and words already written to the host stay written.
+never forwarded. A packet whose ``tlast`` comes early is closed toward the top
+by its last word with ``abort``. The top writes no part of that word, and
+drops a beat that would hold only that word. Words already written to the
+host stay written.
 
 ``head`` means that every packet below it has been handed to the host port
 (or was received before a restart). It does not mean that the host has
@@ -228,7 +233,8 @@ Word Bits      Field
 
 A range is sent only while its stream's descriptor has both enable and NACK
 enable set at the time the range leaves the queue. Otherwise it is dropped
-and counted in ``RANGES_DROPPED``.
+and counted in ``RANGES_DROPPED``. While ``CONTROL`` bit 0 is 0, ranges wait
+in the queue, and once the queue is full the links' pending ranges wait.
 
 Gap scanning and pending ranges
 -------------------------------
@@ -285,12 +291,17 @@ Four links on the range queue                       Round-robin over links with 
 Software rules
 --------------
 
-* A stream is configured by writing its descriptor with enable set. The low
-  half is staged and both copies are written when the high half is written.
+* A stream is configured by writing its descriptor with enable set. A write
+  of ``DESC_LOW`` is staged with its stream number, and the next write of
+  ``DESC_HIGH`` for the same stream writes all 64 bits to both copies at
+  once. A ``DESC_HIGH`` write for any other stream changes only the high half
+  and keeps the stored low half. Reads return the stored descriptor, not the
+  staged half, and bits 29:25 of ``DESC_HIGH`` read 0.
 * Before a stream is restarted, its descriptor is disabled.
 * After a descriptor is disabled, software waits until ``BUSY`` reads 0 for
-  that stream before it reuses the buffer. ``BUSY`` is 1 from a packet's
-  descriptor lookup until its last write response, or until it is discarded.
+  that stream before it reuses the buffer. ``BUSY`` is 1 from the time a
+  packet's record reaches the top until its last write response, or until it
+  is discarded.
 * A stream is restarted by writing the new head to ``RESTART_HEAD`` and then
   the stream number to ``RESTART``. The restart writes ``head`` and
   ``highest = head - 1`` together, clears the stream's eight bitmap words and
@@ -309,7 +320,8 @@ write. An access to an unmapped address completes and reads 0.
 Address          Name                    Type Contents
 ================ ======================= ==== ====================================
 0x0000           ``ID``                  RO   0x52554450
-0x0004           ``CONTROL``             RW   bit 0: NACK output enable (reset 1)
+0x0004           ``CONTROL``             RW   bit 0: NACK output enable (reset 1);
+                                              at 0 ranges wait in the queue
 0x0008           ``STATUS``              RW   bit 0 initialization done (RO);
                                               bit 1 host error (write 1 to clear);
                                               bit 2 BIST done, bit 3 BIST fail (RO)
