@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--sim-liberty", action="append", required=True, help="Liberty of cells and macros to model")
     parser.add_argument("--sim-model", action="append", default=[], help="Verilog models that replace Liberty's")
     parser.add_argument("--define", action="append", default=[])
+    parser.add_argument("--incdir", action="append", default=[])
     parser.add_argument("--load-run", default="+test=full_load")
     parser.add_argument("--load-window", default="load_start_ns,load_end_ns")
     parser.add_argument("--idle-run", default="+test=idle")
@@ -91,7 +92,7 @@ def main():
                "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--x-initial", "unique", "--x-assign", "unique",
                f"-CFLAGS", f"-DVM_HARNESS_HEADER='\"{prefix}.h\"' -DVM_HARNESS_CLASS={prefix}",
-               *[f"-D{item}" for item in args.define],
+               *[f"-D{item}" for item in args.define], *[f"-I{item}" for item in args.incdir],
                os.path.join(HERE, "activity_harness.cpp"), cells, *args.sim_model, *args.netlist, *args.bench]
     built = subprocess.run(command, capture_output=True, text=True)
     if built.returncode != 0:

@@ -5,7 +5,8 @@ from collections import defaultdict
 
 # Liberty
 
-GROUP = re.compile(r'(\w+)\s*\(([^)]*)\)\s*\{|\}|(\w+)\s*:\s*("[^"]*"|[^;]*?)\s*;', re.S)
+# Some Liberty files leave out the semicolon at the end of a line.
+GROUP = re.compile(r'(\w+)\s*\(([^)]*)\)\s*\{|\}|(\w+)\s*:\s*("[^"]*"|[^;{}\n]*)\s*;?', re.S)
 
 
 def read_liberty(path):

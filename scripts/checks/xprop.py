@@ -55,8 +55,8 @@ def main():
     parser.add_argument("--clock", action="append", required=True, help="PORT=PERIOD_NS")
     parser.add_argument("--reset", action="append", required=True, help="PORT=CLOCK=CYCLES, active low")
     parser.add_argument("--set", action="append", default=[], help="PORT=VALUE for an input; others are 0")
-    parser.add_argument("--exclude", action="append", default=[], help="regular expression of outputs not judged")
-    parser.add_argument("--control", action="append", default=[], help="regular expression of wide outputs judged")
+    parser.add_argument("--exclude", action="append", default=[], help="outputs not judged, a regular expression of the whole name")
+    parser.add_argument("--control", action="append", default=[], help="wide outputs judged, a regular expression of the whole name")
     parser.add_argument("--after", type=int, default=200, help="cycles of the first clock judged after release")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -72,8 +72,8 @@ def main():
 
     # Control outputs are the one-bit outputs and any named wider one.
     judged = [(name, width) for name, direction, width in ports if direction == "output"
-              and (width == 1 or any(re.search(pattern, name) for pattern in args.control))
-              and not any(re.search(pattern, name) for pattern in args.exclude)]
+              and (width == 1 or any(re.fullmatch(pattern, name) for pattern in args.control))
+              and not any(re.fullmatch(pattern, name) for pattern in args.exclude)]
     if not judged:
         raise ValueError("no control output to judge")
     print(f"{len(judged)} control outputs: {' '.join(name for name, _ in judged)}")
@@ -109,7 +109,7 @@ def main():
     for name, width in judged:
         lines.append(f"        if ($isunknown({name})) begin")
         lines.append(f"          unknown++;")
-        lines.append(f'          $display("XPROP unknown {name} at %0t", $realtime);')
+        lines.append(f'          $display("XPROP unknown {name} at %0.1f ns", $realtime);')
         lines.append(f"        end")
     lines.append(f"      end")
     lines.append(f"    join")
