@@ -269,16 +269,12 @@
       end
       t.next_seq = head + 32;
       n = 0;
-      while ((model.send_queue[3].size() > 2 || mac_active[3] && mac_packet[3].stream == 32) && n < 20000) begin
+      while (!stream_settled(3, 32) && n < 20000) begin
         @(posedge core_clk);
         n++;
       end
-      foreach (model.send_queue[3][k])
-        if (model.send_queue[3][k].stream == 32) begin
-          wait_until_sent(3, 20000);
-          break;
-        end
-      wait_cycles(64 + 50 * iteration);
+      if (n >= 20000) model.fail("restart: stream 32 never settled");
+      wait_cycles(16 + 50 * iteration);
       write_descriptor(32, stream_base(32), 16, 0, 0);
       head = 32'h0100_0000 * 32'(iteration + 1) + 32'(iteration * 37);
       restart_stream(3, 32, head);
