@@ -59,8 +59,7 @@ if {$judged > $target + 0.01 || $judged < $low} {
 
 # macros
 # Each macro master has its corner and orientation; no cell lies inside a macro's halo.
-set expected [list $::bitmap_master {north west R0} $::stream_state_master {south west MX} $::payload_master {north east R0}]
-foreach {master place} $expected {
+foreach {master place} $::macro_places {
     lassign $place vertical horizontal orient
     set inst [macro_of $master]
     set box [$inst getBBox]
@@ -96,38 +95,37 @@ puts "check keep-outs: $intruders cells inside macro halos"
 if {$intruders > 5} { fail "$intruders cells inside macro halos in all" }
 
 # pins
-# link_ ports on the west edge, every other signal port on the east edge, all on the pin layer.
+# Each signal port on the edge that the level gives it, on the pin layer.
 set die [$block getDieArea]
-set sides {west 0 east 0}
+set sides {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
-    set west 0
-    foreach pattern $::west_pins { if {[string match $pattern $name]} { set west 1 } }
+    set side [pin_side $name]
     set pins [$bterm getBPins]
     if {![llength $pins]} { fail "port $name has no pin"; continue }
     foreach pin $pins {
         foreach box [$pin getBoxes] {
             set layer [[$box getTechLayer] getName]
             if {$layer ne $::pin_layer} { fail "port $name is on $layer, not $::pin_layer" }
-            if {$west && [$box xMin] != [$die xMin]} { fail "port $name is not on the west edge" }
-            if {!$west && [$box xMax] != [$die xMax]} { fail "port $name is not on the east edge" }
+            set edge [dict get {west {xMin xMin} east {xMax xMax} south {yMin yMin} north {yMax yMax}} $side]
+            if {[$box [lindex $edge 0]] != [$die [lindex $edge 1]]} { fail "port $name is not on the $side edge" }
         }
     }
-    dict incr sides [expr {$west ? "west" : "east"}]
+    dict incr sides $side
 }
-puts "check pins: [dict get $sides west] west, [dict get $sides east] east"
+puts "check pins: [join [lmap {side count} $sides { list $count $side }] {, }]"
 
 # supply pins
-# TopMetal1 straps over the full height, at least 100 um of each rail across the width.
+# Straps over the full height on the level's supply pin layer, with the least width on each rail.
 foreach net {VDD VSS} {
     set bterm [$block findBTerm $net]
     if {$bterm eq "NULL"} { fail "no $net port"; continue }
     set spans {}
     foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
-            if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+            if {[[$box getTechLayer] getName] ne $::supply_pin_layer} continue
             dict lappend spans [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
         }
     }
@@ -141,17 +139,19 @@ foreach net {VDD VSS} {
         if {$reach < [$die yMax]} { fail "$net strap at x [um [lindex $span 0]] does not span the height" }
         set width [expr {$width + [um [expr {[lindex $span 1] - [lindex $span 0]}]]}]
     }
-    puts [format "check grid: %s has %d TopMetal1 straps, %.1f um across" $net [dict size $spans] $width]
-    if {$width < 100.0} { fail "$net has only $width um of TopMetal1 straps" }
+    puts [format "check grid: %s has %d %s straps, %.1f um across" $net [dict size $spans] $::supply_pin_layer $width]
+    if {$width < $::supply_pin_width} { fail "$net has only $width um of $::supply_pin_layer straps" }
 }
 
 # routing layers
-# Signals stay on Metal1 to Metal5; TopMetal1 carries the supplies only.
+# Signals stay at or below the level's top signal layer; the supplies' straps use Metal1, Metal5 and the supply pin layer.
+set order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set limit [lsearch $order $::max_signal_layer]
 set top_signal [lindex [split $::signal_layers -] end]
 set top_clock [lindex [split $::clock_layers -] end]
 foreach layer [list $top_signal $top_clock $::pin_layer] {
-    if {[[[ord::get_db] getTech] findLayer $layer] eq "NULL" || $layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
-        fail "layer setting $layer is above Metal5"
+    if {[lsearch $order $layer] < 0 || [lsearch $order $layer] > $limit} {
+        fail "layer setting $layer is above $::max_signal_layer"
     }
 }
 foreach swire_net {VDD VSS} {
@@ -160,7 +160,7 @@ foreach swire_net {VDD VSS} {
         foreach box [$swire getWires] {
             if {[$box isVia]} continue
             set layer [[$box getTechLayer] getName]
-            if {$layer ni {Metal1 Metal5 TopMetal1}} { fail "$swire_net has a strap on $layer" }
+            if {$layer ni [list Metal1 Metal5 $::supply_pin_layer]} { fail "$swire_net has a strap on $layer" }
         }
     }
 }

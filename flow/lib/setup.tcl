@@ -69,3 +69,11 @@ proc macro_of {master} {
     if {[llength $found] != 1} { error "expected one instance of $master, found [llength $found]" }
     return [lindex $found 0]
 }
+
+# The edge that a port belongs on, from the level's pin_sides
+proc pin_side {name} {
+    foreach {pattern side} $::pin_sides {
+        if {[string match $pattern $name]} { return $side }
+    }
+    error "port $name matches no pin side"
+}

@@ -20,10 +20,7 @@ set east {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
-    set name [$bterm getName]
-    set matched 0
-    foreach pattern $::west_pins { if {[string match $pattern $name]} { set matched 1 } }
-    if {$matched} { lappend west $name } else { lappend east $name }
+    lappend [pin_side [$bterm getName]] [$bterm getName]
 }
 set_io_pin_constraint -pin_names $west -region left:[format %.2f $west_low]-[format %.2f $west_high]
 set_io_pin_constraint -pin_names $east -region right:[format %.2f $east_low]-[format %.2f $east_high]

@@ -20,11 +20,22 @@ set ::core_margin_y 7.56
 set ::macro_halo_x 20.0
 set ::macro_halo_y 12.0
 
-# pins
-set ::west_pins {link_*}
+# macro places: corner and orientation of each master
+set ::macro_places [list \
+    $::bitmap_master {north west R0} \
+    $::stream_state_master {south west MX} \
+    $::payload_master {north east R0}]
+
+# pins: the first pattern that a port matches gives its edge
+set ::pin_sides {link_* west * east}
 set ::pin_layer Metal3
 
+# supply pins: full-height straps, and the least width of each rail's straps together
+set ::supply_pin_layer TopMetal1
+set ::supply_pin_width 100.0
+
 # routing layers
+set ::max_signal_layer Metal5
 set ::signal_layers Metal2-Metal5
 set ::clock_layers Metal3-Metal5
 
