@@ -172,6 +172,7 @@ IDLE_LIBERTY ?= $(CORNER_LIBS_typ)
 IDLE_SPEFS ?= $(TOP_OUT)/parasitics/$(CORNER_NAME_typ).spef \
 	$(foreach i,$(PARTITION_INSTANCES),$(i)=$(PARTITION_OUT)/parasitics/$(CORNER_NAME_typ).spef)
 IDLE_SDC ?= constraints/$(TOP_LEVEL)/func.sdc
+IDLE_LIMIT_PCT ?= 15
 check-idle-power:
 	$(call check_log,idle_power,$(CHECK_PYTHON) $(CHECKS)/idle_power.py --top $(IDLE_TOP) \
 		$(foreach n,$(IDLE_NETLISTS),--netlist $(n)) $(foreach b,$(IDLE_BENCH),--bench $(b)) \
@@ -180,7 +181,7 @@ check-idle-power:
 		--define FUNCTIONAL --load-run +test=full_load --load-window load_start_ns$(comma)load_end_ns \
 		--idle-run +test=idle --idle-window idle_start_ns$(comma)idle_end_ns \
 		--liberty $(subst $(space),$(comma),$(strip $(IDLE_LIBERTY))) $(foreach s,$(IDLE_SPEFS),--spef $(s)) \
-		--sdc $(IDLE_SDC) --limit-pct 15 --threads $(CHECK_THREADS) --work $(CHECK_OUT)/idle_power)
+		--sdc $(IDLE_SDC) --limit-pct $(IDLE_LIMIT_PCT) --threads $(CHECK_THREADS) --work $(CHECK_OUT)/idle_power)
 
 # TopMetal2 spacing of wide lines on the final GDS
 check-tm2:

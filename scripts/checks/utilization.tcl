@@ -8,8 +8,24 @@ run_check utilization_pct {
     set target [input CHECK_TARGET_PCT]
     set tolerance [input CHECK_TOLERANCE_PCT 1.0]
 
+    # The core is the rows' outline, widened to every macro and partition, since a flow may leave
+    # no rows beside macros that fill an edge of the core.
     set core [$block getCoreArea]
-    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set x1 [$core xMin]
+    set y1 [$core yMin]
+    set x2 [$core xMax]
+    set y2 [$core yMax]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x1 [expr {min($x1, [$box xMin])}]
+        set y1 [expr {min($y1, [$box yMin])}]
+        set x2 [expr {max($x2, [$box xMax])}]
+        set y2 [expr {max($y2, [$box yMax])}]
+    }
+    set core [odb::Rect]
+    $core init $x1 $y1 $x2 $y2
+    set core_area [expr {double($x2 - $x1) * ($y2 - $y1) / $dbu / $dbu}]
     if {$core_area <= 0} { error "empty core area" }
 
     # footprints, clipped to the core
