@@ -608,6 +608,7 @@
     core_reset_pulse(CORE_RESET_MIN);
     send(model.make_packet(0, 60, 0, 0, 16));
     model.track[0][60].no_completion = 1;
+    reg_expect(REG_ID, 32'h5255_4450, 32'hFFFF_FFFF, "ID read as the core reset ends");
     wait_sweep();
     while (in_progress == 32'hFFFF_FFFF && since_release < 4 * SWEEP_CYCLES) wait_cycles(8);
     if (in_progress[31] !== 1'b0) model.fail($sformatf("read across a core reset returned %h, not the swept descriptor",
@@ -800,7 +801,6 @@
   initial begin : main
     int watchdog_cycles;
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
-    model.verbose = $test$plusargs("verbose");
     required_beats = 0;
     required_nacks = 0;
     required_committed = 0;
@@ -817,6 +817,7 @@
       end
     join_none
     #0.5;
+    model.verbose = $test$plusargs("verbose");
     start_bench();
     case (test_name)
       "throughput": test_throughput();
