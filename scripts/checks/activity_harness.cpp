@@ -1,5 +1,4 @@
-// Runs a bench unchanged and records switching activity in SAIF between two times given as
-// +activity_from_ns and +activity_to_ns, so that the bench itself writes no file.
+// Bench runner that records SAIF activity in a window, so the bench itself writes no file
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>

@@ -1,6 +1,4 @@
-# Project checks that the sign-off command does not make, one target each. A target prints the
-# check's CHECK line and fails when the check fails or cannot run. Level files are make variables,
-# for example: make check-decap LEVEL=rudp_link ODB=build/signoff/rudp_link/layout/final.odb
+# Project checks beyond the sign-off command, one target each (make check-decap LEVEL=rudp_link)
 
 CHECKS := scripts/checks
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)

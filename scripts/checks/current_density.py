@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Supply current density of every wire and via segment at a scaled load, against a share of the
-technology LEF's DC limit."""
+"""Supply current density of every wire and via segment against the LEF's DC limit."""
 
 import argparse
 import bisect

@@ -1,5 +1,4 @@
-# A level's final netlists linked as one hierarchy, with each level's parasitics, for one mode and
-# one corner in a session of its own
+# Final netlists of the levels linked as one hierarchy, with each level's parasitics
 source [file join [file dirname [info script]] common.tcl]
 
 proc read_hierarchy {} {

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Idle standard-cell power against a share of full-load power, each from a window of a bench run
-on the final netlist, with parasitics."""
+"""Idle against full-load standard-cell power of the final netlist, from bench run windows."""
 
 import argparse
 import os

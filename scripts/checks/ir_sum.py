@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Static IR drop of a hierarchy at a scaled load: the top's drop at each partition's supply pins plus
-the partition's own worst drop, per rail."""
+"""Static IR drop of both levels summed at each partition, per rail, at a scaled load."""
 
 import argparse
 import csv

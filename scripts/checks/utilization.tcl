@@ -1,5 +1,4 @@
-# Utilization of a routed level: cells other than fill and decap over the core less every macro and
-# partition footprint
+# Utilization of a routed level, macros and partitions taken out of the core
 source [file join [file dirname [info script]] common.tcl]
 
 run_check utilization_pct {

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state check that no control output is unknown once the resets have been held for their
-minimum length, with every input at a known value."""
+"""Four-state check that no control output is unknown after a reset of minimum length."""
 
 import argparse
 import os
