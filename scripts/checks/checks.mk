@@ -4,7 +4,7 @@ CHECKS := scripts/checks
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_THREADS ?= 4
 CHECK_OPENROAD ?= openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
-CHECK_STA ?= sta
+CHECK_STA ?= sta -threads $(CHECK_THREADS)
 
 # The four-state simulator comes from the tools include. A netlist may need other options.
 SIM4_GATES ?= $(SIM4)
@@ -188,11 +188,11 @@ check-tm2:
 # Clock-path slew of a level, and flat timing across the hierarchy, each mode at each corner
 check-clock-slew:
 	$(call check_log,clock_slew,$(CHECK_PYTHON) $(CHECKS)/timing_runs.py clock_slew $(timing_arguments) \
-		--tool $(CHECK_STA) --log $(CHECK_OUT)/clock_slew)
+		--tool "$(CHECK_STA)" --log $(CHECK_OUT)/clock_slew)
 
 check-flat-timing:
 	$(call check_log,flat_timing,$(CHECK_PYTHON) $(CHECKS)/timing_runs.py flat $(timing_arguments) \
-		--tool $(CHECK_STA) --log $(CHECK_OUT)/flat_timing)
+		--tool "$(CHECK_STA)" --log $(CHECK_OUT)/flat_timing)
 
 # Every check on its bad input in tests/cases: each must fail on a measured figure.
 CASES_OUT := build/checks/cases

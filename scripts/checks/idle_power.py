@@ -118,7 +118,8 @@ def main():
                            CHECK_MODE="func", CHECK_CORNER="power")
         log = os.path.join(args.work, f"{name}_power.log")
         with open(log, "w") as out:
-            status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", os.path.join(HERE, "power.tcl")],
+            status = subprocess.run(["sta", "-threads", str(args.threads), "-no_init", "-no_splash", "-exit",
+                                     os.path.join(HERE, "power.tcl")],
                                     env=environment, stdout=out, stderr=subprocess.STDOUT).returncode
         text = open(log).read()
         result = re.findall(r"^RESULT (\S+)", text, re.M)

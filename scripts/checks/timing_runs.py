@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import shlex
 import subprocess
 import sys
 
@@ -17,7 +18,7 @@ def main():
     parser.add_argument("--spef", action="append", required=True,
                         help="CORNER=FILE for the top's nets, CORNER=INSTANCE=FILE for a partition")
     parser.add_argument("--log", required=True, help="folder for the session logs")
-    parser.add_argument("--tool", default="sta")
+    parser.add_argument("--tool", default="sta -threads 4")
     args = parser.parse_args()
 
     here = os.path.dirname(os.path.abspath(__file__))
@@ -41,7 +42,7 @@ def main():
                                SIGNOFF_MODE=mode, SIGNOFF_CORNER=corner)
             log = os.path.join(args.log, f"{args.check}_{mode}_{corner}.log")
             with open(log, "w") as out:
-                status = subprocess.run([args.tool, "-no_init", "-no_splash", "-exit", script], env=environment,
+                status = subprocess.run([*shlex.split(args.tool), "-no_init", "-no_splash", "-exit", script], env=environment,
                                         stdout=out, stderr=subprocess.STDOUT).returncode
             lines = open(log).read().splitlines()
             found = [line.split() for line in lines if line.startswith("RESULT ")]
