@@ -128,6 +128,8 @@ def main():
             out.write(f"+define+{define}\n")
         for path in args.file + [bench]:
             out.write(os.path.abspath(path) + "\n")
+    if not args.sim.strip():
+        raise ValueError("no four-state simulator given (SIM4 is empty)")
     command = shlex.split(args.sim) + ["-f", file_list, "--top", "xprop_bench"]
     log = os.path.join(args.work, "sim.log")
     with open(log, "w") as out:
