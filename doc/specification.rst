@@ -442,5 +442,142 @@ must pass in simulation on the final netlist.
 Protocol models
 ---------------
 
-Two Murphi models, run by ``make model``, check the message protocol between
-front-end, link and receiver and the partition pipeline cycle by cycle.
+The arrival path, commit queue, gap scanner, stream restart and NACK path
+were model-checked in Murphi before the RTL of ``arrival`` and
+``gap_scanner`` was written. The two models are in ``model/`` and run with
+``make model`` (rumur, 4 threads, five-minute limit each). The run fails
+when a model reports an error, crashes or reaches the limit. They are not
+part of CI.
+
+``model/rudp_messages.m`` follows one stream on one link: the front-end, a
+link that loses, duplicates and reorders packets within two slots, the
+window test and commit, the gap scanner, the pending ranges with their retry
+interval, NACKs that may be lost, and a software restart of stream and
+front-end. A packet or NACK that the receiving side does not expect is an
+error. It checks that every packet commits at most once, that the bitmap
+marks exactly the committed packets of the window, that ``head`` passes only
+committed packets, that no sequence is requested twice while an entry
+holding it is live, and that from every state the run can still complete.
+
+``model/rudp_pipeline.m`` is the partition pipeline, one rule firing per
+``core_clk`` cycle: ``link_rx`` with word 1 lagging word 0 by idle cycles,
+both reads in the cycle word 1 is held, the window and duplicate test
+against the commit queue, the in-order commit queue with late verdicts and
+masked commits, the scanner's read, read and write-back, the stream restart
+and the arbiter. It checks that every set bit stands for a committed
+sequence of the current window, that ``head`` passes only set bits, that no
+packet commits twice or from before a restart, that ``highest`` never moves
+back and that the register wait stays bounded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Run time
+   * - messages
+     - sequences modulo 16, window 4 of 2-bit words, 5 packets a run, 2 link
+       slots, 2 pending ranges, one restart
+     - 3,354,078
+     - 99 s
+   * - pipeline
+     - 2 streams, sequences modulo 16, window 4 of 2-bit words, commit queue
+       2, register wait 2
+     - 20,914,598
+     - 148 s
+
+The pipeline model had to be cut to finish in five minutes. Its commit queue
+holds 2 entries, not 4, and the register wait bound is 2 cycles. Stream 1
+only carries traffic and is never scanned or restarted, each stream takes
+traffic only while ``head`` is within 2 of its start (sequence 13, so the
+wrap through 0 is covered), word 1 carries ``head - 1``, ``head``,
+``head + 1`` or ``head + 4``, and every verdict is good. The scanner's visit
+ends at the first gap, so run reporting and pending ranges are covered by the
+messages model only. A liveness check that the pipeline always drains ran
+past the limit and was removed, so deadlock freedom of the pipeline is not
+model-checked. The messages model commits at the header, treats a scanner
+visit as one step, and lets a retry interval end at any time.
+
+Decisions
+~~~~~~~~~
+
+The models fixed the following rules, which the RTL and the testbench follow.
+
+* A lost packet is found only when a later packet of its stream arrives,
+  because the receiver has no timer. A front-end must keep sending, or repeat
+  its last packet, until the stream is complete.
+* A header beyond the window raises ``highest`` without a commit, and the
+  scanner reports runs up to the lower of ``highest`` and ``base + 511``.
+  Without this a stream that loses the rest of its window never sends a NACK.
+* An untaken pending range is dropped when ``head`` has passed its first
+  sequence. A taken range stays until its retry interval ends, so the run
+  that remains after a partial resend is held by it. A run that has grown
+  past the end of its entry waits for that entry's retry interval.
+* Before a restart software stops the front-end, disables the descriptor and
+  waits until the link has delivered every packet of the stream that was
+  sent. A late packet of the old run would otherwise fall in the new window
+  and commit, or raise ``highest`` to a sequence that the new run never sent.
+* The stream-state and bitmap macros are granted together, to one requester
+  a cycle. After a register operation has waited the bound, it goes ahead of
+  the arrival path.
+* The window test runs in the cycle after both reads and compares the header
+  with the commit queue as it stands then. No commit can write in the read
+  cycle, so every commit that the read missed is still in the queue.
+* The value written to ``highest`` by a commit is computed at the window
+  test, from the read ``highest`` and the newest live queue entry of the same
+  stream. A header beyond the window enters the queue at its ``tlast`` as an
+  entry that only raises ``highest``, so ``highest`` is written in arrival
+  order. A beyond-window packet whose ``tlast`` is wrong raises nothing.
+* A restart holds both macros from its first write until its last word is
+  cleared. At its first write it cancels the stream's queue entries and the
+  packet in ``link_rx`` whose reads have been issued, and sets the scanner's
+  drop flag if the scanner is visiting the stream.
+* A cancelled entry, and an accepted packet whose ``tlast`` is wrong, keep
+  their place in the queue until their verdict arrives, because verdicts
+  come in record order. They then leave without a write.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each fix above was switched off once, and the model produced the
+counterexample below. Every one is a directed testbench case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix switched off
+     - Counterexample
+     - Testbench case
+   * - none (front-end stops after its last packet)
+     - The last packets of a run are lost and nothing follows, so no NACK is
+       ever sent.
+     - ``test=loss`` keeps sending after its last loss.
+   * - beyond-window raise
+     - After a restart at 0, packet 0 arrives, 1 to 3 are lost and 4 is
+       beyond the window, so ``highest`` stays 0 and the stream stalls.
+     - ``test=loss`` loses 600 packets in a row and expects NACKs for them.
+   * - first sequence inside an entry
+     - 13 in flight, 14 lost, 15 received. The run (13, 2) is taken, 13
+       arrives, and the run (14, 1) is requested again.
+     - ``test=loss`` expects exactly (100, 5) and then (101, 4) only after
+       the retry interval.
+   * - software drain before a restart
+     - 13 and 14 in flight, restart at 14, the old 14 commits into the new
+       run.
+     - ``test=restart`` drains the link before each restart.
+   * - both reads in one cycle
+     - Packet 14 waits for its verdict while the header of 13 reads the
+       stream state. 14 commits in the idle cycle before word 1, so the test
+       misses it and 13 writes ``highest`` back to 13.
+     - ``test=ordering`` puts ``tvalid`` gaps between header words while
+       commits land.
+   * - cancel the packet in ``link_rx``
+     - The header of 13 is read, the stream is restarted the next cycle, the
+       verdict is good and ``tlast`` comes after the restart, so 13 commits
+       into the new window.
+     - ``test=restart`` restarts a stream during a paused 1024-byte packet.
+   * - drop the scanner's write-back
+     - The scanner reads head 13 and the word with 13 set, a restart clears
+       the stream, and the scanner writes head 14 over a clear bit.
+     - ``test=restart`` restarts streams while the scanner moves their head.
