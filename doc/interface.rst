@@ -297,7 +297,14 @@ Software rules
   once. A ``DESC_HIGH`` write for any other stream changes only the high half
   and keeps the stored low half. Reads return the stored descriptor, not the
   staged half, and bits 29:25 of ``DESC_HIGH`` read 0.
-* Before a stream is restarted, its descriptor is disabled.
+* Before a stream is restarted, its front-end is stopped, its descriptor is
+  disabled, and every packet of the stream that was sent has been delivered
+  by the link. A late packet of the old run would otherwise fall in the new
+  window. A packet that is still being received when the restart is written
+  is dropped without a commit.
+* A lost packet is found only when a later packet of its stream arrives, so a
+  front-end keeps sending, or repeats its last packet, until its stream is
+  complete.
 * After a descriptor is disabled, software waits until ``BUSY`` reads 0 for
   that stream before it reuses the buffer. ``BUSY`` is 1 from the time a
   packet's record reaches the top until its last write response, or until it
