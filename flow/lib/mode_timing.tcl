@@ -13,7 +13,11 @@ if {$stage ni {1_floorplan 2_global_place 3_place}} {
 }
 read_sdc constraints/$::design/$mode.sdc
 source $::kit_platform/setRC.tcl
-estimate_parasitics -placement
+if {$stage in {1_floorplan 2_global_place 3_place 4_cts}} {
+    estimate_parasitics -placement
+} else {
+    extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+}
 
 set out $::flow_out/reports/$stage.$mode
 puts [format "mode %s %s: worst setup slack %.3f ns, total %.3f ns, worst hold slack %.3f ns" $mode $stage \

@@ -27,27 +27,45 @@ global_route -start_incremental
 global_route -end_incremental
 
 # decap
-# Decap goes in before detailed routing, so the router sees it, at 5% of the cell area.
-set decap_area 0.0
-set cell_area 0.0
+# Decap goes in before detailed routing, so the router sees it, at 5% of the cell area. The rows
+# are filled with decap first, then every decap beyond the share is taken out again, evenly over
+# the core, along with the fill that closed the gaps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set decap [[ord::get_db] findMaster sg13g2_decap_8]
-set decap_cell [expr {double([$decap getWidth]) * [$decap getHeight] / $dbu / $dbu}]
-set decap_count [expr {int(ceil(0.05 * $cell_area / $decap_cell))}]
-set placed 0
-filler_placement sg13g2_decap_8
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+set decaps {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_decap_8"} continue
-    if {[incr placed] > $decap_count} { odb::dbInst_destroy $inst }
+    set name [[$inst getMaster] getName]
+    if {[string match sg13g2_fill_* $name]} {
+        odb::dbInst_destroy $inst
+    } elseif {[string match sg13g2_decap_* $name]} {
+        lappend decaps $inst
+    }
+}
+set decap_area 0.0
+foreach inst $decaps {
+    set master [$inst getMaster]
+    set decap_area [expr {$decap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set share [expr {min(1.0, 0.05 * $cell_area / $decap_area)}]
+set kept 0
+set index 0
+foreach inst $decaps {
+    if {int(($index + 1) * $share) > int($index * $share)} {
+        incr kept
+    } else {
+        odb::dbInst_destroy $inst
+    }
+    incr index
 }
 global_connect
-puts "route: [expr {min($placed, $decap_count)}] decap cells of 8 sites"
+puts [format "route: %d decap cells kept of %d, %.1f%% of the cell area" $kept [llength $decaps] [expr {100 * $share * $decap_area / $cell_area}]]
 
 # antennas
 repair_antennas -ratio_margin 30
