@@ -35,7 +35,7 @@ endef
 # $(call layout,LEVEL,SCRIPT,STAGE,LOG)
 define layout
 	@mkdir -p $($(1)_out)/logs
-	FLOW_OUT=$($(1)_out) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$($(1)_out)/synth.v FLOW_STAGE=$(3) \
+	FLOW_OUT=$($(1)_out) FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$($(1)_out)/synth.v FLOW_STAGE=$(3) \
 	$(PNR) $(2) > $($(1)_out)/logs/$(4).log 2>&1 || { tail -40 $($(1)_out)/logs/$(4).log; exit 1; }
 	tools/hooks/check_log.sh $($(1)_out)/logs/$(4).log
 endef
