@@ -74,7 +74,9 @@ $$($(1)_keys)/views: $$($(1)_out)/5_route.odb FORCE
 
 $$($(1)_out)/views/$(1).lef: $$($(1)_keys)/views
 	$$(call layout,$(1),flow/lib/views.tcl,lef,views_lef)
-	$$(foreach corner,slow typ fast,$$(call layout,$(1),flow/lib/views.tcl,$$(corner),views_$$(corner)))
+	$$(call layout,$(1),flow/lib/views.tcl,slow,views_slow)
+	$$(call layout,$(1),flow/lib/views.tcl,typ,views_typ)
+	$$(call layout,$(1),flow/lib/views.tcl,fast,views_fast)
 
 .PHONY: synth-$$($(1)_short) floorplan-$$($(1)_short) global-place-$$($(1)_short) place-$$($(1)_short)
 .PHONY: cts-$$($(1)_short) route-$$($(1)_short) views-$$($(1)_short) check-floorplan-$$($(1)_short)

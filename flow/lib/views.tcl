@@ -11,16 +11,15 @@ if {$corner eq "lef"} {
     read_db $::flow_out/5_route.odb
     write_abstract_lef -bloat_occupied_layers $::flow_out/views/$::design.lef
     write_verilog $::flow_out/views/$::design.v
-    return
+} else {
+    # A view is written from one corner alone, and without the driving cell on the clock port
+    # that the top's own tree will drive, since the model counts that cell into every arc.
+    read_timing $corner
+    read_db $::flow_out/5_route.odb
+    set ::views_without_drivers 1
+    set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
+    read_constraints
+    extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+    write_timing_model -library_name ${::design}_$corner $::flow_out/views/${::design}_$corner.lib
 }
-
-# A view is written from one corner alone, and without the driving cell on the clock port that
-# the top's own tree will drive, since the model counts that cell into every arc.
-read_timing $corner
-read_db $::flow_out/5_route.odb
-set ::views_without_drivers 1
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_constraints
-extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
-write_timing_model -library_name ${::design}_$corner $::flow_out/views/${::design}_$corner.lib

@@ -25,7 +25,9 @@ if {$::env(FLOW_STAGE) eq "global"} {
     load_stage 2_global_place slow
     estimate_parasitics -placement
 
-    # The scan enable and every other high-fanout net get their buffer trees here.
+    # Every switching port gets its own buffer, so the top sees one cell at each pin. The scan
+    # enable and every other high-fanout net get their buffer trees here.
+    buffer_ports
     repair_design
     detailed_placement
     optimize_mirroring
