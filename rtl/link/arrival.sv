@@ -1,10 +1,7 @@
 // Window and duplicate test of each header, and the in-order commit queue.
-// Two cycles after the header read the stream state and bitmap word are
-// compared with the sequence, with every queued entry of the stream and with
-// the entry committed in the cycle before. The newest match gives highest.
-// A packet that needs a commit enters the four-entry queue at its tlast and
-// commits from the head once its verdict is in. A stream restart cancels the
-// packet in progress and every queued entry of that stream.
+// Two cycles after the header read the sequence is compared with the stream
+// state, the bitmap word and every queued entry of the stream, the newest of
+// which gives highest. Entries commit from the head once their verdict is in.
 module arrival (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,12 +1,7 @@
-// Gap scanner: walks the 64 streams in turn and reports missing runs.
-// A visit reads the stream state, then the bitmap words from head up to the
-// lower of highest and base + 511. Each search cycle takes the registered
-// word and finds the next gap from a start bit, with a run left open at the
-// end of a word carried into the next. While no gap has been seen, head moves
-// past set bits, and each word that head leaves is cleared in the cycle that
-// writes head. A restart of the stream during the visit drops the rest of it.
-// After a whole pass with no head write and no outside change the scanner
-// rests until something changes.
+// Gap scanner: walks the 64 streams in turn and reports missing runs up to
+// the lower of highest and base + 511. Each search takes a registered word,
+// finds the next gap from a start bit and carries an open run into the next
+// word. Head moves past set bits, clearing each word it leaves as it writes.
 module gap_scanner (
   input  logic        clk,
   input  logic        rst_n,

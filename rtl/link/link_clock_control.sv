@@ -1,8 +1,7 @@
-// Always-on part of the partition and its root clock gate.
-// It runs on the ungated clock, wakes the gate on input traffic, register
-// requests, retry ticks and BIST, and captures register request bytes while
-// the gated logic is still asleep. The gate closes once the gated logic
-// reports that it is idle.
+// The partition's always-on part and its root clock gate. It runs on the
+// ungated clock, captures register request bytes while the gated logic
+// sleeps, and opens the gate on input traffic, register requests, retry ticks
+// and BIST. The gate closes once the gated logic reports that it is idle.
 module link_clock_control (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,8 +1,7 @@
-// Link registers, counters and the stream restart.
-// A request captured by the always-on front is served here. Table reads and
-// the restart go through the table arbiter; the restart clears the stream's
-// eight bitmap words and then writes head and highest = head - 1 together.
-// The answer is four bytes of read data, least significant first.
+// Link registers, counters and the stream restart. A request captured by
+// the always-on front is served here, with table reads and the restart going
+// through the arbiter. The restart clears the stream's eight bitmap words and
+// then writes head and highest = head - 1 together.
 module link_regs (
   input  logic        clk,
   input  logic        rst_n,

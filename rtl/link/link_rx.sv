@@ -1,9 +1,7 @@
-// Link input: skid register, header capture and checks, payload steering.
-// Words enter a two-entry skid register so that tready is registered. The
-// held word is taken at once unless it is a payload word that the buffer has
-// no room for, or a tlast that needs a commit entry while the commit queue is
-// full. When word 1 is taken the stream-state and bitmap reads are issued in
-// that cycle, and the arrival unit decides the packet while word 3 is held.
+// Link input with its skid register, header checks and payload steering. A
+// held word is taken at once, unless it is a payload word that the buffer
+// has no room for or a tlast that needs a commit entry while the queue is
+// full. Taking word 1 issues the stream-state and bitmap reads in that cycle.
 module link_rx (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,10 +1,7 @@
-// Payload buffer and the packet record queue toward the top.
-// Accepted payload words are written through port A and read back through
-// port B into the read register that drives word_. A small queue keeps the
-// buffer address of every packet's last word, so the reader marks it with
-// last, and with abort when the packet ended early. A read is issued only
-// when its data can be taken, because the macro holds its output until the
-// next read and so serves as the second stage of the output queue.
+// Payload buffer and the packet records toward the top. Accepted words are
+// written through port A and read through port B into the register that
+// drives word_, and a small queue of packet ends marks last and abort. A read
+// is issued only when its data can be taken, as the macro holds its output.
 module payload_path (
   input  logic        clk,
   input  logic        rst_n,

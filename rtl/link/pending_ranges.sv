@@ -1,11 +1,7 @@
-// Pending ranges: missing runs held until the top takes them.
-// One comparator walks the entries, one a cycle. A scanner event is checked
-// against every entry in one round: a run is ignored when its first sequence
-// lies inside an entry of its stream and otherwise takes a free entry at the
-// end of the round, and a head move drops the untaken entries of the stream
-// that head has passed. The walk also hands untaken entries to the top. A
-// taken entry holds the tick count at which it expires and is freed by that
-// tick, so an open gap is found and sent again.
+// Pending ranges: missing runs held until the top takes them. One comparator
+// walks the entries a cycle each, checks each scanner event against all of
+// them in one round and hands untaken entries to the top. A taken entry is
+// freed by the retry tick at which it expires, so an open gap is sent again.
 module pending_ranges #(
   parameter int ENTRIES = 24
 ) (

@@ -1,10 +1,7 @@
-// Arbiter of the single-port stream-state and bitmap macros.
-// One requester owns both macros in a cycle, so a header read sees both words
-// either before or after a scanner write-back. The order is the header read,
-// then a commit, then a register operation, then the scanner; a register
-// operation that has waited 4 cycles goes ahead of commits, which bounds its
-// wait to 8. After every reset a sweep writes an empty window to all 64
-// stream-state words and zero to all 512 bitmap words before anything else.
+// Arbiter of the single-port stream-state and bitmap macros. One requester
+// owns both macros in a cycle, in the order header read, commit, register
+// operation, scanner, and a register operation that has waited 4 cycles goes
+// ahead of commits. After every reset a sweep empties both tables first.
 module table_arbiter (
   input  logic        clk,
   input  logic        rst_n,
