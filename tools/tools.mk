@@ -16,13 +16,18 @@ EQUIV := eqcheck
 SYNTH_DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 SYNTH_CLOCK_GATE := sg13g2_slgcp_1
 
+# Liberty from the flow platform where it has the file, as sign-off reads it, else from the kit
+platform_lib = $(firstword $(wildcard $(KIT_PLATFORM)/lib/$(1).lib) $(2)/lib/$(1).lib)
+SLOW_CELLS := $(call platform_lib,sg13g2_stdcell_slow_1p08V_125C,$(KIT_CELLS))
+slow_macro = $(call platform_lib,$(1)_slow_1p08V_125C,$(KIT_SRAMS))
+
 tool_versions = $(SYNTH) --version; laypnr -version; $(SIM) --version; $(EQUIV) --version
 
 # $(call synthesize,LEVEL): $(LEVEL)_top, _rtl, _include, _synth_sdc, _macros and _out name the design.
 define synthesize
 	@mkdir -p $($(1)_out)/synth
 	SYNTH_TOP=$($(1)_top) SYNTH_OUT=$($(1)_out)/synth SYNTH_THREADS=$(THREADS) \
-	SYNTH_LIBS="$(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$($(1)_macros),$(KIT_SRAMS)/lib/$(m)_slow_1p08V_125C.lib)" \
+	SYNTH_LIBS="$(SLOW_CELLS) $(foreach m,$($(1)_macros),$(call slow_macro,$(m)))" \
 	SYNTH_TECH_LEF=$(KIT_PLATFORM)/lef/sg13g2_tech.lef \
 	SYNTH_LEFS="$(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach m,$($(1)_macros),$(firstword $(wildcard $(KIT_PLATFORM)/lef/$(m).lef) $(KIT_SRAMS)/lef/$(m).lef))" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
@@ -43,5 +48,6 @@ endef
 # $(call equivalence,LEVEL,NETLIST): the netlist against the RTL, scan held off; $(LEVEL)_clocks
 # and _reset name the clock inputs and the active-low reset
 define equivalence
-	tools/hooks/equivalence.sh $($(1)_top) $($(1)_out) $(2) "$($(1)_macros)" "$($(1)_clocks)" $($(1)_reset) $($(1)_rtl)
+	EQUIV_LIBS="$(SLOW_CELLS) $(foreach m,$($(1)_macros),$(call slow_macro,$(m)))" \
+	tools/hooks/equivalence.sh $($(1)_top) $($(1)_out) $(2) "$($(1)_clocks)" $($(1)_reset) $($(1)_rtl)
 endef

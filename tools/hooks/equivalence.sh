@@ -4,15 +4,15 @@
 # eqcheck refuses paths through symbolic links and inputs in its working folder, so the run takes
 # the real path of the build folder and keeps its inputs one folder below.
 set -e
-top=$1; out=$2; netlist=$3; macros=$4; clocks=$5; reset=$6; shift 6
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+# EQUIV_LIBS lists the cells' Liberty first, then the macros'.
+top=$1; out=$2; netlist=$3; clocks=$4; reset=$5; shift 5
 run=$(realpath "$out")/equivalence
 rm -rf "$run"
 mkdir -p "$run/in"
 
 libs=""
-for macro in $macros; do libs="$libs --lib $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib"; done
-gatesyn ref --top "$top" --lib "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" $libs \
+for lib in $EQUIV_LIBS; do libs="$libs --lib $lib"; done
+gatesyn ref --top "$top" $libs \
     --remove-port scan_out --findings "$run/in/findings.txt" -o "$run/in/ref.v" "$@" > "$run/ref.log" 2>&1 \
     || { tail -20 "$run/ref.log"; exit 1; }
 
@@ -26,15 +26,14 @@ open(sys.argv[2], 'w').write(text)
 PY
 cp -r "$(dirname "$netlist")/synth/stages" "$run/in/stages"
 
-srams=""
-for macro in $macros; do srams="$srams, '$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib'"; done
+liberty=$(echo $EQUIV_LIBS | sed "s/[^ ]*/'&'/g; s/ /, /g")
 cat > "$run/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
-liberty_files: ['$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib'$srams]
+liberty_files: [$liberty]
 mode: replace
 golden_x: free
 coarse_cells: true
