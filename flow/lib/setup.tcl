@@ -30,16 +30,24 @@ proc read_physical {} {
     foreach master $::macro_masters { read_lef [macro_lef $master] }
 }
 
-# Each corner's cells first, then its macro views. With one corner no scene is named, so that
-# reports read as plain single-corner timing.
+# Liberty comes from the flow platform where it has the file, as sign-off reads it, else from the
+# kit. Each corner's cells come first, then its macro views. With one corner no scene is named,
+# so that reports read as plain single-corner timing.
+proc liberty_file {name} {
+    set platform $::kit_platform/lib/$name.lib
+    if {[file exists $platform]} { return $platform }
+    if {[string match sg13g2_stdcell* $name]} { return $::kit_cells/lib/$name.lib }
+    return $::kit_srams/lib/$name.lib
+}
+
 proc read_timing {corners} {
     if {[llength $corners] > 1} { define_corners {*}$corners }
     foreach corner $corners {
         lassign [dict get $::corner_files $corner] cells macros
         set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-        read_liberty {*}$option $::kit_cells/lib/$cells.lib
+        read_liberty {*}$option [liberty_file $cells]
         foreach master $::macro_masters {
-            read_liberty {*}$option $::kit_srams/lib/${master}_$macros.lib
+            read_liberty {*}$option [liberty_file ${master}_$macros]
         }
     }
 }
