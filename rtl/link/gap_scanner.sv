@@ -68,6 +68,13 @@ module gap_scanner (
   logic [6:0]  quiet_count;
   logic [63:0] word;
 
+  // Word bases
+  // The high parts of the current word's sequence numbers and of the next
+  // word's are kept in registers, so that the outcome of a search needs no
+  // adder. Position only ever moves on by one word.
+  logic [25:0] word_high;
+  logic [25:0] next_high;
+
   // Pending write-back
   logic        write_pending;
   logic [31:0] write_head;
@@ -199,11 +206,6 @@ module gap_scanner (
   assign next_word = (result_last_bit == 6'd63) && !open_run_closed && !(result_gap && result_end);
 
   // Absolute sequence numbers
-  // The high parts of the current word and of the next one are kept in
-  // registers, so that the outcome of a search needs no adder. Position
-  // only ever moves on by one word.
-  logic [25:0] word_high;
-  logic [25:0] next_high;
   logic [31:0] run_first_value;
   logic [31:0] gap_value;
   logic [31:0] past_value;

@@ -57,7 +57,6 @@ module link_regs (
   localparam logic [9:0] STATE_HEAD        = 10'h005;
   localparam logic [9:0] STATE_HIGHEST     = 10'h006;
   localparam logic [9:0] PACKETS_COMMITTED = 10'h008;
-  localparam logic [9:0] RANGES_LOST       = 10'h010;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -120,8 +119,10 @@ module link_regs (
       RESTART_HEAD:  read_data = restart_head;
       STATE_SELECT:  read_data = {26'd0, state_select};
       default: begin
-        if ((word_address >= PACKETS_COMMITTED) && (word_address <= RANGES_LOST)) begin
-          read_data = counter[4'(word_address - PACKETS_COMMITTED)];
+        for (int i = 0; i < COUNTERS; i++) begin
+          if (word_address == PACKETS_COMMITTED + 10'(i)) begin
+            read_data = counter[i];
+          end
         end
       end
     endcase

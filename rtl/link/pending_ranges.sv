@@ -69,6 +69,19 @@ module pending_ranges #(
     end
   end
 
+  // Event in progress
+  logic                   event_active;
+  logic [INDEX_WIDTH-1:0] event_steps;
+  logic [5:0]             active_stream;
+  logic [31:0]            active_value;
+  logic [9:0]             active_count;
+  logic                   active_run;
+  logic                   active_head;
+  logic                   active_held;
+  logic                   event_kill;
+  logic                   event_last;
+  logic                   event_finish;
+
   logic                   allocate_next;
   logic                   allocate;
   logic [INDEX_WIDTH-1:0] allocate_index;
@@ -89,9 +102,33 @@ module pending_ranges #(
   logic [31:0]            here_first;
   logic [9:0]             here_count;
 
+  logic                   here_dropped;
+  logic [5:0]             pointer_stream;
+  logic [31:0]            pointer_first;
+  logic [9:0]             pointer_count;
+
   assign untaken_entries = entry_valid & ~entry_taken;
-  assign here_valid      = entry_valid[here];
-  assign here_taken      = entry_taken[here];
+
+  always_comb begin
+    here_valid     = 1'b0;
+    here_taken     = 1'b0;
+    here_dropped   = 1'b0;
+    pointer_stream = 6'd0;
+    pointer_first  = 32'd0;
+    pointer_count  = 10'd0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (here == INDEX_WIDTH'(i)) begin
+        here_valid   = entry_valid[i];
+        here_taken   = entry_taken[i];
+        here_dropped = restart_drop[i];
+      end
+      if (pointer == INDEX_WIDTH'(i)) begin
+        pointer_stream = entry_stream[i];
+        pointer_first  = entry_first[i];
+        pointer_count  = entry_count[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (allocate && (allocate_index == pointer)) begin
@@ -99,23 +136,11 @@ module pending_ranges #(
       here_first  <= active_value;
       here_count  <= active_count;
     end else begin
-      here_stream <= entry_stream[pointer];
-      here_first  <= entry_first[pointer];
-      here_count  <= entry_count[pointer];
+      here_stream <= pointer_stream;
+      here_first  <= pointer_first;
+      here_count  <= pointer_count;
     end
   end
-
-  // Event in progress
-  logic                   event_active;
-  logic [INDEX_WIDTH-1:0] event_steps;
-  logic [5:0]             active_stream;
-  logic [31:0]            active_value;
-  logic [9:0]             active_count;
-  logic                   active_run;
-  logic                   active_head;
-  logic                   active_held;
-  logic                   event_kill;
-  logic                   event_last;
 
   assign walking     = event_active || event_valid || (untaken_entries != '0);
   assign event_ready = !event_active && !event_finish;
@@ -133,7 +158,6 @@ module pending_ranges #(
   logic                   passed_result;
   logic [INDEX_WIDTH-1:0] result_index;
   logic                   passed_here;
-  logic                   event_finish;
 
   assign distance    = active_value - here_first;
   assign same_stream = event_active && here_valid && (here_stream == active_stream);
@@ -155,7 +179,14 @@ module pending_ranges #(
     result_index <= here;
   end
 
-  assign passed_here = passed_result && entry_valid[result_index] && !entry_taken[result_index];
+  always_comb begin
+    passed_here = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (result_index == INDEX_WIDTH'(i)) begin
+        passed_here = passed_result && entry_valid[i] && !entry_taken[i];
+      end
+    end
+  end
 
   // Free entry for a new run, taken in the cycle after the round
   logic                   free_found;
@@ -198,7 +229,7 @@ module pending_ranges #(
   logic [5:0]  out_stream;
 
   assign beat_done = range_valid && range_ready;
-  assign load      = here_valid && !here_taken && !restart_drop[here] &&
+  assign load      = here_valid && !here_taken && !here_dropped &&
                      (!range_valid || (beat_done && range_last));
 
   always_ff @(posedge clk or negedge rst_n) begin
