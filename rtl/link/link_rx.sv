@@ -55,7 +55,7 @@ module link_rx (
   logic        accept_input;
   logic        ready_q;
 
-  assign link_tready  = ready_q & awake;
+  assign link_tready  = ready_q & awake & enable;
   assign accept_input = link_tvalid & link_tready;
 
   always_ff @(posedge clk or negedge rst_n) begin
