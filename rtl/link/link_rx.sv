@@ -1,7 +1,7 @@
 // Link input with its skid register, header checks and payload steering. A
 // held word is taken at once, unless it is a payload word that the buffer
 // has no room for or a tlast that needs a commit entry while the queue is
-// full. Taking word 1 issues the stream-state and bitmap reads in that cycle.
+// full. Taking word 1 starts the stream-state and bitmap reads in that cycle.
 module link_rx (
   input  logic        clk,
   input  logic        rst_n,

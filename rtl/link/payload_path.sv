@@ -1,7 +1,7 @@
 // Payload buffer and the packet records toward the top. Accepted words are
 // written through port A and read through port B into the register that
 // drives word_, and a small queue of packet ends marks last and abort. A read
-// is issued only when its data can be taken, as the macro holds its output.
+// starts only when its data can be taken, as the macro holds its output.
 module payload_path (
   input  logic        clk,
   input  logic        rst_n,
