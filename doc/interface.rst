@@ -192,14 +192,21 @@ A packet whose sequence equals that of an earlier accepted packet of the same
 stream that has not yet committed is a duplicate too, whatever the later
 verdict of the earlier one.
 
-An accepted packet commits, which sets its arrival bit and raises ``highest``
-to ``s`` where ``s - highest`` is below 2^31 and not 0, when all of the
-following hold: ``tlast`` came exactly on the word that the length gives, the
-top's verdict is good, and the stream has not been restarted since the header
-was checked. Otherwise it is dropped without a commit (``LENGTH_ERRORS`` for
-an early or late ``tlast``, ``REJECTED`` for a bad verdict) and its sequence
-stays missing, so it will be requested again. Words after the length are
-never forwarded. A packet whose ``tlast`` comes early is closed toward the top
+An accepted packet enters the four-entry commit queue, in arrival order, at
+its ``tlast``. When it reaches the head of the queue and its verdict is in,
+it raises ``highest`` to ``s`` where ``s - highest`` is below 2^31 and not 0.
+It also commits, which sets its arrival bit, when all of the following hold:
+``tlast`` came exactly on the word that the length gives, the top's verdict
+is good, and the stream has not been restarted since the header was checked.
+Otherwise it is dropped without a commit (``LENGTH_ERRORS`` for an early or
+late ``tlast`` of an accepted packet, ``REJECTED`` for every bad verdict, so
+one packet can count in both). Because ``highest`` still covers it, the
+dropped sequence is found missing and requested again. A packet cancelled by
+a restart changes nothing. A header that is being checked when its stream is
+restarted is decided on the old state and may be counted in ``DUPLICATES`` or
+``BEYOND_WINDOW``, but it never commits. Words after the length are
+never forwarded, and a packet whose ``tlast`` comes late has ``last``
+without ``abort`` on the word that ends its length. A packet whose ``tlast`` comes early is closed toward the top
 by its last word with ``abort``. The top writes no part of that word, and
 drops a beat that would hold only that word. Words already written to the
 host stay written.
@@ -209,7 +216,8 @@ host stay written.
 acknowledged the writes.
 
 ``linkN_tready`` is low during reset and the initialization sweep, during
-memory BIST, while the payload buffer has no room for another word, and
+memory BIST, while the payload buffer has no room for another word or eight
+packet ends wait in it, and
 while a ``tlast`` is held because the four-entry commit queue is full.
 
 NACK output
@@ -255,6 +263,12 @@ entry that ``head`` passes is dropped. So, after a burst loss of sequences
 100 to 104 and a NACK for (100, 5), the resent 100 leaves the run (101, 4),
 which is already held, and no second NACK is sent until the retry interval
 has passed.
+
+An untaken entry is dropped once ``head`` has passed its first sequence.
+After a full pass that finds nothing to do, the scanner rests until a commit,
+a restart, or an entry being allocated, dropped or expiring, so a run lost
+for want of a free entry is found again after such a change. The retry tick
+runs while the partition's clock is gated, and an expiring entry wakes it.
 
 Requests that meet
 ------------------
@@ -356,7 +370,7 @@ Link registers, at ``0x1000 * (N + 1)`` plus:
 Offset   Name                    Type Contents
 ======== ======================= ==== ==========================================
 0x000    ``RETRY_TICKS``         RW   bits 7:0, retry interval in ticks of 256
-                                      cycles (reset 64)
+                                      cycles (reset 64, 0 means 256)
 0x004    ``STATUS``              RO   bit 0 initialization done, bit 1 restart
                                       in progress
 0x008    ``RESTART_HEAD``        RW   new head for the next restart
