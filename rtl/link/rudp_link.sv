@@ -1,7 +1,7 @@
 // Link partition: one MAC's packets into the payload buffer, the stream
 // tables and the pending ranges.
 module rudp_link #(
-  parameter int PENDING_RANGES = 24
+  parameter int PENDING_RANGES = 16
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
