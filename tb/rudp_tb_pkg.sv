@@ -516,6 +516,10 @@ package rudp_tb_pkg;
       return OUT_BEYOND;
     endfunction
 
+    function bit length_fault(packet_t p);
+      return p.fault inside {FAULT_EARLY_TLAST, FAULT_LATE_TLAST};
+    endfunction
+
     function bit header_bad(packet_t p);
       return p.fault inside {FAULT_MAGIC, FAULT_VERSION, FAULT_STREAM, FAULT_LENGTH, FAULT_ALIGN,
                              FAULT_CHECKSUM, FAULT_HEADER_TLAST};
@@ -556,27 +560,33 @@ package rudp_tb_pkg;
         count_duplicate[p.link]++;
         return 1;
       end
+      // A beyond-window packet whose tlast is wrong raises nothing.
       if (outcome == OUT_BEYOND) begin
         count_beyond[p.link]++;
-        raise_highest(t, p.seq);
+        if (!length_fault(p)) raise_highest(t, p.seq);
         return 1;
       end
+
+      // Every accepted packet raises highest in queue order, whether it then
+      // commits or not, so a dropped sequence is found missing. The model
+      // raises it at the start, which only widens the NACK check.
+      raise_highest(t, p.seq);
+      if (length_fault(p)) count_length[p.link]++;
       if (!desc_enable[p.stream] || !in_bounds(p.stream, p.offset, p.length)) begin
         outcome = OUT_REJECTED;
         count_rejected[p.link]++;
-        t.failing[p.seq] = cycle;
+        t.failing[p.seq] = 0;
         return 1;
       end
       if (p.fault == FAULT_EARLY_TLAST) begin
-        entry = new(KIND_MAY, p);
-        entry.beats = packet_beats(p, p.fault_arg);
-        count_length[p.link]++;
+        // the word with abort is never written, the words before it are
+        entry = new(KIND_MUST, p);
+        entry.beats = packet_beats(p, p.fault_arg - 1);
         t.failing[p.seq] = 0;
       end
       else if (p.fault == FAULT_LATE_TLAST) begin
-        entry = new(KIND_MAY, p);
+        entry = new(KIND_MUST, p);
         entry.beats = packet_beats(p, p.length / 4);
-        count_length[p.link]++;
         t.failing[p.seq] = 0;
       end
       else begin
@@ -585,7 +595,6 @@ package rudp_tb_pkg;
         entry.beats = packet_beats(p, p.length / 4);
         t.received[p.seq] = 1;
         if (t.failing.exists(p.seq)) t.failing.delete(p.seq);
-        raise_highest(t, p.seq);
         count_committed[p.link]++;
         total_committed++;
       end
@@ -798,10 +807,13 @@ package rudp_tb_pkg;
         expect_entry e;
         e = expected[link][k];
         if (e.pkt.stream == stream && e.kind == KIND_MUST && !e.tlast_done) begin
+          if (e.commits) begin
+            count_committed[link]--;
+            total_committed--;
+          end
+          if (length_fault(e.pkt)) count_length[link]--;
           e.kind = KIND_MAY;
           e.commits = 0;
-          count_committed[link]--;
-          total_committed--;
           count_slack[link]++;
         end
       end
@@ -889,7 +901,7 @@ package rudp_tb_pkg;
       if (!(desc_enable[stream] && desc_nack[stream] && control_nack) &&
           cycle > desc_change[stream] + 64'(lag_cycles) && cycle > control_change + 64'(lag_cycles))
         fail($sformatf("NACK for stream %0d while its NACKs are disabled", stream));
-      separation = (retry_ticks[link] > 1) ? 64'((retry_ticks[link] - 1) * 256) : 0;
+      separation = 64'((retry_ticks[link] == 0 ? 255 : retry_ticks[link] - 1) * 256);
       for (int k = 0; k < count; k++) begin
         bit [31:0] q;
         q = first + 32'(k);
