@@ -32,7 +32,7 @@ module pending_ranges #(
   output logic        count_sent,
   output logic        count_lost,
   output logic        changed,
-  output logic        untaken,
+  output logic        busy,
   output logic        ageing
 );
 
@@ -350,7 +350,12 @@ module pending_ranges #(
     end
   end
 
-  assign untaken = (untaken_entries != '0) || range_valid || event_active || event_finish || allocate_next;
-  assign ageing  = (entry_taken != '0);
+  assign ageing = (entry_taken != '0);
+
+  // Busy
+  // An entry that expires in a retry tick keeps us busy until the change has
+  // reached the scanner, because the gate may be open for the tick alone.
+  assign busy = (untaken_entries != '0) || range_valid || event_active || event_finish || allocate_next ||
+                (expired != '0) || changed;
 
 endmodule

@@ -331,7 +331,7 @@ module rudp_link #(
   logic        event_head;
   logic        scanner_quiet;
   logic        pending_changed;
-  logic        pending_untaken;
+  logic        pending_busy;
   logic [7:0]  retry_ticks;
   logic        count_found;
   logic        count_sent;
@@ -389,7 +389,7 @@ module rudp_link #(
     .count_sent     (count_sent),
     .count_lost     (count_lost),
     .changed        (pending_changed),
-    .untaken        (pending_untaken),
+    .busy           (pending_busy),
     .ageing         (ageing)
   );
 
@@ -437,7 +437,7 @@ module rudp_link #(
       core_busy <= 1'b1;
     end else begin
       core_busy <= !sweep_done || bist_busy || mbist_enable || rx_busy || arrival_busy ||
-                   payload_busy || pending_untaken || !scanner_quiet || regs_busy;
+                   payload_busy || pending_busy || !scanner_quiet || regs_busy;
     end
   end
 
