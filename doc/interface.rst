@@ -182,9 +182,11 @@ Condition, first that holds       Outcome
 ``s - base < 512``, bit set       duplicate: dropped, counted in ``DUPLICATES``
 ``s - base < 512``, bit clear     accepted: a record goes to the top, then the
                                   commit described below
-otherwise                         beyond the window: ``highest`` is raised to
-                                  ``s`` if ``s - highest`` is below 2^31 and
-                                  not 0; the payload is dropped; counted in
+otherwise                         beyond the window: at its ``tlast``, in
+                                  queue order and whatever the length,
+                                  ``highest`` is raised to ``s`` if
+                                  ``s - highest`` is below 2^31 and not 0;
+                                  the payload is dropped; counted in
                                   ``BEYOND_WINDOW``
 ================================= ==============================================
 
@@ -242,7 +244,10 @@ Word Bits      Field
 A range is sent only while its stream's descriptor has both enable and NACK
 enable set at the time the range leaves the queue. Otherwise it is dropped
 and counted in ``RANGES_DROPPED``. While ``CONTROL`` bit 0 is 0, ranges wait
-in the queue, and once the queue is full the links' pending ranges wait.
+in the queue, and once the queue is full the links' pending ranges wait. The
+retry interval of a range runs from the time the top takes it, so while
+``CONTROL`` bit 0 is 0 a range that is still open can be queued again, and
+its copies leave close together once NACK output resumes.
 
 Gap scanning and pending ranges
 -------------------------------
