@@ -11,6 +11,10 @@ package rudp_tb_pkg;
   localparam bit [15:0] DATA_MAGIC = 16'h5244;
   localparam bit [15:0] NACK_MAGIC = 16'h4E4B;
   localparam bit [7:0] VERSION = 8'h01;
+  localparam int LINK_OUTSTANDING = 8;
+
+  // pause_after counts payload words, so -3 pauses after header word 1
+  localparam int NO_PAUSE = -8;
 
   // Register map
   localparam bit [15:0] REG_ID = 16'h0000;
@@ -253,6 +257,7 @@ package rudp_tb_pkg;
     longint unsigned desc_change[STREAMS];
     bit              control_nack;
     longint unsigned control_change;
+    longint unsigned control_resume;
     int              retry_ticks[LINKS];
 
     // expected host writes, matched as a small automaton
@@ -373,6 +378,7 @@ package rudp_tb_pkg;
       end
       control_nack = 1;
       control_change = cycle;
+      control_resume = 0;
       beats_seen = 0;
       nacks_seen = 0;
       write_errors = 0;
@@ -425,7 +431,7 @@ package rudp_tb_pkg;
       p.length = length;
       p.fault = FAULT_NONE;
       p.fault_arg = 0;
-      p.pause_after = -1;
+      p.pause_after = NO_PAUSE;
       p.resend = 0;
       return p;
     endfunction
@@ -560,10 +566,10 @@ package rudp_tb_pkg;
         count_duplicate[p.link]++;
         return 1;
       end
-      // A beyond-window packet whose tlast is wrong raises nothing.
+      // a beyond-window header raises highest whatever its length
       if (outcome == OUT_BEYOND) begin
         count_beyond[p.link]++;
-        if (!length_fault(p)) raise_highest(t, p.seq);
+        raise_highest(t, p.seq);
         return 1;
       end
 
@@ -605,7 +611,7 @@ package rudp_tb_pkg;
     function void record_sent(stream_track t, packet_t p);
       p.fault = FAULT_NONE;
       p.fault_arg = 0;
-      p.pause_after = -1;
+      p.pause_after = NO_PAUSE;
       t.sent[p.seq] = p;
     endfunction
 
@@ -905,7 +911,8 @@ package rudp_tb_pkg;
       for (int k = 0; k < count; k++) begin
         bit [31:0] q;
         q = first + 32'(k);
-        if (t.nack_cycle.exists(q)) begin
+        // copies queued while the NACK output was off leave close together
+        if (t.nack_cycle.exists(q) && cycle > control_resume + 64'(lag_cycles)) begin
           longint unsigned slack;
           slack = 64 + 2 * (nack_stall_cycles - t.nack_mark[q]);
           if (cycle - t.nack_cycle[q] + slack < separation) begin
@@ -934,7 +941,7 @@ package rudp_tb_pkg;
         p = t.sent[first + 32'(k)];
         p.resend = 1;
         p.fault = FAULT_NONE;
-        p.pause_after = -1;
+        p.pause_after = NO_PAUSE;
         resend_wait.push_back(p);
         resend_due.push_back(cycle + 64'(16 + rng.below(32)));
         if (resend_first_only[link][stream]) begin

@@ -232,6 +232,7 @@ module rudp_top_tb;
     bit [1:0]        resp;
     bit [47:0]       addr;
     longint unsigned due;
+    bit              spurious;
   } b_t;
   aw_t             aw_queue [$];
   w_t              w_queue [$];
@@ -247,6 +248,9 @@ module rudp_top_tb;
   int              w_offered;
   int              aw_accepted;
   int              b_done;
+  int              link_accepted [LINKS];
+  int              link_done [LINKS];
+  int              link_peak [LINKS];
   longint unsigned w_handshakes;
   int              aw_stall_percent;
   int              w_stall_percent;
@@ -400,7 +404,7 @@ module rudp_top_tb;
       end
       else begin
         mac_index[l] = index + 1;
-        if (mac_packet[l].pause_after >= 0 && index - 4 == mac_packet[l].pause_after) begin
+        if (mac_packet[l].pause_after != NO_PAUSE && index - 4 == mac_packet[l].pause_after) begin
           mac_paused[l] = 1;
           mac_release[l] = 0;
         end
@@ -439,6 +443,11 @@ module rudp_top_tb;
     w_offered = 0;
     aw_accepted = 0;
     b_done = 0;
+    for (int l = 0; l < LINKS; l++) begin
+      link_accepted[l] = 0;
+      link_done[l] = 0;
+      link_peak[l] = 0;
+    end
     error_stream_writes = 0;
     n_awready = 0;
     n_wready = 0;
@@ -469,6 +478,12 @@ module rudp_top_tb;
         aw_queue.push_back('{s_awaddr, int'(s_awid)});
         aw_pending = 0;
         aw_accepted++;
+        link_accepted[s_awid]++;
+        if (link_accepted[s_awid] - link_done[s_awid] > link_peak[s_awid])
+          link_peak[s_awid] = link_accepted[s_awid] - link_done[s_awid];
+        if (link_accepted[s_awid] - link_done[s_awid] > LINK_OUTSTANDING)
+          model.fail($sformatf("link %0d: %0d host writes outstanding", s_awid,
+                               link_accepted[s_awid] - link_done[s_awid]));
       end
     end
     else if (aw_pending) model.fail("host_awvalid dropped before its handshake");
@@ -510,15 +525,18 @@ module rudp_top_tb;
         error_stream_writes++;
         if (error_plan.exists(error_stream_writes)) resp = error_plan[error_stream_writes];
       end
-      b_queue.push_back('{a.id, resp, a.addr, cycle + 64'(model.rng.range(1, b_delay_max + 1))});
+      b_queue.push_back('{a.id, resp, a.addr, cycle + 64'(model.rng.range(1, b_delay_max + 1)), 1'b0});
     end
 
     // write response
     if (host_bvalid && s_bready) begin
       b_t b;
       b = b_queue.pop_front();
-      b_done++;
-      if (b.resp != 2'b00) model.error_response(b.id, b.addr, b.resp);
+      if (!b.spurious) begin
+        b_done++;
+        link_done[b.id]++;
+        if (b.resp != 2'b00) model.error_response(b.id, b.addr, b.resp);
+      end
     end
     if (aw_accepted - b_done > MAX_OUTSTANDING)
       model.fail($sformatf("%0d host writes outstanding", aw_accepted - b_done));
@@ -532,6 +550,12 @@ module rudp_top_tb;
       n_bresp = b_queue[0].resp;
     end
     else n_bvalid = 0;
+  endfunction
+
+  // A response for a link with no write outstanding, which the block must ignore
+  function automatic void spurious_response(int link, bit [1:0] resp);
+    if (link_accepted[link] != link_done[link]) model.fail($sformatf("link %0d has writes outstanding", link));
+    b_queue.push_back('{link, resp, 48'h0, cycle, 1'b1});
   endfunction
 
   // NACK sink
@@ -834,6 +858,7 @@ module rudp_top_tb;
   task automatic set_control(input bit nack_enable);
     model.control_change = cycle;
     reg_write(REG_CONTROL, {31'h0, nack_enable});
+    if (nack_enable && !model.control_nack) model.control_resume = cycle;
     model.control_nack = nack_enable;
     model.control_change = cycle;
     if (model.verbose) model.note($sformatf("CONTROL NACK enable %0d", nack_enable));

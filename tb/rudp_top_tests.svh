@@ -196,8 +196,37 @@
 
   // Restart: stream restarts in mid-traffic and against the scanner
 
+  // A packet of the stream is held after a header word, the stream restarted
+  // two below it and enabled again, and the packet then finished.
+  task automatic restart_held_header(input int stream, input int pause);
+    packet_t held;
+    int n;
+    wait_stream_received(0, stream, 20000);
+    held = next_packet(0, stream, 64, 0);
+    held.pause_after = pause;
+    send(held);
+    n = 0;
+    while (!mac_paused[0] && n < 20000) begin
+      @(posedge core_clk);
+      n++;
+    end
+    if (!mac_paused[0]) model.fail("restart: held header never started");
+    wait_cycles(20);
+    write_descriptor(stream, stream_base(stream), 16, 0, model.desc_nack[stream]);
+    restart_stream(0, stream, held.seq - 2);
+    write_descriptor(stream, stream_base(stream), 16, 1, model.desc_nack[stream]);
+    mac_release[0] = 1;
+    n = 0;
+    while (mac_active[0] && mac_packet[0].stream == stream && n < 20000) begin
+      @(posedge core_clk);
+      n++;
+    end
+    wait_cycles(200);
+  endtask
+
   task automatic test_restart();
     packet_t long_packet;
+    bit [31:0] committed;
     int n;
     configure_streams(12, 15, 1);
     write_descriptor(30, stream_base(30), 16, 1, 1);
@@ -256,6 +285,14 @@
     write_descriptor(31, stream_base(31), 16, 1, 1);
     for (int k = 0; k < 16; k++) send_new(2, 31, 16, 0);
 
+    // restart while header word 1 is held, so its reads have been issued, with
+    // the descriptor enabled again before the packet goes on
+    write_descriptor(33, stream_base(33), 16, 1, 1);
+    for (int k = 0; k < 4; k++) send_new(0, 33, 16, 0);
+    restart_held_header(33, -3);
+    expect_state(0, 33, 32'd2, 32'd1, "restart while a header is checked");
+    for (int k = 0; k < 4; k++) send_new(0, 33, 16, 0);
+
     // restarts while the scanner is moving the head of that stream
     for (int iteration = 0; iteration < 6; iteration++) begin
       bit [31:0] head;
@@ -287,6 +324,18 @@
 
     generators_off();
     wait_complete(60000, "restart");
+
+    // restart with only header word 0 accepted, and no other traffic on the
+    // link, so that the commit counter shows whether the packet committed
+    write_descriptor(34, stream_base(34), 16, 1, 0);
+    for (int k = 0; k < 4; k++) send_new(0, 34, 16, 0);
+    wait_complete(20000, "restart");
+    reg_read(link_reg(0, LREG_PACKETS_COMMITTED), committed);
+    restart_held_header(34, -4);
+    wait_cycles(200);
+    reg_expect(link_reg(0, LREG_PACKETS_COMMITTED), committed, 32'hFFFF_FFFF,
+               "PACKETS_COMMITTED after a restart while header word 0 was held");
+    model.track[0][34].no_completion = 1;
     check_stream(1, 30);
     check_stream(2, 31);
     check_stream(3, 32);
@@ -408,6 +457,14 @@
 
     // disabled stream and buffer bounds on link 2
     for (int k = 0; k < 3; k++) send_new(2, 42, 16, 0);
+    p = next_packet(2, 42, 32, 0);
+    p.fault = FAULT_EARLY_TLAST;
+    p.fault_arg = 3;
+    send(p);
+    p = next_packet(2, 42, 16, 0);
+    p.fault = FAULT_LATE_TLAST;
+    p.fault_arg = 2;
+    send(p);
     model.track[2][42].no_completion = 1;
     send(model.make_packet(2, 43, 0, 32'd4088, 16));
     send(model.make_packet(2, 43, 1, 32'd4080, 16));
@@ -439,9 +496,12 @@
     wait_complete(60000, "errors");
     check_stream(0, 45);
     check_stream(2, 43);
-    if (model.count_header[0] != 13 || model.count_length[1] != 3 || model.count_rejected[2] != 5 ||
+    if (model.count_header[0] != 13 || model.count_length[1] != 3 || model.count_rejected[2] != 8 ||
+        model.count_length[2] != 2 ||
         model.write_errors != 2 || model.count_beyond[0] != 1 || model.count_duplicate[0] < 2)
-      model.fail("errors: the bench did not produce every planned error");
+      model.fail($sformatf("errors: planned errors not produced (header %0d, length %0d and %0d, rejected %0d, responses %0d, beyond %0d, duplicates %0d)",
+                           model.count_header[0], model.count_length[1], model.count_length[2], model.count_rejected[2],
+                           model.write_errors, model.count_beyond[0], model.count_duplicate[0]));
 
     // host error latch clears on a write of one
     reg_expect(REG_HOST_ERROR, model.host_error_value, 32'h3F0F, "HOST_ERROR");
@@ -449,6 +509,20 @@
     reg_write(REG_STATUS, 32'h2);
     model.host_error_latched = 0;
     reg_expect(REG_STATUS, 32'h1, 32'h3, "STATUS after clearing the host error");
+    reg_expect(REG_HOST_ERROR, model.host_error_value, 32'h3F0F, "HOST_ERROR kept after the clear");
+
+    // a response for a link with nothing outstanding is neither counted nor latched
+    spurious_response(2, 2'b10);
+    wait_cycles(50);
+    reg_expect(REG_WRITE_ERRORS, 32'(model.write_errors), 32'hFFFF_FFFF, "WRITE_ERRORS after a stray response");
+    reg_expect(REG_STATUS, 32'h1, 32'h3, "STATUS after a stray response");
+
+    // the next error is latched with its own link and stream
+    error_plan[error_stream_writes + 1] = 2'b11;
+    send_new(0, 44, 16, 0);
+    wait_complete(20000, "errors");
+    reg_expect(REG_STATUS, 32'h3, 32'h3, "STATUS after a second host error");
+    reg_expect(REG_HOST_ERROR, model.host_error_value, 32'h3F0F, "HOST_ERROR after a second host error");
     required_beats = 100;
     required_nacks = 2;
     required_committed = 50;
@@ -530,13 +604,52 @@
     reg_expect(REG_DESC + 16'(8 * 50), second_base[43:12], 32'hFFFF_FFFF, "DESC_LOW after the high half");
     reg_expect(REG_DESC + 16'(8 * 50 + 4), model.desc_high_word(50), 32'hC1FF_FFFF, "DESC_HIGH after the high half");
 
+    // a staged low half reads as the stored one, and a high half for another
+    // stream keeps that stream's low half; bits 29:25 read 0
+    write_descriptor(48, stream_base(48), 16, 1, 1);
+    reg_write(REG_DESC + 16'(8 * 49), 32'h000A_BCDE);
+    reg_expect(REG_DESC + 16'(8 * 48), stream_base(48) >> 12, 32'hFFFF_FFFF, "DESC_LOW of another stream");
+    reg_write(REG_DESC + 16'(8 * 48 + 4), {1'b1, 1'b1, 5'h1F, 21'd8, stream_base(48)[47:44]});
+    model.set_descriptor(48, stream_base(48), 8, 1, 1);
+    reg_expect(REG_DESC + 16'(8 * 48), stream_base(48) >> 12, 32'hFFFF_FFFF, "DESC_LOW kept by another stream's high half");
+    reg_expect(REG_DESC + 16'(8 * 48 + 4), model.desc_high_word(48), 32'hFFFF_FFFF, "DESC_HIGH with bits 29:25 written");
+    send_new(0, 48, 64, 1);
+    wait_until_sent(0, 2000);
+    wait_quiet(4000, "registers");
+
+    // BUSY from the record reaching the top, while the packet is still arriving
+    begin
+      packet_t long_packet;
+      int n;
+      write_descriptor(54, stream_base(54), 16, 1, 1);
+      long_packet = next_packet(2, 54, 256, 0);
+      long_packet.pause_after = 8;
+      send(long_packet);
+      n = 0;
+      while (!mac_paused[2] && n < 4000) begin
+        @(posedge core_clk);
+        n++;
+      end
+      if (!mac_paused[2]) model.fail("registers: long packet never started");
+      wait_cycles(40);
+      reg_write(REG_BUSY_SELECT, 32'd54);
+      reg_expect(REG_BUSY, 32'h1, 32'h1, "BUSY while a packet arrives");
+      mac_release[2] = 1;
+      wait_until_sent(2, 2000);
+      wait_quiet(4000, "registers");
+      while (b_queue.size() > 0) wait_cycles(4);
+      wait_cycles(20);
+      reg_expect(REG_BUSY, 32'h0, 32'h1, "BUSY after the packet's last response");
+    end
+
     // BUSY stays set after a disable until the last write response
     write_descriptor(51, stream_base(51), 16, 1, 1);
     b_hold = 1;
-    send_new(0, 51, 64, 0);
-    send_new(0, 51, 64, 0);
+    for (int k = 0; k < 3; k++) send_new(0, 51, 64, 0);
     wait_until_sent(0, 2000);
-    while (!model.link_drained(0)) wait_cycles(8);
+    for (int n = 0; n < 100 && link_accepted[0] - link_done[0] < LINK_OUTSTANDING; n++) wait_cycles(8);
+    wait_cycles(100);
+    model.note($sformatf("registers: %0d writes of link 0 outstanding while responses are held", link_peak[0]));
     reg_write(REG_BUSY_SELECT, 32'd51);
     reg_expect(REG_BUSY, 32'h1, 32'h1, "BUSY with responses outstanding");
     write_descriptor(51, stream_base(51), 16, 0, 1);
@@ -544,6 +657,7 @@
     wait_cycles(300);
     reg_expect(REG_BUSY, 32'h1, 32'h1, "BUSY while responses are held");
     b_hold = 0;
+    wait_quiet(4000, "registers");
     while (b_queue.size() > 0) wait_cycles(4);
     wait_cycles(20);
     reg_expect(REG_BUSY, 32'h0, 32'h1, "BUSY after the last response");
@@ -551,7 +665,10 @@
     reg_expect(REG_BUSY, 32'h0, 32'h1, "BUSY of an idle stream");
 
     // no NACK leaves while the NACK output is disabled
+    // RETRY_TICKS 0 is 256 ticks, so the range is taken once and waits in the queue
     write_descriptor(53, stream_base(53), 16, 1, 1);
+    set_retry_ticks(1, 0);
+    reg_expect(link_reg(1, LREG_RETRY_TICKS), 32'h0, 32'hFF, "RETRY_TICKS 0");
     set_control(0);
     for (int k = 0; k < 10; k++) begin
       if (k == 3) lose(next_packet(1, 53, 16, 0));
@@ -559,9 +676,13 @@
     end
     wait_cycles(3000);
     if (model.nacks_for(1, 53) != 0) model.fail("registers: NACK sent while CONTROL disables NACKs");
+    reg_expect(link_reg(1, LREG_RANGES_SENT), 32'h1, 32'hFFFF_FFFF, "RANGES_SENT while the NACK output is held");
+    reg_expect(REG_RANGES_DROPPED, 32'h0, 32'hFFFF_FFFF, "RANGES_DROPPED while the NACK output is held");
+    reg_expect(REG_NACKS, 32'(model.nacks_seen), 32'hFFFF_FFFF, "NACKS while the NACK output is held");
     set_control(1);
     wait_complete(20000, "registers");
-    if (model.nacks_for(1, 53) == 0) model.fail("registers: the gap was never requested after NACKs were enabled");
+    if (model.nacks_for(1, 53) != 1)
+      model.fail($sformatf("registers: the held range gave %0d NACKs, expected 1", model.nacks_for(1, 53)));
     reg_expect(REG_STATUS, 32'h1, 32'h3, "STATUS at the end");
     required_beats = 20;
     required_nacks = 1;
