@@ -529,7 +529,7 @@ The models fixed the following rules, which the RTL and the testbench follow.
   stream. A header beyond the window enters the queue at its ``tlast`` as an
   entry that only raises ``highest``, so ``highest`` is written in arrival
   order. It raises ``highest`` whether or not its ``tlast`` matched the
-length, since its header has passed every check.
+  length, since its header has passed every check.
 * A restart holds both macros from its first write until its last word is
   cleared. At its first write it cancels the stream's queue entries and the
   packet in ``link_rx`` whose reads have been issued, and sets the scanner's
