@@ -276,6 +276,7 @@ package rudp_tb_pkg;
     int              count_length[LINKS];
     int              count_rejected[LINKS];
     int              count_slack[LINKS];
+    int              commit_slack[LINKS];
     int              beats_seen;
     int              nacks_seen;
     int              write_errors;
@@ -365,6 +366,7 @@ package rudp_tb_pkg;
         count_length[l] = 0;
         count_rejected[l] = 0;
         count_slack[l] = 0;
+        commit_slack[l] = 0;
         retry_ticks[l] = 64;
         send_queue[l].delete();
         resend_queue[l].delete();
@@ -831,6 +833,25 @@ package rudp_tb_pkg;
           resend_due.delete(k);
         end
       track[link][stream] = t;
+    endfunction
+
+    // Before a restart that meets packets of the stream still waiting for their
+    // verdict or commit: any of them may have committed already, or not.
+    function void cancel_waiting(int link, int stream);
+      foreach (expected[link][k]) begin
+        expect_entry e;
+        e = expected[link][k];
+        if (e.pkt.stream == stream && e.kind == KIND_MUST) begin
+          if (e.commits) begin
+            count_committed[link]--;
+            total_committed--;
+            commit_slack[link]++;
+          end
+          e.kind = KIND_MAY;
+          e.commits = 0;
+          count_slack[link]++;
+        end
+      end
     endfunction
 
     // Register read of a stream's head

@@ -1105,7 +1105,7 @@ module rudp_top_tb;
       bit [31:0] found;
       bit [31:0] ranges_sent;
       reg_read(link_reg(l, LREG_PACKETS_COMMITTED), value);
-      if (value != 32'(model.count_committed[l]))
+      if (value < 32'(model.count_committed[l]) || value > 32'(model.count_committed[l] + model.commit_slack[l]))
         model.fail($sformatf("%s: link %0d PACKETS_COMMITTED %0d, expected %0d", when, l, value, model.count_committed[l]));
       reg_read(link_reg(l, LREG_HEADER_ERRORS), value);
       if (value != 32'(model.count_header[l]))

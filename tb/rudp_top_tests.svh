@@ -285,6 +285,33 @@
     write_descriptor(31, stream_base(31), 16, 1, 1);
     for (int k = 0; k < 16; k++) send_new(2, 31, 16, 0);
 
+    // restart while packets of the stream wait for their verdicts behind a
+    // stalled host port, with the other traffic paused so that no commit of
+    // another stream is held up for longer than the NACK check allows
+    generators_off();
+    for (int l = 0; l < LINKS; l++) wait_until_sent(l, 4000);
+    wait_cycles(400);
+    write_descriptor(35, stream_base(35), 16, 1, 1);
+    for (int k = 0; k < 4; k++) send_new(1, 35, 16, 0);
+    wait_stream_received(1, 35, 20000);
+    aw_stall_percent = 100;
+    w_stall_percent = 100;
+    for (int k = 0; k < 6; k++) send_new(1, 35, 4, 0);
+    wait_cycles(300);
+    for (int k = model.send_queue[1].size() - 1; k >= 0; k--)
+      if (model.send_queue[1][k].stream == 35) model.send_queue[1].delete(k);
+    write_descriptor(35, stream_base(35), 16, 0, 1);
+    model.cancel_waiting(1, 35);
+    restart_stream(1, 35, 32'd50);
+    expect_state(1, 35, 32'd50, 32'd49, "restart with packets waiting in the commit queue");
+    aw_stall_percent = 0;
+    w_stall_percent = 0;
+    wait_cycles(200);
+    expect_state(1, 35, 32'd50, 32'd49, "restart with packets waiting in the commit queue, later");
+    write_descriptor(35, stream_base(35), 16, 1, 1);
+    for (int k = 0; k < 6; k++) send_new(1, 35, 16, 0);
+    for (int l = 0; l < LINKS; l++) gen_on[l] = 1;
+
     // restart while header word 1 is held, so its reads have been issued, with
     // the descriptor enabled again before the packet goes on
     write_descriptor(33, stream_base(33), 16, 1, 1);
@@ -816,6 +843,19 @@
     bit [31:0] status;
     wait_cycles(300);
     if (s_mbist_done !== 1'b0 || s_mbist_fail !== 1'b0) model.fail("mbist_done or mbist_fail set before BIST");
+
+    // a short pulse, and a BIST stopped part way, before the full run
+    bist_seen = 1;
+    #(core_period_ns * 0.37);
+    mbist_en = 1;
+    #(core_period_ns * 1.5);
+    mbist_en = 0;
+    wait_cycles(40);
+    mbist_en = 1;
+    wait_cycles(3000);
+    mbist_en = 0;
+    wait_cycles(40);
+    if (s_mbist_done !== 1'b0) model.fail("mbist_done set after a stopped BIST");
     #(core_period_ns * 0.37);
     mbist_en = 1;
     bist_seen = 1;
