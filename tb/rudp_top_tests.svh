@@ -868,6 +868,10 @@
     end
     if (s_mbist_done !== 1'b1) model.fail("mbist_done never rose");
     else model.note($sformatf("memory BIST done after %0d cycles", n));
+
+    // March C- makes ten accesses a word, and the two ports of a 512-word
+    // two-port macro share one array, so their runs cannot overlap
+    if (n + 20 < 2 * 10 * 512) model.fail($sformatf("memory BIST done after %0d cycles, too few for March C-", n));
     if (s_mbist_fail !== 1'b0) model.fail("mbist_fail set");
     wait_cycles(50);
     if (s_mbist_done !== 1'b1 || s_mbist_fail !== 1'b0) model.fail("BIST result not held");
