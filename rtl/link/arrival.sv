@@ -8,6 +8,7 @@ module arrival (
 
   // header from link_rx
   input  logic        header_read,
+  input  logic        header_waiting,
   input  logic [5:0]  header_stream,
   input  logic [31:0] header_seq,
   input  logic        header_end,
@@ -89,6 +90,8 @@ module arrival (
   logic        duplicate;
   logic        raise;
   logic        restart_current;
+  logic        restart_waiting;
+  logic        early_cancelled;
 
   assign head      = state_data[31:0];
   assign base      = {state_data[31:6], 6'd0};
@@ -136,6 +139,22 @@ module arrival (
 
   assign restart_current = restart_write && (restart_stream == current_stream);
 
+  // Restart before the reads
+  // A packet whose word 0 is held when its stream is restarted would read the
+  // restarted state and could commit into the new window, so the restart is
+  // remembered until the reads and cancels the packet there.
+  assign restart_waiting = restart_write && header_waiting && (restart_stream == header_stream);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_cancelled <= 1'b0;
+    end else if (header_read || !header_waiting) begin
+      early_cancelled <= 1'b0;
+    end else if (restart_waiting) begin
+      early_cancelled <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (header_capture) begin
       bitmap_word <= bitmap_rdata;
@@ -181,7 +200,7 @@ module arrival (
       if (header_read) begin
         header_open       <= 1'b1;
         window_ready      <= 1'b0;
-        current_cancelled <= 1'b0;
+        current_cancelled <= early_cancelled;
       end else if (restart_current) begin
         current_cancelled <= 1'b1;
       end

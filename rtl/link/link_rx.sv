@@ -15,6 +15,7 @@ module link_rx (
   // header to the arrival unit
   output logic        header_read,
   output logic [5:0]  header_stream,
+  output logic        header_waiting,
   output logic [31:0] header_seq,
   output logic        header_end,
   output logic        header_good,
@@ -145,6 +146,7 @@ module link_rx (
   // Header outputs
   assign header_read   = take && !in_body && (header_index == 2'd1) && !main_last;
   assign header_stream = stream_field;
+  assign header_waiting = !in_body && (header_index == 2'd1);
   assign header_seq    = main_data;
   assign header_end    = take && !in_body && ((header_index == 2'd3) || main_last);
   assign header_good   = (header_index == 2'd3) && !main_last && word0_ok && offset_ok && length_ok &&

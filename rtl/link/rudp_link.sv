@@ -109,6 +109,7 @@ module rudp_link #(
 
   // Link input
   logic        header_read;
+  logic        header_waiting;
   logic [5:0]  header_stream;
   logic [31:0] header_seq;
   logic        header_end;
@@ -143,6 +144,7 @@ module rudp_link #(
     .link_tready        (link_tready),
     .header_read        (header_read),
     .header_stream      (header_stream),
+    .header_waiting     (header_waiting),
     .header_seq         (header_seq),
     .header_end         (header_end),
     .header_good        (header_good),
@@ -254,6 +256,7 @@ module rudp_link #(
     .clk              (clk),
     .rst_n            (core_rst_n),
     .header_read      (header_read),
+    .header_waiting   (header_waiting),
     .header_stream    (header_stream),
     .header_seq       (header_seq),
     .header_end       (header_end),
