@@ -4,6 +4,7 @@ source flow/lib/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 source flow/rudp_link/setup.tcl
 
 if {$::env(FLOW_STAGE) eq "global"} {
@@ -17,6 +18,12 @@ if {$::env(FLOW_STAGE) eq "global"} {
     stitch_scan_chains
 
     global_placement -timing_driven -density $::place_density
+
+    # spares
+    # Seven columns and four rows of groups leave no point of the core more than 139 um from a
+    # group centre, against the reach of 150 um.
+    add_spare_groups $::spare_columns $::spare_rows [main_clock_net]
+
     estimate_parasitics -placement
     check_flow_rules
     report_stage 2_global_place

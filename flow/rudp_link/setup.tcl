@@ -46,3 +46,7 @@ set ::test_mode test_mode
 
 # placement
 set ::place_density 0.60
+
+# spare-cell groups, columns by rows
+set ::spare_columns 7
+set ::spare_rows 4
