@@ -127,8 +127,8 @@ Three rules keep a stream from stalling or from being corrupted by late work.
   received, waiting for its verdict or waiting in the queue. Otherwise a
   packet approved before the restart would set a bit in the new window and a
   later packet with that sequence would be dropped as a duplicate.
-* The top keeps a ``BUSY`` flag per stream, set at a packet's descriptor
-  lookup and cleared at its last write response or its discard. After
+* The top keeps a ``BUSY`` flag per stream, set when a packet's record
+  reaches the top and cleared at its last write response or its discard. After
   disabling a descriptor, software waits for ``BUSY`` to read 0 before it
   reuses the buffer, because up to 128 beats of packets already looked up can
   still be on their way to memory.
@@ -531,9 +531,12 @@ The models fixed the following rules, which the RTL and the testbench follow.
   order. It raises ``highest`` whether or not its ``tlast`` matched the
   length, since its header has passed every check.
 * A restart holds both macros from its first write until its last word is
-  cleared. At its first write it cancels the stream's queue entries and the
-  packet in ``link_rx`` whose reads have been issued, and sets the scanner's
-  drop flag if the scanner is visiting the stream.
+  cleared. Each of its writes cancels the stream's queue entries and the
+  packet in ``link_rx`` (whose word 0 is held or whose reads have been
+  issued), and sets the scanner's drop flag if the scanner is visiting the
+  stream. The model covers the packet whose reads have been issued; the
+  packet held at word 0 was added after the bench found it committing into
+  the new window.
 * A cancelled entry, and an accepted packet whose ``tlast`` is wrong, keep
   their place in the queue until their verdict arrives, because verdicts
   come in record order. They then leave without a write.
