@@ -14,7 +14,7 @@ set_propagated_clock [all_clocks]
 if {$stage in {4_cts}} {
     estimate_parasitics -placement
 } else {
-    extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $::kit_platform/rcx_patterns.rules
 }
 
 # Arrivals are the late rising edge at each pin, derates included.

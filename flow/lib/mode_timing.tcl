@@ -16,7 +16,7 @@ source $::kit_platform/setRC.tcl
 if {$stage in {1_floorplan 2_global_place 3_place 4_cts}} {
     estimate_parasitics -placement
 } else {
-    extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $::kit_platform/rcx_patterns.rules
 }
 
 set out $::flow_out/reports/$stage.$mode

@@ -25,7 +25,8 @@ proc check_flow_rules {{timing 1} {legal 0}} {
         with_output_to_variable text {
             check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock -generated_clocks
         }
-        set lines [lsearch -all -inline -regexp [split $text "\n"] {\S}]
+        # Messages of the timer's first update can land in the text; only the report's own lines count.
+        set lines [lsearch -all -inline -regexp [split $text "\n"] {^(?!\[INFO ).*\S}]
         if {[llength $lines]} {
             puts $text
             lappend failures "check_setup reports [llength $lines] lines"

@@ -81,7 +81,8 @@ global_connect
 check_antennas
 check_placement -verbose
 
-extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+# The stage is written before extraction, which can drop the router's patches.
+save_stage 5_route
+extract_parasitics -for_timing -ext_model_file $::kit_platform/rcx_patterns.rules
 check_flow_rules 1 1
 report_stage 5_route
-save_stage 5_route
