@@ -256,6 +256,7 @@ module rudp_top_tb;
   int              w_stall_percent;
   int              b_delay_max;
   bit              b_hold;
+  int              b_release;
   int              error_stream;
   int              error_stream_writes;
   bit [1:0]        error_plan [int];
@@ -532,6 +533,7 @@ module rudp_top_tb;
     if (host_bvalid && s_bready) begin
       b_t b;
       b = b_queue.pop_front();
+      if (b_hold && b_release > 0) b_release--;
       if (!b.spurious) begin
         b_done++;
         link_done[b.id]++;
@@ -544,7 +546,7 @@ module rudp_top_tb;
     n_awready = !model.rng.percent(aw_stall_percent);
     n_wready = !model.rng.percent(w_stall_percent);
     if (host_bvalid && !s_bready) n_bvalid = 1;
-    else if (b_queue.size() > 0 && b_queue[0].due <= cycle && !b_hold) begin
+    else if (b_queue.size() > 0 && b_queue[0].due <= cycle && (!b_hold || b_release > 0)) begin
       n_bvalid = 1;
       n_bid = 2'(b_queue[0].id);
       n_bresp = b_queue[0].resp;
@@ -653,6 +655,7 @@ module rudp_top_tb;
     w_stall_percent = 0;
     b_delay_max = 2;
     b_hold = 0;
+    b_release = 0;
     error_stream = -1;
     nack_ready_percent = 100;
     host_reset();

@@ -691,6 +691,48 @@
     reg_write(REG_BUSY_SELECT, 32'd52);
     reg_expect(REG_BUSY, 32'h0, 32'h1, "BUSY of an idle stream");
 
+    // BUSY of each stream exactly, with eight one-beat writes of eight streams
+    // outstanding on a link and the responses let through one at a time
+    for (int l = 0; l < LINKS; l++) begin
+      int n;
+      configure_streams(8 * l, 8 * l + 7, 1);
+      b_hold = 1;
+      b_release = 0;
+      for (int k = 0; k < LINK_OUTSTANDING; k++) send_new(l, 8 * l + k, 16, 0);
+      wait_until_sent(l, 2000);
+      n = 0;
+      while (link_accepted[l] - link_done[l] < LINK_OUTSTANDING && n < 4000) begin
+        @(posedge core_clk);
+        n++;
+      end
+      if (link_accepted[l] - link_done[l] != LINK_OUTSTANDING)
+        model.fail($sformatf("registers: link %0d has %0d writes outstanding, expected %0d", l,
+                             link_accepted[l] - link_done[l], LINK_OUTSTANDING));
+      for (int k = 0; k < LINK_OUTSTANDING; k++) begin
+        reg_write(REG_BUSY_SELECT, 32'(8 * l + k));
+        reg_expect(REG_BUSY, 32'h1, 32'h1, $sformatf("BUSY of stream %0d with its write outstanding", 8 * l + k));
+      end
+      for (int k = 0; k < LINK_OUTSTANDING; k++) begin
+        int done_before;
+        done_before = link_done[l];
+        b_release = 1;
+        n = 0;
+        while (link_done[l] == done_before && n < 400) begin
+          @(posedge core_clk);
+          n++;
+        end
+        wait_cycles(4);
+        reg_write(REG_BUSY_SELECT, 32'(8 * l + k));
+        reg_expect(REG_BUSY, 32'h0, 32'h1, $sformatf("BUSY of stream %0d after its response", 8 * l + k));
+        if (k + 1 < LINK_OUTSTANDING) begin
+          reg_write(REG_BUSY_SELECT, 32'(8 * l + k + 1));
+          reg_expect(REG_BUSY, 32'h1, 32'h1, $sformatf("BUSY of stream %0d before its response", 8 * l + k + 1));
+        end
+      end
+      b_hold = 0;
+      wait_quiet(4000, "registers");
+    end
+
     // no NACK leaves while the NACK output is disabled
     // RETRY_TICKS 0 is 256 ticks, so the range is taken once and waits in the queue
     write_descriptor(53, stream_base(53), 16, 1, 1);
