@@ -373,6 +373,97 @@
 
   // Loss: burst loss and partial refill, a window-sized burst, wraparound, retry
 
+  localparam int RETRY_LONG = 100;
+  localparam int TICK_CYCLES = 256;
+
+  // With NACK output held, every pending entry is taken and more runs are
+  // open than any partition can hold. The runs that find no entry are lost,
+  // and after that pass nothing changes, so the scanner must rest and the
+  // lost count must stay put.
+  task automatic loss_scanner_rest();
+    bit [31:0] found_before [LINKS];
+    bit [31:0] lost_before [LINKS];
+    bit [31:0] found [LINKS];
+    bit [31:0] lost [LINKS];
+    bit [31:0] value;
+    configure_streams(8, 63, 1);
+    wait_cycles(5000);
+    set_all_retry(RETRY_LONG);
+    for (int l = 0; l < LINKS; l++) begin
+      reg_read(link_reg(l, LREG_RANGES_FOUND), found_before[l]);
+      reg_read(link_reg(l, LREG_RANGES_LOST), lost_before[l]);
+    end
+    set_control(0);
+    for (int l = 0; l < LINKS; l++)
+      for (int k = 0; k <= 2 * 33; k++) begin
+        if (k % 2 == 1) lose(next_packet(l, 56 + l, 4, 0));
+        else send_new(l, 56 + l, 4, 0);
+      end
+    for (int l = 0; l < LINKS; l++) wait_until_sent(l, 4000);
+    wait_cycles(1500);
+    for (int l = 0; l < LINKS; l++) begin
+      reg_read(link_reg(l, LREG_RANGES_FOUND), found[l]);
+      reg_read(link_reg(l, LREG_RANGES_LOST), lost[l]);
+      if (found[l] == found_before[l] || lost[l] == lost_before[l])
+        model.fail($sformatf("loss: link %0d found %0d and lost %0d of 33 runs", l, found[l] - found_before[l],
+                             lost[l] - lost_before[l]));
+    end
+    wait_cycles(3000);
+    for (int l = 0; l < LINKS; l++) begin
+      reg_read(link_reg(l, LREG_RANGES_LOST), value);
+      if (value != lost[l])
+        model.fail($sformatf("loss: link %0d RANGES_LOST went from %0d to %0d with nothing changing", l, lost[l], value));
+      reg_read(link_reg(l, LREG_RANGES_FOUND), value);
+      if (value != found[l])
+        model.fail($sformatf("loss: link %0d RANGES_FOUND went from %0d to %0d with nothing changing", l, found[l],
+                             value));
+    end
+    model.note($sformatf("loss: scanner at rest with %0d runs lost on link 0", lost[0] - lost_before[0]));
+    set_control(1);
+    wait_complete(150000, "loss scanner rest");
+  endtask
+
+  // Gaps opened one after another, six retry ticks apart, fill every pending
+  // entry of each link. The front end ignores each first NACK, so each range
+  // must be sent again one retry interval after its own first NACK.
+  task automatic loss_retry_timing();
+    int spacing;
+    longint unsigned longest;
+    longint unsigned shortest;
+    spacing = 6 * TICK_CYCLES;
+    longest = 0;
+    shortest = 64'(2 * RETRY_LONG * TICK_CYCLES);
+    for (int k = 0; k < 16; k++) begin
+      for (int l = 0; l < LINKS; l++) begin
+        model.ignore_nacks[l][16 * l + k] = 1;
+        lose(next_packet(l, 16 * l + k, 4, 0));
+        send_new(l, 16 * l + k, 4, 0);
+      end
+      wait_cycles(spacing);
+    end
+    wait_complete(150000, "loss retry timing");
+    for (int l = 0; l < LINKS; l++)
+      for (int k = 0; k < 16; k++) begin
+        longint unsigned times[$];
+        foreach (model.nack_log[n])
+          if (model.nack_log[n].link == l && model.nack_log[n].stream == 16 * l + k)
+            times.push_back(model.nack_log[n].cycle);
+        if (times.size() < 2) model.fail($sformatf("loss: link %0d stream %0d NACKed %0d times, expected twice", l,
+                                                   16 * l + k, times.size()));
+        else begin
+          longint unsigned interval;
+          interval = times[times.size() - 1] - times[times.size() - 2];
+          // the retry lower bound is the model's; this allows three ticks for the rescan
+          if (interval > 64'((RETRY_LONG + 3) * TICK_CYCLES))
+            model.fail($sformatf("loss: link %0d stream %0d NACKed again after %0d cycles, retry interval %0d ticks", l,
+                                 16 * l + k, interval, RETRY_LONG));
+          if (interval > longest) longest = interval;
+          if (interval < shortest) shortest = interval;
+        end
+      end
+    model.note($sformatf("loss: retry intervals %0d to %0d cycles for %0d ticks", shortest, longest, RETRY_LONG));
+  endtask
+
   task automatic test_loss();
     nack_t first_nacks[$];
     configure_streams(0, 7, 1);
@@ -429,6 +520,8 @@
     check_stream(1, 2);
     check_stream(2, 3);
     check_stream(3, 4);
+    loss_scanner_rest();
+    loss_retry_timing();
     required_beats = 121 + 630 + 512 + 50;
     required_nacks = 8;
     required_committed = 121 + 630 + 512 + 50;
