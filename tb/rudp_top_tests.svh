@@ -501,7 +501,34 @@
       else send_new(3, 4, 16, 0);
     end
 
+    // runs that end on a word boundary, one of them followed by a run that
+    // reaches the end of the next word; the first requests are ignored, so
+    // the scanner meets these runs many times
+    for (int l = 0; l < LINKS; l++) begin
+      model.ignore_nacks[l][5] = 3;
+      for (int k = 0; k <= 160; k++) begin
+        if (k inside {62, 63, [120:127], 150}) lose(next_packet(l, 5, 4, 0));
+        else send_new(l, 5, 4, 0);
+      end
+    end
+
     wait_complete(250000, "loss");
+
+    for (int l = 0; l < LINKS; l++) begin
+      int runs_seen;
+      runs_seen = 0;
+      foreach (model.nack_log[k])
+        if (model.nack_log[k].link == l && model.nack_log[k].stream == 5) begin
+          nack_t n;
+          n = model.nack_log[k];
+          if (!(n.first == 62 && n.count == 2 || n.first == 120 && n.count == 8 || n.first == 150 && n.count == 1))
+            model.fail($sformatf("loss: link %0d NACK (%0d, %0d) for runs (62, 2), (120, 8) and (150, 1)", l, n.first,
+                                 n.count));
+          runs_seen++;
+        end
+      if (runs_seen < 6) model.fail($sformatf("loss: link %0d sent %0d NACKs for three runs each sent twice", l,
+                                              runs_seen));
+    end
 
     foreach (model.nack_log[k])
       if (model.nack_log[k].link == 0 && model.nack_log[k].stream == 1) first_nacks.push_back(model.nack_log[k]);
