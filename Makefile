@@ -19,6 +19,9 @@ help:
 	@echo "make place-link     detailed placement of rudp_link"
 	@echo "make cts-link       clock tree of rudp_link"
 	@echo "make route-link     routing of rudp_link"
+	@echo "make eco-link       timing and electrical repairs on the routed rudp_link"
+	@echo "make gds-link       final database and filled GDS of rudp_link"
+	@echo "make clock-report-link   clock insertion delay and skew of rudp_link"
 	@echo "make views-link     abstract and timing views of rudp_link"
 	@echo "make timing-modes-link rudp_link_check_stage=3_place   slow-corner slack in each mode"
 	@echo "make check-floorplan-faults-link   the floorplan check on a copy with planted faults"
@@ -69,9 +72,12 @@ $$($(1)_keys)/route: $$($(1)_out)/4_cts.odb FORCE
 $$($(1)_out)/5_route.odb: $$($(1)_keys)/route
 	$$(call layout,$(1),flow/$(1)/route.tcl,route,5_route)
 
-$$($(1)_keys)/views: $$($(1)_out)/5_route.odb FORCE
+# Views come from the routed database, or from the stage that a level's config names.
+$(1)_views_stage ?= 5_route
+$$($(1)_keys)/views: $$($(1)_out)/$$($(1)_views_stage).odb FORCE
 	@$(STAMP) $$@ $$< $$($(1)_flow) $$($(1)_sdc) $(LIBRARY)
 
+$$($(1)_out)/views/$(1).lef: export FLOW_VIEWS_STAGE = $$($(1)_views_stage)
 $$($(1)_out)/views/$(1).lef: $$($(1)_keys)/views
 	$$(call layout,$(1),flow/lib/views.tcl,lef,views_lef)
 	$$(call layout,$(1),flow/lib/views.tcl,slow,views_slow)
@@ -125,3 +131,5 @@ ci-$$($(1)_short): global-place-$$($(1)_short)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+include flow/rudp_link/link.mk
+include scripts/checks/checks.mk

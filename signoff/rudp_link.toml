@@ -7,7 +7,7 @@ design = "designs/rudp_link.json"
 
 [files]
 synth = "build/flow_link/synth.v"
-def = "build/flow_link/5_route.def"
+def = "build/flow_link/6_final.def"
 gds = "build/flow_link/6_final.gds"
 
 # modes
