@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-LEVELS := rudp_link
+LEVELS := rudp_link rudp_top
 include $(foreach level,$(LEVELS),flow/$(level)/config.mk)
 
 LIBRARY := $(wildcard flow/lib/*.tcl)
@@ -133,3 +133,4 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 include flow/rudp_link/link.mk
 include scripts/checks/checks.mk
+include flow/rudp_top/top.mk

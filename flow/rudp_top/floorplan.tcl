@@ -79,43 +79,43 @@ set strip_route [expr {2 * $part_nets / ([tracks_per_micron $::strip_layers] * $
 set band_route [expr {$east_ports / ([tracks_per_micron $::band_layers] * $::route_share)}]
 
 # outline
-# The band is as tall as its two macro rows and the channel between their pin edges, which must
-# carry the host bus to the east edge. The strip and channels then take the rest of the free area
-# that the cells need at the target utilization: first the strip, never narrower than its routing
-# demand, then the channels, narrowed from 30 um toward 10 um if the strip alone gives too much.
+# The column fixes the core's height: four partitions on whole rows, a channel between the partitions
+# of each pair, and the band, which is as tall as its two macro rows and the channel between their
+# pin edges that carries the host bus to the east edge. The width then follows from the free area
+# that the routed cells need at the target utilization, and the strip is what it leaves east of
+# the column. The strip must still carry the partitions' nets, and the passage beside the
+# descriptor row, which is wider than a partition, must carry the south pair's.
 set row_height 3.78
 set site_width 0.48
 set band_channel [expr {max($::band_channel_min, $band_route)}]
 set band_height [expr {2 * $::partition_halo + $queue_height + $band_channel + $desc_height}]
-set band_height [expr {ceil($band_height / $row_height) * $row_height}]
-set free_area [expr {$cell_area * $::area_growth / $::target_utilization}]
-set needed [expr {$free_area + $blocked_area}]
-
-# The descriptor row is wider than a partition and reaches into the strip, so the strip must also
-# leave the south partitions' nets their routing width beside it.
-set desc_row [expr {2 * $desc_width + 2 * $::macro_halo_x}]
-set strip_min [expr {max($strip_route, $desc_row + $strip_route - $part_width)}]
-set channel $::channel_max
-set column_height [expr {4 * $part_height + 2 * $channel + $band_height}]
-set strip_width [expr {$needed / $column_height - $part_width}]
-if {$strip_width < $strip_min} {
-    set strip_width $strip_min
-    set channel [expr {($needed / ($part_width + $strip_width) - 4 * $part_height - $band_height) / 2}]
-    set channel [expr {min($::channel_max, max($::channel_min, $channel))}]
-}
-set core_width [expr {$part_width + $strip_width}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set channel [expr {ceil($channel / $row_height) * $row_height}]
-set part_rows [expr {ceil($part_height / $row_height) * $row_height}]
+set band_height [expr {ceil($band_height / $row_height - 1e-6) * $row_height}]
+set channel [expr {$::channel_rows * $row_height}]
+if {$channel > $::channel_max} { error "channel of $channel um is wider than $::channel_max um" }
+set part_rows [expr {ceil($part_height / $row_height - 1e-6) * $row_height}]
 set core_height [expr {4 * $part_rows + 2 * $channel + $band_height}]
+
+set free_area [expr {$cell_area * $::area_growth / $::target_utilization}]
+set core_width [expr {($free_area + $blocked_area) / $core_height}]
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set strip_width [expr {$core_width - $part_width}]
+set desc_row [expr {2 * $desc_width}]
+set passage [expr {$core_width - $desc_row - $::macro_halo_x}]
+set passage_route [expr {$strip_route / 2}]
+if {$strip_width < $strip_route} {
+    utl::warn FLW 2 [format "strip of %.1f um is narrower than the %.1f um that its nets need" $strip_width $strip_route]
+}
 set core_area [expr {$core_width * $core_height}]
 set expected [expr {100.0 * $cell_area * $::area_growth / ($core_area - $blocked_area)}]
 puts [format "floorplan: cells %.0f um2 (%.0f um2 after growth), partitions and macros %.0f um2" \
     $cell_area [expr {$cell_area * $::area_growth}] $blocked_area]
-puts [format "floorplan: %d east nets a partition, strip routing needs %.1f um (%.1f um beside the descriptors), band channel %.1f um for %d ports" \
-    $part_nets $strip_route $strip_min $band_channel $east_ports]
-puts [format "floorplan: strip %.1f um, channels %.2f um, band %.2f um, core %.2f x %.2f um, expected utilization %.1f%%" \
-    [expr {$core_width - $part_width}] $channel $band_height $core_width $core_height $expected]
+puts [format "floorplan: %d east nets a partition, strip routing needs %.1f um, band channel %.1f um for %d ports" \
+    $part_nets $strip_route $band_channel $east_ports]
+puts [format "floorplan: core height %.2f um = 4 x %.2f partition + 2 x %.2f channel + %.2f band" \
+    $core_height $part_rows $channel $band_height]
+puts [format "floorplan: core width %.2f um for %.0f um2 free, strip %.1f um, passage beside the descriptors %.1f um (its nets need %.1f um)" \
+    $core_width $free_area $strip_width $passage $passage_route]
+puts [format "floorplan: expected utilization %.1f%%" $expected]
 if {abs($expected - 100.0 * $::target_utilization) > 1.0} {
     utl::warn FLW 1 [format "expected utilization %.1f%% misses the target by more than one point" $expected]
 }
@@ -153,23 +153,39 @@ foreach inst $partitions y $part_y { place_block $inst $core_left $y R0 }
 
 # band macros
 # The range queue takes the band's north side, pins south, at its west end beside the NACK pins.
-# The descriptor copies take the south side, pins north, also from the west end, so that the
-# strip keeps its width beside them. Both pin edges face the channel where the band's logic sits.
+# The descriptor copies take the south side, pins north, also from the west end and side by side
+# without a gap, since their short edges have no pins, so that the passage beside them keeps every
+# micron. Both pin edges face the channel where the band's logic sits.
 set queue_y [expr {$band_top - $::partition_halo - $queue_height}]
 place_block [lindex $queues 0] $core_left $queue_y R0
 place_block [lindex $queues 1] [expr {$core_left + $queue_width + $::macro_halo_x}] $queue_y R0
 set desc_y [expr {$band_bottom + $::partition_halo}]
 place_block [lindex $descriptors 0] $core_left $desc_y MX
-place_block [lindex $descriptors 1] [expr {$core_left + $desc_width + $::macro_halo_x}] $desc_y MX
+place_block [lindex $descriptors 1] [expr {$core_left + $desc_width}] $desc_y MX
 
 cut_rows -halo_width_x $::macro_halo_x -halo_width_y $::macro_halo_y -row_min_width 20
 
-# The south partitions' nets pass the descriptor row in the strip. A soft blockage there keeps the
-# placer's fill out of that passage, while repair and the tree may still use it.
-set passage [odb::dbBlockage_create $block \
-    [expr {round(($core_left + 2 * $desc_width + 2 * $::macro_halo_x) * $dbu)}] [expr {round($band_bottom * $dbu)}] \
-    [expr {round($core_right * $dbu)}] [expr {round(($desc_y + $desc_height + $::macro_halo_y) * $dbu)}]]
-$passage setSoft
+# Soft blockages keep placed cells out of a box, while repair and the tree may still use it.
+proc soft_blockage {x0 y0 x1 y1} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+}
+
+# The south partitions' nets pass the descriptor row in the strip, and no cells sit in that passage.
+soft_blockage [expr {$core_left + $desc_row + $::macro_halo_x}] $band_bottom $core_right [expr {$desc_y + $desc_height + $::macro_halo_y}]
+
+# Every partition pin leaves by the east edge into the strip, so the first microns beside that
+# edge are kept for pin access.
+foreach inst $partitions {
+    set box [$inst getBBox]
+    soft_blockage [microns [$box xMax]] [microns [$box yMin]] [expr {[microns [$box xMax]] + $::pin_access}] [microns [$box yMax]]
+}
+
+# The strip's last rows before the passage stay free too, where the south pair's nets gather to
+# enter it.
+soft_blockage [expr {$core_left + $part_width + $::partition_halo}] [expr {$band_bottom - $::passage_mouth}] $core_right $band_bottom
 
 source flow/rudp_top/pins.tcl
 place_pins -hor_layers $::pin_layer -ver_layers $::south_pin_layers

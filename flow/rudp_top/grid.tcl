@@ -20,27 +20,41 @@ foreach net {VDD VSS} {
     set lefts {}
     foreach mpin [[$part_master findMTerm $net] getMPins] {
         foreach box [$mpin getGeometry] {
-            if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+            if {[[$box getTechLayer] getName] ne "TopMetal1" || [$box dy] < [$part_master getHeight] / 2} continue
             lappend lefts [$box xMin]
             set strap_width [expr {([$box xMax] - [$box xMin]) / double($grid_dbu)}]
         }
     }
-    dict set strap_x $net [lsort -integer $lefts]
+    dict set strap_x $net [lsort -integer -unique $lefts]
 }
 set part_x [expr {[lindex [[lindex $partitions 0] getLocation] 0] / double($grid_dbu)}]
 set vdd_x [dict get $strap_x VDD]
 set vss_x [dict get $strap_x VSS]
 set strap_pitch [expr {([lindex $vdd_x 1] - [lindex $vdd_x 0]) / double($grid_dbu)}]
-set strap_spacing [expr {([lindex $vss_x 0] - [lindex $vdd_x 0]) / double($grid_dbu) - $strap_width}]
-for {set k 1} {$k < [llength $vdd_x]} {incr k} {
-    if {abs(([lindex $vdd_x $k] - [lindex $vdd_x [expr {$k - 1}]]) / double($grid_dbu) - $strap_pitch) > 0.01} {
-        error "partition VDD straps are not evenly spaced"
+foreach lefts [list $vdd_x $vss_x] {
+    for {set k 1} {$k < [llength $lefts]} {incr k} {
+        if {abs(([lindex $lefts $k] - [lindex $lefts [expr {$k - 1}]]) / double($grid_dbu) - $strap_pitch) > 0.01} {
+            error "partition straps are not evenly spaced"
+        }
     }
 }
+
+# The top's straps start with whichever rail comes first in the partition.
+if {[lindex $vdd_x 0] < [lindex $vss_x 0]} {
+    set first_rail POWER
+    set first_x [lindex $vdd_x 0]
+    set second_x [lindex $vss_x 0]
+} else {
+    set first_rail GROUND
+    set first_x [lindex $vss_x 0]
+    set second_x [lindex $vdd_x 0]
+}
+set strap_spacing [expr {($second_x - $first_x) / double($grid_dbu) - $strap_width}]
+
 # pdngen counts a strap's offset to its centre line, from the core's edge.
-set strap_offset [expr {fmod([lindex $vdd_x 0] / double($grid_dbu) + $part_x - $core_left + $strap_width / 2, $strap_pitch)}]
-puts [format "grid: partition TopMetal1 straps %.2f um wide, VSS %.2f um after VDD, pitch %.2f um, first VDD at %.2f um" \
-    $strap_width [expr {$strap_width + $strap_spacing}] $strap_pitch [expr {[lindex $vdd_x 0] / double($grid_dbu)}]]
+set strap_offset [expr {fmod($first_x / double($grid_dbu) + $part_x - $core_left + $strap_width / 2, $strap_pitch)}]
+puts [format "grid: partition TopMetal1 straps %.2f um wide, pitch %.2f um, VDD first at %.2f um, VSS first at %.2f um" \
+    $strap_width $strap_pitch [expr {[lindex $vdd_x 0] / double($grid_dbu)}] [expr {[lindex $vss_x 0] / double($grid_dbu)}]]
 
 # core grid
 # TopMetal2 runs east-west over everything in pairs of 10 um lines, 10 um apart, which keeps the
@@ -48,10 +62,12 @@ puts [format "grid: partition TopMetal1 straps %.2f um wide, VSS %.2f um after V
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-    -offset $strap_offset -extend_to_boundary
+    -offset $strap_offset -starts_with $first_rail -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width $::tm2_width -spacing $::tm2_spacing -pitch $::tm2_pitch \
     -offset $::tm2_offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 6
+# The rails reach TopMetal1 through stacks of one via column only. Each stack closes the vertical
+# tracks of Metal2 to Metal5 along its strap, and in the strip those tracks carry the partitions' nets.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 1
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # partitions

@@ -32,8 +32,8 @@ foreach inst $partitions {
 # register port, test ports, reg_clk and reg_rst_n sit on the south edge under the strip.
 set channel_low [expr {$desc_y + $desc_height + $::macro_halo_y}]
 set channel_high [expr {$queue_y - $::macro_halo_y}]
-set east_low [expr {max($core_bottom, $band_bottom - 250.0)}]
-set east_high [expr {min($core_bottom + $core_height, $band_top + 250.0)}]
+set east_low [expr {max($core_bottom, $band_bottom - $::east_pin_reach)}]
+set east_high [expr {min($core_bottom + $core_height, $band_top + $::east_pin_reach)}]
 set strip_left [expr {$core_left + $part_width + $::partition_halo}]
 set nack {}
 set east {}

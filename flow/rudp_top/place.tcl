@@ -4,8 +4,86 @@ source flow/lib/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 source flow/rudp_top/setup.tcl
 source flow/rudp_top/scan.tcl
+
+# spare cells
+# The top's cells lie in the strip and the band only, so a grid over the core would put groups on
+# the partitions. We walk the placed cells from the south instead. Each cell that no group reaches
+# yet starts one, at whichever of nine points around it, all within the reach of that cell, reaches
+# the most cells still uncovered. Every cell then lies within the reach of a group by construction.
+proc add_top_spares {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {$::spare_reach * $dbu}]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        lappend cells [inst_center $inst]
+    }
+    set open [lsort -integer -index 1 $cells]
+    set groups {}
+    while {[llength $open]} {
+        lassign [lindex $open 0] x y
+        set best {}
+        set best_count -1
+        foreach dx {-0.45 0.0 0.45} {
+            foreach dy {0.0 0.45 0.85} {
+                set gx [expr {$x + $dx * $reach}]
+                set gy [expr {$y + $dy * $reach}]
+                set count 0
+                foreach cell $open {
+                    if {hypot([lindex $cell 0] - $gx, [lindex $cell 1] - $gy) <= $reach} { incr count }
+                }
+                if {$count > $best_count} {
+                    set best [list [expr {round($gx)}] [expr {round($gy)}]]
+                    set best_count $count
+                }
+            }
+        }
+        lappend groups $best
+        lassign $best gx gy
+        set open [lmap cell $open {
+            if {hypot([lindex $cell 0] - $gx, [lindex $cell 1] - $gy) <= $reach} continue
+            set cell
+        }]
+    }
+
+    set clock_net [main_clock_net]
+    set count 0
+    foreach group $groups position [lsearch -all $groups *] {
+        lassign $group x y
+        set name "spare_$position"
+        set ties {}
+        foreach tie {low_a low_b} {
+            set inst [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${name}_$tie]
+            set net [odb::dbNet_create $block ${name}_$tie]
+            [$inst findITerm L_LO] connect $net
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            $inst setDoNotTouch 1
+            dict set ties $tie $net
+            incr count
+        }
+        foreach {role master pins} $::spare_group {
+            set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_$role]
+            foreach {pin tie} $pins { [$inst findITerm $pin] connect [dict get $ties $tie] }
+            if {$role eq "flop"} {
+                [$inst findITerm CLK] connect $clock_net
+            } else {
+                $inst setDoNotTouch 1
+            }
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr count
+        }
+        dict for {tie net} $ties { $net setDoNotTouch 1 }
+    }
+    global_connect
+    puts "spares: $count cells in [llength $groups] groups, every cell within $::spare_reach um of one"
+}
 
 if {$::env(FLOW_STAGE) eq "global"} {
     load_top_stage 1_floorplan slow
@@ -14,13 +92,14 @@ if {$::env(FLOW_STAGE) eq "global"} {
     global_placement -skip_io -density $::place_density
     stitch_top_chains
 
-    global_placement -timing_driven -density $::place_density
+    global_placement -timing_driven -routability_driven -density $::place_density
     estimate_parasitics -placement
     check_flow_rules
     report_stage 2_global_place
     save_stage 2_global_place
 } else {
     load_top_stage 2_global_place slow
+    add_top_spares
     estimate_parasitics -placement
 
     # The scan enable, the resets and every other high-fanout net get their buffer trees here.

@@ -1,4 +1,11 @@
-# rudp_top scan chains: the top's own flops, by clock domain, on chains 16 to 19
+# rudp_top scan chains: the top's own flops, by clock domain, ahead of and beside the partitions' chains
+
+# The top's core_clk flops are too many for chains 16 to 18 alone. Each link port's flops therefore
+# shift ahead of its partition: scan_in[4N+k] feeds a top segment whose last flop drives
+# u_linkN/scan_in[k], and u_linkN/scan_out[k] stays on scan_out[4N+k]. A segment is kept to
+# $::scan_segment_max flops, so that with the partition's own chain it stays within the chain
+# limit. The remaining core_clk flops take chains 16 to 18 and the reg_clk flops chain 19. Every
+# chain holds one clock, and no chain ends on a synchronizer's first stage.
 
 # Flops by the clock that reaches them, from the timer
 proc flops_by_clock {} {
@@ -16,31 +23,91 @@ proc flops_by_clock {} {
     return $found
 }
 
-# Each domain's flops are cut into one band a chain by y and walked in serpentine rows of 40 um,
-# as in the partition. No chain ends on a synchronizer's first stage.
+# Serpentine order: flops in rows of 40 um by y, each row walked the other way from the last
+proc serpentine {flops} {
+    set row [expr {int(40.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set rows {}
+    foreach inst $flops {
+        lassign [inst_center $inst] x y
+        dict lappend rows [expr {$y / $row}] [list $inst $x]
+    }
+    set order {}
+    set westward 1
+    foreach key [lsort -integer [dict keys $rows]] {
+        set items [lsort -integer -index 1 [dict get $rows $key]]
+        if {$westward} { set items [lreverse $items] }
+        lappend order {*}[lmap item $items { lindex $item 0 }]
+        set westward [expr {!$westward}]
+    }
+    return $order
+}
+
+# Equal shares of a list of flops sorted by y
+proc cut_by_y {flops parts} {
+    set by_y [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [inst_center $inst] 1] }]]
+    set count [llength $by_y]
+    set shares {}
+    for {set part 0} {$part < $parts} {incr part} {
+        set first [expr {$part * $count / $parts}]
+        set last [expr {($part + 1) * $count / $parts - 1}]
+        lappend shares [lmap item [lrange $by_y $first $last] { lindex $item 0 }]
+    }
+    return $shares
+}
+
+proc link_chain {net order} {
+    foreach inst $order {
+        set pin [$inst findITerm SCD]
+        if {[$pin getNet] ne "NULL"} { $pin disconnect }
+        $pin connect $net
+        set net [q_net $inst]
+    }
+    return $net
+}
+
 proc stitch_top_chains {} {
     set block [ord::get_db_block]
     set domains [flops_by_clock]
-    set row [expr {int(40.0 * [$block getDbUnitsPerMicron])}]
     set lengths {}
+
+    # link port segments ahead of the partition chains
+    set core_flops [dict get $domains core_clk]
+    foreach partition $::partitions {
+        regexp {(\d+)$} $partition -> index
+        set prefix "g_port\[$index\].u_port."
+        set port_flops {}
+        set rest {}
+        foreach inst $core_flops {
+            if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+                lappend port_flops $inst
+            } else {
+                lappend rest $inst
+            }
+        }
+        set core_flops $rest
+        set inst [$block findInst $partition]
+        set shares [cut_by_y $port_flops $::partition_chains]
+        for {set chain 0} {$chain < $::partition_chains} {incr chain} {
+            set order [serpentine [lindex $shares $chain]]
+            if {[llength $order] > $::scan_segment_max} {
+                error "scan: segment ahead of $partition chain $chain has [llength $order] flops"
+            }
+            set port [expr {$::partition_chains * $index + $chain}]
+            set pin [$inst findITerm "scan_in\[$chain\]"]
+            $pin disconnect
+            set last [link_chain [port_net "scan_in\[$port\]"] $order]
+            $pin connect $last
+            lappend lengths "$port core_clk [llength $order]+$partition"
+        }
+    }
+    dict set domains core_clk $core_flops
+
+    # the top's own chains
     dict for {clock flops} $domains {
         set chains [lmap {chain domain} $::scan_chain_domains { if {$domain ne $clock} continue; set chain }]
         if {![llength $chains]} { error "scan: no chain for clock $clock" }
-        set count [llength $flops]
-        set by_y [lsort -integer -index 2 [lmap inst $flops { list $inst {*}[inst_center $inst] }]]
-        foreach chain $chains position [lsearch -all $chains *] {
-            set first [expr {$position * $count / [llength $chains]}]
-            set last [expr {($position + 1) * $count / [llength $chains] - 1}]
-            set rows {}
-            foreach item [lrange $by_y $first $last] { dict lappend rows [expr {[lindex $item 2] / $row}] $item }
-            set order {}
-            set westward 1
-            foreach key [lsort -integer [dict keys $rows]] {
-                set items [lsort -integer -index 1 [dict get $rows $key]]
-                if {$westward} { set items [lreverse $items] }
-                lappend order {*}[lmap item $items { lindex $item 0 }]
-                set westward [expr {!$westward}]
-            }
+        foreach chain $chains share [cut_by_y $flops [llength $chains]] {
+            set order [serpentine $share]
             if {[feeds_one_flop_only [lindex $order end]]} {
                 set index [llength $order]
                 while {[incr index -1] > 0 && [feeds_one_flop_only [lindex $order $index]]} {}
@@ -48,14 +115,7 @@ proc stitch_top_chains {} {
                 set order [lreplace $order $index $index]
                 lappend order $moved
             }
-            set previous [port_net "scan_in\[$chain\]"]
-            foreach inst $order {
-                set pin [$inst findITerm SCD]
-                if {[$pin getNet] ne "NULL"} { $pin disconnect }
-                $pin connect $previous
-                set previous [q_net $inst]
-            }
-            connect_scan_out $chain $previous
+            connect_scan_out $chain [link_chain [port_net "scan_in\[$chain\]"] $order]
             lappend lengths "$chain $clock [llength $order]"
         }
     }

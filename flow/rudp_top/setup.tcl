@@ -36,18 +36,25 @@ proc load_top_stage {name corners} {
 }
 
 # floorplan
-# The outline follows from the netlist (floorplan.tcl). Tree, repair and hold buffers add about
-# 15% to the synthesized and scan-swapped area.
+# The outline follows from the netlist (floorplan.tcl). Tree, repair and hold buffers, antenna
+# diodes and spares took the scan-swapped netlist's 318,600 um2 to 384,700 um2 at global route in
+# the first layout with the partition's real outline, so we size for 21% growth.
 set ::target_utilization 0.54
-set ::area_growth 1.15
+set ::area_growth 1.21
 set ::core_margin_x 9.6
 set ::core_margin_y 15.12
 set ::channel_max 30.0
-set ::channel_min 10.0
+# The channels between the partitions of a pair carry the supply joins and a few nets only. Three
+# rows leave the rest of the width to the strip, whose passage beside the descriptors is tightest.
+set ::channel_rows 3
 set ::partition_halo 5.0
 set ::macro_halo_x 10.0
 set ::macro_halo_y 12.0
 set ::band_channel_min 60.0
+# Soft blockages: the strip's rows before the descriptor passage, and the microns beside each
+# partition's pin edge
+set ::passage_mouth 40.0
+set ::pin_access 12.0
 
 # Half of each layer's tracks is left for the strip's and band's own cells and the grid.
 set ::route_share 0.5
@@ -60,6 +67,8 @@ set ::nack_pins {nack_*}
 set ::east_pins {host_* core_clk core_rst_n}
 set ::south_pins {cfg_* test_mode scan_en mbist_en scan_in* scan_out* mbist_done mbist_fail reg_clk reg_rst_n}
 set ::pin_layer Metal3
+# The host pins spread no further than this beyond the band, so the host bus crosses little of the strip.
+set ::east_pin_reach 250.0
 set ::south_pin_layers {Metal2 Metal4}
 
 # routing layers
@@ -71,9 +80,15 @@ set ::clock_layers Metal3-Metal5
 set ::scan_enable scan_en
 set ::test_mode test_mode
 set ::scan_chain_domains {16 core_clk 17 core_clk 18 core_clk 19 reg_clk}
+set ::partition_chains 4
+set ::scan_segment_max 120
 
 # placement
 set ::place_density 0.55
+
+# spare cells
+# Legalization moves a group a few microns, so groups are started 10 um inside the 150 um reach.
+set ::spare_reach 140.0
 
 # clock tree
 set ::clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
@@ -98,9 +113,14 @@ set ::supply_taps {
 set ::clock_max_skew 0.15
 set ::hold_margin 0.1
 
+# decap, as a share of the cell area, a little over the 5% asked so that rounding keeps it above
+set ::decap_share 0.055
+
 # global route
-# Metal2 and Metal3 carry most pin access, so they keep more room in reserve than the upper layers.
-set ::route_adjustments {Metal2 0.2 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+# The vertical layers keep nearly all their tracks: in the strip they carry the partitions' long
+# nets, which have few pins, and a reserve of 0.1 to 0.2 there left the strip overflowing. Metal3
+# carries most pin access and keeps the most.
+set ::route_adjustments {Metal2 0.05 Metal3 0.3 Metal4 0.0 Metal5 0.1 TopMetal1 0.0}
 
 # power estimate
 # Before the full-load workload runs on a netlist, a partition is counted as its planned cells at

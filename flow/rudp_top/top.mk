@@ -1,0 +1,68 @@
+# rudp_top: stages of the top beyond the generic ones, and the partition's views and layout
+
+# Every layout stage of the top reads the partition's abstract and timing views.
+$(rudp_top_out)/%.odb: export FLOW_PARTITION_VIEWS = $(rudp_top_block_views)
+
+# partition as a macro
+# Synthesis finds each macro's slow Liberty and LEF under the kit's SRAM folder, so the top gets a
+# folder of its own laid out the same way, with the kit's dual-port SRAM and the partition's views.
+rudp_top_macro_views := $(rudp_top_out)/macro_views
+rudp_top_kit_srams := $(KIT)/libs.ref/sg13g2_sram
+
+$(rudp_top_out)/synth.v: KIT_SRAMS = $(rudp_top_macro_views)
+$(rudp_top_out)/synth.v: $(rudp_top_keys)/partition
+
+# The partition's views are read, never made, here: its own flow writes them. The key changes with
+# their content, and the folder is laid out again each time.
+$(rudp_top_keys)/partition: FORCE
+	@$(STAMP) $@ $(rudp_top_block_views)/rudp_link_slow.lib $(rudp_top_block_views)/rudp_link.lef
+	@mkdir -p $(rudp_top_macro_views)/lib $(rudp_top_macro_views)/lef
+	@for master in $(filter RM_%,$(rudp_top_macros)); do \
+	ln -sf $(rudp_top_kit_srams)/lib/$${master}_slow_1p08V_125C.lib $(rudp_top_macro_views)/lib/; \
+	ln -sf $(rudp_top_kit_srams)/lef/$$master.lef $(rudp_top_macro_views)/lef/; done
+	@ln -sf $(abspath $(rudp_top_block_views)/rudp_link.lef) $(rudp_top_macro_views)/lef/rudp_link.lef
+	@ln -sf $(abspath $(rudp_top_block_views)/rudp_link_slow.lib) $(rudp_top_macro_views)/lib/rudp_link_slow_1p08V_125C.lib
+
+# global route
+$(rudp_top_keys)/global_route: $(rudp_top_out)/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(rudp_top_flow) $(rudp_top_sdc) $(LIBRARY)
+
+$(rudp_top_out)/5_global_route.odb: $(rudp_top_keys)/global_route
+	$(call layout,rudp_top,flow/rudp_top/global_route.tcl,global_route,5_global_route)
+
+# Detailed routing starts from the global route, with its antenna diodes.
+$(rudp_top_out)/5_route.odb: $(rudp_top_out)/5_global_route.odb
+
+# final database and GDS
+# Metal fill goes into the database, so the DEF and the GDS carry the same shapes. The GDS then
+# takes every cell's layout from the kit, the SRAMs' and the partition's own GDS.
+$(rudp_top_keys)/final: $(rudp_top_out)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(rudp_top_flow) $(rudp_top_sdc) $(LIBRARY)
+
+$(rudp_top_out)/6_final.odb: $(rudp_top_keys)/final
+	$(call layout,rudp_top,flow/rudp_top/final.tcl,final,6_final)
+
+$(rudp_top_out)/6_final.gds: $(rudp_top_out)/6_final.odb flow/rudp_top/gds.py $(wildcard $(rudp_top_block_out)/6_final.gds)
+	klayout -b -r flow/rudp_top/gds.py -rd def=$(rudp_top_out)/6_final.def -rd out=$@ \
+	-rd platform=$(KIT_PLATFORM) -rd kit=$(KIT) -rd partition=$(rudp_top_block_out)/6_final.gds \
+	> $(rudp_top_out)/logs/6_final_gds.log 2>&1 || { tail -20 $(rudp_top_out)/logs/6_final_gds.log; exit 1; }
+	grep -E "^gds" $(rudp_top_out)/logs/6_final_gds.log
+
+# IR estimate at the taps, and the layout picture
+$(rudp_top_out)/reports/%.ir.rpt: $(rudp_top_out)/%.odb flow/rudp_top/ir.tcl
+	FLOW_OUT=$(rudp_top_out) FLOW_LEVEL=rudp_top FLOW_THREADS=$(THREADS) FLOW_REPORT_STAGE=$* \
+	FLOW_PARTITION_VIEWS=$(rudp_top_block_views) $(PNR) flow/rudp_top/ir.tcl > $(rudp_top_out)/logs/ir_$*.log 2>&1 \
+	|| { tail -20 $(rudp_top_out)/logs/ir_$*.log; exit 1; }
+	cat $@
+
+.PHONY: global-route-top final-top gds-top ir-top picture-top
+global-route-top: $(rudp_top_out)/5_global_route.odb
+final-top: $(rudp_top_out)/6_final.odb
+gds-top: $(rudp_top_out)/6_final.gds
+ir-top: $(rudp_top_out)/reports/$(rudp_top_check_stage).ir.rpt
+
+picture-top: $(rudp_top_out)/$(rudp_top_check_stage).odb
+	FLOW_OUT=$(rudp_top_out) FLOW_STAGE=$(rudp_top_check_stage) FLOW_PICTURE=doc/images/rudp_top.png \
+	FLOW_PARTITION_VIEWS=$(rudp_top_block_views) QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init flow/rudp_top/picture.tcl > $(rudp_top_out)/logs/picture.log 2>&1 \
+	|| { tail -20 $(rudp_top_out)/logs/picture.log; exit 1; }
