@@ -1,7 +1,8 @@
 # Spare-cell groups for metal-only fixes, added after global placement
 
 # One group: a flop, the common gates and a mux, each input on one of two tie cells so that no tie
-# drives more than the fanout limit of 8.
+# drives more than the fanout limit of 8. Cells and nets never share a name, which the netlist
+# writer would emit as a wire and a cell of one name.
 set ::spare_group {
     flop sg13g2_dfrbpq_1 {D low_a RESET_B low_a}
     nand sg13g2_nand2_1  {A low_a B low_a}
@@ -63,7 +64,7 @@ proc add_spare_groups {columns rows clock_net} {
 
             set ties {}
             foreach tie {low_a low_b} {
-                set inst [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${group}_$tie]
+                set inst [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${group}_tie_$tie]
                 set net [odb::dbNet_create $block ${group}_$tie]
                 [$inst findITerm L_LO] connect $net
                 $inst setLocation $x $y
