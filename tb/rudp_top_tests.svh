@@ -349,6 +349,37 @@
     end
     for (int k = 0; k < 20; k++) send_new(3, 32, 16, 0);
 
+    // restarts while the scanner walks a run of 499 missing packets, which
+    // takes it across eight bitmap words on every pass; traffic on the other
+    // streams of the link keeps it passing, and the first requests are ignored
+    write_descriptor(36, stream_base(36), 16, 1, 1);
+    for (int iteration = 0; iteration < 16; iteration++) begin
+      bit [31:0] head;
+      stream_track t;
+      t = model.track[3][36];
+      head = t.next_seq;
+      model.ignore_nacks[3][36] = 1000;
+      send_new(3, 36, 16, 0);
+      for (int k = 1; k < 500; k++) lose(next_packet(3, 36, 16, 0));
+      send_new(3, 36, 16, 0);
+      n = 0;
+      while (!(t.received.exists(head) && t.received.exists(head + 500)) && n < 20000) begin
+        @(posedge core_clk);
+        n++;
+      end
+      if (n >= 20000) model.fail("restart: stream 36 never received its two packets");
+      wait_cycles(300 + 37 * iteration);
+      write_descriptor(36, stream_base(36), 16, 0, 1);
+      head = 32'h0200_0000 * 32'(iteration + 1);
+      restart_stream(3, 36, head);
+      expect_state(3, 36, head, head - 1, "restart while the scanner walks the stream");
+      write_descriptor(36, stream_base(36), 16, 1, 1);
+      wait_cycles(400);
+      expect_state(3, 36, head, head - 1, "restart while the scanner walks the stream, later");
+    end
+    model.ignore_nacks[3][36] = 0;
+    for (int k = 0; k < 4; k++) send_new(3, 36, 16, 0);
+
     generators_off();
     wait_complete(60000, "restart");
 
