@@ -47,3 +47,12 @@ clock-report-link: $(rudp_link_out)/$(rudp_link_clock_stage).odb
 	FLOW_OUT=$(rudp_link_out) FLOW_LEVEL=rudp_link FLOW_THREADS=$(THREADS) FLOW_STAGE=$(rudp_link_clock_stage) \
 	FLOW_CORNER=$$corner $(PNR) flow/lib/clock_report.tcl > $(rudp_link_out)/logs/clock_$$corner.log 2>&1 || exit 1; \
 	grep "^clock" $(rudp_link_out)/logs/clock_$$corner.log; done
+
+# Layout picture for the documents, from the final DEF
+doc/images/rudp_link.png: $(rudp_link_out)/6_final.odb flow/lib/picture.py
+	$(GDS_PYTHON) flow/lib/picture.py --def $(rudp_link_out)/6_final.def --tech $(KIT_PLATFORM)/sg13g2.lyt \
+	--map $(KIT_PLATFORM)/sg13g2.map --layers $(KIT_PLATFORM)/sg13g2.lyp $(foreach f,$(rudp_link_gds_lefs),--lef $(f)) \
+	--width 900 --out $@
+
+.PHONY: picture-link
+picture-link: doc/images/rudp_link.png
