@@ -27,7 +27,8 @@ global_route -start_incremental
 global_route -end_incremental
 
 # decap
-# Decap goes in before detailed routing, so the router sees it, at 5% of the cell area. The rows
+# Decap goes in before detailed routing, so the router sees it, at 5.2% of the cell area with the
+# decap itself counted in, which leaves room for the cells that the ECO may add. The rows
 # are filled with decap first, then every decap beyond the share is taken out again, evenly over
 # the core, along with the fill that closed the gaps.
 set block [ord::get_db_block]
@@ -53,7 +54,8 @@ foreach inst $decaps {
     set master [$inst getMaster]
     set decap_area [expr {$decap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set share [expr {min(1.0, 0.05 * $cell_area / $decap_area)}]
+set decap_target 0.052
+set share [expr {min(1.0, $decap_target / (1.0 - $decap_target) * $cell_area / $decap_area)}]
 set kept 0
 set index 0
 foreach inst $decaps {
@@ -65,7 +67,9 @@ foreach inst $decaps {
     incr index
 }
 global_connect
-puts [format "route: %d decap cells kept of %d, %.1f%% of the cell area" $kept [llength $decaps] [expr {100 * $share * $decap_area / $cell_area}]]
+set kept_area [expr {$share * $decap_area}]
+puts [format "route: %d decap cells kept of %d, %.1f%% of the cell area with decap" $kept [llength $decaps] \
+    [expr {100 * $kept_area / ($cell_area + $kept_area)}]]
 
 # antennas
 repair_antennas -ratio_margin 30

@@ -11,10 +11,11 @@ set ::macro_masters [list $::bitmap_master $::stream_state_master $::payload_mas
 
 # floorplan
 # The width is fixed by the column of partitions at the top, and the height follows from the
-# netlist. Tree, repair and hold buffers add about 15% to the synthesized and scan-swapped area.
+# netlist. Tree, repair, hold buffers and spares add about 18% to the synthesized and scan-swapped
+# area, measured on the routed partition.
 set ::die_width 1540.0
 set ::target_utilization 0.53
-set ::area_growth 1.15
+set ::area_growth 1.19
 set ::core_margin_x 9.6
 set ::core_margin_y 7.56
 set ::macro_halo_x 20.0
