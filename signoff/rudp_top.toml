@@ -85,6 +85,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[crossing]]
 scheme = "synchroniser"
 from = ["mbist_en"]
+to = ["u_clocks.u_mbist_sync.*"]
 reason = "outside pin, synchronized in the core_clk domain before any logic reads it"
 
 [[crossing]]
@@ -101,25 +102,38 @@ reason = "test mode bypasses the reset synchronizers, and the tester holds both 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_port.*"]
-to = ["u_reg_fabric.*"]
+from = ["u_cfg.request"]
+to = ["u_cfg.u_request_sync.*"]
 reason = "register request from the reg_clk domain, taken into core_clk through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_fabric.*"]
-to = ["u_cfg_port.*"]
+from = ["u_fabric.acknowledge"]
+to = ["u_cfg.u_acknowledge_sync.*"]
 reason = "register acknowledge from the core_clk domain, taken into reg_clk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.core_write", "u_cfg.core_address*", "u_cfg.core_wdata*"]
+to = ["u_fabric.*"]
+reason = "access held in reg_clk registers from the request until the acknowledge falls; the fabric takes it when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fabric.rdata*"]
+to = ["u_cfg.cfg_rdata*"]
+reason = "read data held by the fabric until the request falls; the port takes it when the synchronized acknowledge rises"
 
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flops become scan flops after the floorplan and are stitched into chains 16 to 19 after the first placement"
+reason = "the top's flops become scan flops after the floorplan and are stitched after the first placement, the link ports' ahead of their partitions' chains 0 to 15 and the rest into chains 16 to 19"
 
 # supply taps
-# The chip grid lands on these TopMetal2 taps, which follow the outline until the outline is frozen.
+# The chip grid lands on these TopMetal2 taps, which follow the outline until the outline is frozen
+# (the grid script writes them to taps.txt).
 [power]
-sources.VDD = [["TopMetal2", 294.6, 3030.34], ["TopMetal2", 806.6, 3030.34], ["TopMetal2", 1318.6, 3030.34], ["TopMetal2", 422.6, 5.0], ["TopMetal2", 1190.6, 5.0]]
-sources.VSS = [["TopMetal2", 358.6, 3030.34], ["TopMetal2", 998.6, 3030.34], ["TopMetal2", 1382.6, 3030.34], ["TopMetal2", 486.6, 5.0], ["TopMetal2", 1254.6, 5.0]]
+sources.VDD = [["TopMetal2", 235.2, 3240.02], ["TopMetal2", 875.2, 3240.02], ["TopMetal2", 1387.2, 3240.02], ["TopMetal2", 491.2, 7.00], ["TopMetal2", 1259.2, 7.00]]
+sources.VSS = [["TopMetal2", 299.2, 3240.02], ["TopMetal2", 939.2, 3240.02], ["TopMetal2", 1451.2, 3240.02], ["TopMetal2", 555.2, 7.00], ["TopMetal2", 1323.2, 7.00]]

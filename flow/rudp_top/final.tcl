@@ -6,7 +6,7 @@ source flow/lib/report.tcl
 source flow/rudp_top/setup.tcl
 
 set ::clock_tree_built 1
-load_top_stage 5_route {slow fast}
+load_top_stage 6_eco {slow fast}
 set_propagated_clock [all_clocks]
 
 check_placement -verbose
@@ -14,6 +14,6 @@ check_antennas
 save_stage 6_final
 save_netlist 6_final
 
-extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::kit_platform/rcx_patterns.rules
 check_flow_rules 1 1
 report_stage 6_final

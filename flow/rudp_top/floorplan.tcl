@@ -173,8 +173,26 @@ proc soft_blockage {x0 y0 x1 y1} {
     $blockage setSoft
 }
 
-# The south partitions' nets pass the descriptor row in the strip, and no cells sit in that passage.
-soft_blockage [expr {$core_left + $desc_row + $::macro_halo_x}] $band_bottom $core_right [expr {$desc_y + $desc_height + $::macro_halo_y}]
+# The south partitions' nets pass the descriptor row in the strip. The passage has no rows, so its
+# rails need no via stacks up to the supply straps, which would close vertical tracks there, and no
+# cells sit at its north mouth either, where the nets fan out into the band.
+set passage_top [expr {$desc_y + $desc_height + $::macro_halo_y}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[microns [$box xMin]] > $core_left + $desc_row - 0.01 && [microns [$box yMin]] > $band_bottom - 0.01 &&
+        [microns [$box yMax]] < $passage_top + 0.01} {
+        odb::dbRow_destroy $row
+    }
+}
+soft_blockage [expr {$core_left + $desc_row}] $passage_top $core_right [expr {$passage_top + $::passage_mouth}]
+
+# The halo between the south pair's top edge and the descriptor row is too thin to route in, but
+# the global router counted its few tracks and crowded nets into it around the partition's corner.
+# Routing obstructions on the signal layers close it.
+set gap [list $core_left [expr {$band_bottom - $::partition_halo}] [expr {$core_left + $part_width}] $desc_y]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}[lmap value $gap { expr {round($value * $dbu)} }]
+}
 
 # Every partition pin leaves by the east edge into the strip, so the first microns beside that
 # edge are kept for pin access.

@@ -15,7 +15,11 @@ foreach {layer adjustment} $::route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
-global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $::flow_out/reports/5_global_route.congestion.rpt
+# The router writes the congestion report only when it has congestion to report, so an old one
+# is removed first.
+set congestion_report $::flow_out/reports/5_global_route.congestion.rpt
+file delete -force $congestion_report
+global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $congestion_report
 
 # strip congestion
 # The strip runs east of the partitions for the full height. Any overflow marker there fails the
@@ -30,13 +34,15 @@ foreach inst [$block getInsts] {
 set strip_left [expr {$strip_left / double([$block getDbUnitsPerMicron])}]
 set overflow 0
 set strip_overflow 0
-set report [open $::flow_out/reports/5_global_route.congestion.rpt]
-foreach line [split [read $report] "\n"] {
-    if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} continue
-    incr overflow
-    if {$x1 > $strip_left} { incr strip_overflow }
+if {[file exists $congestion_report]} {
+    set report [open $congestion_report]
+    foreach line [split [read $report] "\n"] {
+        if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} continue
+        incr overflow
+        if {$x1 > $strip_left} { incr strip_overflow }
+    }
+    close $report
 }
-close $report
 puts "global route: $overflow congested gcells, $strip_overflow of them in the strip east of x = [format %.1f $strip_left] um"
 
 estimate_parasitics -global_routing

@@ -1,4 +1,4 @@
-# rudp_top timing of one saved stage in one mode, with estimated parasitics
+# rudp_top timing of one saved stage in one mode, with extracted or estimated parasitics
 
 source flow/lib/setup.tcl
 source flow/lib/stage.tcl
@@ -10,7 +10,9 @@ set corners $::env(FLOW_CORNERS)
 set ::clock_tree_built [expr {$stage ni {1_floorplan 2_global_place 3_place}}]
 set ::flow_sdc [dict get $::mode_sdcs $mode]
 load_top_stage $stage $corners
-if {$stage in {5_global_route}} {
+if {$stage in {5_route 6_final}} {
+    extract_parasitics -for_timing -ext_model_file $::kit_platform/rcx_patterns.rules
+} elseif {$stage in {5_global_route}} {
     global_route -start_incremental
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing

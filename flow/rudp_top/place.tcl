@@ -9,19 +9,23 @@ source flow/rudp_top/setup.tcl
 source flow/rudp_top/scan.tcl
 
 # spare cells
-# The top's cells lie in the strip and the band only, so a grid over the core would put groups on
-# the partitions. We walk the placed cells from the south instead. Each cell that no group reaches
-# yet starts one, at whichever of nine points around it, all within the reach of that cell, reaches
-# the most cells still uncovered. Every cell then lies within the reach of a group by construction.
+# The top's rows lie in the strip and the band only, so a grid over the core would put groups on
+# the partitions. We walk points every 20 um along the rows from the south instead, so that cells
+# that the tree, repair and ECO add later are covered too. Each point that no group reaches yet
+# starts one, at whichever of nine points around it, all within the reach of that point, reaches
+# the most points still uncovered. Every row then lies within the reach of a group.
 proc add_top_spares {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [$block getDbUnitsPerMicron]
     set reach [expr {$::spare_reach * $dbu}]
+    set step [expr {20 * $dbu}]
     set cells {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        lappend cells [inst_center $inst]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} { lappend cells [list $x $y] }
+        lappend cells [list [$box xMax] $y]
     }
     set open [lsort -integer -index 1 $cells]
     set groups {}
@@ -58,7 +62,7 @@ proc add_top_spares {} {
         set name "spare_$position"
         set ties {}
         foreach tie {low_a low_b} {
-            set inst [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${name}_$tie]
+            set inst [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${name}_tie_$tie]
             set net [odb::dbNet_create $block ${name}_$tie]
             [$inst findITerm L_LO] connect $net
             $inst setLocation $x $y
@@ -82,7 +86,7 @@ proc add_top_spares {} {
         dict for {tie net} $ties { $net setDoNotTouch 1 }
     }
     global_connect
-    puts "spares: $count cells in [llength $groups] groups, every cell within $::spare_reach um of one"
+    puts "spares: $count cells in [llength $groups] groups, every row within $::spare_reach um of one"
 }
 
 if {$::env(FLOW_STAGE) eq "global"} {
@@ -102,8 +106,24 @@ if {$::env(FLOW_STAGE) eq "global"} {
     add_top_spares
     estimate_parasitics -placement
 
-    # The scan enable, the resets and every other high-fanout net get their buffer trees here.
+    # Every switching port gets its own buffer, but for the linkN_ ports, which meet their
+    # partition's pins in one short wire at the west edge, where no row lies.
+    set link_nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $::link_pins [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+            lappend link_nets [[$bterm getNet] getName]
+        }
+    }
+    set_dont_touch [get_nets $link_nets]
+    buffer_ports
+    unset_dont_touch [get_nets $link_nets]
+
+    # The scan enable, the resets and every other high-fanout net get their buffer trees here. The
+    # test ports are constant in every functional mode, so their case analysis is lifted while
+    # repair runs, or their nets would keep the fanout and slew that synthesis left.
+    unset_case_analysis [get_ports {test_mode scan_en}]
     repair_design
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
     detailed_placement
     optimize_mirroring
     check_placement -verbose

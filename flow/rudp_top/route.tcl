@@ -15,6 +15,7 @@ foreach {layer adjustment} $::route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
+file delete -force $::flow_out/reports/5_route.congestion.rpt
 global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $::flow_out/reports/5_route.congestion.rpt
 
 estimate_parasitics -global_routing
@@ -82,7 +83,7 @@ global_connect
 check_antennas
 check_placement -verbose
 
-extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::kit_platform/rcx_patterns.rules
 check_flow_rules 1 1
 report_stage 5_route
 save_stage 5_route

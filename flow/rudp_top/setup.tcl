@@ -36,11 +36,12 @@ proc load_top_stage {name corners} {
 }
 
 # floorplan
-# The outline follows from the netlist (floorplan.tcl). Tree, repair and hold buffers, antenna
-# diodes and spares took the scan-swapped netlist's 318,600 um2 to 384,700 um2 at global route in
-# the first layout with the partition's real outline, so we size for 21% growth.
+# The outline follows from the netlist (floorplan.tcl). The tree, which delays the top's registers
+# to the partitions' own insertion delay, repair and hold buffers, antenna diodes and spares took
+# the scan-swapped netlist's 321,500 um2 to 418,800 um2 of routed cells in the first layout on the
+# partition's final views, so we size for 30% growth.
 set ::target_utilization 0.54
-set ::area_growth 1.21
+set ::area_growth 1.30
 set ::core_margin_x 9.6
 set ::core_margin_y 15.12
 set ::channel_max 30.0
@@ -97,11 +98,11 @@ set ::clock_leaf_fanout 8
 set ::clock_buffer_distance 100
 
 # power grid
-set ::tm2_width 10.0
-set ::tm2_spacing 10.0
-set ::tm2_pitch 60.0
+set ::tm2_width 14.0
+set ::tm2_spacing 5.0
+set ::tm2_pitch 42.0
 set ::tm2_offset 10.0
-set ::tap_height 10.0
+set ::tap_height $::tm2_width
 set ::tap_overhang 5.0
 set ::supply_taps {
     VDD north 0.17 VSS north 0.21
@@ -112,6 +113,7 @@ set ::supply_taps {
 }
 set ::clock_max_skew 0.15
 set ::hold_margin 0.1
+set ::eco_slew_margin 30
 
 # decap, as a share of the cell area, a little over the 5% asked so that rounding keeps it above
 set ::decap_share 0.055

@@ -33,20 +33,37 @@ $(rudp_top_out)/5_global_route.odb: $(rudp_top_keys)/global_route
 # Detailed routing starts from the global route, with its antenna diodes.
 $(rudp_top_out)/5_route.odb: $(rudp_top_out)/5_global_route.odb
 
-# final database and GDS
-# Metal fill goes into the database, so the DEF and the GDS carry the same shapes. The GDS then
-# takes every cell's layout from the kit, the SRAMs' and the partition's own GDS.
-$(rudp_top_keys)/final: $(rudp_top_out)/5_route.odb FORCE
+# ECO on the routed database, then the final database and GDS
+$(rudp_top_keys)/eco: $(rudp_top_out)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(rudp_top_flow) $(rudp_top_sdc) $(LIBRARY)
+
+$(rudp_top_out)/6_eco.odb: $(rudp_top_keys)/eco
+	$(call layout,rudp_top,flow/rudp_top/eco.tcl,eco,6_eco)
+	@grep "^eco:" $(rudp_top_out)/logs/6_eco.log
+
+$(rudp_top_keys)/final: $(rudp_top_out)/6_eco.odb FORCE
 	@$(STAMP) $@ $< $(rudp_top_flow) $(rudp_top_sdc) $(LIBRARY)
 
 $(rudp_top_out)/6_final.odb: $(rudp_top_keys)/final
 	$(call layout,rudp_top,flow/rudp_top/final.tcl,final,6_final)
 
-$(rudp_top_out)/6_final.gds: $(rudp_top_out)/6_final.odb flow/rudp_top/gds.py $(wildcard $(rudp_top_block_out)/6_final.gds)
-	klayout -b -r flow/rudp_top/gds.py -rd def=$(rudp_top_out)/6_final.def -rd out=$@ \
-	-rd platform=$(KIT_PLATFORM) -rd kit=$(KIT) -rd partition=$(rudp_top_block_out)/6_final.gds \
+# The kit's layouts replace the cells' and SRAMs' LEF views, the partition's GDS its abstract, and
+# fill goes into the GDS alone. The partition's GDS is read where it exists, never made here.
+rudp_top_gds_lefs := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach m,$(filter RM_%,$(rudp_top_macros)),$(firstword $(wildcard $(KIT_PLATFORM)/lef/$(m).lef) $(rudp_top_kit_srams)/lef/$(m).lef)) \
+	$(abspath $(rudp_top_block_views)/rudp_link.lef)
+rudp_top_gds_layouts := $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(foreach m,$(filter RM_%,$(rudp_top_macros)),$(rudp_top_kit_srams)/gds/$(m).gds)
+
+$(rudp_top_keys)/gds: $(rudp_top_out)/6_final.odb FORCE
+	@$(STAMP) $@ $(rudp_top_out)/6_final.def flow/rudp_top/gds.py flow/rudp_link/gds.py \
+	$(wildcard $(rudp_top_block_out)/6_final.gds)
+
+$(rudp_top_out)/6_final.gds: $(rudp_top_keys)/gds
+	$(GDS_PYTHON) flow/rudp_top/gds.py --def $(rudp_top_out)/6_final.def --top rudp_top \
+	--tech $(KIT_PLATFORM)/sg13g2.lyt --map $(KIT_PLATFORM)/sg13g2.map $(foreach f,$(rudp_top_gds_lefs),--lef $(f)) \
+	$(foreach f,$(rudp_top_gds_layouts),--gds $(f)) --partition-gds $(rudp_top_block_out)/6_final.gds --out $@ \
 	> $(rudp_top_out)/logs/6_final_gds.log 2>&1 || { tail -20 $(rudp_top_out)/logs/6_final_gds.log; exit 1; }
-	grep -E "^gds" $(rudp_top_out)/logs/6_final_gds.log
+	@grep "^gds" $(rudp_top_out)/logs/6_final_gds.log
 
 # IR estimate at the taps, and the layout picture
 $(rudp_top_out)/reports/%.ir.rpt: $(rudp_top_out)/%.odb flow/rudp_top/ir.tcl
@@ -55,14 +72,24 @@ $(rudp_top_out)/reports/%.ir.rpt: $(rudp_top_out)/%.odb flow/rudp_top/ir.tcl
 	|| { tail -20 $(rudp_top_out)/logs/ir_$*.log; exit 1; }
 	cat $@
 
-.PHONY: global-route-top final-top gds-top ir-top picture-top
+.PHONY: global-route-top eco-top final-top gds-top ir-top picture-top modes-top
 global-route-top: $(rudp_top_out)/5_global_route.odb
+eco-top: $(rudp_top_out)/6_eco.odb
 final-top: $(rudp_top_out)/6_final.odb
 gds-top: $(rudp_top_out)/6_final.gds
 ir-top: $(rudp_top_out)/reports/$(rudp_top_check_stage).ir.rpt
 
-picture-top: $(rudp_top_out)/$(rudp_top_check_stage).odb
-	FLOW_OUT=$(rudp_top_out) FLOW_STAGE=$(rudp_top_check_stage) FLOW_PICTURE=doc/images/rudp_top.png \
-	FLOW_PARTITION_VIEWS=$(rudp_top_block_views) QT_QPA_PLATFORM=offscreen \
-	openroad -exit -no_init flow/rudp_top/picture.tcl > $(rudp_top_out)/logs/picture.log 2>&1 \
-	|| { tail -20 $(rudp_top_out)/logs/picture.log; exit 1; }
+picture-top: $(rudp_top_out)/6_final.odb
+	@mkdir -p doc/images
+	$(GDS_PYTHON) flow/lib/picture.py --def $(rudp_top_out)/6_final.def --tech $(KIT_PLATFORM)/sg13g2.lyt \
+	--map $(KIT_PLATFORM)/sg13g2.map --layers $(KIT_PLATFORM)/sg13g2.lyp $(foreach f,$(rudp_top_gds_lefs),--lef $(f)) \
+	--width 500 --out doc/images/rudp_top.png
+
+# Setup and hold of a saved stage in each mode, at the slow and fast corners together
+rudp_top_modes_stage ?= 6_final
+modes-top: $(rudp_top_out)/$(rudp_top_modes_stage).odb
+	for mode in func scan_shift scan_capture mbist; do \
+	FLOW_OUT=$(rudp_top_out) FLOW_LEVEL=rudp_top FLOW_THREADS=$(THREADS) FLOW_REPORT_STAGE=$(rudp_top_modes_stage) \
+	FLOW_MODE=$$mode FLOW_CORNERS="slow fast" FLOW_PARTITION_VIEWS=$(rudp_top_block_views) \
+	$(PNR) flow/rudp_top/modes.tcl > $(rudp_top_out)/logs/modes_$$mode.log 2>&1 || { tail -20 $(rudp_top_out)/logs/modes_$$mode.log; exit 1; }; \
+	cat $(rudp_top_out)/reports/$(rudp_top_modes_stage).$$mode.rpt; done

@@ -1,0 +1,75 @@
+# rudp_top ECO on the routed database: the last timing and electrical repairs on extracted parasitics
+
+source flow/lib/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/report.tcl
+source flow/rudp_top/setup.tcl
+
+set ::clock_tree_built 1
+load_top_stage 5_route {slow fast}
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $::kit_platform/rcx_patterns.rules
+
+# violations
+# The descriptor SRAMs ask 1 ns of hold on their data pins at the slow corner. Their clock pins
+# came out later on the extracted tree than on its estimate, so hold there is missed only now.
+# Macro pins are left out of the electrical count, since sign-off judges them by the macros' views.
+unset_case_analysis [get_ports {test_mode scan_en}]
+with_output_to_variable report { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set block [ord::get_db_block]
+set electrical 0
+foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)/\S+\s.*VIOLATED} $line -> name]} continue
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
+    incr electrical
+}
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "eco: worst setup %.3f ns, worst hold %.3f ns, %d electrical violations" $setup $hold $electrical]
+
+if {$setup < 0 || $hold < 0 || $electrical} {
+    # Fill cells come out and go back after routing; decap and spares stay where they are.
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+    }
+
+    # Cells that were placed keep their places; only new and resized cells move.
+    global_route -start_incremental
+    set masters {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    }
+    # Sign-off extracts at the slow corner's largest RC, so slew and capacitance keep a margin here.
+    # The test ports' case analysis is lifted as at placement, so their nets are repaired too.
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    repair_timing -setup
+    repair_timing -hold -hold_margin $::hold_margin
+    set locked {}
+    dict for {name master} $masters {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    global_route -end_incremental
+
+    repair_antennas -ratio_margin 30
+    detailed_route -output_drc $::flow_out/reports/eco_drc.rpt -bottom_routing_layer Metal1 \
+        -top_routing_layer TopMetal1 -droute_end_iter 64
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+}
+
+check_antennas
+check_placement -verbose
+save_stage 6_eco
+extract_parasitics -for_timing -ext_model_file $::kit_platform/rcx_patterns.rules
+puts [format "eco: routed, worst setup %.3f ns, worst hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+check_flow_rules 1 1
+report_stage 6_eco
