@@ -44,7 +44,7 @@ Core (um)                     1712.64 x 3005.10         1708.80 x 3277.26
 Strip / passage (um)          172.6 / 123.6             168.8 / 129.8
 Channels / band (um)          11.34 / 381.78            11.34 / 381.78
 Utilization (%)               46.6 (placement)          53.55 (routed, project check)
-Global route, congested       104 (73 in the strip)     0
+Global route, congested       104 (73 in the strip)     1 (none in the strip)
 Router violations             not routed                0
 ============================= ========================= ==========================
 
