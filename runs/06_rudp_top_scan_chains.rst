@@ -26,6 +26,9 @@ Chains                    Before             After
 19 (reg_clk)              87                 87
 ========================= ================== ===================================
 
-Crossings pass on the routed layout (13 of 13 items in the sign-off run with slack and
-electrical). The shift itself through the new segments has not been simulated: the project's scan
-shift simulation has not been run on the top's final netlist.
+A trace of the final database from each ``scan_in`` port along the scan data pins, through the
+buffers that repair added, finds 104 top flops ahead of the right partition pin on chains 0 to 15,
+589 on chains 16 to 18 and 87 on chain 19, each ending on its own ``scan_out``. Crossings pass on
+the routed layout (13 of 13 items in the sign-off run with slack and electrical). The shift itself
+through the new segments has not been simulated: the project's scan shift simulation has not been
+run on the top's final netlist.
