@@ -13,19 +13,23 @@ import klayout.db as db
 # into what the larger ones leave, so the narrow gaps between routes take fill too. Metal2 and Metal3
 # carry the least routing and need the tightest fill to reach the kit's global 35%.
 METAL_FILL = {
-    "Metal1": (8, 22, (4.0, 2.0, 1.0), 0.5, 0.5),
+    "Metal1": (8, 22, (4.8, 2.0, 1.4, 1.0), 0.43, 0.43),
     "Metal2": (10, 22, (4.0, 2.0, 1.4, 1.0), 0.45, 0.45),
     "Metal3": (30, 22, (4.0, 2.0, 1.4, 1.0), 0.45, 0.45),
     "Metal4": (50, 22, (4.0, 2.0, 1.0), 0.5, 0.5),
     "Metal5": (67, 22, (4.0, 2.0, 1.0), 0.5, 0.5),
     "TopMetal1": (126, 22, (6.0,), 3.5, 3.5),
 }
+# least space between two fill shapes, from the kit's rules, with 10 nm kept in hand
+FILL_SPACE = {"Metal1": 0.425, "Metal2": 0.43, "Metal3": 0.43, "Metal4": 0.43, "Metal5": 0.43, "TopMetal1": 3.01}
 # Activ fill: square edge and gap, as the kit's own fill pattern has them. GatPoly needs no fill, since
 # the cells and SRAMs alone give it more than the kit's least density.
 ACTIV_FILL = (1, 22, 3.4, 1.6)
 # Activ and GatPoly fill keep this far from every cell and macro outline, which covers the kit's
 # gaps to their wells, Activ, GatPoly and contacts without flattening the SRAMs' front end.
 FRONT_END_MARGIN = 2.0
+# Filler cells hold no front end, and their outlines count with the cells for Activ fill.
+FILLER_PREFIX = "sg13g2_fill_"
 METAL_DRAWN = {8: [0, 2], 10: [0, 2], 30: [0, 2], 50: [0, 2], 67: [0, 2], 126: [0, 2]}
 PR_BOUNDARY = (189, 0)
 
@@ -132,30 +136,25 @@ def fill(layout, top, die, area, sizes, gap, tile, name, layer, datatype):
     return count
 
 
-DENSITY_LAYERS = [(1, 0, "Activ"), (5, 0, "GatPoly"), (8, 0, "Metal1"), (10, 0, "Metal2"), (30, 0, "Metal3"),
-                  (50, 0, "Metal4"), (67, 0, "Metal5"), (126, 0, "TopMetal1")]
-
-
-def density(layout, top, layer, datatype):
-    """Share of the die under the layer, drawn and fill: routing and vias merged, each placed cell's own
-    shapes counted once an instance. Shapes that abutting cells share count twice, so it is an estimate."""
-    wiring = db.Region()
-    counts = {}
-    for instance in top.each_inst():
-        if instance.cell.name.startswith("VIA_"):
-            wiring += db.Region(instance.cell.begin_shapes_rec(layout.layer(layer, datatype))).transformed(instance.cplx_trans)
-        else:
-            counts[instance.cell_index] = counts.get(instance.cell_index, 0) + instance.size()
-    area = 0
-    for fill_type in (datatype, 22):
-        index = layout.find_layer(layer, fill_type)
-        if index is not None:
-            wiring += db.Region(top.shapes(index))
-        for cell_index, count in counts.items():
-            if index is not None:
-                area += db.Region(layout.cell(cell_index).begin_shapes_rec(index)).merged().area() * count
-    area += wiring.merged().area()
-    return area / top.bbox().area()
+def drop_close_fill(layout, top, name, layer, datatype, space):
+    """Fill placed polygon by polygon can land closer than the kit's fill spacing to its neighbour in
+    the next polygon. The layer's fill is flattened into the top cell, and every square closer than
+    the spacing to another is dropped."""
+    um = 1.0 / layout.dbu
+    index = layout.layer(layer, datatype)
+    # A region built from a shape iterator reads the layout lazily, so the squares are copied first.
+    squares = db.Region()
+    squares.insert(top.begin_shapes_rec(index))
+    for instance in list(top.each_inst()):
+        if instance.cell.name.startswith(f"FILL_{name}_"):
+            instance.delete()
+    for cell in list(layout.each_cell()):
+        if cell.name.startswith(f"FILL_{name}_") and cell.parent_cells() == 0:
+            layout.delete_cell(cell.cell_index())
+    close = squares.space_check(int(round(space * um))).polygons(1)
+    kept = squares.not_interacting(close)
+    top.shapes(index).insert(kept)
+    return squares.count() - kept.count()
 
 
 def main():
@@ -169,6 +168,7 @@ def main():
     # Outlines of the macros and of every standard cell, from the placed instances
     macros = db.Region()
     cells = db.Region()
+    fillers = db.Region()
     for instance in top.each_inst():
         child = instance.cell
         if child.name.startswith("VIA_"):
@@ -176,11 +176,14 @@ def main():
         outline = db.Region(instance.bbox())
         if child.name.startswith("RM_"):
             macros += outline
+        elif child.name.startswith(FILLER_PREFIX):
+            fillers += outline
         else:
             cells += outline
     macros.merge()
     cells.merge()
-    inside = die_region.sized(int(-2.0 * um))
+    fillers.merge()
+    inside = die_region.sized(int(-1.0 * um))
     top_layers = set(args.fill_top_layers.split(","))
 
     report = []
@@ -189,24 +192,21 @@ def main():
         keepout = drawn.sized(int(space * um))
         if name not in top_layers:
             keepout += macros.sized(int(space * um))
-        # Metal1 fill stays in the channels, clear of the cells' own Metal1.
-        if name == "Metal1":
-            keepout += cells.sized(int(space * um))
         area = (inside - keepout).merged()
-        count = fill(layout, top, die, area, sizes, gap, args.tile, f"FILL_{name}", layer, datatype)
-        report.append((name, count))
+        fill(layout, top, die, area, sizes, gap, args.tile, f"FILL_{name}", layer, datatype)
+        dropped = drop_close_fill(layout, top, name, layer, datatype, FILL_SPACE[name])
+        report.append((name, top.shapes(layout.layer(layer, datatype)).size()))
+        print(f"gds: {name} fill, {dropped} squares dropped for spacing", flush=True)
         print(f"gds: {name} filled, {time.process_time():.0f} s", flush=True)
 
     # Activ and GatPoly fill stay off every cell and macro.
-    keepout = (macros + cells).sized(int(FRONT_END_MARGIN * um))
+    keepout = (macros + cells + fillers).sized(int(FRONT_END_MARGIN * um))
     area = (inside - keepout).merged()
     layer, datatype, size, gap = ACTIV_FILL
     report.append(("Activ", fill(layout, top, die, area, (size,), gap, args.tile, "FILL_Activ", layer, datatype)))
 
-    for layer, datatype, name in DENSITY_LAYERS:
-        print(f"gds: {name} density about {100 * density(layout, top, layer, datatype):.1f}%")
     for name, count in report:
-        print(f"gds: {count} fill arrays on {name}")
+        print(f"gds: {count} fill shapes on {name}")
     layout.write(args.out)
     print(f"gds: wrote {args.out}")
 
