@@ -11,9 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # The TopMetal1 straps are the partition's supply pins and the top's north-south feeders, so they
-# run over the full height at the same x in every instance: a VDD strap every 128 um from x = 24 um,
-# each with its VSS strap 64 um east, 10 um wide. That is 12 straps of 10 um on each rail across
-# the 1540 um width.
+# run over the full height at the same x in every instance: a VSS strap every 128 um from 24 um
+# into the core (centred at x = 33.6 um on the die), each with its VDD strap 64 um east, 10 um wide.
+# That is 12 straps of 10 um on each rail across the 1540 um width.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 54.0 -pitch 128.0 -offset 24.0 -extend_to_boundary
