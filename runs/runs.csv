@@ -1,0 +1,10 @@
+run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
+01,2026-12-25,9c47379,rudp_link,route,0.184,0.000,0.075,,0,,SRAM clock pins on register leaves; sign-off slack and clocks only; SRAMs within 0.055 ns of the register mean (were up to 1.35 ns early)
+02,2026-12-25,2bc8406,rudp_link,eco,0.301,0.000,0.071,,0,,flow timing now on the routed extraction; without it the ECO stage saw 0.651 setup and -0.470 hold on no wires
+03,2026-12-25,ef1fe21,rudp_link,gds,0.301,0.000,0.071,,0,,GDS fill by squares of 4 2 and 1 um; Metal2 and Metal3 from 25.3 and 28.5% to 35.5 and 35.8% of the die (script estimate)
+04,2026-12-25,872611e,rudp_link,final,0.371,0.000,0.092,,0,379551,utilization 54.53 to 52.87% and decap 4.76 to 5.20%; die 1540 x 718.20 um (was 703.08)
+05,2026-12-25,2ec2fb9,rudp_top,global_route,-0.401,-0.600,,1,,,outline 1708.80 x 3277.26 um at 54% from measured growth; strip 168.8 um and passage 129.8 um; one gcell edge one track over the adjusted capacity in the band and none in the strip (was 104 with 73 in the strip; 852 overflowing at the first 54% outline)
+06,2026-12-25,2ec2fb9,rudp_top,global_place,0.572,0.000,,,,,link port flops ahead of their partition's chains: chains 0-15 at 104+870/871 flops and 16-18 at 589 (were 1115); chain 19 reg_clk 87
+07,2026-12-25,2ec2fb9,rudp_top,final,0.134,0.000,0.034,0,0,414356,IR estimate VDD 2.64% VSS 1.98% against 0.64% with TopMetal2 14 um lines 5 um apart on 42 um (was 10 um on 60 um); TopMetal2 spacing check 0 violations
+08,2026-12-25,2ec2fb9,rudp_top,final,0.011,0.000,0.077,0,0,414356,sign-off slack and crossings pass; electrical fails port_buffers on 140 link ports and one more; utilization 53.55% decap 5.11% spares 1.12% within 141.4 um
+05,2026-12-25,872611e,rudp_link,signoff,0.521,0.000,0.066,,57,379551,first whole run SIGNOFF FAIL; drc (Metal1 density 34.34% and fill spacing and TopMetal2 density) and mutants 25 of 30 and record; LVS IR timing passed
