@@ -137,3 +137,9 @@ reason = "the top's flops become scan flops after the floorplan and are stitched
 [power]
 sources.VDD = [["TopMetal2", 235.2, 3240.02], ["TopMetal2", 875.2, 3240.02], ["TopMetal2", 1387.2, 3240.02], ["TopMetal2", 491.2, 7.00], ["TopMetal2", 1259.2, 7.00]]
 sources.VSS = [["TopMetal2", 299.2, 3240.02], ["TopMetal2", 939.2, 3240.02], ["TopMetal2", 1451.2, 3240.02], ["TopMetal2", 555.2, 7.00], ["TopMetal2", 1323.2, 7.00]]
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["host_wlast"]
+reason = "every host write is a single beat, so WLAST is always 1"
