@@ -8,3 +8,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 07,2026-12-25,2ec2fb9,rudp_top,final,0.134,0.000,0.034,0,0,414356,IR estimate VDD 2.64% VSS 1.98% against 0.64% with TopMetal2 14 um lines 5 um apart on 42 um (was 10 um on 60 um); TopMetal2 spacing check 0 violations
 08,2026-12-25,2ec2fb9,rudp_top,final,0.011,0.000,0.077,0,0,414356,sign-off slack and crossings pass; electrical fails port_buffers on 140 link ports and one more; utilization 53.55% decap 5.11% spares 1.12% within 141.4 um
 05,2026-12-25,872611e,rudp_link,signoff,0.521,0.000,0.066,,57,379551,first whole run SIGNOFF FAIL; drc (Metal1 density 34.34% and fill spacing and TopMetal2 density) and mutants 25 of 30 and record; LVS IR timing passed
+06,2026-12-25,5f39e5e,rudp_link,signoff drc lvs,0.521,0.000,0.066,,1,379551,DRC and LVS on the final fill; LVS pass; DRC open on TopMetal2 density only (pending); Metal1 35.19% of the die
