@@ -27,7 +27,13 @@ set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
 
 # sources
 foreach dir $::env(SYNTH_INCLUDE) { read_rtl -include $dir }
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+# A hardened block named in SYNTH_BLACKBOXES keeps only its ports, for an early run of the level
+# above before the block's views exist.
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+    foreach box $::env(SYNTH_BLACKBOXES) { lappend boxes -blackbox $box }
+}
+read_rtl -top $top {*}$boxes {*}$::env(SYNTH_RTL)
 link_design $top
 
 foreach sdc $::env(SYNTH_SDC) { read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc] $sdc }

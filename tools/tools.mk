@@ -12,6 +12,9 @@ PNR := laypnr -threads $(THREADS) -exit
 SIM := poppy
 EQUIV := eqcheck
 
+# The four-state simulator that the project checks call, compiling and running in one step
+SIM4 := poppy sim
+
 # Cells that synthesis must not pick: the hold-only delay cells and the gate without a test enable.
 SYNTH_DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 SYNTH_CLOCK_GATE := sg13g2_slgcp_1
@@ -35,6 +38,20 @@ define synthesize
 	$(SYNTH) tools/synth.tcl > $($(1)_out)/synth/synth.log 2>&1 || { tail -30 $($(1)_out)/synth/synth.log; exit 1; }
 	tools/hooks/check_log.sh $($(1)_out)/synth/synth.log
 	cp $($(1)_out)/synth/synth.v $($(1)_out)/synth.v
+endef
+
+# $(call synthesize_early,LEVEL,OUT): the level with its hardened blocks as black boxes, for the
+# early sign-off run in CI, which needs no views of the blocks
+define synthesize_early
+	@mkdir -p $(2)
+	SYNTH_TOP=$($(1)_top) SYNTH_OUT=$(2) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SLOW_CELLS) $(foreach m,$(filter-out $($(1)_blocks),$($(1)_macros)),$(call slow_macro,$(m)))" \
+	SYNTH_TECH_LEF=$(KIT_PLATFORM)/lef/sg13g2_tech.lef \
+	SYNTH_LEFS="$(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach m,$(filter-out $($(1)_blocks),$($(1)_macros)),$(firstword $(wildcard $(KIT_PLATFORM)/lef/$(m).lef) $(KIT_SRAMS)/lef/$(m).lef))" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_BLACKBOXES="$($(1)_blocks)" \
+	SYNTH_INCLUDE="$($(1)_include)" SYNTH_RTL="$($(1)_rtl) $(foreach b,$($(1)_blocks),$($(b)_rtl_top))" SYNTH_SDC="$($(1)_synth_sdc)" \
+	$(SYNTH) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
+	tools/hooks/check_log.sh $(2)/synth.log
 endef
 
 # $(call layout,LEVEL,SCRIPT,STAGE,LOG)
