@@ -134,3 +134,4 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 include flow/rudp_link/link.mk
 include scripts/checks/checks.mk
 include flow/rudp_top/top.mk
+include flow/project.mk

@@ -13,3 +13,4 @@ rudp_link_signoff := signoff/rudp_link.toml
 rudp_link_clocks := core_clk
 rudp_link_reset := core_rst_n
 rudp_link_views_stage := 6_final
+rudp_link_rtl_top := rtl/link/rudp_link.sv

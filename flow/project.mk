@@ -1,0 +1,53 @@
+# Project targets: continuous integration, the whole sign-off of both levels, and hand-off
+
+include model/model.mk
+
+CI_OUT := build/ci
+HANDOFF_OUT := build/handoff
+
+.PHONY: ci ci-function ci-top-early signoff signoff-link signoff-top checks-link checks-top handoff
+
+# continuous integration
+# The function checks of RTL and bench, the partition through global placement with its floorplan
+# and scan check, equivalence and early sign-off, the top's early sign-off on a netlist that takes
+# the partitions as black boxes, and every project check on its bad input.
+ci: ci-function ci-link ci-top-early check-tests
+
+ci-function:
+	signoff run signoff/rudp_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+$(CI_OUT)/rudp_top_synth/synth.v: $(rudp_top_rtl) $(rudp_link_rtl_top) $(rudp_top_synth_sdc) tools/synth.tcl
+	$(call synthesize_early,rudp_top,$(CI_OUT)/rudp_top_synth)
+
+ci-top-early: $(CI_OUT)/rudp_top_synth/synth.v
+	signoff run signoff/rudp_top.toml --early $< --out $(CI_OUT)/top_early
+
+# whole sign-off
+# Each level is rebuilt to its filled GDS first; the partition is judged before the top, whose
+# levels check reads the partition's run. Sign-off writes to build/signoff/NAME, where the project
+# checks read it.
+signoff: signoff-link signoff-top checks-link checks-top
+
+signoff-link: gds-link views-link
+	signoff run signoff/rudp_link.toml -j $(THREADS)
+
+signoff-top: gds-top
+	signoff run signoff/rudp_top.toml -j $(THREADS)
+
+checks-link:
+	$(MAKE) LEVEL=rudp_link check-scan check-utilization check-decap check-spares check-clock-slew check-current-density
+
+checks-top:
+	$(MAKE) LEVEL=rudp_top check-scan check-utilization check-decap check-spares check-clock-slew check-current-density \
+	check-channels check-ir-sum check-idle-power check-tm2 check-flat-timing check-xprop-rtl check-xprop-netlist
+
+# hand-off views of each level: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode
+handoff: gds-link views-link gds-top
+	@mkdir -p $(HANDOFF_OUT)/rudp_link $(HANDOFF_OUT)/rudp_top
+	cp $(rudp_link_out)/6_final.gds $(rudp_link_out)/6_final.v $(rudp_link_out)/views/rudp_link.lef \
+	$(rudp_link_out)/views/rudp_link_*.lib $(HANDOFF_OUT)/rudp_link/
+	cp $(rudp_top_out)/6_final.gds $(rudp_top_out)/6_final.v $(HANDOFF_OUT)/rudp_top/
+	cp constraints/rudp_link/*.sdc $(HANDOFF_OUT)/rudp_link/
+	cp constraints/rudp_top/*.sdc $(HANDOFF_OUT)/rudp_top/
+	for level in rudp_link rudp_top; do \
+	cp build/signoff/$$level/parasitics/*.spef $(HANDOFF_OUT)/$$level/ || { echo "run make signoff first for the SPEF"; exit 1; }; done
