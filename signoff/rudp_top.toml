@@ -6,6 +6,7 @@ design = "$design"
 design = "design.json"
 flow = "build/flow_top"
 partition = "build/flow_link"
+partition_report = "build/signoff/rudp_link/report.json"
 
 [files]
 synth = "$flow/synth.v"
@@ -71,6 +72,7 @@ name = "rudp_link"
 lef = "$partition/views/rudp_link.lef"
 gds = "$partition/6_final.gds"
 lib = { slow = "$partition/views/rudp_link_slow.lib", typical = "$partition/views/rudp_link_typ.lib", fast = "$partition/views/rudp_link_fast.lib" }
+report = "$partition_report"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -1,8 +1,9 @@
-# rudp_top scan chains: the top's own flops, by clock domain, ahead of and beside the partitions' chains
+# rudp_top scan chains: the top's own flops, by clock domain, behind and beside the partitions' chains
 
 # The top's core_clk flops are too many for chains 16 to 18 alone. Each link port's flops therefore
-# shift ahead of its partition: scan_in[4N+k] feeds a top segment whose last flop drives
-# u_linkN/scan_in[k], and u_linkN/scan_out[k] stays on scan_out[4N+k]. A segment is kept to
+# shift behind its partition: scan_in[4N+k] stays on u_linkN/scan_in[k], and u_linkN/scan_out[k]
+# feeds a top segment whose last flop drives scan_out[4N+k]. The partition's inputs keep their RTL
+# nets, so equivalence still compares them, and only scan outputs are rewired. A segment is kept to
 # $::scan_segment_max flops, so that with the partition's own chain it stays within the chain
 # limit. The remaining core_clk flops take chains 16 to 18 and the reg_clk flops chain 19. Every
 # chain holds one clock, and no chain ends on a synchronizer's first stage.
@@ -70,7 +71,7 @@ proc stitch_top_chains {} {
     set domains [flops_by_clock]
     set lengths {}
 
-    # link port segments ahead of the partition chains
+    # link port segments behind the partition chains
     set core_flops [dict get $domains core_clk]
     foreach partition $::partitions {
         regexp {(\d+)$} $partition -> index
@@ -93,11 +94,12 @@ proc stitch_top_chains {} {
                 error "scan: segment ahead of $partition chain $chain has [llength $order] flops"
             }
             set port [expr {$::partition_chains * $index + $chain}]
-            set pin [$inst findITerm "scan_in\[$chain\]"]
+            set pin [$inst findITerm "scan_out\[$chain\]"]
+            set segment [odb::dbNet_create $block "scan_segment_${index}_${chain}"]
             $pin disconnect
-            set last [link_chain [port_net "scan_in\[$port\]"] $order]
-            $pin connect $last
-            lappend lengths "$port core_clk [llength $order]+$partition"
+            $pin connect $segment
+            connect_scan_out $port [link_chain $segment $order]
+            lappend lengths "$port core_clk $partition+[llength $order]"
         }
     }
     dict set domains core_clk $core_flops
