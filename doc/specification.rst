@@ -31,6 +31,17 @@ held per link. It starts at 24 and is set once, after the first synthesis,
 to the value between 16 and 32 that brings a partition nearest 14,000 placed
 cells (an entry costs about 120 cells).
 
+The first synthesis measured about 156 cells an entry, not 120. At 24 entries
+a partition placed 16,903 cells (18,900 after the clock tree and repairs) and
+held 3,944 flops, close to the scan limit. ``PENDING_RANGES`` is therefore set
+to 16, the low end of the accepted range, which synthesizes to 12,304 cells
+and places 17,347 (with 196 spare cells, without decap and fill). The
+partition stays above the planned 14,000 with the parameter at its minimum,
+and no function is cut to close the difference.
+
+The RTL is frozen at commit ``7b2797f``. A later RTL change needs a reason
+from a report, a review or a failing test.
+
 Clocks, resets and modes
 ------------------------
 
@@ -301,6 +312,11 @@ That is 344,357 / 14,000 = 24.6 um2 a placed cell. The outline is corrected
 once synthesis gives the real area, and utilization is held to 53% within
 one point.
 
+The floorplan script sets the height from the scan-swapped cell area, a
+growth of 1.19 for the tree, repairs and spares measured on the routed
+layout, and 53%, at the fixed width of 1,540 um. The final partition is
+1,540 x 718.20 um, with 52.87% utilization on the routed layout.
+
 ========== ====== ===========================================================
 Edge       Nets   Groups
 ========== ====== ===========================================================
@@ -327,6 +343,18 @@ comes from the routed demand, about 120 um for 560 nets at its widest. The
 band holds the range queue macros (R0, north side, pins south) and the
 descriptor macros (MX, south side, pins north), with the NACK pins at its
 west end and the host pins on the east edge.
+
+The floorplan script sizes the top from its own synthesized area. The band is
+as tall as a range-queue macro, a descriptor macro and the channel between
+their pin edges (381.78 um), the channels between the partition pairs are
+three rows (11.34 um), and the width follows from the free area that 54%
+needs: 321,543 um2 of scan-swapped cells, times the growth of 1.30 measured
+on the routed top, over 0.54, is 774,084 um2 outside the partitions and
+macros. The core is then 1,708.80 x 3,277.26 um (die 1,728.00 x 3,307.50 um),
+which leaves a strip of 168.8 um and, beside the two descriptor macros side
+by side, a passage of 129.8 um for the south partitions' nets. Link ports,
+range collector and register fabric are placed in the strip beside their
+partitions. The routed top measures 53.55% utilization.
 
 The top's cells come to about 11,600 x 24.6 = 285,000 um2, which at 54% needs
 528,000 um2 outside the macros and partitions. With the strip and channels
@@ -422,7 +450,12 @@ Test
 
 Every flop is a mux-D scan flop. A partition has 4 chains. The top has 3
 ``core_clk`` chains and 1 ``reg_clk`` chain, so 20 chains reach the top's
-ports. No chain is over 1,000 flops, and none ends on a synchronizer's first
+ports. The top has about 3,350 ``core_clk`` flops, more than three
+chains hold, so each link port's flops (104 a chain) shift behind its
+partition's four chains: ``scan_out[4N+k]`` is driven by the last of those
+top flops, and a partition chain then holds 870 + 104 flops. The remaining
+top flops take chains 16 to 18 (589 each) and the 87 ``reg_clk`` flops chain
+19. No chain is over 1,000 flops, and none ends on a synchronizer's first
 stage. The limit allows 4,000 scan flops a partition (29% of 14,000 cells)
 and 3,000 ``core_clk`` flops at the top, and the first synthesis must show
 that both counts fit. A chain shifts in 1,000 x 40 ns = 40 us.
