@@ -27,9 +27,11 @@ says whether the covering test exists and has passed.
      - serious
      - ``link_rx`` issues both reads in one cycle once word 1 is held, and
        the scanner writes head and clears the word in one cycle.
-     - pipeline model with word 1 late; ``test=random`` (seed 7) with
-       ``tvalid`` gaps in headers
-     - not run yet
+     - pipeline model with word 1 late; ``test=ordering`` with ``tvalid``
+       gaps between header words
+     - pipeline model passes; ``test=ordering`` passed on the RTL (commit
+       7b2797f) and on the partition's synthesized and final netlists
+       from random and all-ones starts
    * - R2
      - Short packets alternate between streams 3 and 4. Packet A waits for
        its verdict at edge 8 while packet B ends at edge 6, and packet C of
@@ -40,7 +42,9 @@ says whether the covering test exists and has passed.
        entry compared with a new header and the newest match bypassed,
        ``tlast`` held only while the queue is full.
      - pipeline model; ``test=ordering``
-     - not run yet
+     - pipeline model passes; ``test=ordering`` passed on the RTL (commit
+       7b2797f) and on the partition's synthesized and final netlists
+       from random and all-ones starts
    * - R3
      - From an all-ones start every descriptor reads as enabled and every
        packet as a duplicate. Restarting stream 9 from head 4133 to 0 leaves
@@ -53,7 +57,9 @@ says whether the covering test exists and has passed.
        descriptor disabled.
      - ``test=resets`` on the netlist from all-ones and random starts;
        ``test=restart``
-     - not run yet
+     - ``test=resets`` and ``test=restart`` passed on the RTL (commit
+       7b2797f) and on the partition's synthesized and final netlists
+       from random and all-ones starts
    * - R4
      - The scanner reads stream 9 at cycle t, a register write sets head 5000
        at t+2, and the scanner writes head 1088 at t+3 from its old read.
@@ -66,7 +72,9 @@ says whether the covering test exists and has passed.
        stream restarted during its visit. The ``reg_rst_n`` minimum length
        covers the bounded access.
      - pipeline model with a restart; ``test=resets``; ``test=restart``
-     - not run yet
+     - pipeline model passes; ``test=resets`` and ``test=restart`` passed
+       on the RTL (commit 7b2797f) and on the partition's synthesized and
+       final netlists from random and all-ones starts
    * - R5
      - Packets 100 to 104 are lost and NACK (100, 5) is taken. After 100 is
        resent the scanner finds (101, 4), which matches no entry's first
@@ -77,7 +85,9 @@ says whether the covering test exists and has passed.
        stream. Untaken entries that head passes are dropped.
      - message model; ``test=loss``, one NACK per lost range per retry
        interval
-     - not run yet
+     - message model passes; ``test=loss`` passed on the RTL (commit
+       7b2797f) and on the partition's synthesized and final netlists
+       from random and all-ones starts
    * - R6
      - A 48-bit base, a 33-bit size and two flags do not fit a 64-bit
        descriptor. With base 0x1000_0004 every beat lands one word low.
@@ -86,7 +96,9 @@ says whether the covering test exists and has passed.
        the top by ``offset[3:2]``.
      - ``test=random`` with offsets at every lane; ``test=errors`` with
        packets ending at a buffer's last byte
-     - not run yet
+     - ``test=ordering`` and ``test=errors`` passed on the RTL (commit
+       7b2797f) and on the partition's synthesized and final netlists
+       from random and all-ones starts
    * - R7
      - With the links idle each root gate is closed and ``mbist_en`` wakes
        nothing, so ``mbist_done`` never rises. The scanner may also touch a
@@ -97,7 +109,9 @@ says whether the covering test exists and has passed.
        for a cycle on each side of a BIST enable change. A core reset
        follows BIST.
      - ``test=mbist`` from idle, on RTL and the final netlist
-     - not run yet
+     - ``test=mbist`` passed on the RTL (commit 7b2797f) and on the
+       partition's synthesized and final netlists from random and
+       all-ones starts
    * - R8
      - ``core_rst_n`` falls after an AW is accepted and before its W. The
        slave pairs the next data with the old address, old responses drive
@@ -109,7 +123,9 @@ says whether the covering test exists and has passed.
        count never goes below zero.
      - ``test=resets``, ``core_rst_n`` alone in mid-traffic with the bus
        models reset and a transfer in the first cycle after
-     - not run yet
+     - ``test=resets`` passed on the RTL (commit 7b2797f) and on the
+       partition's synthesized and final netlists from random and
+       all-ones starts
    * - R9
      - The first top outline of 5.51 mm2, less 4.00 mm2 of partitions and
        0.40 mm2 of macros, leaves 1.11 mm2 for 0.29 mm2 of cells, 26%.
@@ -118,7 +134,8 @@ says whether the covering test exists and has passed.
        only as tall as its macros and rows, and the strip is sized by
        routing demand.
      - utilization script at the first placement and on the final layout
-     - not run yet
+     - passed: 53.55% on the routed top (54 +/- 1), 52.87% on the
+       partition (53 +/- 1)
    * - R10
      - About 344 nets a partition put 688 nets north of the band and about
        800 south of it, against 670 vertical tracks in a 150 um strip.
@@ -127,7 +144,7 @@ says whether the covering test exists and has passed.
        top, a byte-wide register bus, ranges in 16-bit beats). Register and
        test logic at the strip's south end.
      - top global route, overflow and congestion map
-     - not run yet
+     - passed: the top's global route has no overflow in the strip
    * - R11
      - TopMetal2 is horizontal and the only top layer over the partitions.
        TopMetal1 in the strip alone drops about 17.5 mV (1.46%) at the
@@ -138,14 +155,15 @@ says whether the covering test exists and has passed.
        TopMetal2 joins them, and the top's grid model includes them.
      - sign-off IR at both levels; IR script summing both levels at 1.25
        times full load; current-density script
-     - not run yet
+     - open: the partition's own drop is 0.06%, but the top's estimate is
+       2.64% (VDD) against its 0.64% share
    * - R12
      - The latency count skipped the payload buffer's read register.
      - minor
      - Words leave the partition from that register and are packed in the
        top. The count is 10 cycles.
      - ``test=latency`` and its goal of 12 cycles
-     - not run yet
+     - ``test=latency`` passes, 10 cycles against 12
    * - R13
      - Commits do not wait for the host write, and an error response leaves
        its packet marked received.
@@ -153,20 +171,26 @@ says whether the covering test exists and has passed.
      - Head is defined as handed to the host port. The first error response
        is latched with its link and stream.
      - ``test=errors`` with injected error responses
-     - not run yet
+     - ``test=errors`` passed on the RTL (commit 7b2797f) and on the
+       partition's synthesized and final netlists from random and
+       all-ones starts
    * - R14
      - A packet that ends early had no end mark toward the top.
      - minor
      - ``word_`` carries ``last`` and ``abort``.
      - ``test=errors`` with an early ``tlast``
-     - not run yet
+     - ``test=errors`` passed on the RTL (commit 7b2797f) and on the
+       partition's synthesized and final netlists from random and
+       all-ones starts
    * - R15
      - A descriptor written as two 32-bit halves can be used half updated.
      - minor
      - The low half is staged, and both copies are written with the high
        half.
      - ``test=registers``
-     - not run yet
+     - ``test=registers`` passed on the RTL (commit 7b2797f) and on the
+       partition's synthesized and final netlists from random and
+       all-ones starts
    * - S1
      - Head 1000, highest 999, base 960. Packets 1000 to 1511 are lost.
        1512 is beyond the window and dropped, highest stays at 999, and the
@@ -175,7 +199,9 @@ says whether the covering test exists and has passed.
      - A good header beyond the window raises highest without a commit. The
        scanner stops at the lower of highest and base + 511.
      - message model; ``test=loss``
-     - not run yet
+     - message model passes; ``test=loss`` passed on the RTL (commit
+       7b2797f) and on the partition's synthesized and final netlists
+       from random and all-ones starts
    * - S2
      - A packet gets its good verdict at edge 8, then the MAC pauses and its
        ``tlast`` comes at edge 256. Meanwhile the stream is restarted and its
@@ -185,7 +211,9 @@ says whether the covering test exists and has passed.
      - A restart cancels every commit of that stream that is being received,
        waiting for its verdict or queued.
      - pipeline model; ``test=restart``
-     - not run yet
+     - pipeline model passes; ``test=restart`` passed on the RTL (commit
+       7b2797f) and on the partition's synthesized and final netlists
+       from random and all-ones starts
    * - S3
      - Lookups are done and the host port stalls. Software disables the
        descriptor and reuses the pages, and up to 128 beats then land in
@@ -195,7 +223,9 @@ says whether the covering test exists and has passed.
        response or discard. Software waits for it to read 0 after disabling
        a descriptor before reusing the buffer.
      - ``test=registers``
-     - not run yet
+     - ``test=registers`` passed on the RTL (commit 7b2797f) and on the
+       partition's synthesized and final netlists from random and
+       all-ones starts
    * - S4
      - At the partition's 24.6 um2 a cell, 11,600 top cells need about
        285,000 um2, and 54% allows 528,000 um2 outside macros and
@@ -206,4 +236,55 @@ says whether the covering test exists and has passed.
        register fabric) and the channels are narrowed. The outline follows
        from the synthesized area.
      - utilization script at the top's placement
-     - not run yet
+     - passed: 53.55% on the routed top, with link ports, range collector
+       and register fabric in a 168.8 um strip
+   * - S5
+     - A packet paused after header word 0 while its stream is restarted
+       reads the restarted state and commits into the new window, where a
+       restart must drop every packet still being received. Found by
+       ``test=restart``.
+     - serious
+     - The restart is remembered from word 0 until the header reads and
+       cancels the packet there (commit 7b2797f).
+     - ``test=restart``
+     - passed on the RTL and on the partition's netlists
+   * - S6
+     - With the links idle, a taken pending range expires in a retry tick
+       but the partition's root gate closes again in the next cycle, so the
+       scanner never looks for the still-open run and the lost packet is not
+       requested again until a register access wakes the partition. Found
+       by ``test=loss``.
+     - serious
+     - An expiring entry keeps the partition awake until the scanner has
+       made its pass (commit bcd5086).
+     - ``test=loss``
+     - passed on the RTL and on the partition's netlists
+   * - S7
+     - At 24 pending ranges a partition holds 3,944 flops, 12 under the
+       4,000 that four chains of 1,000 allow, and places 16,903 cells
+       against the planned 14,000.
+     - minor
+     - ``PENDING_RANGES`` is 16, the low end of the accepted range: four
+       chains of 870 flops and 17,347 placed cells.
+     - the project's scan check and the sign-off size check
+     - passed
+   * - S8
+     - The top has about 3,350 ``core_clk`` flops, so three chains hold
+       about 1,115 each, over the limit of 1,000.
+     - serious
+     - Each link port's 416 flops shift behind its partition's four chains
+       (870 + 104 a chain); chains 16 to 18 hold 589 each.
+     - the project's scan check and scan shift simulation on the final
+       netlist
+     - stitched and traced on the final layout; the top's shift simulation
+       has not run
+   * - S9
+     - The tree builder put the SRAM clock pins on a tree of their own, 1.0
+       to 1.35 ns ahead of the partition's registers, which eats the SRAM
+       read paths' setup margin and breaks the port-register skew bound.
+     - serious
+     - The SRAM clock pins come off the net before the tree is built and go
+       onto the nearest register leaf of their own gate afterwards.
+     - sign-off clocks and slack of ``rudp_link``
+     - passed: SRAMs within 0.055 ns of the register mean, port skew
+       0.074 ns
