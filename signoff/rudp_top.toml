@@ -137,8 +137,8 @@ reason = "the top's flops become scan flops after the floorplan and are stitched
 # The chip grid lands on these TopMetal2 taps, which follow the outline until the outline is frozen
 # (the grid script writes them to taps.txt).
 [power]
-sources.VDD = [["TopMetal2", 235.2, 3240.02], ["TopMetal2", 875.2, 3240.02], ["TopMetal2", 1387.2, 3240.02], ["TopMetal2", 491.2, 7.00], ["TopMetal2", 1259.2, 7.00]]
-sources.VSS = [["TopMetal2", 299.2, 3240.02], ["TopMetal2", 939.2, 3240.02], ["TopMetal2", 1451.2, 3240.02], ["TopMetal2", 555.2, 7.00], ["TopMetal2", 1323.2, 7.00]]
+sources.VDD = [["TopMetal2", 235.2, 3300.50], ["TopMetal2", 875.2, 3300.50], ["TopMetal2", 1387.2, 3300.50], ["TopMetal2", 491.2, 7.00], ["TopMetal2", 1259.2, 7.00]]
+sources.VSS = [["TopMetal2", 299.2, 3300.50], ["TopMetal2", 939.2, 3300.50], ["TopMetal2", 1451.2, 3300.50], ["TopMetal2", 555.2, 7.00], ["TopMetal2", 1323.2, 7.00]]
 
 # structure
 [[allow]]
