@@ -175,15 +175,26 @@ functional use, because BIST leaves the tables with test data.
 Figures from the layout
 -----------------------
 
-The following figures come only from the final layout and have not been
-measured yet. The specification's estimates are given for planning.
+The figures below come from the final layouts that the whole sign-off runs of
+both levels judged. The top's drop is the flow's own estimate, since the
+sign-off drop of the top is still open.
 
-================================== ==================================
-Figure                             Status
-================================== ==================================
-block outline                      to be measured (core estimate
-                                   about 1,660 x 2,970 um)
-tap coordinates and widths         to be measured
-``core_clk`` insertion delay       to be measured
-full-load and idle power           to be measured
-================================== ==================================
+================================== ===========================================
+Figure                             Value
+================================== ===========================================
+``rudp_top`` die                   1,728.00 x 3,307.50 um
+``rudp_link`` die                  1,540.00 x 718.20 um, four instances in the
+                                   west column, 11.34 um channels
+supply taps on TopMetal2, north    VDD at x = 235.2, 875.2, 1,387.2 um; VSS at
+edge (y = 3,300.5 um)              x = 299.2, 939.2, 1,451.2 um
+supply taps on TopMetal2, south    VDD at x = 491.2, 1,259.2 um; VSS at
+edge (y = 7.0 um)                  x = 555.2, 1,323.2 um
+partition supply pins              TopMetal1 straps 10 um wide, full height,
+                                   VSS centred at x = 33.6 + 128k um and VDD
+                                   64 um east of each
+``core_clk`` insertion, partition  2.59 ns slow, 1.64 ns typical, 1.11 ns
+                                   fast (mean at the registers)
+full-load power                    10.74 mW a partition (typical corner);
+                                   84.2 mW standard-cell power of the block
+idle standard-cell power           10.5 mW, 12.43% of full load
+================================== ===========================================
