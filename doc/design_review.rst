@@ -155,8 +155,9 @@ says whether the covering test exists and has passed.
        TopMetal2 joins them, and the top's grid model includes them.
      - sign-off IR at both levels; IR script summing both levels at 1.25
        times full load; current-density script
-     - open: the partition's own drop is 0.06%, but the top's estimate is
-       2.64% (VDD) against its 0.64% share
+     - open: partition 0.06%; top 0.955% (VDD) against its 0.64% share;
+       summed at 1.25 times the load 1.19% at worst, within the 2% of the
+       requirements
    * - R12
      - The latency count skipped the payload buffer's read register.
      - minor

@@ -28,7 +28,18 @@ The top's run passed equivalence, RTL, crossings, routing, antennas, slack in
 all four modes at three corners, clocks, gate-level simulation and coverage.
 It failed ``electrical`` on 142 unbuffered ports and ``lvs`` on the partition,
 which sign-off takes as clean only after the partition's own DRC passes. Its
-DRC with the extra rules had not finished when this record was written.
+DRC with the extra rules had not finished when this record was written. Power
+and IR ran in a run of their own once the partition's report existed::
+
+    PASS  power        4 of 4 items passed
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 0.95533 % (at most 0.64), 11.5 mV at _21337_ (1564.97, 888.687)
+    figures: power_mw=61.683
+
+The flow's own estimate had read 3.01% at 262 mW, because it assumed far more
+activity than the full-load run shows. Summed over both levels at 1.25 times
+the load, the drop is 1.19% at that top cell and 0.17% at the partitions'
+cells, against the requirement's 2%; the top's share of 0.64% is missed.
 
 The project's checks on these layouts:
 
@@ -44,6 +55,8 @@ TopMetal2 wide-line spacing     0 faults     0
 scan shift, 20 chains           longest 975  at most 1,000
 four-state reset, RTL and net   0 unknown    0
 idle standard-cell power        12.43%       at most 15
+IR summed over levels, x 1.25   0.168%       at most 2
+current density, x 1.25         38.49%       at most 70
 flat timing across levels       -0.056 ns    at least 0
 =============================== ============ ===================
 

@@ -42,8 +42,8 @@ partition's run; **C** is the project checks (`scripts/checks/`) on the layouts 
 | Partition utilization 53% +/- 1 | 52.87% | L, C |
 | Top utilization 54% +/- 1; channels at most 30 um | 54.54%; 11.34 um | C |
 | Routing layers (partition Metal1-5, top to TopMetal1, TopMetal2 power only) | routing checks pass at both levels | L, T |
-| Static IR, at most 2% per rail at 1.25 x full load (partition 0.96%, top 0.64% at full load) | partition 0.06%; **top 3.01% VDD, 2.04% VSS (flow estimate)** | L, runs/09 |
-| Supply current density under 70% of the LEF limit at 1.25 x full load | partition 10.5% | L, C |
+| Static IR, at most 2% per rail at 1.25 x full load (partition 0.96%, top 0.64% at full load) | partition 0.06%; **top 0.955% VDD** (VSS passes); summed over both levels at 1.25 x load 0.17% at the partitions' cells, 1.19% at the worst top cell | L, T, C |
+| Supply current density under 70% of the LEF limit at 1.25 x full load | partition 10.5%, top 38.5% | L, T, C |
 | Idle standard-cell power at most 15% of full load | 12.43% (10.5 of 84.2 mW) | C |
 | Antenna clean | clean at both levels | L, T |
 | Fill merged, density and LVS clean on the final GDS | partition LVS clean, DRC open only on TopMetal2 density (the top's layer); **top DRC not finished, top LVS open** | L, T |
@@ -104,11 +104,11 @@ inputs.
 
 Every open item stands in `signoff/pending` with its figure and cause. In short:
 
-- **Top static IR drop.** The flow's estimate at full load is 3.01% (VDD) and 2.04% (VSS) against
-  the top's 0.64%. Two attempts are recorded: wider TopMetal2 lines (runs/07) gained a tenth, and
-  30 um partition TopMetal1 straps (runs/09, an experiment not committed to the flow) brought the
-  partitions inside their share but left the strip's own straps at 2.13%. The sign-off IR check of
-  the top had not finished at the time of writing.
+- **Top static IR drop.** Sign-off reads 0.955% on VDD at full load (61.7 mW) against the top's
+  share of 0.64%, at a cell in the strip; VSS passes. Summed over both levels at 1.25 times the
+  load, the requirement's 2% holds (1.19% at that cell, 0.17% at the partitions' cells). Wider
+  TopMetal2 lines (runs/07) and 30 um partition straps (runs/09, an experiment not committed to the
+  flow) were tried; TopMetal1 pairs at the strip's east edge are the next step.
 - **Flat hold across the hierarchy**, -0.056 ns at the fast corner on link inputs whose partition
   flop is clocked 0.26 ns after the mean arrival. The partition's link inputs need hold margin for
   that skew, which needs a new partition layout.
