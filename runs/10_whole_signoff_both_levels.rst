@@ -43,22 +43,22 @@ cells, against the requirement's 2%; the top's share of 0.64% is missed.
 
 The project's checks on these layouts:
 
-=============================== ============ ===================
-Check                           Figure       Limit
-=============================== ============ ===================
-utilization, top                54.54%       54 +/- 1
-utilization, partition          52.87%       53 +/- 1
-channels                        11.34 um     at most 30
-decap, top                      5.14%        at least 5
-spares, top                     1.08%, 139 um near 1%, 150 um
-TopMetal2 wide-line spacing     0 faults     0
-scan shift, 20 chains           longest 975  at most 1,000
-four-state reset, RTL and net   0 unknown    0
-idle standard-cell power        12.43%       at most 15
-IR summed over levels, x 1.25   0.168%       at most 2
-current density, x 1.25         38.49%       at most 70
-flat timing across levels       -0.056 ns    at least 0
-=============================== ============ ===================
+=============================== ============== ===================
+Check                           Figure         Limit
+=============================== ============== ===================
+utilization, top                54.54%         54 +/- 1
+utilization, partition          52.87%         53 +/- 1
+channels                        11.34 um       at most 30
+decap, top                      5.14%          at least 5
+spares, top                     1.08%, 139 um  near 1%, 150 um
+TopMetal2 wide-line spacing     0 faults       0
+scan shift, 20 chains           longest 975    at most 1,000
+four-state reset, RTL and net   0 unknown      0
+idle standard-cell power        12.43%         at most 15
+IR summed over levels, x 1.25   0.168%         at most 2
+current density, x 1.25         38.49%         at most 70
+flat timing across levels       -0.056 ns      at least 0
+=============================== ============== ===================
 
 The flat timing miss is a hold path from ``link2_tdata[21]`` into
 ``u_link2/u_link_rx.main_data[21]`` at the fast corner. That flop's clock
