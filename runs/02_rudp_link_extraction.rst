@@ -13,12 +13,12 @@ extraction. Of the 128 violations, all that remained with wires were the capacit
 SRAMs' read data pins, which no wire meets in the flow's views. The ECO stage leaves macro pins out
 of its count, and sign-off's electrical check passes them against the kit's views.
 
-============================== ============ ============
+============================== ============= ============
 ECO stage on 5_route           Without wires With wires
-============================== ============ ============
-Worst setup (ns)               0.651        0.301
-Worst hold (ns)                -0.470       0.071
-Electrical violations          128          0 (macro pins aside)
-============================== ============ ============
+============================== ============= ============
+Worst setup (ns)               0.651         0.301
+Worst hold (ns)                -0.470        0.071
+Electrical violations          128           0 (macro pins aside)
+============================== ============= ============
 
 The views written before this fix were timed without wires and must not be used by the top.

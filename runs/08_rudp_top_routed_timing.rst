@@ -35,7 +35,7 @@ Slew failures (pins)                  1            24           0
 Ports without a buffer                276          141          141
 ===================================== ============ ============ ============
 
-The remaining ports are the 140 link ports and one more that the summary does not name. A linkN_
+The remaining ports are the 140 link ports and one more that the summary does not name. A ``linkN_``
 port meets its partition's link pin in one short wire at the west edge, and the column is flush
 with the core's edge, so no row lies where a buffer could go. A column of rows along the west edge,
 with its own supply strap, would take one buffer a port; it costs about 8 um of the strip's width
