@@ -155,14 +155,15 @@ foreach inst $partitions y $part_y { place_block $inst $macro_left $y R0 }
 
 # band macros
 # The range queue takes the band's north side, pins south, at its west end beside the NACK pins.
-# The descriptor copies take the south side, pins north, also from the west end and side by side
-# without a gap, since their short edges have no pins, so that the passage beside them keeps every
-# micron. Both pin edges face the channel where the band's logic sits.
+# The descriptor copies take the south side, pins north, also from the west end and side by side,
+# since their short edges have no pins, so that the passage beside them keeps every micron. Their
+# NWells reach their short edges, so the west copy stands a well gap apart, in the column's gap
+# rather than in the passage. Both pin edges face the channel where the band's logic sits.
 set queue_y [expr {$band_top - $::partition_halo - $queue_height}]
 place_block [lindex $queues 0] $macro_left $queue_y R0
 place_block [lindex $queues 1] [expr {$macro_left + $queue_width + $::macro_halo_x}] $queue_y R0
 set desc_y [expr {$band_bottom + $::partition_halo}]
-place_block [lindex $descriptors 0] $macro_left $desc_y MX
+place_block [lindex $descriptors 0] [expr {$macro_left - $::descriptor_gap}] $desc_y MX
 place_block [lindex $descriptors 1] [expr {$macro_left + $desc_width}] $desc_y MX
 
 cut_rows -halo_width_x $::macro_halo_x -halo_width_y $::macro_halo_y -row_min_width 20

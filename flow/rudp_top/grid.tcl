@@ -135,9 +135,9 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 # SRAMs
 # Their VDD!, VDDARRAY! and VSS! pins run upright on Metal4 along the pin edge. Metal5 straps over
 # each macro cross them and join the TopMetal1 straps above. On the west side the halo ends at the
-# west rows.
+# west rows beside the west descriptor copy.
 define_pdn_grid -name sram -macro -cells $::macro_masters -voltage_domains CORE \
-    -halo [list $::west_gap $::macro_halo_y $::macro_halo_x $::macro_halo_y] -grid_over_boundary
+    -halo [list [expr {$::west_gap - $::descriptor_gap}] $::macro_halo_y $::macro_halo_x $::macro_halo_y] -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 6.0 -pitch 16.0 -offset 2.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -57,6 +57,9 @@ set ::west_gap 4.8
 set ::west_strap_width 2.0
 set ::west_strap_spacing 2.0
 set ::macro_halo_x 10.0
+# The descriptor SRAMs draw NWell up to their short edges, so abutted copies leave 1.56 um of PWell
+# between NWells of different nets against the kit's 1.8 um (NW.b1). Four sites apart, they keep it.
+set ::descriptor_gap 1.92
 set ::macro_halo_y 12.0
 set ::band_channel_min 60.0
 # Soft blockages: the strip's rows before the descriptor passage, and the microns beside each
@@ -110,9 +113,11 @@ set ::tm2_spacing 5.0
 set ::tm2_pitch 42.0
 set ::tm2_offset 10.0
 # Extra TopMetal1 straps in the strip feed its rails. The east pair keeps clear of the core's last
-# gcell column, where the host pins' nets turn into the strip.
+# gcell column, where the host pins' nets turn into the strip. The west strap and its via stacks
+# stay out of the gcell column beside the partitions' pin edge, the strip's busiest, which was one
+# track short wherever a strap at 12 um took part of it.
 set ::strip_strap_width 2.0
-set ::strip_strap_inset 12.0
+set ::strip_strap_inset 16.4
 set ::strip_strap_spacing 5.0
 set ::strip_east_margin 5.2
 set ::tap_height $::tm2_width
