@@ -355,7 +355,9 @@ on the routed top, over 0.54, is 802,094 um2 outside the partitions and
 macros. The core is then 1,717.44 x 3,277.26 um (die 1,736.64 x 3,307.50 um),
 which, less the west column, leaves a strip of 163.0 um and, beside the two
 descriptor macros side by side, a passage of 124.1 um for the south
-partitions' nets. Link ports,
+partitions' nets. The descriptor macros draw NWell up to their short edges,
+so they stand 1.92 um apart for the kit's 1.8 um of PWell between NWells
+(NW.b1), and the gap is taken from the west column's, not the passage. Link ports,
 range collector and register fabric are placed in the strip beside their
 partitions. The routed top measures 53.09% utilization.
 
@@ -408,9 +410,11 @@ and joins each partition's TopMetal1 straps to the next across the channels
 and the band. The partitions' straps are the column's north-south feeders,
 and the top's grid model contains them, so the top's share of the drop
 includes current passing through them. On their 128 um pitch the strip gets
-only one strap a rail, so it has three narrow straps of its own (2 um), a VDD
-strap beside the partitions and a pair at its east end, which keep every
-strip cell within about 45 um of both rails on Metal1. Where TopMetal2 lines wider than 5 um
+only one strap a rail, so it has narrow VDD straps of its own (2 um): one
+16.4 um east of the partitions, clear of the gcell column beside their pin
+edge, which the strip's nets fill, and one at its east end beside the pitch's
+VSS strap (or a VDD and VSS pair where the pitch leaves none there). They keep
+every strip cell within about 45 um of both rails on Metal1. Where TopMetal2 lines wider than 5 um
 run side by side for over 50 um they are kept 5 um apart.
 
 The static IR budget of 2% per rail at 1.25 times full-load power is shared
