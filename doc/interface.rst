@@ -117,6 +117,13 @@ Scan chains 0 to 15 are the partitions' (chain ``4*N + k`` is chain ``k`` of
 ``reg_clk`` chain. In the RTL the scan outputs are driven low; chains are
 inserted after synthesis.
 
+``mbist_done`` rises once every macro has been tested, together with
+``mbist_fail`` if any test failed; ``mbist_fail`` is never 1 while
+``mbist_done`` is 0. Both hold while ``mbist_en`` stays 1, and fall on the
+fifth ``core_clk`` edge after ``mbist_en`` falls (two of them in its
+synchronizer) or at a core reset, so the next BIST reports its own result.
+``STATUS`` bits 2 and 3 read the two outputs.
+
 Host writes
 ~~~~~~~~~~~
 

@@ -475,7 +475,10 @@ March C- takes 10 operations a word, so a controller that marches its macros
 one after another at one operation a cycle needs 640 + 5,120 + 2 x 5,120 =
 16,000 cycles in a partition and 2 x 640 + 4 x 5,120 = 21,760 cycles (189 us)
 at the top. The bench run ``test=mbist`` allows 50,000 cycles for
-``mbist_done``. A core reset, with its sweep, follows BIST. Scan and BIST
+``mbist_done``. It runs BIST again with one read bit stuck in a descriptor
+copy, then on port B of one partition's payload buffer and on port A of
+another's, each of which must end with ``mbist_fail``, and then once more
+without a fault. A core reset, with its sweep, follows BIST. Scan and BIST
 must pass in simulation on the final netlist.
 
 Protocol models

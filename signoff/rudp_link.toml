@@ -52,14 +52,18 @@ max_slew_ns = 1.0
 max_fanout = 8
 
 # macros
+# The SRAMs simulate as the bench's models of them, which carry its memory faults.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # scan
 [[inserted]]

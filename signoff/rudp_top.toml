@@ -74,14 +74,18 @@ gds = "$partition/6_final.gds"
 lib = { slow = "$partition/views/rudp_link_slow.lib", typical = "$partition/views/rudp_link_typ.lib", fast = "$partition/views/rudp_link_fast.lib" }
 report = "$partition_report"
 
+# The SRAMs simulate as the bench's models of them, which carry its memory faults.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # crossings
 [[crossing]]

@@ -50,6 +50,74 @@ package rudp_tb_pkg;
     return 16'(16'h1000 * (link + 1)) | 16'(offset);
   endfunction
 
+  // Memory read fault
+  // The SRAM models in tb/sram_models.sv pass each port's read data through
+  // this fault. The bench names the macro by its RTL path below dut.
+
+  typedef enum int {PORT_A, PORT_B} memory_port_e;
+
+  string        memory_fault_place = "";
+  memory_port_e memory_fault_port = PORT_A;
+  bit [63:0]    memory_fault_mask = '0;
+  bit [63:0]    memory_fault_level = '0;
+  int           memory_fault_hits = 0;
+  event         memory_fault_changed;
+
+  function automatic void set_memory_fault(string place, memory_port_e port, int bit_index, bit level);
+    memory_fault_place = place;
+    memory_fault_port = port;
+    memory_fault_mask = 64'd1 << bit_index;
+    memory_fault_level = 64'(level) << bit_index;
+    memory_fault_hits = 0;
+    ->memory_fault_changed;
+  endfunction
+
+  function automatic void clear_memory_fault();
+    memory_fault_place = "";
+    memory_fault_mask = '0;
+    memory_fault_hits = 0;
+    ->memory_fault_changed;
+  endfunction
+
+  function automatic void path_levels(string path, ref string levels[$]);
+    string level;
+    levels.delete();
+    level = "";
+    for (int k = 0; k <= path.len(); k++) begin
+      if (k == path.len() || path[k] == ".") begin
+        levels.push_back(level);
+        level = "";
+      end
+      else if (path[k] != "\\" && path[k] != " ") begin
+        level = {level, string'(path[k])};
+      end
+    end
+  endfunction
+
+  // A netlist keeps the RTL path below a flattened level as one escaped
+  // instance name, and sign-off's own flat netlists put "u_" in front of
+  // each name, so every level of the path may carry that prefix. A port that
+  // takes the fault counts itself, so the bench can check that exactly one
+  // did.
+  function automatic bit memory_fault_here(string instance_path, memory_port_e port);
+    string name[$];
+    string want[$];
+    int offset;
+    if (memory_fault_place == "" || port != memory_fault_port) return 0;
+    path_levels(instance_path, name);
+    path_levels(memory_fault_place, want);
+    offset = name.size() - want.size();
+    if (offset < 1 || name[offset - 1] != "dut") return 0;
+    foreach (want[k])
+      if (name[offset + k] != want[k] && name[offset + k] != {"u_", want[k]}) return 0;
+    memory_fault_hits++;
+    return 1;
+  endfunction
+
+  function automatic logic [63:0] faulty_read(logic [63:0] data);
+    return (data & ~memory_fault_mask) | (memory_fault_level & memory_fault_mask);
+  endfunction
+
   typedef enum int {
     FAULT_NONE,
     FAULT_MAGIC,

@@ -1346,11 +1346,71 @@
     required_committed = 50;
   endtask
 
-  // Memory BIST from idle, then a core reset and traffic
+  // Memory BIST from idle, again with a read fault in one macro at a time,
+  // then clean once more, then a core reset and traffic
+
+  // March C- makes ten accesses a word, and the two ports of a 512-word
+  // two-port macro share one array, so their runs cannot overlap
+  localparam int BIST_CYCLES_MIN = 2 * 10 * 512 - 20;
+  localparam int BIST_CLEAR_CYCLES = 6;
+
+  task automatic wait_bist_done(input string what, output int n);
+    n = 0;
+    while (s_mbist_done !== 1'b1 && n < 400000) begin
+      @(posedge core_clk);
+      n++;
+      if (s_mbist_fail !== 1'b0 && s_mbist_done !== 1'b1) begin
+        model.fail($sformatf("%s: mbist_fail set before mbist_done", what));
+        break;
+      end
+    end
+    if (s_mbist_done !== 1'b1) model.fail($sformatf("%s: mbist_done never rose", what));
+    else model.note($sformatf("%s: memory BIST done after %0d cycles", what, n));
+    if (n < BIST_CYCLES_MIN) model.fail($sformatf("%s: memory BIST done after %0d cycles, too few for March C-", what, n));
+  endtask
+
+  task automatic check_bist_result(input bit fail, input string what);
+    bit [31:0] status;
+    if (s_mbist_done !== 1'b1 || s_mbist_fail !== fail)
+      model.fail($sformatf("%s: mbist_done %b mbist_fail %b, expected 1 %b", what, s_mbist_done, s_mbist_fail, fail));
+    wait_cycles(50);
+    if (s_mbist_done !== 1'b1 || s_mbist_fail !== fail) model.fail($sformatf("%s: BIST result not held", what));
+    reg_read(REG_STATUS, status);
+    if (status[3:2] != {fail, 1'b1})
+      model.fail($sformatf("%s: STATUS BIST bits %b, expected done and %s", what, status[3:2], fail ? "fail" : "no fail"));
+  endtask
+
+  // The result falls on the fifth edge after mbist_en, two of them in its
+  // synchronizer, so the sample before the sixth edge must be clear
+  task automatic stop_bist(input string what);
+    @(posedge core_clk);
+    #(DRIVE_NS);
+    mbist_en = 0;
+    repeat (BIST_CLEAR_CYCLES) @(posedge core_clk);
+    if (s_mbist_done !== 1'b0 || s_mbist_fail !== 1'b0)
+      model.fail($sformatf("%s: BIST result still set %0d cycles after mbist_en fell", what, BIST_CLEAR_CYCLES));
+  endtask
+
+  // A stuck bit on one read port of one macro, seen by every read of the
+  // march; the fail must come with done, after the whole march
+  task automatic bist_with_fault(input string place, input memory_port_e port, input int bit_index, input bit level);
+    int n;
+    string what;
+    what = $sformatf("%s port %s bit %0d stuck at %0d", place, port == PORT_A ? "A" : "B", bit_index, level);
+    set_memory_fault(place, port, bit_index, level);
+    wait_cycles(1);
+    if (memory_fault_hits != 1) model.fail($sformatf("%s: the fault reached %0d macro ports", what, memory_fault_hits));
+    #(core_period_ns * 0.37);
+    mbist_en = 1;
+    wait_bist_done(what, n);
+    check_bist_result(1, what);
+    clear_memory_fault();
+    stop_bist(what);
+    wait_cycles(20);
+  endtask
 
   task automatic test_mbist();
     int n;
-    bit [31:0] status;
     wait_cycles(300);
     if (s_mbist_done !== 1'b0 || s_mbist_fail !== 1'b0) model.fail("mbist_done or mbist_fail set before BIST");
 
@@ -1366,29 +1426,33 @@
     mbist_en = 0;
     wait_cycles(40);
     if (s_mbist_done !== 1'b0) model.fail("mbist_done set after a stopped BIST");
+
+    // clean run
     #(core_period_ns * 0.37);
     mbist_en = 1;
-    bist_seen = 1;
+    wait_bist_done("clean", n);
+    check_bist_result(0, "clean");
+    stop_bist("clean");
+    wait_cycles(20);
+
+    // one faulty macro a run, with bits stuck at 1 and at 0. A payload buffer
+    // takes its fault on one port alone, since a fault that both ports read
+    // would fail the run whatever the other port's march did.
+    bist_with_fault("u_descriptors.g_copy[0].u_ram.u_macro", PORT_A, 45, 1'b1);
+    bist_with_fault("u_link1.u_payload.u_macro", PORT_B, 17, 1'b0);
+    bist_with_fault("u_link2.u_payload.u_macro", PORT_A, 6, 1'b1);
+
+    // clean again once the faults are released, with a packet offered while
+    // it runs
+    #(core_period_ns * 0.37);
+    mbist_en = 1;
     wait_cycles(20);
     send(model.make_packet(0, 0, 0, 0, 16));
-    n = 0;
-    while (s_mbist_done !== 1'b1 && n < 400000) begin
-      @(posedge core_clk);
-      n++;
-    end
-    if (s_mbist_done !== 1'b1) model.fail("mbist_done never rose");
-    else model.note($sformatf("memory BIST done after %0d cycles", n));
-
-    // March C- makes ten accesses a word, and the two ports of a 512-word
-    // two-port macro share one array, so their runs cannot overlap
-    if (n + 20 < 2 * 10 * 512) model.fail($sformatf("memory BIST done after %0d cycles, too few for March C-", n));
-    if (s_mbist_fail !== 1'b0) model.fail("mbist_fail set");
-    wait_cycles(50);
-    if (s_mbist_done !== 1'b1 || s_mbist_fail !== 1'b0) model.fail("BIST result not held");
-    reg_read(REG_STATUS, status);
-    if (status[3:2] != 2'b01) model.fail($sformatf("STATUS BIST bits %b, expected done and no fail", status[3:2]));
+    wait_bist_done("clean after faults", n);
+    check_bist_result(0, "clean after faults");
     mbist_en = 0;
     wait_cycles(20);
+
     core_reset_pulse(CORE_RESET_MIN);
     bist_seen = 0;
     wait_sweep();

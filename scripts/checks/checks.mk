@@ -169,9 +169,9 @@ IDLE_NETLISTS ?= $(TOP_NETLIST) $(PARTITION_NETLIST)
 IDLE_BENCH ?= tb/rudp_tb_pkg.sv tb/rudp_top_tb.sv
 IDLE_BENCH_TOP ?= rudp_top_tb
 IDLE_INCDIRS ?= tb
+# The macros take the bench's models around the kit's cores, as in sign-off's simulations.
 IDLE_SIM_MODELS ?= $(CHECK_SRAMS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(CHECK_SRAMS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	$(foreach m,$(CHECK_MACROS),$(CHECK_SRAMS)/verilog/$(m).v)
+	$(CHECK_SRAMS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/sram_models.sv
 IDLE_LIBERTY ?= $(SIM_LIBS_typ)
 IDLE_SPEFS ?= $(TOP_OUT)/parasitics/$(CORNER_NAME_typ).spef \
 	$(foreach i,$(PARTITION_INSTANCES),$(i)=$(PARTITION_OUT)/parasitics/$(CORNER_NAME_typ).spef)

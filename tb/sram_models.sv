@@ -1,0 +1,205 @@
+// Simulation models of the kit's SRAM macros, with the bench's read fault
+// Each is the kit's behavioral core, wired as the kit's own model wires it
+// under FUNCTIONAL, with each port's read data passed through the memory fault
+// of rudp_tb_pkg. The bench may not reach inside the design, so each macro
+// tells from its own instance path whether the fault is its own. That path
+// holds the RTL hierarchy on the RTL and on every netlist alike.
+`timescale 1ns/1ps
+
+module RM_IHPSG13_1P_64x64_c2_bm_bist (
+  input  wire        A_CLK,
+  input  wire        A_MEN,
+  input  wire        A_WEN,
+  input  wire        A_REN,
+  input  wire [5:0]  A_ADDR,
+  input  wire [63:0] A_DIN,
+  input  wire        A_DLY,
+  output wire [63:0] A_DOUT,
+  input  wire [63:0] A_BM,
+  input  wire        A_BIST_CLK,
+  input  wire        A_BIST_EN,
+  input  wire        A_BIST_MEN,
+  input  wire        A_BIST_WEN,
+  input  wire        A_BIST_REN,
+  input  wire [5:0]  A_BIST_ADDR,
+  input  wire [63:0] A_BIST_DIN,
+  input  wire [63:0] A_BIST_BM
+);
+
+  wire [63:0] read_data;
+  bit         faulty = 1'b0;
+
+  SRAM_1P_behavioral_bm_bist #(
+    .P_DATA_WIDTH (64),
+    .P_ADDR_WIDTH (6)
+  ) i_SRAM_1P_behavioral_bm_bist (
+    .A_CLK       (A_CLK),
+    .A_MEN       (A_MEN),
+    .A_WEN       (A_WEN),
+    .A_REN       (A_REN),
+    .A_ADDR      (A_ADDR),
+    .A_DLY       (A_DLY),
+    .A_DIN       (A_DIN),
+    .A_DOUT      (read_data),
+    .A_BM        (A_BM),
+    .A_BIST_CLK  (A_BIST_CLK),
+    .A_BIST_EN   (A_BIST_EN),
+    .A_BIST_MEN  (A_BIST_MEN),
+    .A_BIST_WEN  (A_BIST_WEN),
+    .A_BIST_REN  (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .A_BIST_DIN  (A_BIST_DIN),
+    .A_BIST_BM   (A_BIST_BM)
+  );
+
+  always @(rudp_tb_pkg::memory_fault_changed)
+    faulty = rudp_tb_pkg::memory_fault_here($sformatf("%m"), rudp_tb_pkg::PORT_A);
+
+  assign A_DOUT = faulty ? rudp_tb_pkg::faulty_read(read_data) : read_data;
+
+endmodule
+
+module RM_IHPSG13_1P_512x64_c2_bm_bist (
+  input  wire        A_CLK,
+  input  wire        A_MEN,
+  input  wire        A_WEN,
+  input  wire        A_REN,
+  input  wire [8:0]  A_ADDR,
+  input  wire [63:0] A_DIN,
+  input  wire        A_DLY,
+  output wire [63:0] A_DOUT,
+  input  wire [63:0] A_BM,
+  input  wire        A_BIST_CLK,
+  input  wire        A_BIST_EN,
+  input  wire        A_BIST_MEN,
+  input  wire        A_BIST_WEN,
+  input  wire        A_BIST_REN,
+  input  wire [8:0]  A_BIST_ADDR,
+  input  wire [63:0] A_BIST_DIN,
+  input  wire [63:0] A_BIST_BM
+);
+
+  wire [63:0] read_data;
+  bit         faulty = 1'b0;
+
+  SRAM_1P_behavioral_bm_bist #(
+    .P_DATA_WIDTH (64),
+    .P_ADDR_WIDTH (9)
+  ) i_SRAM_1P_behavioral_bm_bist (
+    .A_CLK       (A_CLK),
+    .A_MEN       (A_MEN),
+    .A_WEN       (A_WEN),
+    .A_REN       (A_REN),
+    .A_ADDR      (A_ADDR),
+    .A_DLY       (A_DLY),
+    .A_DIN       (A_DIN),
+    .A_DOUT      (read_data),
+    .A_BM        (A_BM),
+    .A_BIST_CLK  (A_BIST_CLK),
+    .A_BIST_EN   (A_BIST_EN),
+    .A_BIST_MEN  (A_BIST_MEN),
+    .A_BIST_WEN  (A_BIST_WEN),
+    .A_BIST_REN  (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .A_BIST_DIN  (A_BIST_DIN),
+    .A_BIST_BM   (A_BIST_BM)
+  );
+
+  always @(rudp_tb_pkg::memory_fault_changed)
+    faulty = rudp_tb_pkg::memory_fault_here($sformatf("%m"), rudp_tb_pkg::PORT_A);
+
+  assign A_DOUT = faulty ? rudp_tb_pkg::faulty_read(read_data) : read_data;
+
+endmodule
+
+module RM_IHPSG13_2P_512x32_c2_bm_bist (
+  input  wire        A_CLK,
+  input  wire        A_MEN,
+  input  wire        A_WEN,
+  input  wire        A_REN,
+  input  wire [8:0]  A_ADDR,
+  input  wire [31:0] A_DIN,
+  input  wire        A_DLY,
+  output wire [31:0] A_DOUT,
+  input  wire [31:0] A_BM,
+  input  wire        A_BIST_CLK,
+  input  wire        A_BIST_EN,
+  input  wire        A_BIST_MEN,
+  input  wire        A_BIST_WEN,
+  input  wire        A_BIST_REN,
+  input  wire [8:0]  A_BIST_ADDR,
+  input  wire [31:0] A_BIST_DIN,
+  input  wire [31:0] A_BIST_BM,
+  input  wire        B_CLK,
+  input  wire        B_MEN,
+  input  wire        B_WEN,
+  input  wire        B_REN,
+  input  wire [8:0]  B_ADDR,
+  input  wire [31:0] B_DIN,
+  input  wire        B_DLY,
+  output wire [31:0] B_DOUT,
+  input  wire [31:0] B_BM,
+  input  wire        B_BIST_CLK,
+  input  wire        B_BIST_EN,
+  input  wire        B_BIST_MEN,
+  input  wire        B_BIST_WEN,
+  input  wire        B_BIST_REN,
+  input  wire [8:0]  B_BIST_ADDR,
+  input  wire [31:0] B_BIST_DIN,
+  input  wire [31:0] B_BIST_BM
+);
+
+  wire [31:0] read_data_a;
+  wire [31:0] read_data_b;
+  bit         faulty_a = 1'b0;
+  bit         faulty_b = 1'b0;
+
+  SRAM_2P_behavioral_bm_bist #(
+    .P_DATA_WIDTH (32),
+    .P_ADDR_WIDTH (9)
+  ) i_SRAM_2P_behavioral_bm_bist (
+    .A_CLK       (A_CLK),
+    .A_MEN       (A_MEN),
+    .A_WEN       (A_WEN),
+    .A_REN       (A_REN),
+    .A_ADDR      (A_ADDR),
+    .A_DLY       (A_DLY),
+    .A_DIN       (A_DIN),
+    .A_DOUT      (read_data_a),
+    .A_BM        (A_BM),
+    .A_BIST_CLK  (A_BIST_CLK),
+    .A_BIST_EN   (A_BIST_EN),
+    .A_BIST_MEN  (A_BIST_MEN),
+    .A_BIST_WEN  (A_BIST_WEN),
+    .A_BIST_REN  (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .A_BIST_DIN  (A_BIST_DIN),
+    .A_BIST_BM   (A_BIST_BM),
+    .B_CLK       (B_CLK),
+    .B_MEN       (B_MEN),
+    .B_WEN       (B_WEN),
+    .B_REN       (B_REN),
+    .B_ADDR      (B_ADDR),
+    .B_DLY       (B_DLY),
+    .B_DIN       (B_DIN),
+    .B_DOUT      (read_data_b),
+    .B_BM        (B_BM),
+    .B_BIST_CLK  (B_BIST_CLK),
+    .B_BIST_EN   (B_BIST_EN),
+    .B_BIST_MEN  (B_BIST_MEN),
+    .B_BIST_WEN  (B_BIST_WEN),
+    .B_BIST_REN  (B_BIST_REN),
+    .B_BIST_ADDR (B_BIST_ADDR),
+    .B_BIST_DIN  (B_BIST_DIN),
+    .B_BIST_BM   (B_BIST_BM)
+  );
+
+  always @(rudp_tb_pkg::memory_fault_changed) begin
+    faulty_a = rudp_tb_pkg::memory_fault_here($sformatf("%m"), rudp_tb_pkg::PORT_A);
+    faulty_b = rudp_tb_pkg::memory_fault_here($sformatf("%m"), rudp_tb_pkg::PORT_B);
+  end
+
+  assign A_DOUT = faulty_a ? 32'(rudp_tb_pkg::faulty_read(64'(read_data_a))) : read_data_a;
+  assign B_DOUT = faulty_b ? 32'(rudp_tb_pkg::faulty_read(64'(read_data_b))) : read_data_b;
+
+endmodule

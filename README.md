@@ -23,7 +23,9 @@ DRC on the merged GDS stands in). The top's run is OPEN on that row's consequenc
 check and its LVS of the partition) and on mutants, 25 of 30 caught against 26, and its DRC ended
 in ERROR: one extra rule deck was stopped by the machine's memory limit, and the decks that ran
 found a well spacing rule broken where two SRAMs abut and fill spacing markers in the top's own
-fill. The open items stand in `signoff/pending` with their figures.
+fill. The open items stand in `signoff/pending` with their figures. Since that run, the bench's
+`test=mbist` also runs BIST with a faulty macro, and the top's mutant draw catches 27 of 30, so
+its row is gone from `signoff/pending`.
 
 The RTL is frozen at commit `7b2797f` (the last change cancels a packet held at header word 0 when
 its stream is restarted). Later RTL changes need a reason from a report, a review or a failing
@@ -59,7 +61,7 @@ command at `6e83aeb`. Records are in `runs/` (runs 12 and 13 for these).
 | No control output unknown after reset (four-state) | 0 unknown samples on the RTL and on the final netlists | C |
 | Memory BIST and all bench runs on the final netlist | pass from three random starts and all ones at both levels | L, T |
 | Coverage at least 90% of lines and branches | 99.28% lines, 98.19% branches | L |
-| Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 27 of 30 and 14 of 20; **top 25 of 30** and 18 of 20 | L, T |
+| Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 27 of 30 and 14 of 20; top 25 of 30 and 18 of 20; with the BIST fault runs added since, partition 27 and 15 of 20, top 27 and 18 of 20 (mutant runs alone) | L, T |
 | Planned size: 14,000 placed cells a partition, 11,600 of the top's own | 17,337 a partition at `PENDING_RANGES` 16; the top's own 23,643 | L, T |
 
 ## Running it
@@ -128,9 +130,6 @@ Every open item stands in `signoff/pending` with its figure and cause. In short:
 - **Top DRC incomplete**: extra rule deck 0 was stopped by the machine's memory limit (about 20 GB)
   while a CI run shared the machine, so its rules are not judged. The top's DRC takes over two
   hours with the extra rules and must run alone.
-- **Mutants of the top**: 25 of 30 caught against 26. The survivors change nothing at the ports
-  without a fault inside the block (a failing macro for the BIST fail term, a clock gate held
-  open, and similar), so no bench test without reaching inside the design can show them.
 - **Size**: with `PENDING_RANGES` at 16, the low end of its accepted range, a partition places
   17,337 cells against the planned 14,000, and the top 23,643 against 11,600. The locked
   `cells` limits (28,000 and 23,200) are twice the planned sizes, so the size check passes; the
