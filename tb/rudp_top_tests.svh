@@ -1352,11 +1352,12 @@
   // March C- makes ten accesses a word, and the two ports of a 512-word
   // two-port macro share one array, so their runs cannot overlap
   localparam int BIST_CYCLES_MIN = 2 * 10 * 512 - 20;
+  localparam int BIST_CYCLES_MAX = 50000;
   localparam int BIST_CLEAR_CYCLES = 6;
 
   task automatic wait_bist_done(input string what, output int n);
     n = 0;
-    while (s_mbist_done !== 1'b1 && n < 400000) begin
+    while (s_mbist_done !== 1'b1 && n < BIST_CYCLES_MAX) begin
       @(posedge core_clk);
       n++;
       if (s_mbist_fail !== 1'b0 && s_mbist_done !== 1'b1) begin
