@@ -40,7 +40,7 @@ checks-link:
 checks-top:
 	$(MAKE) LEVEL=rudp_top check-scan check-utilization check-decap check-spares check-clock-slew check-current-density \
 	check-channels check-ir-sum check-idle-power check-tm2 check-flat-timing check-xprop-rtl check-xprop-netlist \
-	check-antenna-strict
+	check-antenna-strict check-offgrid
 
 # hand-off views of each level: GDS, LEF, Liberty per corner, Verilog and SPICE netlists, SPEF per corner
 # and SDC per mode

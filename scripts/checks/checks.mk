@@ -197,6 +197,13 @@ check-antenna-strict:
 	$(call check_log,antenna_strict,$(CHECK_PYTHON) $(CHECKS)/antenna_strict.py $(GDS) --top $(LEVEL) \
 		--work $(CHECK_OUT)/antenna_strict)
 
+# Grid, angle and pin-layer rules on the final GDS with the kit's SRAMs as black boxes at every depth,
+# where sign-off judges the layout of the SRAMs inside a partition
+OFFGRID_BLACK_BOXES ?= RM_IHPSG13_*_bm_bist
+check-offgrid:
+	$(call check_log,offgrid,$(CHECK_PYTHON) $(CHECKS)/offgrid.py $(GDS) --top $(LEVEL) \
+		$(foreach p,$(OFFGRID_BLACK_BOXES),--black-box '$(p)') --work $(CHECK_OUT)/offgrid)
+
 # Clock-path slew of a level, and flat timing across the hierarchy, each mode at each corner
 check-clock-slew:
 	$(call check_log,clock_slew,$(CHECK_PYTHON) $(CHECKS)/timing_runs.py clock_slew $(timing_arguments) \
@@ -236,11 +243,17 @@ $(eval $(call check_case,current-density,DEF=tests/cases/ir_hot_link/grid.def LE
 $(eval $(call check_case,idle-power,IDLE_TOP=power_case IDLE_NETLISTS=tests/cases/power_case.v IDLE_BENCH=tests/cases/power_case_tb.sv IDLE_BENCH_TOP=power_case_tb IDLE_INCDIRS= IDLE_SIM_MODELS= SIM_LIBS_typ=$(CHECK_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib IDLE_SPEFS=tests/cases/power_case.spef IDLE_SDC=tests/cases/power_case.sdc))
 $(eval $(call check_case,tm2,GDS=$(CASES_OUT)/tm2_illegal.gds))
 $(eval $(call check_case,antenna-strict,GDS=$(CASES_OUT)/antenna_long_wire.gds LEVEL=antenna_case))
+$(eval $(call check_case,offgrid,GDS=$(CASES_OUT)/offgrid_pin.gds LEVEL=offgrid_case))
 $(eval $(call check_case,clock-slew,$(case_timing)))
 $(eval $(call check_case,flat-timing,$(case_timing)))
 
 check-case-antenna-strict: $(CASES_OUT)/antenna_long_wire.gds
 $(CASES_OUT)/antenna_long_wire.gds: tests/cases/antenna_long_wire.py
+	@mkdir -p $(CASES_OUT)
+	$(CHECK_PYTHON) $< $@
+
+check-case-offgrid: $(CASES_OUT)/offgrid_pin.gds
+$(CASES_OUT)/offgrid_pin.gds: tests/cases/offgrid_pin.py
 	@mkdir -p $(CASES_OUT)
 	$(CHECK_PYTHON) $< $@
 
@@ -250,7 +263,7 @@ $(CASES_OUT)/tm2_illegal.gds: tests/cases/tm2_parallel_lines.py
 	$(CHECK_PYTHON) $< $(CASES_OUT)/tm2_legal.gds $@
 
 CHECK_CASES := scan xprop-rtl utilization channels decap spares ir-sum current-density idle-power tm2 antenna-strict \
-	clock-slew flat-timing
+	offgrid clock-slew flat-timing
 .PHONY: check-tests
 check-tests: $(foreach c,$(CHECK_CASES),check-case-$(c))
 	@echo "check-tests: all $(words $(CHECK_CASES)) checks fail on their bad inputs"
