@@ -304,8 +304,9 @@ says whether the covering test exists and has passed.
        the kit asks 1.8 um of PWell between NWells (NW.b1). Found by the
        top's sign-off DRC in run 13.
      - serious
-     - A 2.4 um gap between the two macros. Not in the layout yet: the
-       trial layout with the gap left one to four strip gcells one track
-       over at global route.
-     - sign-off DRC of ``rudp_top``
-     - open (``signoff/pending``)
+     - The west copy stands 1.92 um (four sites) from the other, in the west
+       column's gap, so the passage keeps its width. The strip's west VDD
+       strap moved out of the gcell column beside the partitions' pin edge,
+       which a trial with the gap had left one track short.
+     - sign-off DRC of ``rudp_top`` (wells deck)
+     - passed: 0 markers in run 14
