@@ -136,7 +136,7 @@ says whether the covering test exists and has passed.
        only as tall as its macros and rows, and the strip is sized by
        routing demand.
      - utilization script at the first placement and on the final layout
-     - passed: 53.09% on the final top of run 13 (54 +/- 1), 52.83% on
+     - passed: 53.22% on the final top of run 14 (54 +/- 1), 52.83% on
        the partition of run 12 (53 +/- 1)
    * - R10
      - About 344 nets a partition put 688 nets north of the band and about
@@ -157,9 +157,10 @@ says whether the covering test exists and has passed.
        TopMetal2 joins them, and the top's grid model includes them.
      - sign-off IR at both levels; IR script summing both levels at 1.25
        times full load; current-density script
-     - passed in run 13: partition 0.062%, top 0.44% (VSS, VDD 0.37%) against its 0.64%
-       share, with three strip straps added (run 11); summed at 1.25 times
-       the load 0.170%, within the 2% of the requirements
+     - passed in run 15: partition 0.062%, top 0.584% (VSS, VDD 0.444%)
+       against its 0.64% share, with narrow strip straps added (run 11);
+       summed at 1.25 times the load 0.172% (run 14), within the 2% of the
+       requirements
    * - R12
      - The latency count skipped the payload buffer's read register.
      - minor
@@ -245,7 +246,7 @@ says whether the covering test exists and has passed.
        register fabric) and the channels are narrowed. The outline follows
        from the synthesized area.
      - utilization script at the top's placement
-     - passed: 53.09% on the final top of run 13, with link ports, range
+     - passed: 53.22% on the final top of run 14, with link ports, range
        collector and register fabric in a 163.0 um strip beside 14.4 um of
        port buffer rows along the west edge
    * - S5
@@ -286,7 +287,7 @@ says whether the covering test exists and has passed.
        (870 + 104 a chain); chains 16 to 18 hold 589 each.
      - the project's scan check and scan shift simulation on the final
        netlist
-     - passed: 20 chains shifted through on the final netlists of run 13,
+     - passed: 20 chains shifted through on the final netlists of run 14,
        longest 975
    * - S9
      - The tree builder put the SRAM clock pins on a tree of their own, 1.0

@@ -359,7 +359,7 @@ partitions' nets. The descriptor macros draw NWell up to their short edges,
 so they stand 1.92 um apart for the kit's 1.8 um of PWell between NWells
 (NW.b1), and the gap is taken from the west column's, not the passage. Link ports,
 range collector and register fabric are placed in the strip beside their
-partitions. The routed top measures 53.09% utilization.
+partitions. The routed top measures 53.22% utilization.
 
 The top's cells come to about 11,600 x 24.6 = 285,000 um2, which at 54% needs
 528,000 um2 outside the macros and partitions. With the strip and channels

@@ -14,3 +14,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 11,2026-12-26,19ecb1d,rudp_top,eco,0.299,0.000,0.133,0,0,,trial on scripts of 19ecb1d before its mbist_en and ECO changes and with the previous partition views: west rows with port buffers; strip straps 4 um; sign-off IR 0.523% VDD (was 0.955%); power 61.8 mW; mbist_en unbuffered and one pin at 317 fF over 300 fF found by sign-off electrical
 12,2026-12-26,6e83aeb,rudp_link,signoff,0.352,0.000,0.075,,1,379260,whole run OPEN on TopMetal2 density alone (tool row); link inputs with 0.2 ns hold margin; mutants 27 of 30; IR 0.062%; power 10.75 mW
 13,2026-12-26,251fdfd,rudp_top,signoff,0.172,0.000,0.129,0,,,whole run: port buffers electrical slack IR (0.44% VSS 0.37% VDD at 61.2 mW) pass; lvs of the partition and mutants 25 of 30 open; flat +0.246/+0.075; DRC ended in ERROR (an extra deck stopped by the memory limit); NW.b1 2 markers and fill spacing 51 markers in the decks that ran
+14,2026-12-26,5701ab1,rudp_top,eco,0.219,0.000,0.135,0,,,west descriptor copy 1.92 um apart in the column's gap and the strip's west VDD strap at 16.4 um: global route 0 congested gcells (3 to 8 in trials); sign-off run stopped after extra deck 0 was killed by the memory limit; wells deck clean (NW.b1 was 2); back deck 8192 off-grid Metal1 pins inside the partitions' kit SRAMs (tool row); flat +0.106/+0.075
+15,2026-12-26,318d1a0,rudp_top,signoff,0.106,0.000,0.132,0,,426901,whole run FAIL on DRC ERROR alone (extra deck 0 killed by the memory limit a third time; the other eight decks clean but the tool row); mutants 27 of 30; IR 0.584% VSS at 62.1 mW; partition's run at b17575a OPEN on TM2.c alone with mutants 27 of 30 and 15 of 20
