@@ -85,3 +85,31 @@ DRC decks judged                 6 of 9              8 of 9
 Not run here: the project's checks on this run's parasitics. They ran on the
 same layout with the parasitics of the stopped run of record 14, which
 sign-off extracts from the same database.
+
+Surviving mutants
+-----------------
+
+Both levels meet the mutant bars. The survivors, which still want tests:
+
+========= ===================================================================
+Level     Survivor
+========= ===================================================================
+partition ``mbist_march.sv:52``, bitmap march, ``mem_addr[6]`` stuck at 0 in
+          the end-of-element compare
+partition ``pending_ranges.sv:358``, ``expired != '0`` stuck at 0 in ``busy``
+partition ``link_rx.sv:128``, bit 3 of the checksum sum inverted in the
+          compare
+partition ``table_arbiter.sv:102`` and ``:225`` (control), ``register_first``
+          inverted, ``state_pending`` stuck at 1
+partition ``payload_path.sv:93`` (control), ``end_push`` stuck at 1
+partition ``arrival.sv:336`` (control), ``head_pop`` inverted in the commit
+          queue's shift
+partition ``link_regs.sv:176`` (control), the ``RESTART`` case of the
+          read-back inverted
+top       ``descriptor_table.sv:99``, ``block`` stuck at 0 in the macro enable
+top       ``clock_reset.sv:47``, one partition's root gate enable stuck at 1
+top       ``cfg_port.sv:67``, ``!cfg_ack`` stuck at 1 in the address capture
+top       ``reg_fabric.sv:205`` (control), ``desc_done`` stuck at 0
+top       ``gap_scanner.sv:454`` (control, in ``u_link0``), ``phase == SEARCH``
+          inverted for ``result_last_bit``
+========= ===================================================================
