@@ -527,7 +527,8 @@ package rudp_tb_pkg;
         default: ;
       endcase
       checksum = header_checksum(w0, p.seq, w2, length);
-      if (p.fault == FAULT_CHECKSUM) checksum = checksum ^ 16'h0101;
+      // a checksum fault flips the bits that fault_arg gives, or 0x0101
+      if (p.fault == FAULT_CHECKSUM) checksum = checksum ^ (p.fault_arg != 0 ? 16'(p.fault_arg) : 16'h0101);
       words.delete();
       words.push_back(w0);
       words.push_back(p.seq);

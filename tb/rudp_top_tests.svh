@@ -819,6 +819,21 @@
 
   // Errors: bad headers, early and late tlast, disabled streams, bounds, error responses
 
+  // An aligned offset that gives the header checksum 0x0000
+  function automatic bit [31:0] zero_checksum_offset(int stream, bit [31:0] seq, int length);
+    bit [31:0] w0;
+    w0 = {DATA_MAGIC, VERSION, 8'(stream)};
+    for (int high = 0; high < 64; high++) begin
+      bit [15:0] halves[$];
+      bit [31:0] offset;
+      halves = '{w0[31:16], w0[15:0], seq[31:16], seq[15:0], 16'(high), 16'(length)};
+      offset = {16'(high), ones_sum(halves)};
+      if (offset[1:0] == 2'b00 && header_checksum(w0, seq, offset, 16'(length)) == 16'h0000) return offset;
+    end
+    model.fail("errors: no aligned offset gives a zero header checksum");
+    return 32'h0;
+  endfunction
+
   task automatic test_errors();
     fault_e faults[$];
     int arguments[$];
@@ -843,6 +858,23 @@
       p = model.make_packet(0, 40, t.next_seq, plan_offset(0, t.next_seq, 0), 32);
       p.fault = faults[k];
       p.fault_arg = arguments[k];
+      send(p);
+    end
+
+    // checksums one bit off in every place, and 0xFFFF where the right one
+    // is its ones' complement twin 0x0000
+    for (int b = 0; b <= 16; b++) begin
+      send_new(0, 40, 32, b % 4);
+      t = model.track[0][40];
+      if (b < 16) begin
+        p = model.make_packet(0, 40, t.next_seq, plan_offset(0, t.next_seq, 0), 32);
+        p.fault_arg = 1 << b;
+      end
+      else begin
+        p = model.make_packet(0, 40, t.next_seq, zero_checksum_offset(40, t.next_seq, 32), 32);
+        p.fault_arg = 16'hFFFF;
+      end
+      p.fault = FAULT_CHECKSUM;
       send(p);
     end
     send_new(0, 40, 32, 0);
@@ -906,7 +938,7 @@
     wait_complete(60000, "errors");
     check_stream(0, 45);
     check_stream(2, 43);
-    if (model.count_header[0] != 13 || model.count_length[1] != 3 || model.count_rejected[2] != 8 ||
+    if (model.count_header[0] != 30 || model.count_length[1] != 3 || model.count_rejected[2] != 8 ||
         model.count_length[2] != 2 ||
         model.write_errors != 2 || model.count_beyond[0] != 1 || model.count_duplicate[0] < 2)
       model.fail($sformatf("errors: planned errors not produced (header %0d, length %0d and %0d, rejected %0d, responses %0d, beyond %0d, duplicates %0d)",
