@@ -321,7 +321,9 @@ Software rules
   of ``DESC_LOW`` is staged with its stream number, and the next write of
   ``DESC_HIGH`` for the same stream writes all 64 bits to both copies at
   once. A ``DESC_HIGH`` write for any other stream changes only the high half
-  and keeps the stored low half. Reads return the stored descriptor, not the
+  and keeps the stored low half. Either way the ``DESC_HIGH`` write uses up
+  the staged half, so a later ``DESC_HIGH`` write for the staged stream also
+  keeps the stored low half. Reads return the stored descriptor, not the
   staged half, and bits 29:25 of ``DESC_HIGH`` read 0.
 * Before a stream is restarted, its front-end is stopped, its descriptor is
   disabled, and every packet of the stream that was sent has been delivered

@@ -1157,6 +1157,7 @@
 
     // a staged low half reads as the stored one, and a high half for another
     // stream keeps that stream's low half; bits 29:25 read 0
+    write_descriptor(49, stream_base(49), 16, 1, 1);
     write_descriptor(48, stream_base(48), 16, 1, 1);
     reg_write(REG_DESC + 16'(8 * 49), 32'h000A_BCDE);
     reg_expect(REG_DESC + 16'(8 * 48), stream_base(48) >> 12, 32'hFFFF_FFFF, "DESC_LOW of another stream");
@@ -1164,6 +1165,12 @@
     model.set_descriptor(48, stream_base(48), 8, 1, 1);
     reg_expect(REG_DESC + 16'(8 * 48), stream_base(48) >> 12, 32'hFFFF_FFFF, "DESC_LOW kept by another stream's high half");
     reg_expect(REG_DESC + 16'(8 * 48 + 4), model.desc_high_word(48), 32'hFFFF_FFFF, "DESC_HIGH with bits 29:25 written");
+
+    // that high half used up the staged one, so a high half for 49 keeps its stored low half
+    reg_write(REG_DESC + 16'(8 * 49 + 4), {1'b1, 1'b1, 5'h0, 21'd4, stream_base(49)[47:44]});
+    model.set_descriptor(49, stream_base(49), 4, 1, 1);
+    reg_expect(REG_DESC + 16'(8 * 49), stream_base(49) >> 12, 32'hFFFF_FFFF, "DESC_LOW after its staged half was used up");
+    reg_expect(REG_DESC + 16'(8 * 49 + 4), model.desc_high_word(49), 32'hFFFF_FFFF, "DESC_HIGH after its staged half was used up");
     send_new(0, 48, 64, 1);
     wait_until_sent(0, 2000);
     wait_quiet(4000, "registers");
