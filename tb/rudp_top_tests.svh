@@ -1536,6 +1536,34 @@
 
   // Idle: a short burst, then links and register port quiet
 
+  localparam int RETRY_ASLEEP = 8;
+
+  // Link 0 finds one lost packet and the front end ignores the NACK. With no
+  // traffic and no register access the partition then sleeps, and only its
+  // taken range ages. The retry tick at which the range expires must wake the
+  // partition, so that the gap is sent again one retry interval later.
+  task automatic idle_range_expiry();
+    longint unsigned first;
+    int n;
+    set_retry_ticks(0, RETRY_ASLEEP);
+    model.ignore_nacks[0][0] = 1;
+    send_new(0, 0, 16, 0);
+    lose(next_packet(0, 0, 16, 0));
+    send_new(0, 0, 16, 0);
+    n = 0;
+    while (model.nacks_for(0, 0) == 0 && n < 4000) begin
+      @(posedge core_clk);
+      n++;
+    end
+    if (model.nacks_for(0, 0) == 0) model.fail("idle: the lost packet was never requested");
+    first = cycle;
+    while (model.nacks_for(0, 0) < 2 && cycle - first < 64'((RETRY_ASLEEP + 3) * 256)) @(posedge core_clk);
+    if (model.nacks_for(0, 0) < 2)
+      model.fail($sformatf("idle: no second request %0d cycles after the first, with a retry interval of %0d ticks",
+                           cycle - first, RETRY_ASLEEP));
+    wait_complete(20000, "idle");
+  endtask
+
   task automatic test_idle();
     configure_streams(0, 7, 1);
     set_all_retry(2);
@@ -1555,6 +1583,7 @@
       end
     end
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    idle_range_expiry();
     required_beats = 4 * 12 * 4;
     required_nacks = 4;
     required_committed = 4 * 12;
