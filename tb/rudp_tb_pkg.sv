@@ -118,6 +118,23 @@ package rudp_tb_pkg;
     return (data & ~memory_fault_mask) | (memory_fault_level & memory_fault_mask);
   endfunction
 
+  // Macro usage rule
+  // The macro datasheets want the functional enable of a port low in the
+  // cycle before and in the cycle after every change of its BIST enable. The
+  // models count each breach here, and the bench fails the run on any. The
+  // bench turns the rule off around each core reset, which takes the BIST
+  // enables low from whatever the flops powered up with.
+
+  bit    memory_rule_on = 1'b0;
+  int    memory_rule_breaches = 0;
+  string memory_rule_first = "";
+
+  function automatic void memory_rule_breach(string instance_path);
+    if (!memory_rule_on) return;
+    if (memory_rule_breaches == 0) memory_rule_first = $sformatf("%s at %0.1f ns", instance_path, $realtime);
+    memory_rule_breaches++;
+  endfunction
+
   typedef enum int {
     FAULT_NONE,
     FAULT_MAGIC,

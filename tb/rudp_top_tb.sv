@@ -166,6 +166,7 @@ module rudp_top_tb;
 
   always @(negedge core_clk) begin
     s_core_rst_n = core_rst_n;
+    if (!core_rst_n) memory_rule_on = 0;
     for (int l = 0; l < LINKS; l++) s_tready[l] = link_tready[l];
     s_nack_tdata = nack_tdata;
     s_nack_tvalid = nack_tvalid;
@@ -715,6 +716,7 @@ module rudp_top_tb;
       cycle++;
       model.cycle = cycle;
       step_monitor();
+      memory_rule_on = core_reset_acted && s_core_rst_n && since_release > 4;
       for (int l = 0; l < LINKS; l++) step_mac(l);
       step_host();
       step_nack();
@@ -1267,6 +1269,9 @@ module rudp_top_tb;
     check_counters(when);
     check_streams(2);
     model.check_memory();
+    if (memory_rule_breaches != 0)
+      model.fail($sformatf("%0d switches of a macro's BIST_EN with its functional enable high, first at %s",
+                           memory_rule_breaches, memory_rule_first));
   endtask
 
   // Bring-up shared by every run

@@ -1507,8 +1507,11 @@
     bist_with_fault("u_link1.u_payload.u_macro", PORT_B, 17, 1'b0);
     bist_with_fault("u_link2.u_payload.u_macro", PORT_A, 6, 1'b1);
 
-    // clean again once the faults are released, with a packet offered while
-    // it runs
+    // clean again once the faults are released, entered during the
+    // initialization sweep after a core reset, with a packet offered while it
+    // runs
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_cycles(8);
     #(core_period_ns * 0.37);
     mbist_en = 1;
     wait_cycles(20);

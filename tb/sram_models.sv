@@ -3,8 +3,29 @@
 // under FUNCTIONAL, with each port's read data passed through the memory fault
 // of rudp_tb_pkg. The bench may not reach inside the design, so each macro
 // tells from its own instance path whether the fault is its own. That path
-// holds the RTL hierarchy on the RTL and on every netlist alike.
+// holds the RTL hierarchy on the RTL and on every netlist alike. Every port
+// checks the datasheet rule for switching to and from BIST.
 `timescale 1ns/1ps
+
+// Datasheet rule of one port: the functional enable is low in the cycle
+// before and in the cycle after every change of the BIST enable
+module sram_bist_switch_check (
+  input wire clk,
+  input wire bist_en,
+  input wire men
+);
+
+  logic last_bist_en = 1'bx;
+  logic last_men = 1'bx;
+
+  always @(posedge clk) begin
+    if (!$isunknown({bist_en, last_bist_en}) && bist_en != last_bist_en && (men !== 1'b0 || last_men !== 1'b0))
+      rudp_tb_pkg::memory_rule_breach($sformatf("%m"));
+    last_bist_en <= bist_en;
+    last_men <= men;
+  end
+
+endmodule
 
 module RM_IHPSG13_1P_64x64_c2_bm_bist (
   input  wire        A_CLK,
@@ -50,6 +71,12 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
     .A_BIST_ADDR (A_BIST_ADDR),
     .A_BIST_DIN  (A_BIST_DIN),
     .A_BIST_BM   (A_BIST_BM)
+  );
+
+  sram_bist_switch_check u_switch_a (
+    .clk     (A_CLK),
+    .bist_en (A_BIST_EN),
+    .men     (A_MEN)
   );
 
   always @(rudp_tb_pkg::memory_fault_changed)
@@ -103,6 +130,12 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     .A_BIST_ADDR (A_BIST_ADDR),
     .A_BIST_DIN  (A_BIST_DIN),
     .A_BIST_BM   (A_BIST_BM)
+  );
+
+  sram_bist_switch_check u_switch_a (
+    .clk     (A_CLK),
+    .bist_en (A_BIST_EN),
+    .men     (A_MEN)
   );
 
   always @(rudp_tb_pkg::memory_fault_changed)
@@ -192,6 +225,18 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     .B_BIST_ADDR (B_BIST_ADDR),
     .B_BIST_DIN  (B_BIST_DIN),
     .B_BIST_BM   (B_BIST_BM)
+  );
+
+  sram_bist_switch_check u_switch_a (
+    .clk     (A_CLK),
+    .bist_en (A_BIST_EN),
+    .men     (A_MEN)
+  );
+
+  sram_bist_switch_check u_switch_b (
+    .clk     (B_CLK),
+    .bist_en (B_BIST_EN),
+    .men     (B_MEN)
   );
 
   always @(rudp_tb_pkg::memory_fault_changed) begin
