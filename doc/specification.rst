@@ -481,12 +481,14 @@ one after another at one operation a cycle needs 640 + 5,120 + 2 x 5,120 =
 at the top. The bench run ``test=mbist`` allows 50,000 cycles for
 ``mbist_done``. It runs BIST again with one read bit stuck in a descriptor
 copy, then on port B of one partition's payload buffer and on port A of
-another's, each of which must end with ``mbist_fail``, and then once more
-without a fault, started during the initialization sweep of a core reset. A
-core reset, with its sweep, follows BIST. The bench's models of the macros
-check at every change of a BIST enable that the port's functional enable is
-low in the cycle before and the cycle after. Scan and BIST must pass in
-simulation on the final netlist.
+another's, then with a coupling fault in one partition's bitmap (a write that
+takes a bit of word 100 from 1 to 0 clears the same bit of word 5, which only
+the descending elements read back), each of which must end with
+``mbist_fail``, and then once more without a fault, started during the
+initialization sweep of a core reset. A core reset, with its sweep, follows
+BIST. The bench's models of the macros check at every change of a BIST
+enable that the port's functional enable is low in the cycle before and the
+cycle after. Scan and BIST must pass in simulation on the final netlist.
 
 Protocol models
 ---------------

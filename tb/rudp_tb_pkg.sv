@@ -96,26 +96,64 @@ package rudp_tb_pkg;
 
   // A netlist keeps the RTL path below a flattened level as one escaped
   // instance name, and sign-off's own flat netlists put "u_" in front of
-  // each name, so every level of the path may carry that prefix. A port that
-  // takes the fault counts itself, so the bench can check that exactly one
-  // did.
-  function automatic bit memory_fault_here(string instance_path, memory_port_e port);
+  // each name, so every level of the path may carry that prefix.
+  function automatic bit place_is(string instance_path, string place);
     string name[$];
     string want[$];
     int offset;
-    if (memory_fault_place == "" || port != memory_fault_port) return 0;
     path_levels(instance_path, name);
-    path_levels(memory_fault_place, want);
+    path_levels(place, want);
     offset = name.size() - want.size();
     if (offset < 1 || name[offset - 1] != "dut") return 0;
     foreach (want[k])
       if (name[offset + k] != want[k] && name[offset + k] != {"u_", want[k]}) return 0;
+    return 1;
+  endfunction
+
+  // A port that takes the fault counts itself, so the bench can check that
+  // exactly one did.
+  function automatic bit memory_fault_here(string instance_path, memory_port_e port);
+    if (memory_fault_place == "" || port != memory_fault_port) return 0;
+    if (!place_is(instance_path, memory_fault_place)) return 0;
     memory_fault_hits++;
     return 1;
   endfunction
 
   function automatic logic [63:0] faulty_read(logic [63:0] data);
     return (data & ~memory_fault_mask) | (memory_fault_level & memory_fault_mask);
+  endfunction
+
+  // Coupling fault
+  // A write that takes one bit of the aggressor word from 1 to 0 clears the
+  // same bit of the victim word, as a short between the two cells would. The
+  // single-port models take it on their read data.
+
+  string coupling_place = "";
+  int    coupling_aggressor = 0;
+  int    coupling_victim = 0;
+  int    coupling_bit = 0;
+  int    coupling_hits = 0;
+  event  coupling_changed;
+
+  function automatic void set_coupling_fault(string place, int aggressor, int victim, int bit_index);
+    coupling_place = place;
+    coupling_aggressor = aggressor;
+    coupling_victim = victim;
+    coupling_bit = bit_index;
+    coupling_hits = 0;
+    ->coupling_changed;
+  endfunction
+
+  function automatic void clear_coupling_fault();
+    coupling_place = "";
+    coupling_hits = 0;
+    ->coupling_changed;
+  endfunction
+
+  function automatic bit coupling_here(string instance_path);
+    if (coupling_place == "" || !place_is(instance_path, coupling_place)) return 0;
+    coupling_hits++;
+    return 1;
   endfunction
 
   // Macro usage rule

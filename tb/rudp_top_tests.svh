@@ -1474,6 +1474,24 @@
     wait_cycles(20);
   endtask
 
+  // A coupling fault between two words of one macro, which only the reads
+  // of the descending elements find when the victim lies below the aggressor
+  task automatic bist_with_coupling(input string place, input int aggressor, input int victim, input int bit_index);
+    int n;
+    string what;
+    what = $sformatf("%s bit %0d of word %0d cleared by a falling write to word %0d", place, bit_index, victim, aggressor);
+    set_coupling_fault(place, aggressor, victim, bit_index);
+    wait_cycles(1);
+    if (coupling_hits != 1) model.fail($sformatf("%s: the fault reached %0d macros", what, coupling_hits));
+    #(core_period_ns * 0.37);
+    mbist_en = 1;
+    wait_bist_done(what, n);
+    check_bist_result(1, what);
+    clear_coupling_fault();
+    stop_bist(what);
+    wait_cycles(20);
+  endtask
+
   task automatic test_mbist();
     int n;
     wait_cycles(300);
@@ -1506,6 +1524,7 @@
     bist_with_fault("u_descriptors.g_copy[0].u_ram.u_macro", PORT_A, 45, 1'b1);
     bist_with_fault("u_link1.u_payload.u_macro", PORT_B, 17, 1'b0);
     bist_with_fault("u_link2.u_payload.u_macro", PORT_A, 6, 1'b1);
+    bist_with_coupling("u_link0.u_bitmap.u_macro", 100, 5, 9);
 
     // clean again once the faults are released, entered during the
     // initialization sweep after a core reset, with a packet offered while it

@@ -3,7 +3,8 @@
 // under FUNCTIONAL, with each port's read data passed through the memory fault
 // of rudp_tb_pkg. The bench may not reach inside the design, so each macro
 // tells from its own instance path whether the fault is its own. That path
-// holds the RTL hierarchy on the RTL and on every netlist alike. Every port
+// holds the RTL hierarchy on the RTL and on every netlist alike. The
+// single-port models also take the package's coupling fault, and every port
 // checks the datasheet rule for switching to and from BIST.
 `timescale 1ns/1ps
 
@@ -27,6 +28,57 @@ module sram_bist_switch_check (
 
 endmodule
 
+// Coupling fault of one single-port macro, on the signals after its BIST
+// multiplexer. We keep the aggressor's bit and whether the victim's bit has
+// been cleared since the victim was last written, and clear that bit in the
+// read data of a victim read.
+module sram_coupling_fault #(
+  parameter int ADDR_WIDTH = 9,
+  parameter int DATA_WIDTH = 64
+) (
+  input  wire                  clk,
+  input  wire                  active,
+  input  wire                  men,
+  input  wire                  wen,
+  input  wire                  ren,
+  input  wire [ADDR_WIDTH-1:0] addr,
+  input  wire [DATA_WIDTH-1:0] din,
+  input  wire [DATA_WIDTH-1:0] bm,
+  input  wire [DATA_WIDTH-1:0] read_in,
+  output wire [DATA_WIDTH-1:0] read_out
+);
+
+  bit aggressor_bit = 1'b0;
+  bit victim_low = 1'b0;
+  bit read_low = 1'b0;
+
+  wire aggressor = int'(addr) == rudp_tb_pkg::coupling_aggressor;
+  wire victim = int'(addr) == rudp_tb_pkg::coupling_victim;
+  wire masked = bm[rudp_tb_pkg::coupling_bit];
+  wire written = din[rudp_tb_pkg::coupling_bit];
+
+  always @(posedge clk) begin
+    if (!active) begin
+      aggressor_bit <= 1'b0;
+      victim_low <= 1'b0;
+      read_low <= 1'b0;
+    end
+    else if (men === 1'b1 && wen === 1'b1) begin
+      if (aggressor && masked) begin
+        aggressor_bit <= written;
+        if (aggressor_bit && !written) victim_low <= 1'b1;
+      end
+      if (victim && masked) victim_low <= 1'b0;
+    end
+    else if (men === 1'b1 && ren === 1'b1) begin
+      read_low <= victim && victim_low;
+    end
+  end
+
+  assign read_out = read_low ? read_in & ~(DATA_WIDTH'(1) << rudp_tb_pkg::coupling_bit) : read_in;
+
+endmodule
+
 module RM_IHPSG13_1P_64x64_c2_bm_bist (
   input  wire        A_CLK,
   input  wire        A_MEN,
@@ -47,8 +99,10 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
   input  wire [63:0] A_BIST_BM
 );
 
+  wire [63:0] core_data;
   wire [63:0] read_data;
   bit         faulty = 1'b0;
+  bit         coupled = 1'b0;
 
   SRAM_1P_behavioral_bm_bist #(
     .P_DATA_WIDTH (64),
@@ -61,7 +115,7 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
     .A_ADDR      (A_ADDR),
     .A_DLY       (A_DLY),
     .A_DIN       (A_DIN),
-    .A_DOUT      (read_data),
+    .A_DOUT      (core_data),
     .A_BM        (A_BM),
     .A_BIST_CLK  (A_BIST_CLK),
     .A_BIST_EN   (A_BIST_EN),
@@ -71,6 +125,25 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
     .A_BIST_ADDR (A_BIST_ADDR),
     .A_BIST_DIN  (A_BIST_DIN),
     .A_BIST_BM   (A_BIST_BM)
+  );
+
+  always @(rudp_tb_pkg::coupling_changed)
+    coupled = rudp_tb_pkg::coupling_here($sformatf("%m"));
+
+  sram_coupling_fault #(
+    .ADDR_WIDTH (6),
+    .DATA_WIDTH (64)
+  ) u_coupling (
+    .clk      (A_CLK),
+    .active   (coupled),
+    .men      (A_BIST_EN ? A_BIST_MEN : A_MEN),
+    .wen      (A_BIST_EN ? A_BIST_WEN : A_WEN),
+    .ren      (A_BIST_EN ? A_BIST_REN : A_REN),
+    .addr     (A_BIST_EN ? A_BIST_ADDR : A_ADDR),
+    .din      (A_BIST_EN ? A_BIST_DIN : A_DIN),
+    .bm       (A_BIST_EN ? A_BIST_BM : A_BM),
+    .read_in  (core_data),
+    .read_out (read_data)
   );
 
   sram_bist_switch_check u_switch_a (
@@ -106,8 +179,10 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  wire [63:0] A_BIST_BM
 );
 
+  wire [63:0] core_data;
   wire [63:0] read_data;
   bit         faulty = 1'b0;
+  bit         coupled = 1'b0;
 
   SRAM_1P_behavioral_bm_bist #(
     .P_DATA_WIDTH (64),
@@ -120,7 +195,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     .A_ADDR      (A_ADDR),
     .A_DLY       (A_DLY),
     .A_DIN       (A_DIN),
-    .A_DOUT      (read_data),
+    .A_DOUT      (core_data),
     .A_BM        (A_BM),
     .A_BIST_CLK  (A_BIST_CLK),
     .A_BIST_EN   (A_BIST_EN),
@@ -130,6 +205,25 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     .A_BIST_ADDR (A_BIST_ADDR),
     .A_BIST_DIN  (A_BIST_DIN),
     .A_BIST_BM   (A_BIST_BM)
+  );
+
+  always @(rudp_tb_pkg::coupling_changed)
+    coupled = rudp_tb_pkg::coupling_here($sformatf("%m"));
+
+  sram_coupling_fault #(
+    .ADDR_WIDTH (9),
+    .DATA_WIDTH (64)
+  ) u_coupling (
+    .clk      (A_CLK),
+    .active   (coupled),
+    .men      (A_BIST_EN ? A_BIST_MEN : A_MEN),
+    .wen      (A_BIST_EN ? A_BIST_WEN : A_WEN),
+    .ren      (A_BIST_EN ? A_BIST_REN : A_REN),
+    .addr     (A_BIST_EN ? A_BIST_ADDR : A_ADDR),
+    .din      (A_BIST_EN ? A_BIST_DIN : A_DIN),
+    .bm       (A_BIST_EN ? A_BIST_BM : A_BM),
+    .read_in  (core_data),
+    .read_out (read_data)
   );
 
   sram_bist_switch_check u_switch_a (
