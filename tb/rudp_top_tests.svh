@@ -966,30 +966,50 @@
     reg_expect(REG_STATUS, 32'h3, 32'h3, "STATUS after a second host error");
     reg_expect(REG_HOST_ERROR, model.host_error_value, 32'h3F0F, "HOST_ERROR after a second host error");
 
-    // A stalled host port holds back the verdicts of link 2 while packets of
+    // A stalled host port holds back the verdicts of link 0 while packets of
     // stream 46 with bad and good verdicts wait in the commit queue between
     // headers beyond the window, which have no record and take no verdict.
     // Each verdict must reach its own packet: 0, 1, 3 and 5 commit, 2 and 4
     // overrun the one-page buffer, and 700 and 701 only raise highest.
     write_descriptor(46, stream_base(46), 1, 1, 0);
-    model.track[2][46].no_completion = 1;
+    model.track[0][46].no_completion = 1;
     aw_stall_percent = 100;
     w_stall_percent = 100;
-    send(model.make_packet(2, 46, 0, 32'd0, 16));
-    send(model.make_packet(2, 46, 1, 32'd64, 16));
-    send(model.make_packet(2, 46, 2, 32'd4092, 16));
-    send(model.make_packet(2, 46, 700, 32'd0, 4));
-    send(model.make_packet(2, 46, 3, 32'd192, 16));
-    send(model.make_packet(2, 46, 701, 32'd0, 4));
-    send(model.make_packet(2, 46, 4, 32'd4088, 16));
-    send(model.make_packet(2, 46, 5, 32'd320, 16));
+    send(model.make_packet(0, 46, 0, 32'd0, 16));
+    send(model.make_packet(0, 46, 1, 32'd64, 16));
+    send(model.make_packet(0, 46, 2, 32'd4092, 16));
+    send(model.make_packet(0, 46, 700, 32'd0, 4));
+    send(model.make_packet(0, 46, 3, 32'd192, 16));
+    send(model.make_packet(0, 46, 701, 32'd0, 4));
+    send(model.make_packet(0, 46, 4, 32'd4088, 16));
+    send(model.make_packet(0, 46, 5, 32'd320, 16));
     wait_cycles(400);
     aw_stall_percent = 0;
     w_stall_percent = 0;
-    wait_until_sent(2, 4000);
+    wait_until_sent(0, 4000);
     wait_quiet(4000, "errors");
     wait_cycles(400);
-    expect_state(2, 46, 32'd2, 32'd701, "verdicts past commit entries beyond the window");
+    expect_state(0, 46, 32'd2, 32'd701, "verdicts past commit entries beyond the window");
+
+    // 2 sent again inside the buffer lets head pass 3 and stop at the rejected 4
+    send(model.make_packet(0, 46, 2, 32'd128, 16));
+    wait_until_sent(0, 4000);
+    wait_quiet(4000, "errors");
+    wait_cycles(400);
+    expect_state(0, 46, 32'd4, 32'd701, "head after 2 was sent again");
+
+    // the stall again, with the header beyond the window third in the queue
+    aw_stall_percent = 100;
+    w_stall_percent = 100;
+    for (int k = 6; k < 10; k++) send(model.make_packet(0, 46, k, 32'(64 * k), 16));
+    send(model.make_packet(0, 46, 702, 32'd0, 4));
+    wait_cycles(400);
+    aw_stall_percent = 0;
+    w_stall_percent = 0;
+    wait_until_sent(0, 4000);
+    wait_quiet(4000, "errors");
+    wait_cycles(400);
+    expect_state(0, 46, 32'd4, 32'd702, "a header beyond the window behind packets that wait for verdicts");
     required_beats = 100;
     required_nacks = 2;
     required_committed = 50;
