@@ -819,6 +819,21 @@
 
   // Errors: bad headers, early and late tlast, disabled streams, bounds, error responses
 
+  // An aligned offset that gives the header checksum 0x0000
+  function automatic bit [31:0] zero_checksum_offset(int stream, bit [31:0] seq, int length);
+    bit [31:0] w0;
+    w0 = {DATA_MAGIC, VERSION, 8'(stream)};
+    for (int high = 0; high < 64; high++) begin
+      bit [15:0] halves[$];
+      bit [31:0] offset;
+      halves = '{w0[31:16], w0[15:0], seq[31:16], seq[15:0], 16'(high), 16'(length)};
+      offset = {16'(high), ones_sum(halves)};
+      if (offset[1:0] == 2'b00 && header_checksum(w0, seq, offset, 16'(length)) == 16'h0000) return offset;
+    end
+    model.fail("errors: no aligned offset gives a zero header checksum");
+    return 32'h0;
+  endfunction
+
   task automatic test_errors();
     fault_e faults[$];
     int arguments[$];
@@ -843,6 +858,23 @@
       p = model.make_packet(0, 40, t.next_seq, plan_offset(0, t.next_seq, 0), 32);
       p.fault = faults[k];
       p.fault_arg = arguments[k];
+      send(p);
+    end
+
+    // checksums one bit off in every place, and 0xFFFF where the right one
+    // is its ones' complement twin 0x0000
+    for (int b = 0; b <= 16; b++) begin
+      send_new(0, 40, 32, b % 4);
+      t = model.track[0][40];
+      if (b < 16) begin
+        p = model.make_packet(0, 40, t.next_seq, plan_offset(0, t.next_seq, 0), 32);
+        p.fault_arg = 1 << b;
+      end
+      else begin
+        p = model.make_packet(0, 40, t.next_seq, zero_checksum_offset(40, t.next_seq, 32), 32);
+        p.fault_arg = 16'hFFFF;
+      end
+      p.fault = FAULT_CHECKSUM;
       send(p);
     end
     send_new(0, 40, 32, 0);
@@ -906,7 +938,7 @@
     wait_complete(60000, "errors");
     check_stream(0, 45);
     check_stream(2, 43);
-    if (model.count_header[0] != 13 || model.count_length[1] != 3 || model.count_rejected[2] != 8 ||
+    if (model.count_header[0] != 30 || model.count_length[1] != 3 || model.count_rejected[2] != 8 ||
         model.count_length[2] != 2 ||
         model.write_errors != 2 || model.count_beyond[0] != 1 || model.count_duplicate[0] < 2)
       model.fail($sformatf("errors: planned errors not produced (header %0d, length %0d and %0d, rejected %0d, responses %0d, beyond %0d, duplicates %0d)",
@@ -933,6 +965,51 @@
     wait_complete(20000, "errors");
     reg_expect(REG_STATUS, 32'h3, 32'h3, "STATUS after a second host error");
     reg_expect(REG_HOST_ERROR, model.host_error_value, 32'h3F0F, "HOST_ERROR after a second host error");
+
+    // A stalled host port holds back the verdicts of link 0 while packets of
+    // stream 46 with bad and good verdicts wait in the commit queue between
+    // headers beyond the window, which have no record and take no verdict.
+    // Each verdict must reach its own packet: 0, 1, 3 and 5 commit, 2 and 4
+    // overrun the one-page buffer, and 700 and 701 only raise highest.
+    write_descriptor(46, stream_base(46), 1, 1, 0);
+    model.track[0][46].no_completion = 1;
+    aw_stall_percent = 100;
+    w_stall_percent = 100;
+    send(model.make_packet(0, 46, 0, 32'd0, 16));
+    send(model.make_packet(0, 46, 1, 32'd64, 16));
+    send(model.make_packet(0, 46, 2, 32'd4092, 16));
+    send(model.make_packet(0, 46, 700, 32'd0, 4));
+    send(model.make_packet(0, 46, 3, 32'd192, 16));
+    send(model.make_packet(0, 46, 701, 32'd0, 4));
+    send(model.make_packet(0, 46, 4, 32'd4088, 16));
+    send(model.make_packet(0, 46, 5, 32'd320, 16));
+    wait_cycles(400);
+    aw_stall_percent = 0;
+    w_stall_percent = 0;
+    wait_until_sent(0, 4000);
+    wait_quiet(4000, "errors");
+    wait_cycles(400);
+    expect_state(0, 46, 32'd2, 32'd701, "verdicts past commit entries beyond the window");
+
+    // 2 sent again inside the buffer lets head pass 3 and stop at the rejected 4
+    send(model.make_packet(0, 46, 2, 32'd128, 16));
+    wait_until_sent(0, 4000);
+    wait_quiet(4000, "errors");
+    wait_cycles(400);
+    expect_state(0, 46, 32'd4, 32'd701, "head after 2 was sent again");
+
+    // the stall again, with the header beyond the window third in the queue
+    aw_stall_percent = 100;
+    w_stall_percent = 100;
+    for (int k = 6; k < 10; k++) send(model.make_packet(0, 46, k, 32'(64 * k), 16));
+    send(model.make_packet(0, 46, 702, 32'd0, 4));
+    wait_cycles(400);
+    aw_stall_percent = 0;
+    w_stall_percent = 0;
+    wait_until_sent(0, 4000);
+    wait_quiet(4000, "errors");
+    wait_cycles(400);
+    expect_state(0, 46, 32'd4, 32'd702, "a header beyond the window behind packets that wait for verdicts");
     required_beats = 100;
     required_nacks = 2;
     required_committed = 50;
@@ -1100,6 +1177,7 @@
 
     // a staged low half reads as the stored one, and a high half for another
     // stream keeps that stream's low half; bits 29:25 read 0
+    write_descriptor(49, stream_base(49), 16, 1, 1);
     write_descriptor(48, stream_base(48), 16, 1, 1);
     reg_write(REG_DESC + 16'(8 * 49), 32'h000A_BCDE);
     reg_expect(REG_DESC + 16'(8 * 48), stream_base(48) >> 12, 32'hFFFF_FFFF, "DESC_LOW of another stream");
@@ -1107,6 +1185,12 @@
     model.set_descriptor(48, stream_base(48), 8, 1, 1);
     reg_expect(REG_DESC + 16'(8 * 48), stream_base(48) >> 12, 32'hFFFF_FFFF, "DESC_LOW kept by another stream's high half");
     reg_expect(REG_DESC + 16'(8 * 48 + 4), model.desc_high_word(48), 32'hFFFF_FFFF, "DESC_HIGH with bits 29:25 written");
+
+    // that high half used up the staged one, so a high half for 49 keeps its stored low half
+    reg_write(REG_DESC + 16'(8 * 49 + 4), {1'b1, 1'b1, 5'h0, 21'd4, stream_base(49)[47:44]});
+    model.set_descriptor(49, stream_base(49), 4, 1, 1);
+    reg_expect(REG_DESC + 16'(8 * 49), stream_base(49) >> 12, 32'hFFFF_FFFF, "DESC_LOW after its staged half was used up");
+    reg_expect(REG_DESC + 16'(8 * 49 + 4), model.desc_high_word(49), 32'hFFFF_FFFF, "DESC_HIGH after its staged half was used up");
     send_new(0, 48, 64, 1);
     wait_until_sent(0, 2000);
     wait_quiet(4000, "registers");
@@ -1410,6 +1494,24 @@
     wait_cycles(20);
   endtask
 
+  // A coupling fault between two words of one macro, which only the reads
+  // of the descending elements find when the victim lies below the aggressor
+  task automatic bist_with_coupling(input string place, input int aggressor, input int victim, input int bit_index);
+    int n;
+    string what;
+    what = $sformatf("%s bit %0d of word %0d cleared by a falling write to word %0d", place, bit_index, victim, aggressor);
+    set_coupling_fault(place, aggressor, victim, bit_index);
+    wait_cycles(1);
+    if (coupling_hits != 1) model.fail($sformatf("%s: the fault reached %0d macros", what, coupling_hits));
+    #(core_period_ns * 0.37);
+    mbist_en = 1;
+    wait_bist_done(what, n);
+    check_bist_result(1, what);
+    clear_coupling_fault();
+    stop_bist(what);
+    wait_cycles(20);
+  endtask
+
   task automatic test_mbist();
     int n;
     wait_cycles(300);
@@ -1442,9 +1544,13 @@
     bist_with_fault("u_descriptors.g_copy[0].u_ram.u_macro", PORT_A, 45, 1'b1);
     bist_with_fault("u_link1.u_payload.u_macro", PORT_B, 17, 1'b0);
     bist_with_fault("u_link2.u_payload.u_macro", PORT_A, 6, 1'b1);
+    bist_with_coupling("u_link0.u_bitmap.u_macro", 100, 5, 9);
 
-    // clean again once the faults are released, with a packet offered while
-    // it runs
+    // clean again once the faults are released, entered during the
+    // initialization sweep after a core reset, with a packet offered while it
+    // runs
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_cycles(8);
     #(core_period_ns * 0.37);
     mbist_en = 1;
     wait_cycles(20);
@@ -1472,6 +1578,34 @@
 
   // Idle: a short burst, then links and register port quiet
 
+  localparam int RETRY_ASLEEP = 8;
+
+  // Link 0 finds one lost packet and the front end ignores the NACK. With no
+  // traffic and no register access the partition then sleeps, and only its
+  // taken range ages. The retry tick at which the range expires must wake the
+  // partition, so that the gap is sent again one retry interval later.
+  task automatic idle_range_expiry();
+    longint unsigned first;
+    int n;
+    set_retry_ticks(0, RETRY_ASLEEP);
+    model.ignore_nacks[0][0] = 1;
+    send_new(0, 0, 16, 0);
+    lose(next_packet(0, 0, 16, 0));
+    send_new(0, 0, 16, 0);
+    n = 0;
+    while (model.nacks_for(0, 0) == 0 && n < 4000) begin
+      @(posedge core_clk);
+      n++;
+    end
+    if (model.nacks_for(0, 0) == 0) model.fail("idle: the lost packet was never requested");
+    first = cycle;
+    while (model.nacks_for(0, 0) < 2 && cycle - first < 64'((RETRY_ASLEEP + 3) * 256)) @(posedge core_clk);
+    if (model.nacks_for(0, 0) < 2)
+      model.fail($sformatf("idle: no second request %0d cycles after the first, with a retry interval of %0d ticks",
+                           cycle - first, RETRY_ASLEEP));
+    wait_complete(20000, "idle");
+  endtask
+
   task automatic test_idle();
     configure_streams(0, 7, 1);
     set_all_retry(2);
@@ -1491,6 +1625,7 @@
       end
     end
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    idle_range_expiry();
     required_beats = 4 * 12 * 4;
     required_nacks = 4;
     required_committed = 4 * 12;
