@@ -39,7 +39,8 @@ Runs named below: **L** is the whole sign-off run of `rudp_link` on its final fi
 run of `rudp_top` on its final filled GDS (commit `318d1a0`, layout of commit `5701ab1`, figures
 recorded), with L as the partition's run; **D** is the stopped top run of the same layout, whose
 DRC decks gave the markers named; **C** is the project checks (`scripts/checks/`) on the layouts
-that L and T judged; **B** is the bench in the sign-off command at `318d1a0`. Records are in
+that L and T judged; **B** is the bench in the sign-off command at `81b314b`, in the CI run, which
+also caught 28 of 30 of the top's mutants with the tests added after L and T. Records are in
 `runs/` (runs 12, 14 and 15 for these). The layout picture above is of commit `5701ab1`.
 
 | Target (the specification's limit) | Measured | Run |
@@ -64,7 +65,7 @@ that L and T judged; **B** is the bench in the sign-off command at `318d1a0`. Re
 | No control output unknown after reset (four-state) | 0 unknown samples on the RTL and on the final netlists | C |
 | Memory BIST and all bench runs on the final netlist | pass from three random starts and all ones at both levels, BIST also with a stuck bit in a descriptor copy and in two payload buffers | L, T |
 | Coverage at least 90% of lines and branches | partition 99.28% lines, 98.19% branches; top 99.22% and 98.42% | L, T |
-| Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 27 of 30 and 15 of 20; top 27 of 30 and 18 of 20 | L, T |
+| Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 27 of 30 and 15 of 20; top 27 of 30 and 18 of 20; with the tests added since, partition 29 of 30 and 15 of 20, top 28 of 30 and 19 of 20 (mutant runs alone at `1a3a9f3`) | L, T |
 | Planned size: 14,000 placed cells a partition, 11,600 of the top's own | 17,337 a partition at `PENDING_RANGES` 16; the top's own 23,564 | L, T |
 
 ## Running it
@@ -142,12 +143,15 @@ Every open item stands in `signoff/pending` with its figure and cause. In short:
   and `host_wready` (4.8 ns outside) to the link ports' descriptor registers. The ECO stage aims
   0.2 ns past zero there, because sign-off's largest RC reads them about 0.08 ns slower than the
   flow's extraction.
-- **Surviving mutants**: both levels meet the mutant bars, but their survivors have no test yet.
-  In the partition: the bitmap march's end at address bit 6, the pending-range expiry term of the
-  busy flag, bit 3 of the header checksum compare, and five control terms (the table arbiter's
-  register priority and pending state, the payload path's end push, the commit queue's shift and
-  the RESTART register's read-back). In the top: the descriptor macro's enable block during BIST,
-  the root clock gate of one partition held open (power alone), the register address taken while
-  `cfg_ack` is high, and two control terms (the register fabric's descriptor done and the gap
-  scanner's last-bit update in its search phase). `runs/15_both_levels_final_signoff.rst` and the
-  reports list them.
+- **Surviving mutants**: both levels meet the mutant bars. Since runs L and T, six tests aimed at
+  the survivors were added (single-bit checksum errors, a staged descriptor half, a range expiring
+  while the partition sleeps, the macros' BIST enable switching rule, a bitmap coupling fault that
+  only March C-'s descending elements find, and commit-queue verdicts in record order). Mutant runs
+  alone at commit `1a3a9f3` then caught 29 of 30 in the partition (15 of 20 in control logic) and
+  28 of 30 in the top (19 of 20). The commit queue's shift of its third entry (`arrival.sv:336`)
+  still has no test that shows it. Seven survivors were judged equivalent or invisible at the
+  ports by reading the RTL, without a proof: the checksum compare's bit 3 and the RESTART read-back
+  in the partition, the arbiter's pending state and register priority, the payload path's eighth
+  waiting packet end (the bench reaches six), a root clock gate held open (power alone), the
+  register address taken again while `cfg_ack` is high, and the gap scanner's last bit, which
+  holds for two cycles before every search.
