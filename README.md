@@ -21,10 +21,10 @@ with the current bench. The partition's run is OPEN on one item, the kit's globa
 density rule, which it cannot meet because its locked limits give it no TopMetal2 (a `tool:` row
 in `signoff/pending`; the top's DRC on the merged GDS stands in). The top's last whole run is FAIL on one check alone: its DRC
 ended in ERROR because the machine's memory limit stopped one of the kit's extra rule decks, the
-third time on this machine, while the other eight decks found no marker but the kit SRAMs' own
-pin grid inside the partitions (a `tool:` row). Besides that, the top is OPEN on the partition's
-row (its levels check and its LVS item for the partition) and passes every other check, mutants
-included.
+third time on this machine. A DRC-only run of the same layout, with swap added to the machine,
+then ended every deck and found no marker but the kit SRAMs' own pin grid inside the partitions
+(a `tool:` row). Besides that, the top is OPEN on the partition's row (its levels check and its
+LVS item for the partition) and passes every other check, mutants included.
 The open items stand in `signoff/pending` with their figures, and the project's own checks stand
 in where a row is a `tool:` row (see Open items).
 
@@ -37,11 +37,11 @@ test; none has been made since.
 Runs named below: **L** is the whole sign-off run of `rudp_link` on its final filled GDS (commit
 `b17575a`, layout of run 12, figures recorded in `runs/signoff.csv`); **T** is the whole sign-off
 run of `rudp_top` on its final filled GDS (commit `318d1a0`, layout of commit `5701ab1`, figures
-recorded), with L as the partition's run; **D** is the stopped top run of the same layout, whose
-DRC decks gave the markers named; **C** is the project checks (`scripts/checks/`) on the layouts
+recorded), with L as the partition's run; **D** is the DRC-only run of the same layout (run 16),
+which ended every deck; **C** is the project checks (`scripts/checks/`) on the layouts
 that L and T judged; **B** is the bench in the sign-off command at `81b314b`, in the CI run, which
 also caught 28 of 30 of the top's mutants with the tests added after L and T. Records are in
-`runs/` (runs 12, 14 and 15 for these). The layout picture above is of commit `5701ab1`.
+`runs/` (runs 12, 14, 15 and 16 for these). The layout picture above is of commit `5701ab1`.
 
 | Target (the specification's limit) | Measured | Run |
 |---|---|---|
@@ -57,7 +57,7 @@ also caught 28 of 30 of the top's mutants with the tests added after L and T. Re
 | Supply current density under 70% of the LEF limit at 1.25 x full load | partition 10.5%, top 35.2% | C |
 | Idle standard-cell power at most 15% of full load | 12.62% (10.7 of 84.9 mW) | C |
 | Antenna clean | clean at both levels; the top's GDS also with a stricter copy of the kit's deck (0 markers) | L, T, C |
-| Fill merged, density and LVS clean on the final GDS | partition LVS clean, DRC clean but for TopMetal2 density (the top's layer); top: density, wells, front and extra decks 1 to 5 clean on the merged GDS (NW.b1 and fill spacing cured), the main deck's back run clean but for the kit SRAMs' own pin grid inside the partitions (0 markers in the project's check with the SRAMs as black boxes), **extra deck 0 not judged (stopped by the memory limit)**; top LVS clean but for the partition item | L, T, D, C |
+| Fill merged, density and LVS clean on the final GDS | partition LVS clean, DRC clean but for TopMetal2 density (the top's layer); top: density, wells, front and extra decks 1 to 5 clean on the merged GDS (NW.b1 and fill spacing cured), the main deck's back run clean but for the kit SRAMs' own pin grid inside the partitions (0 markers in the project's check with the SRAMs as black boxes), extra deck 0 clean in D; top LVS clean but for the partition item | L, T, D, C |
 | Every switching port behind a buffer | both levels pass the electrical check (37 of 37 items each) | L, T |
 | Decap at least 5% of cell area | partition 5.21%, top 5.07% | C |
 | Spare groups near 1% of instances, every cell within 150 um | partition 1.13%, 134.8 um; top 1.33%, 145.3 um | C |
@@ -131,10 +131,6 @@ Every open item stands in `signoff/pending` with its figure and cause. In short:
   metal1_pin_Offgrid, all in the kit's cell RM_IHPSG13_1P_BLDRV). `make check-offgrid
   LEVEL=rudp_top` stands in: the kit's grid, angle, pin and forbidden-layer rules on the final
   GDS with every kit SRAM as a black box find no marker.
-- **Top DRC incomplete**: the kit's extra rule deck 0 has never ended on the top. Sign-off runs
-  four of the top's decks at once, and the machine's memory limit (47 GB) stopped that deck after
-  it passed 13 to 20 GB, in runs 13, 14 and 15, the last with no other job of size running. The
-  machine now has 32 GB of swap; the DRC must run again.
 - **Size**: with `PENDING_RANGES` at 16, the low end of its accepted range, a partition places
   17,337 cells against the planned 14,000, and the top 23,564 against 11,600. The locked
   `cells` limits (28,000 and 23,200) are twice the planned sizes, so the size check passes; the
