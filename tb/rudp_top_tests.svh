@@ -998,7 +998,7 @@
     wait_cycles(400);
     expect_state(0, 46, 32'd4, 32'd701, "head after 2 was sent again");
 
-    // the stall again, with the header beyond the window third in the queue
+    // the stall again, with a header beyond the window right behind the packet that waits
     aw_stall_percent = 100;
     w_stall_percent = 100;
     for (int k = 6; k < 10; k++) send(model.make_packet(0, 46, k, 32'(64 * k), 16));
@@ -1010,6 +1010,38 @@
     wait_quiet(4000, "errors");
     wait_cycles(400);
     expect_state(0, 46, 32'd4, 32'd702, "a header beyond the window behind packets that wait for verdicts");
+
+    // An accepted packet third in a full commit queue, between two headers
+    // beyond the window, while the stall holds the verdict of the head. The
+    // host path lets three records of link 0 through before the stall holds a
+    // verdict, so 0 to 2 of stream 47 commit and 3 waits with 700, 4 and 701
+    // behind it. 4 overruns the one-page buffer, so only 3 commits after the
+    // stall and head stops at 4.
+    write_descriptor(47, stream_base(47), 1, 1, 0);
+    model.track[0][47].no_completion = 1;
+    aw_stall_percent = 100;
+    w_stall_percent = 100;
+    for (int k = 0; k < 4; k++) send(model.make_packet(0, 47, k, 32'(64 * k), 16));
+    send(model.make_packet(0, 47, 700, 32'd0, 4));
+    send(model.make_packet(0, 47, 4, 32'd4092, 16));
+    send(model.make_packet(0, 47, 701, 32'd0, 4));
+    wait_until_sent(0, 4000);
+    wait_cycles(100);
+    read_state(0, 47, head, highest, done);
+    require(done && highest == 32'd2, "stream 47 with 3 waiting for its verdict at the head of a full queue");
+    aw_stall_percent = 0;
+    w_stall_percent = 0;
+    wait_quiet(4000, "errors");
+    wait_cycles(400);
+    expect_state(0, 47, 32'd4, 32'd701, "an accepted packet third in the queue between headers beyond the window");
+
+    // 4 sent again inside the buffer, then 5, each with its own verdict
+    send(model.make_packet(0, 47, 4, 32'd256, 16));
+    send(model.make_packet(0, 47, 5, 32'd320, 16));
+    wait_until_sent(0, 4000);
+    wait_quiet(4000, "errors");
+    wait_cycles(400);
+    expect_state(0, 47, 32'd6, 32'd701, "head after 4 was sent again");
     required_beats = 100;
     required_nacks = 2;
     required_committed = 50;
