@@ -6,7 +6,8 @@ through it. Each row below is a fault that a case showed, the change that
 fixed it and the test or run that must cover it. R1 to R15 come from the
 review of the first plan and S1 to S4 from the review of the fixed plan, whose
 cases a second reading of the plan raised again. S1 to S3 now have directed
-bench cases.
+bench cases. S5 onwards were found by the bench, by sign-off runs or by
+tracing a bench run.
 Bench runs are named by their plusarg (``+test=NAME``). The status column
 says whether the covering test exists and has passed.
 
@@ -311,3 +312,16 @@ says whether the covering test exists and has passed.
        which a trial with the gap had left one track short.
      - sign-off DRC of ``rudp_top`` (wells deck)
      - passed: 0 markers in run 14
+   * - S11
+     - With the host port stalled, stream 47 read head 3 while only packet 0
+       was offered to the host and the beats of 1 and 2 still waited in the
+       link port. Head moves once a good verdict lets a packet commit, and
+       the interface document's "handed to the host port" could be read as
+       written out. Found by tracing ``test=errors``.
+     - minor
+     - The interface document defines head as passed with a good verdict,
+       its payload still on the way to memory, and gives ``BUSY`` reading
+       0 after a head read as the sign that the payload below it is in
+       memory. The design is unchanged.
+     - ``test=registers`` for ``BUSY``
+     - document change only; no test reads head during a host stall

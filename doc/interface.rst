@@ -220,9 +220,13 @@ by its last word with ``abort``. The top writes no part of that word, and
 drops a beat that would hold only that word. Words already written to the
 host stay written.
 
-``head`` means that every packet below it has been handed to the host port
-(or was received before a restart). It does not mean that the host has
-acknowledged the writes.
+``head`` means that every packet below it has passed the top's lookup and
+bounds check with a good verdict (or was received before a restart), so its
+payload will be written to the host buffer. Its beats can still wait in the
+top's link port or host writer, behind a stalled host port, and ``head``
+does not mean that the host has acknowledged the writes. The payload below a
+``head`` value is known to be in memory once ``BUSY`` of the stream has read 0
+after that value was read.
 
 ``linkN_tready`` is low during reset and the initialization sweep, during
 memory BIST, while the payload buffer has no room for another word or eight
