@@ -25,6 +25,7 @@ help:
 	@echo "make views-link     abstract and timing views of rudp_link"
 	@echo "make timing-modes-link rudp_link_check_stage=3_place   slow-corner slack in each mode"
 	@echo "make check-floorplan-faults-link   the floorplan check on a copy with planted faults"
+	@echo "make proof-survivors   formal proof that the surviving mutants keep the outputs"
 	@echo "make versions       tool versions"
 
 versions:
@@ -136,5 +137,6 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 include flow/rudp_link/link.mk
 include scripts/checks/checks.mk
+include scripts/proofs/proofs.mk
 include flow/rudp_top/top.mk
 include flow/project.mk

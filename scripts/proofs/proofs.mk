@@ -1,0 +1,25 @@
+# Formal proofs that surviving mutants do not change the outputs (make proof-survivors)
+
+PROOFS := scripts/proofs
+PROOF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PROOF_OUT ?= build/proofs
+# The base case runs from reset past the first search and flush.
+PROOF_DEPTH ?= 12
+PROOF_TIMEOUT ?= 900
+
+# Gap scanner
+SCANNER_MUTATION ?= $(PROOFS)/top_control_95.mutation
+SCANNER_INPUTS := rst_n enable scan_grant scan_state_ready state_data scan_word_capture bitmap_rdata \
+	restart_write restart_stream outside_change event_ready
+SCANNER_OUTPUTS := scan_request scan_op scan_stream scan_word scan_head scan_clear event_valid event_stream \
+	event_value event_count event_run event_head quiet
+
+.PHONY: check-proof-scanner proof-survivors
+check-proof-scanner:
+	$(call check_log,proof_scanner,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(SCANNER_MUTATION) \
+		--module gap_scanner --miter $(PROOFS)/gap_scanner_miter.sv --sby $(PROOFS)/equivalence.sby \
+		--depth $(PROOF_DEPTH) --timeout $(PROOF_TIMEOUT) --inputs $(subst $(space),$(comma),$(SCANNER_INPUTS)) \
+		--outputs $(subst $(space),$(comma),$(SCANNER_OUTPUTS)) --work $(CHECK_OUT)/proof_scanner)
+
+proof-survivors:
+	@$(MAKE) --no-print-directory check-proof-scanner CHECK_OUT=$(PROOF_OUT)
