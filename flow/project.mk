@@ -10,8 +10,9 @@ HANDOFF_OUT := build/handoff
 # continuous integration
 # The function checks of RTL and bench, the partition through global placement with its floorplan
 # and scan check, equivalence and early sign-off, the top's early sign-off on a netlist that takes
-# the partitions as black boxes, and every project check on its bad input.
-ci: ci-function ci-link ci-top-early check-tests
+# the partitions as black boxes, every project check on its bad input, and the proofs of the
+# surviving mutants that no test can catch.
+ci: ci-function ci-link ci-top-early check-tests proof-survivors
 
 ci-function:
 	signoff run signoff/rudp_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
