@@ -16,20 +16,60 @@ CONDITIONS = {"inverted": "!({})", "true": "1'b1", "false": "1'b0"}
 
 
 def read_mutation(path):
-    fields = {}
+    """Either an if condition of one register's assignment (register, condition), or edits of whole
+    lines (at, was, then any number of now lines that replace it)."""
+    fields, edits = {}, []
     for line in Path(path).read_text().splitlines():
         line = line.strip()
         if not line or line.startswith("#"):
             continue
         key, _, value = line.partition(" ")
-        fields[key] = value.strip()
-    missing = {"file", "line", "statement", "register", "condition"} - fields.keys()
+        value = value.strip()
+        if key == "at":
+            edits.append({"line": int(value), "now": []})
+        elif key in ("was", "now"):
+            if not edits:
+                raise SystemExit(f"{path}: '{key}' before any 'at'")
+            if key == "now":
+                edits[-1]["now"].append(value)
+            else:
+                edits[-1]["was"] = value
+        else:
+            fields[key] = value
+    if "file" not in fields:
+        raise SystemExit(f"{path}: no file")
+    if edits:
+        if any("was" not in edit for edit in edits):
+            raise SystemExit(f"{path}: an edit without 'was'")
+        fields["edits"] = edits
+        return fields
+    missing = {"line", "statement", "register", "condition"} - fields.keys()
     if missing:
         raise SystemExit(f"{path}: no {', '.join(sorted(missing))}")
     if fields["condition"] not in CONDITIONS:
         raise SystemExit(f"{path}: condition is one of {', '.join(CONDITIONS)}")
     fields["line"] = int(fields["line"])
     return fields
+
+
+def edit(text, mutation, module):
+    """Replaces whole lines, each checked against what it was, keeping its indent."""
+    lines = text.splitlines(keepends=True)
+    for change in sorted(mutation["edits"], key=lambda change: -change["line"]):
+        number = change["line"] - 1
+        if number >= len(lines) or lines[number].strip() != change["was"]:
+            found = lines[number].strip() if number < len(lines) else "nothing"
+            raise SystemExit(f"line {change['line']} reads '{found}', not '{change['was']}'")
+        indent = lines[number][:len(lines[number]) - len(lines[number].lstrip())]
+        lines[number:number + 1] = [f"{indent}{now}\n" for now in change["now"]]
+    return rename("".join(lines), mutation, module)
+
+
+def rename(text, mutation, module):
+    text, renamed = re.subn(rf"^module {module}\b", f"module {module}_mutant", text, flags=re.M)
+    if renamed != 1:
+        raise SystemExit(f"no module {module} in {mutation['file']}")
+    return text
 
 
 def mutate(text, mutation, module):
@@ -55,11 +95,7 @@ def mutate(text, mutation, module):
     moved = lines[inside[0]]
     block = [f"{indent}if ({mutated}) begin\n", moved, f"{indent}end\n"]
     lines = lines[:inside[0]] + lines[inside[0] + 1:closing + 1] + block + lines[closing + 1:]
-    text = "".join(lines)
-    text, renamed = re.subn(rf"^module {module}\b", f"module {module}_mutant", text, flags=re.M)
-    if renamed != 1:
-        raise SystemExit(f"no module {module} in {mutation['file']}")
-    return text
+    return rename("".join(lines), mutation, module)
 
 
 # Counterexample
@@ -148,7 +184,8 @@ def main():
         shutil.rmtree(work)
     work.mkdir(parents=True)
     mutant = work / f"{args.module}_mutant.sv"
-    mutant.write_text(mutate(original.read_text(), mutation, args.module))
+    change = edit if "edits" in mutation else mutate
+    mutant.write_text(change(original.read_text(), mutation, args.module))
     subprocess.run(["diff", "-u", str(original), str(mutant)])
 
     template = string.Template(Path(args.sby).read_text())

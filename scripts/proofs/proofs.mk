@@ -14,12 +14,28 @@ SCANNER_INPUTS := rst_n enable scan_grant scan_state_ready state_data scan_word_
 SCANNER_OUTPUTS := scan_request scan_op scan_stream scan_word scan_head scan_clear event_valid event_stream \
 	event_value event_count event_run event_head quiet
 
-.PHONY: check-proof-scanner proof-survivors
+# Link input
+LINK_RX_MUTATION ?= $(PROOFS)/link_partition_25.mutation
+LINK_RX_DEPTH ?= 8
+LINK_RX_INPUTS := rst_n enable awake link_tdata link_tvalid link_tlast packet_accept packet_entry queue_full \
+	payload_room end_room
+LINK_RX_OUTPUTS := link_tready header_read header_stream header_waiting header_seq header_end header_good \
+	packet_end packet_length_ok record_stream record_offset record_length payload_write payload_data payload_end \
+	payload_abort count_header_error count_length_error busy
+
+.PHONY: check-proof-scanner check-proof-link-rx proof-survivors
 check-proof-scanner:
 	$(call check_log,proof_scanner,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(SCANNER_MUTATION) \
 		--module gap_scanner --miter $(PROOFS)/gap_scanner_miter.sv --sby $(PROOFS)/equivalence.sby \
 		--depth $(PROOF_DEPTH) --timeout $(PROOF_TIMEOUT) --inputs $(subst $(space),$(comma),$(SCANNER_INPUTS)) \
 		--outputs $(subst $(space),$(comma),$(SCANNER_OUTPUTS)) --work $(CHECK_OUT)/proof_scanner)
 
+check-proof-link-rx:
+	$(call check_log,proof_link_rx,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(LINK_RX_MUTATION) \
+		--module link_rx --miter $(PROOFS)/link_rx_miter.sv --sby $(PROOFS)/equivalence.sby \
+		--depth $(LINK_RX_DEPTH) --timeout $(PROOF_TIMEOUT) --inputs $(subst $(space),$(comma),$(LINK_RX_INPUTS)) \
+		--outputs $(subst $(space),$(comma),$(LINK_RX_OUTPUTS)) --work $(CHECK_OUT)/proof_link_rx)
+
 proof-survivors:
 	@$(MAKE) --no-print-directory check-proof-scanner CHECK_OUT=$(PROOF_OUT)
+	@$(MAKE) --no-print-directory check-proof-link-rx CHECK_OUT=$(PROOF_OUT)
