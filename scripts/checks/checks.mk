@@ -248,6 +248,7 @@ $(eval $(call check_case,clock-slew,$(case_timing)))
 $(eval $(call check_case,flat-timing,$(case_timing)))
 $(eval $(call check_case,proof-scanner,SCANNER_MUTATION=tests/cases/scanner_gap_inverted.mutation))
 $(eval $(call check_case,proof-link-rx,LINK_RX_MUTATION=tests/cases/link_rx_checksum_unguarded.mutation))
+$(eval $(call check_case,proof-link-regs,LINK_REGS_MUTATION=tests/cases/link_regs_word_kept.mutation))
 
 check-case-antenna-strict: $(CASES_OUT)/antenna_long_wire.gds
 $(CASES_OUT)/antenna_long_wire.gds: tests/cases/antenna_long_wire.py
@@ -265,7 +266,8 @@ $(CASES_OUT)/tm2_illegal.gds: tests/cases/tm2_parallel_lines.py
 	$(CHECK_PYTHON) $< $(CASES_OUT)/tm2_legal.gds $@
 
 CHECK_CASES := scan xprop-rtl utilization channels decap spares ir-sum current-density idle-power tm2 antenna-strict \
-	offgrid clock-slew flat-timing proof-scanner proof-link-rx
+	offgrid clock-slew flat-timing proof-scanner proof-link-rx \
+	proof-link-regs
 .PHONY: check-tests
 check-tests: $(foreach c,$(CHECK_CASES),check-case-$(c))
 	@echo "check-tests: all $(words $(CHECK_CASES)) checks fail on their bad inputs"

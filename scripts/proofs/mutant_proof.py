@@ -17,14 +17,15 @@ CONDITIONS = {"inverted": "!({})", "true": "1'b1", "false": "1'b0"}
 
 def read_mutation(path):
     """Either an if condition of one register's assignment (register, condition), or edits of whole
-    lines (at, was, then any number of now lines that replace it)."""
+    lines (at, was, then any number of now lines that replace it, indented past the one space
+    after now)."""
     fields, edits = {}, []
     for line in Path(path).read_text().splitlines():
         line = line.strip()
         if not line or line.startswith("#"):
             continue
         key, _, value = line.partition(" ")
-        value = value.strip()
+        value = value.rstrip() if key == "now" else value.strip()
         if key == "at":
             edits.append({"line": int(value), "now": []})
         elif key in ("was", "now"):

@@ -23,7 +23,17 @@ LINK_RX_OUTPUTS := link_tready header_read header_stream header_waiting header_s
 	packet_end packet_length_ok record_stream record_offset record_length payload_write payload_data payload_end \
 	payload_abort count_header_error count_length_error busy
 
-.PHONY: check-proof-scanner check-proof-link-rx proof-survivors
+# Link registers
+LINK_REGS_MUTATION ?= $(PROOFS)/link_partition_109.mutation
+# The base case runs from reset past a whole restart and its answer.
+LINK_REGS_DEPTH ?= 16
+LINK_REGS_INPUTS := rst_n request_valid request_write request_addr request_wdata sweep_done register_grant \
+	register_state_ready state_data count_committed count_header_error count_duplicate count_beyond \
+	count_length_error count_rejected count_found count_sent count_lost
+LINK_REGS_OUTPUTS := request_taken rbus_rsp_valid rbus_rsp_data register_request register_op register_stream \
+	register_word register_head register_highest retry_ticks busy
+
+.PHONY: check-proof-scanner check-proof-link-rx check-proof-link-regs proof-survivors
 check-proof-scanner:
 	$(call check_log,proof_scanner,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(SCANNER_MUTATION) \
 		--module gap_scanner --miter $(PROOFS)/gap_scanner_miter.sv --sby $(PROOFS)/equivalence.sby \
@@ -36,6 +46,13 @@ check-proof-link-rx:
 		--depth $(LINK_RX_DEPTH) --timeout $(PROOF_TIMEOUT) --inputs $(subst $(space),$(comma),$(LINK_RX_INPUTS)) \
 		--outputs $(subst $(space),$(comma),$(LINK_RX_OUTPUTS)) --work $(CHECK_OUT)/proof_link_rx)
 
+check-proof-link-regs:
+	$(call check_log,proof_link_regs,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(LINK_REGS_MUTATION) \
+		--module link_regs --miter $(PROOFS)/link_regs_miter.sv --sby $(PROOFS)/equivalence.sby \
+		--depth $(LINK_REGS_DEPTH) --timeout $(PROOF_TIMEOUT) --inputs $(subst $(space),$(comma),$(LINK_REGS_INPUTS)) \
+		--outputs $(subst $(space),$(comma),$(LINK_REGS_OUTPUTS)) --work $(CHECK_OUT)/proof_link_regs)
+
 proof-survivors:
 	@$(MAKE) --no-print-directory check-proof-scanner CHECK_OUT=$(PROOF_OUT)
 	@$(MAKE) --no-print-directory check-proof-link-rx CHECK_OUT=$(PROOF_OUT)
+	@$(MAKE) --no-print-directory check-proof-link-regs CHECK_OUT=$(PROOF_OUT)
