@@ -33,7 +33,28 @@ LINK_REGS_INPUTS := rst_n request_valid request_write request_addr request_wdata
 LINK_REGS_OUTPUTS := request_taken rbus_rsp_valid rbus_rsp_data register_request register_op register_stream \
 	register_word register_head register_highest retry_ticks busy
 
-.PHONY: check-proof-scanner check-proof-link-rx check-proof-link-regs proof-survivors
+# Table arbiter and payload path
+# Their mutants change outputs of the module, so these proofs fail and stay
+# out of proof-survivors.
+ARBITER_MUTATION ?= $(PROOFS)/link_partition_98.mutation
+ARBITER_DEPTH ?= 8
+ARBITER_INPUTS := rst_n bist_busy header_read header_stream header_word commit_request commit_stream \
+	commit_highest commit_set_bit commit_position register_request register_op register_stream register_word \
+	register_head register_highest scan_request scan_op scan_stream scan_word scan_head scan_clear state_rdata
+ARBITER_OUTPUTS := sweep_done commit_grant register_grant scan_grant state_data header_capture scan_state_ready \
+	scan_word_capture register_state_ready restart_write restart_stream state_en state_we state_addr state_wdata \
+	state_wmask bitmap_en bitmap_we bitmap_addr bitmap_wdata bitmap_wmask
+PAYLOAD_MUTATION ?= $(PROOFS)/link_partition_101.mutation
+PAYLOAD_DEPTH ?= 8
+# Its base case stalls in the solver at step 3, so a short limit ends it undecided.
+PAYLOAD_TIMEOUT ?= 120
+PAYLOAD_INPUTS := rst_n enable write_valid write_data write_end write_abort record_push record_stream \
+	record_offset record_length pkt_ready word_ready b_rdata
+PAYLOAD_OUTPUTS := write_room end_room pkt_valid pkt_stream pkt_offset pkt_length word_valid word_data word_last \
+	word_abort a_en a_addr a_wdata b_en b_addr busy
+
+.PHONY: check-proof-scanner check-proof-link-rx check-proof-link-regs check-proof-arbiter check-proof-payload \
+	proof-survivors
 check-proof-scanner:
 	$(call check_log,proof_scanner,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(SCANNER_MUTATION) \
 		--module gap_scanner --miter $(PROOFS)/gap_scanner_miter.sv --sby $(PROOFS)/equivalence.sby \
@@ -51,6 +72,18 @@ check-proof-link-regs:
 		--module link_regs --miter $(PROOFS)/link_regs_miter.sv --sby $(PROOFS)/equivalence.sby \
 		--depth $(LINK_REGS_DEPTH) --timeout $(PROOF_TIMEOUT) --inputs $(subst $(space),$(comma),$(LINK_REGS_INPUTS)) \
 		--outputs $(subst $(space),$(comma),$(LINK_REGS_OUTPUTS)) --work $(CHECK_OUT)/proof_link_regs)
+
+check-proof-arbiter:
+	$(call check_log,proof_arbiter,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(ARBITER_MUTATION) \
+		--module table_arbiter --miter $(PROOFS)/table_arbiter_miter.sv --sby $(PROOFS)/equivalence.sby \
+		--depth $(ARBITER_DEPTH) --timeout $(PROOF_TIMEOUT) --inputs $(subst $(space),$(comma),$(ARBITER_INPUTS)) \
+		--outputs $(subst $(space),$(comma),$(ARBITER_OUTPUTS)) --work $(CHECK_OUT)/proof_arbiter)
+
+check-proof-payload:
+	$(call check_log,proof_payload,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(PAYLOAD_MUTATION) \
+		--module payload_path --miter $(PROOFS)/payload_path_miter.sv --sby $(PROOFS)/equivalence.sby \
+		--depth $(PAYLOAD_DEPTH) --timeout $(PAYLOAD_TIMEOUT) --inputs $(subst $(space),$(comma),$(PAYLOAD_INPUTS)) \
+		--outputs $(subst $(space),$(comma),$(PAYLOAD_OUTPUTS)) --work $(CHECK_OUT)/proof_payload)
 
 proof-survivors:
 	@$(MAKE) --no-print-directory check-proof-scanner CHECK_OUT=$(PROOF_OUT)
