@@ -14,12 +14,78 @@ SCANNER_INPUTS := rst_n enable scan_grant scan_state_ready state_data scan_word_
 SCANNER_OUTPUTS := scan_request scan_op scan_stream scan_word scan_head scan_clear event_valid event_stream \
 	event_value event_count event_run event_head quiet
 
-.PHONY: check-proof-scanner proof-survivors
+# Link input
+LINK_RX_MUTATION ?= $(PROOFS)/link_partition_25.mutation
+LINK_RX_DEPTH ?= 8
+LINK_RX_INPUTS := rst_n enable awake link_tdata link_tvalid link_tlast packet_accept packet_entry queue_full \
+	payload_room end_room
+LINK_RX_OUTPUTS := link_tready header_read header_stream header_waiting header_seq header_end header_good \
+	packet_end packet_length_ok record_stream record_offset record_length payload_write payload_data payload_end \
+	payload_abort count_header_error count_length_error busy
+
+# Link registers
+LINK_REGS_MUTATION ?= $(PROOFS)/link_partition_109.mutation
+# The base case runs from reset past a whole restart and its answer.
+LINK_REGS_DEPTH ?= 16
+LINK_REGS_INPUTS := rst_n request_valid request_write request_addr request_wdata sweep_done register_grant \
+	register_state_ready state_data count_committed count_header_error count_duplicate count_beyond \
+	count_length_error count_rejected count_found count_sent count_lost
+LINK_REGS_OUTPUTS := request_taken rbus_rsp_valid rbus_rsp_data register_request register_op register_stream \
+	register_word register_head register_highest retry_ticks busy
+
+# Table arbiter and payload path
+# Their mutants change outputs of the module, so these proofs fail and stay
+# out of proof-survivors.
+ARBITER_MUTATION ?= $(PROOFS)/link_partition_98.mutation
+ARBITER_DEPTH ?= 8
+ARBITER_INPUTS := rst_n bist_busy header_read header_stream header_word commit_request commit_stream \
+	commit_highest commit_set_bit commit_position register_request register_op register_stream register_word \
+	register_head register_highest scan_request scan_op scan_stream scan_word scan_head scan_clear state_rdata
+ARBITER_OUTPUTS := sweep_done commit_grant register_grant scan_grant state_data header_capture scan_state_ready \
+	scan_word_capture register_state_ready restart_write restart_stream state_en state_we state_addr state_wdata \
+	state_wmask bitmap_en bitmap_we bitmap_addr bitmap_wdata bitmap_wmask
+PAYLOAD_MUTATION ?= $(PROOFS)/link_partition_101.mutation
+PAYLOAD_DEPTH ?= 8
+# Its base case stalls in the solver at step 3, so a short limit ends it undecided.
+PAYLOAD_TIMEOUT ?= 120
+PAYLOAD_INPUTS := rst_n enable write_valid write_data write_end write_abort record_push record_stream \
+	record_offset record_length pkt_ready word_ready b_rdata
+PAYLOAD_OUTPUTS := write_room end_room pkt_valid pkt_stream pkt_offset pkt_length word_valid word_data word_last \
+	word_abort a_en a_addr a_wdata b_en b_addr busy
+
+.PHONY: check-proof-scanner check-proof-link-rx check-proof-link-regs check-proof-arbiter check-proof-payload \
+	proof-survivors
 check-proof-scanner:
 	$(call check_log,proof_scanner,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(SCANNER_MUTATION) \
 		--module gap_scanner --miter $(PROOFS)/gap_scanner_miter.sv --sby $(PROOFS)/equivalence.sby \
 		--depth $(PROOF_DEPTH) --timeout $(PROOF_TIMEOUT) --inputs $(subst $(space),$(comma),$(SCANNER_INPUTS)) \
 		--outputs $(subst $(space),$(comma),$(SCANNER_OUTPUTS)) --work $(CHECK_OUT)/proof_scanner)
 
+check-proof-link-rx:
+	$(call check_log,proof_link_rx,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(LINK_RX_MUTATION) \
+		--module link_rx --miter $(PROOFS)/link_rx_miter.sv --sby $(PROOFS)/equivalence.sby \
+		--depth $(LINK_RX_DEPTH) --timeout $(PROOF_TIMEOUT) --inputs $(subst $(space),$(comma),$(LINK_RX_INPUTS)) \
+		--outputs $(subst $(space),$(comma),$(LINK_RX_OUTPUTS)) --work $(CHECK_OUT)/proof_link_rx)
+
+check-proof-link-regs:
+	$(call check_log,proof_link_regs,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(LINK_REGS_MUTATION) \
+		--module link_regs --miter $(PROOFS)/link_regs_miter.sv --sby $(PROOFS)/equivalence.sby \
+		--depth $(LINK_REGS_DEPTH) --timeout $(PROOF_TIMEOUT) --inputs $(subst $(space),$(comma),$(LINK_REGS_INPUTS)) \
+		--outputs $(subst $(space),$(comma),$(LINK_REGS_OUTPUTS)) --work $(CHECK_OUT)/proof_link_regs)
+
+check-proof-arbiter:
+	$(call check_log,proof_arbiter,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(ARBITER_MUTATION) \
+		--module table_arbiter --miter $(PROOFS)/table_arbiter_miter.sv --sby $(PROOFS)/equivalence.sby \
+		--depth $(ARBITER_DEPTH) --timeout $(PROOF_TIMEOUT) --inputs $(subst $(space),$(comma),$(ARBITER_INPUTS)) \
+		--outputs $(subst $(space),$(comma),$(ARBITER_OUTPUTS)) --work $(CHECK_OUT)/proof_arbiter)
+
+check-proof-payload:
+	$(call check_log,proof_payload,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(PAYLOAD_MUTATION) \
+		--module payload_path --miter $(PROOFS)/payload_path_miter.sv --sby $(PROOFS)/equivalence.sby \
+		--depth $(PAYLOAD_DEPTH) --timeout $(PAYLOAD_TIMEOUT) --inputs $(subst $(space),$(comma),$(PAYLOAD_INPUTS)) \
+		--outputs $(subst $(space),$(comma),$(PAYLOAD_OUTPUTS)) --work $(CHECK_OUT)/proof_payload)
+
 proof-survivors:
 	@$(MAKE) --no-print-directory check-proof-scanner CHECK_OUT=$(PROOF_OUT)
+	@$(MAKE) --no-print-directory check-proof-link-rx CHECK_OUT=$(PROOF_OUT)
+	@$(MAKE) --no-print-directory check-proof-link-regs CHECK_OUT=$(PROOF_OUT)
