@@ -1042,6 +1042,33 @@
     wait_quiet(4000, "errors");
     wait_cycles(400);
     expect_state(0, 47, 32'd6, 32'd701, "head after 4 was sent again");
+
+    // Seven packet ends wait in the payload buffer of link 0 behind a stalled
+    // host port, the most that its record places allow. The link port holds
+    // two records and the partition five, and every waiting end keeps its
+    // record in one of them. 0 and 1 are long enough to keep their last words
+    // in the buffer, 2 to 5 fill the commit queue, and 6 runs three words past
+    // its length, so its end enters the buffer while its tlast waits for a
+    // commit entry with the link otherwise idle.
+    write_descriptor(48, stream_base(48), 16, 1, 0);
+    model.track[0][48].no_completion = 1;
+    aw_stall_percent = 100;
+    w_stall_percent = 100;
+    for (int k = 0; k < 2; k++) send(model.make_packet(0, 48, k, 32'(1024 * k), 256));
+    for (int k = 2; k < 6; k++) send(model.make_packet(0, 48, k, 32'(1024 * k), 16));
+    p = model.make_packet(0, 48, 6, 32'd6144, 16);
+    p.fault = FAULT_LATE_TLAST;
+    p.fault_arg = 3;
+    send(p);
+    wait_until_sent(0, 4000);
+    wait_cycles(100);
+    read_state(0, 48, head, highest, done);
+    require(done && highest == 32'd1, "stream 48 with 2 to 5 waiting for their verdicts in a full commit queue");
+    aw_stall_percent = 0;
+    w_stall_percent = 0;
+    wait_quiet(4000, "errors");
+    wait_cycles(400);
+    expect_state(0, 48, 32'd6, 32'd6, "seven packet ends behind a stalled host port");
     required_beats = 100;
     required_nacks = 2;
     required_committed = 50;
