@@ -17,3 +17,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 14,2026-12-26,5701ab1,rudp_top,eco,0.219,0.000,0.135,0,,,west descriptor copy 1.92 um apart in the column's gap and the strip's west VDD strap at 16.4 um: global route 0 congested gcells (3 to 8 in trials); sign-off run stopped after extra deck 0 was killed by the memory limit; wells deck clean (NW.b1 was 2); back deck 8192 off-grid Metal1 pins inside the partitions' kit SRAMs (tool row); flat +0.106/+0.075
 15,2026-12-26,318d1a0,rudp_top,signoff,0.106,0.000,0.132,0,,426901,whole run FAIL on DRC ERROR alone (extra deck 0 killed by the memory limit a third time; the other eight decks clean but the tool row); mutants 27 of 30; IR 0.584% VSS at 62.1 mW; partition's run at b17575a OPEN on TM2.c alone with mutants 27 of 30 and 15 of 20
 16,2026-12-26,318d1a0,rudp_top,drc,,,,,8192,,DRC-only run of the layout of 5701ab1 with 32 GB of swap: all nine decks ended; extra deck 0 clean after 2 h 9 min; only markers the kit SRAMs' off-grid Metal1 pins inside the partitions (tool row)
+17,2026-12-26,43f02aa,rudp_top,signoff,0.106,0.000,0.132,0,8192,426901,whole run OPEN with every check ended: all nine DRC decks clean but the kit SRAM pin grid tool row (extra deck 0 in 2 h 23 min with swap); lvs of the partition and levels open; mutants 28 of 30 and 19 of 20; both tool rows tried again with the same result
