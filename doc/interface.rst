@@ -232,6 +232,9 @@ after that value was read.
 memory BIST, while the payload buffer has no room for another word or eight
 packet ends wait in it, and
 while a ``tlast`` is held because the four-entry commit queue is full.
+Every waiting packet end has its record in one of the top's two link port
+entries or in the partition's five record places, so in ``rudp_top`` at most
+seven packet ends wait and the eight-end condition never arises.
 
 NACK output
 ~~~~~~~~~~~

@@ -16,17 +16,15 @@ integration notes (`doc/integration.rst`).
 
 ## Status
 
-**Not signed off.** Both levels have been through the whole sign-off run on a routed, filled GDS
-with the current bench. The partition's run is OPEN on one item, the kit's global TopMetal2
-density rule, which it cannot meet because its locked limits give it no TopMetal2 (a `tool:` row
-in `signoff/pending`; the top's DRC on the merged GDS stands in). The top's last whole run is FAIL on one check alone: its DRC
-ended in ERROR because the machine's memory limit stopped one of the kit's extra rule decks, the
-third time on this machine. A DRC-only run of the same layout, with swap added to the machine,
-then ended every deck and found no marker but the kit SRAMs' own pin grid inside the partitions
-(a `tool:` row). Besides that, the top is OPEN on the partition's row (its levels check and its
-LVS item for the partition) and passes every other check, mutants included.
-The open items stand in `signoff/pending` with their figures, and the project's own checks stand
-in where a row is a `tool:` row (see Open items).
+**Not signed off.** Both levels have been through the whole sign-off run on a routed, filled GDS,
+and every check of both runs ended. The partition's run has the current bench. The top's run has
+the bench from before the last two cases for survivors, which pass in CI. The partition's run is OPEN on one
+item, the kit's global TopMetal2 density rule, which it cannot meet because its locked limits give
+it no TopMetal2 (a `tool:` row in `signoff/pending`; the top's DRC on the merged GDS stands in).
+The top's run is OPEN on three items: the kit SRAMs' own Metal1 pin grid inside the partitions (a
+`tool:` row, for which the project's off-grid check stands in), and its levels check and LVS item
+for the partition, which follow from the partition's row. Every other check passes at both levels.
+Both `tool:` rows were tried again with sign-off 1.6d and read the same.
 
 The RTL is frozen at commit `7b2797f` (the last change cancels a packet held at header word 0 when
 its stream is restarted). Later RTL changes need a reason from a report, a review or a failing
@@ -34,14 +32,14 @@ test; none has been made since.
 
 ## Targets and results
 
-Runs named below: **L** is the whole sign-off run of `rudp_link` on its final filled GDS (commit
-`b17575a`, layout of run 12, figures recorded in `runs/signoff.csv`); **T** is the whole sign-off
-run of `rudp_top` on its final filled GDS (commit `318d1a0`, layout of commit `5701ab1`, figures
-recorded), with L as the partition's run; **D** is the DRC-only run of the same layout (run 16),
-which ended every deck; **C** is the project checks (`scripts/checks/`) on the layouts
-that L and T judged; **B** is the bench in the sign-off command at `81b314b`, in the CI run, which
-also caught 28 of 30 of the top's mutants with the tests added after L and T. Records are in
-`runs/` (runs 12, 14, 15 and 16 for these). The layout picture above is of commit `5701ab1`.
+Runs named below: **L** is the whole sign-off run of `rudp_link` on its final filled GDS (run 18,
+commit `6ddc36f`, layout of run 12, figures recorded in `runs/signoff.csv`); **T** is the whole
+sign-off run of `rudp_top` on its final filled GDS (run 17, commit `43f02aa`, layout of commit
+`5701ab1`, figures recorded), whose partition report was run 15 of the partition on the same
+layout; **C** is the project checks (`scripts/checks/`) on the layouts that L and T judged (run
+14); **B** is the bench in the sign-off command in the CI run at `CI_COMMIT`, which also ran the
+top's mutants and the proofs of survivors. Records are in `runs/` (runs 12, 14, 17 and 18 for
+these). The layout picture above is of commit `5701ab1`.
 
 | Target (the specification's limit) | Measured | Run |
 |---|---|---|
@@ -57,7 +55,7 @@ also caught 28 of 30 of the top's mutants with the tests added after L and T. Re
 | Supply current density under 70% of the LEF limit at 1.25 x full load | partition 10.5%, top 35.2% | C |
 | Idle standard-cell power at most 15% of full load | 12.62% (10.7 of 84.9 mW) | C |
 | Antenna clean | clean at both levels; the top's GDS also with a stricter copy of the kit's deck (0 markers) | L, T, C |
-| Fill merged, density and LVS clean on the final GDS | partition LVS clean, DRC clean but for TopMetal2 density (the top's layer); top: density, wells, front and extra decks 1 to 5 clean on the merged GDS (NW.b1 and fill spacing cured), the main deck's back run clean but for the kit SRAMs' own pin grid inside the partitions (0 markers in the project's check with the SRAMs as black boxes), extra deck 0 clean in D; top LVS clean but for the partition item | L, T, D, C |
+| Fill merged, density and LVS clean on the final GDS | partition LVS clean, DRC clean but for TopMetal2 density (the top's layer); top: every deck ended, density, wells, front and extra decks 0 to 5 clean on the merged GDS, the main deck's back run clean but for the kit SRAMs' own pin grid inside the partitions (0 markers in the project's check with the SRAMs as black boxes); top LVS clean but for the partition item | L, T, C |
 | Every switching port behind a buffer | both levels pass the electrical check (37 of 37 items each) | L, T |
 | Decap at least 5% of cell area | partition 5.21%, top 5.07% | C |
 | Spare groups near 1% of instances, every cell within 150 um | partition 1.13%, 134.8 um; top 1.33%, 145.3 um | C |
@@ -65,7 +63,7 @@ also caught 28 of 30 of the top's mutants with the tests added after L and T. Re
 | No control output unknown after reset (four-state) | 0 unknown samples on the RTL and on the final netlists | C |
 | Memory BIST and all bench runs on the final netlist | pass from three random starts and all ones at both levels, BIST also with a stuck bit in a descriptor copy and in two payload buffers | L, T |
 | Coverage at least 90% of lines and branches | partition 99.28% lines, 98.19% branches; top 99.22% and 98.42% | L, T |
-| Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 27 of 30 and 15 of 20; top 27 of 30 and 18 of 20; with the tests added since, partition 29 of 30 and 15 of 20, top 28 of 30 and 19 of 20 (mutant runs alone at `1a3a9f3`) | L, T |
+| Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 29 of 30 and 16 of 20; top 28 of 30 and 19 of 20; three more survivors proved equivalent | L, T, B |
 | Planned size: 14,000 placed cells a partition, 11,600 of the top's own | 17,337 a partition at `PENDING_RANGES` 16; the top's own 23,564 | L, T |
 
 ## Running it
@@ -76,8 +74,8 @@ The test command, which `.ci/run` calls:
 
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the
 partition's flow through global placement with the floorplan and scan check, equivalence of that
-netlist with the RTL and the early sign-off of both levels, and the project checks on their bad
-inputs.
+netlist with the RTL and the early sign-off of both levels, the project checks on their bad
+inputs, and the proofs of the surviving mutants.
 
 | Target | What it does |
 |---|---|
@@ -86,6 +84,8 @@ inputs.
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/` |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make check-tests` | every project check on its bad input, each of which must fail |
+| `make proof-survivors` | formal proofs that three surviving mutants change no output (part of `make ci`) |
+| `make check-proof-arbiter`, `make check-proof-payload` | the same proof for the arbiter's and payload path's survivors, which fails or ends undecided (a listed miss) |
 | `make check-antenna-strict LEVEL=rudp_top` | a level's GDS against a stricter copy of the kit's antenna deck (part of `make signoff`, about 20 minutes at the top) |
 | `make check-offgrid LEVEL=rudp_top` | the kit deck's grid, angle, pin and forbidden-layer rules on a level's GDS with every kit SRAM as a black box (part of `make signoff`; stands in for the off-grid `tool:` row) |
 
@@ -98,6 +98,7 @@ inputs.
   with their versions and the step each one runs.
 - OpenROAD and OpenSTA, KLayout with its Python module, Verilator 5, GNU make, and the IHP SG13G2
   kit in `$PDK_ROOT/ihp-sg13g2`.
+- SymbiYosys (`sby`) with yices for the proofs of surviving mutants.
 - rumur (Debian package) for `make model`.
 
 ## Repository
@@ -139,15 +140,24 @@ Every open item stands in `signoff/pending` with its figure and cause. In short:
   and `host_wready` (4.8 ns outside) to the link ports' descriptor registers. The ECO stage aims
   0.2 ns past zero there, because sign-off's largest RC reads them about 0.08 ns slower than the
   flow's extraction.
-- **Surviving mutants**: both levels meet the mutant bars. Since runs L and T, six tests aimed at
-  the survivors were added (single-bit checksum errors, a staged descriptor half, a range expiring
-  while the partition sleeps, the macros' BIST enable switching rule, a bitmap coupling fault that
-  only March C-'s descending elements find, and commit-queue verdicts in record order). Mutant runs
-  alone at commit `1a3a9f3` then caught 29 of 30 in the partition (15 of 20 in control logic) and
-  28 of 30 in the top (19 of 20). The commit queue's shift of its third entry (`arrival.sv:336`)
-  still has no test that shows it. Seven survivors were judged equivalent or invisible at the
-  ports by reading the RTL, without a proof: the checksum compare's bit 3 and the RESTART read-back
-  in the partition, the arbiter's pending state and register priority, the payload path's eighth
-  waiting packet end (the bench reaches six), a root clock gate held open (power alone), the
-  register address taken again while `cfg_ack` is high, and the gap scanner's last bit, which
-  holds for two cycles before every search.
+- **Surviving mutants**: both levels meet the mutant bars. Each survivor of the last runs has a
+  test, a proof, or a reason written here. `make proof-survivors` (in CI, about a minute) proves
+  three equivalent by k-induction on a miter of the module and its mutated copy, from reset, with
+  every output compared in every cycle: the gap scanner's last bit loaded outside its search (top
+  95), the checksum compare's bit 3 (partition 25) and the RESTART read-back (partition 109). The
+  commit queue's record shift (partition 105) is caught by a case of `test=errors` since commit
+  `4cb2f8f`. Five survivors have neither test nor proof:
+  - partition 101, the payload path's packet-end abort flag written in every cycle. It changes the
+    outputs only with eight packet ends waiting, and in the top at most seven can wait (two link
+    port entries and five record places in the partition). A case of `test=errors` reaches seven.
+    `make check-proof-payload` ends undecided.
+  - partition 98 and 104, the table arbiter's register priority inverted and its pending state
+    stuck at 1. `make check-proof-arbiter` shows both change the arbiter's outputs (98 only after
+    the 512-cycle sweep, when a commit and a register operation ask in the same cycle; 104 on the
+    state word while no read is pending). No bench case aligns a register access with a commit to
+    the cycle, and no proof at the partition's ports was tried.
+  - top 23, one partition's root clock gate held open, which costs power alone (judged by reading
+    the RTL, without a proof).
+  - top 25, the register address taken again while `cfg_ack` is high. That happens only once the
+    acknowledge has fallen, so the core side is idle and reads no address (judged by reading the
+    RTL, without a proof).
