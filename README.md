@@ -10,6 +10,8 @@ configuration and counters behind a request/acknowledge register port.
 
 ![rudp_top: four partitions in the west column, the centre band and the strip](doc/images/rudp_top.png)
 
+The partition's final layout (run 12) is drawn in `doc/images/rudp_link.png`.
+
 The documents are in `doc/`: the specification (`doc/specification.rst`), the interface of the
 ports and registers (`doc/interface.rst`), the review table (`doc/design_review.rst`) and the
 integration notes (`doc/integration.rst`).
@@ -37,8 +39,8 @@ commit `6ddc36f`, layout of run 12, figures recorded in `runs/signoff.csv`); **T
 sign-off run of `rudp_top` on its final filled GDS (run 17, commit `43f02aa`, layout of commit
 `5701ab1`, figures recorded), whose partition report was run 15 of the partition on the same
 layout; **C** is the project checks (`scripts/checks/`) on the layouts that L and T judged (run
-14); **B** is the bench in the sign-off command in the CI run at `CI_COMMIT`, which also ran the
-top's mutants and the proofs of survivors. Records are in `runs/` (runs 12, 14, 17 and 18 for
+14); **B** is the bench in the sign-off command in the CI run at `5d7e151` (7 min 53 s), which also
+ran the top's mutants and the proofs of survivors. Records are in `runs/` (runs 12, 14, 17 and 18 for
 these). The layout picture above is of commit `5701ab1`.
 
 | Target (the specification's limit) | Measured | Run |
@@ -63,7 +65,7 @@ these). The layout picture above is of commit `5701ab1`.
 | No control output unknown after reset (four-state) | 0 unknown samples on the RTL and on the final netlists | C |
 | Memory BIST and all bench runs on the final netlist | pass from three random starts and all ones at both levels, BIST also with a stuck bit in a descriptor copy and in two payload buffers | L, T |
 | Coverage at least 90% of lines and branches | partition 99.28% lines, 98.19% branches; top 99.22% and 98.42% | L, T |
-| Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 29 of 30 and 16 of 20; top 28 of 30 and 19 of 20; three more survivors proved equivalent | L, T, B |
+| Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 29 of 30 and 16 of 20; top 28 of 30 and 19 of 20 in T and 27 of 30 and 19 of 20 in B, where the analysis that set mutant 13 aside in T reached its 30 s limit and left it a survivor; three more survivors proved equivalent | L, T, B |
 | Planned size: 14,000 placed cells a partition, 11,600 of the top's own | 17,337 a partition at `PENDING_RANGES` 16; the top's own 23,564 | L, T |
 
 ## Running it
@@ -146,7 +148,7 @@ Every open item stands in `signoff/pending` with its figure and cause. In short:
   every output compared in every cycle: the gap scanner's last bit loaded outside its search (top
   95), the checksum compare's bit 3 (partition 25) and the RESTART read-back (partition 109). The
   commit queue's record shift (partition 105) is caught by a case of `test=errors` since commit
-  `4cb2f8f`. Five survivors have neither test nor proof:
+  `4cb2f8f`. These survivors have neither a test nor a proof of the project's own:
   - partition 101, the payload path's packet-end abort flag written in every cycle. It changes the
     outputs only with eight packet ends waiting, and in the top at most seven can wait (two link
     port entries and five record places in the partition). A case of `test=errors` reaches seven.
@@ -161,3 +163,6 @@ Every open item stands in `signoff/pending` with its figure and cause. In short:
   - top 25, the register address taken again while `cfg_ack` is high. That happens only once the
     acknowledge has fallen, so the core side is idle and reads no address (judged by reading the
     RTL, without a proof).
+  - top 13, the write flag of link 0's register request front stuck at 0. Sign-off's own analysis
+    set it aside in T (proved in 17 s), but reached its 30 s CPU limit in the CI run at `5d7e151`,
+    where it then counts as a survivor.
