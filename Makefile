@@ -25,7 +25,7 @@ help:
 	@echo "make views-link     abstract and timing views of rudp_link"
 	@echo "make timing-modes-link rudp_link_check_stage=3_place   slow-corner slack in each mode"
 	@echo "make check-floorplan-faults-link   the floorplan check on a copy with planted faults"
-	@echo "make proof-survivors   formal proof that the surviving mutants keep the outputs"
+	@echo "make proof-survivors   formal proofs on surviving mutants: equivalence, and the arbiter's grant order"
 	@echo "make versions       tool versions"
 
 versions:

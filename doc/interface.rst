@@ -298,7 +298,9 @@ Requests                                            Outcome
 Header read, commit, register operation and         The stream-state and bitmap ports serve the
 scanner on the stream-state or bitmap port          arrival path first (header read, then commit),
                                                     then a register operation, then the scanner. A
-                                                    register operation waits at most 8 cycles.
+                                                    register operation that has waited three cycles
+                                                    goes ahead of commits, never of a header read,
+                                                    and waits at most 8 cycles.
 Header read against a scanner update of the         Both reads are issued in one cycle, and the
 same stream                                         scanner writes ``head`` and clears the word in
                                                     one cycle, so the header sees the state wholly

@@ -570,8 +570,11 @@ The models fixed the following rules, which the RTL and the testbench follow.
   sent. A late packet of the old run would otherwise fall in the new window
   and commit, or raise ``highest`` to a sequence that the new run never sent.
 * The stream-state and bitmap macros are granted together, to one requester
-  a cycle. After a register operation has waited the bound, it goes ahead of
-  the arrival path.
+  a cycle. A register operation that has waited three cycles goes ahead of
+  commits, though never of a header read. Header reads come at least three
+  cycles apart, so while the tables are open it waits at most four cycles,
+  within the bound of 8. ``make check-arbiter-order`` proves this order on
+  the arbiter's RTL.
 * The window test runs in the cycle after both reads and compares the header
   with the commit queue as it stands then. No commit can write in the read
   cycle, so every commit that the read missed is still in the queue.

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Equivalence of an RTL module and one mutant of it, by k-induction on a miter of the two."""
+"""Equivalence of an RTL module and one mutant of it, by k-induction on a miter of the two. Given the
+module's RTL file instead of a mutation, the second copy is the module unchanged, for a miter that
+gives the two copies different inputs."""
 
 import argparse
 import os
@@ -146,9 +148,12 @@ def failures(log):
         elif "counterexample trace" in line:
             trace = None
         elif trace and "failed assertion " in line:
-            match = re.search(r"failed assertion \S+?\.(\S+) at \S+ step (\d+)", line)
+            # sby names no step when the assertion fails in step 0
+            match = re.search(r"failed assertion \S+?\.(\S+) at \S+(?: step (\d+))?$", line.strip())
             if match:
-                found.append((trace, match.group(1), int(match.group(2))))
+                found.append((trace, match.group(1), int(match.group(2) or 0)))
+            else:
+                raise SystemExit(f"unparsed sby line: {line.strip()}")
     return found
 
 
@@ -166,7 +171,10 @@ def show_counterexample(trace, step, inputs, outputs):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("mutation", help="file naming the mutation")
+    parser.add_argument("mutation", help="file naming the mutation, or the module's RTL file for a second"
+                        " copy that is unchanged")
+    parser.add_argument("--name", help="name of the check (default: the mutation file's name)")
+    parser.add_argument("--check", default="mutant_equivalence", help="kind of the check, for its CHECK line")
     parser.add_argument("--module", required=True, help="module that the mutation changes")
     parser.add_argument("--miter", required=True, help="miter of module and module_mutant")
     parser.add_argument("--sby", required=True, help="template of the sby job")
@@ -174,26 +182,40 @@ def main():
     parser.add_argument("--timeout", type=int, default=900, help="limit of the proof, seconds")
     parser.add_argument("--inputs", required=True, help="inputs of the miter, comma separated")
     parser.add_argument("--outputs", required=True, help="outputs of the module, comma separated")
+    parser.add_argument("--extra", default="", help="other RTL files of the miter, comma separated")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
-    name = Path(args.mutation).stem
-    mutation = read_mutation(args.mutation)
+    name = args.name or Path(args.mutation).stem
+    if args.mutation.endswith(".sv"):
+        # No mutation: the second copy is the module unchanged, and the miter gives it other inputs.
+        mutation = {"file": args.mutation}
+        change = lambda text, mutation, module: rename(text, mutation, module)
+    else:
+        mutation = read_mutation(args.mutation)
+        change = edit if "edits" in mutation else mutate
     original = Path(mutation["file"]).resolve()
+    if not original.is_file():
+        raise SystemExit(f"no file {original}")
     work = Path(args.work)
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
     mutant = work / f"{args.module}_mutant.sv"
-    change = edit if "edits" in mutation else mutate
     mutant.write_text(change(original.read_text(), mutation, args.module))
     subprocess.run(["diff", "-u", str(original), str(mutant)])
 
+    extra = [Path(name).resolve() for name in args.extra.split(",") if name]
+    for path in extra:
+        if not path.is_file():
+            raise SystemExit(f"no file {path}")
     template = string.Template(Path(args.sby).read_text())
     job = work / "equivalence.sby"
     job.write_text(template.substitute(
         depth=args.depth, timeout=args.timeout, top=Path(args.miter).stem,
-        original=original, mutant=mutant.resolve(), miter=Path(args.miter).resolve()))
+        original=original, mutant=mutant.resolve(), miter=Path(args.miter).resolve(),
+        extra_read=" ".join(path.name for path in extra),
+        extra_files="\n".join(f"{path.name} {path}" for path in extra)))
     for tool in ("sby", "yosys", "yosys-smtbmc", "yices-smt2"):
         if shutil.which(tool) is None:
             raise SystemExit(f"no {tool} on the path")
@@ -214,7 +236,8 @@ def main():
     method = f"k-induction depth {args.depth}, {seconds:.0f} s"
 
     if status == "PASS" and job_run.returncode == 0:
-        print(f"CHECK mutant_equivalence {name} PASS (outputs and invariants proved, {method})")
+        proved = "outputs and invariants" if args.check == "mutant_equivalence" else "assertions"
+        print(f"CHECK {args.check} {name} PASS ({proved} proved, {method})")
         return 0
     if status == "FAIL":
         found = failures(log)
@@ -222,14 +245,17 @@ def main():
         if differ:
             trace, step = min(differ, key=lambda item: item[1])
             show_counterexample(work / trace, step, args.inputs.split(","), args.outputs.split(","))
-            print(f"CHECK mutant_equivalence {name} FAIL (counterexample from reset, outputs differ at step {step})")
+            print(f"CHECK {args.check} {name} FAIL (counterexample from reset, outputs differ at step {step})")
         else:
             where = ", ".join(f"{label} at step {step}" for _, label, step in found) or "no base case trace"
-            print(f"CHECK mutant_equivalence {name} FAIL (invariant fails from reset, {where},"
-                  f" outputs equal up to depth {args.depth})")
+            if "outputs_equal" in log:
+                print(f"CHECK {args.check} {name} FAIL (invariant fails from reset, {where},"
+                      f" outputs equal up to depth {args.depth})")
+            else:
+                print(f"CHECK {args.check} {name} FAIL (assertion fails in the base case: {where})")
         return 1
     reason = "time-out" if status == "TIMEOUT" else f"sby status {status}, exit {job_run.returncode}"
-    print(f"CHECK mutant_equivalence {name} FAIL (could not run to a verdict: {reason}, {method})")
+    print(f"CHECK {args.check} {name} FAIL (could not run to a verdict: {reason}, {method})")
     return 1
 
 

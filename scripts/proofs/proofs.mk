@@ -35,7 +35,9 @@ LINK_REGS_OUTPUTS := request_taken rbus_rsp_valid rbus_rsp_data register_request
 
 # Table arbiter and payload path
 # Their mutants change outputs of the module, so these proofs fail and stay
-# out of proof-survivors.
+# out of proof-survivors. Mutant 104 is proved at the partition instead
+# (check-proof-state-load and the three reader proofs below), and mutant 98
+# breaks the arbiter's grant order (check-arbiter-order).
 ARBITER_MUTATION ?= $(PROOFS)/link_partition_98.mutation
 ARBITER_DEPTH ?= 8
 ARBITER_INPUTS := rst_n bist_busy header_read header_stream header_word commit_request commit_stream \
@@ -53,8 +55,34 @@ PAYLOAD_INPUTS := rst_n enable write_valid write_data write_end write_abort reco
 PAYLOAD_OUTPUTS := write_room end_room pkt_valid pkt_stream pkt_offset pkt_length word_valid word_data word_last \
 	word_abort a_en a_addr a_wdata b_en b_addr busy
 
+# Mutant 104 of the partition: state_data loaded in every cycle
+# The arbiter's outputs change, so the proof is made at the partition: the arbiter and its mutant
+# give equal outputs but state_data in every cycle and equal state_data in each cycle in which the
+# partition reads it, and each of the three readers of state_data (arrival with the link input,
+# the gap scanner and the link registers) keeps its outputs when state_data differs in any other
+# cycle. rudp_link has no combinational loop, so the four relations hold together cycle by cycle.
+STATE_LOAD_MUTATION ?= $(PROOFS)/link_partition_104.mutation
+STATE_LOAD_DEPTH ?= 4
+ARRIVAL_READS_RTL ?= rtl/link/arrival.sv
+ARRIVAL_READS_DEPTH ?= 4
+ARRIVAL_READS_INPUTS := rst_n enable awake link_tdata link_tvalid link_tlast payload_room end_room state_data \
+	other_state_data bitmap_rdata verdict_valid verdict_ok restart_write restart_stream commit_grant
+ARRIVAL_READS_OUTPUTS := decision packet_accept packet_entry queue_full commit_request commit_stream commit_highest \
+	commit_set_bit commit_position count_committed count_duplicate count_beyond count_rejected changed busy
+SCANNER_READS_RTL ?= rtl/link/gap_scanner.sv
+SCANNER_READS_DEPTH ?= 8
+LINK_REGS_READS_RTL ?= rtl/link/link_regs.sv
+LINK_REGS_READS_DEPTH ?= 8
+
+# Order of the arbiter's grants, as the specification gives it (mutant 98 of the partition breaks it)
+ORDER_RTL ?= rtl/link/table_arbiter.sv
+ORDER_DEPTH ?= 4
+ORDER_INPUTS := rst_n bist_busy header_read commit_request register_request scan_request
+ORDER_OUTPUTS := commit_grant register_grant scan_grant
+
 .PHONY: check-proof-scanner check-proof-link-rx check-proof-link-regs check-proof-arbiter check-proof-payload \
-	proof-survivors
+	check-proof-state-load check-proof-arrival-reads check-proof-scanner-reads check-proof-link-regs-reads \
+	check-arbiter-order proof-survivors
 check-proof-scanner:
 	$(call check_log,proof_scanner,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(SCANNER_MUTATION) \
 		--module gap_scanner --miter $(PROOFS)/gap_scanner_miter.sv --sby $(PROOFS)/equivalence.sby \
@@ -85,7 +113,46 @@ check-proof-payload:
 		--depth $(PAYLOAD_DEPTH) --timeout $(PAYLOAD_TIMEOUT) --inputs $(subst $(space),$(comma),$(PAYLOAD_INPUTS)) \
 		--outputs $(subst $(space),$(comma),$(PAYLOAD_OUTPUTS)) --work $(CHECK_OUT)/proof_payload)
 
+check-proof-state-load:
+	$(call check_log,proof_state_load,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(STATE_LOAD_MUTATION) \
+		--module table_arbiter --miter $(PROOFS)/table_arbiter_read_miter.sv --sby $(PROOFS)/equivalence.sby \
+		--depth $(STATE_LOAD_DEPTH) --timeout $(PROOF_TIMEOUT) --inputs $(subst $(space),$(comma),$(ARBITER_INPUTS)) \
+		--outputs $(subst $(space),$(comma),$(filter-out state_data,$(ARBITER_OUTPUTS))) --work $(CHECK_OUT)/proof_state_load)
+
+check-proof-arrival-reads:
+	$(call check_log,proof_arrival_reads,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(ARRIVAL_READS_RTL) \
+		--name arrival_reads --module arrival --miter $(PROOFS)/arrival_reads_miter.sv --sby $(PROOFS)/equivalence.sby \
+		--extra rtl/link/link_rx.sv --depth $(ARRIVAL_READS_DEPTH) --timeout $(PROOF_TIMEOUT) \
+		--inputs $(subst $(space),$(comma),$(ARRIVAL_READS_INPUTS)) \
+		--outputs $(subst $(space),$(comma),$(ARRIVAL_READS_OUTPUTS)) --work $(CHECK_OUT)/proof_arrival_reads)
+
+check-proof-scanner-reads:
+	$(call check_log,proof_scanner_reads,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(SCANNER_READS_RTL) \
+		--name gap_scanner_reads --module gap_scanner --miter $(PROOFS)/gap_scanner_reads_miter.sv \
+		--sby $(PROOFS)/equivalence.sby --depth $(SCANNER_READS_DEPTH) --timeout $(PROOF_TIMEOUT) \
+		--inputs $(subst $(space),$(comma),$(SCANNER_INPUTS) other_state_data) \
+		--outputs $(subst $(space),$(comma),$(SCANNER_OUTPUTS)) --work $(CHECK_OUT)/proof_scanner_reads)
+
+check-proof-link-regs-reads:
+	$(call check_log,proof_link_regs_reads,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(LINK_REGS_READS_RTL) \
+		--name link_regs_reads --module link_regs --miter $(PROOFS)/link_regs_reads_miter.sv \
+		--sby $(PROOFS)/equivalence.sby --depth $(LINK_REGS_READS_DEPTH) --timeout $(PROOF_TIMEOUT) \
+		--inputs $(subst $(space),$(comma),$(LINK_REGS_INPUTS) other_state_data) \
+		--outputs $(subst $(space),$(comma),$(LINK_REGS_OUTPUTS)) --work $(CHECK_OUT)/proof_link_regs_reads)
+
+check-arbiter-order:
+	$(call check_log,arbiter_order,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(ORDER_RTL) \
+		--check arbiter_order --module table_arbiter --miter $(PROOFS)/table_arbiter_order.sv \
+		--sby $(PROOFS)/equivalence.sby --depth $(ORDER_DEPTH) --timeout $(PROOF_TIMEOUT) \
+		--inputs $(subst $(space),$(comma),$(ORDER_INPUTS)) --outputs $(subst $(space),$(comma),$(ORDER_OUTPUTS)) \
+		--work $(CHECK_OUT)/arbiter_order)
+
 proof-survivors:
 	@$(MAKE) --no-print-directory check-proof-scanner CHECK_OUT=$(PROOF_OUT)
 	@$(MAKE) --no-print-directory check-proof-link-rx CHECK_OUT=$(PROOF_OUT)
 	@$(MAKE) --no-print-directory check-proof-link-regs CHECK_OUT=$(PROOF_OUT)
+	@$(MAKE) --no-print-directory check-proof-state-load CHECK_OUT=$(PROOF_OUT)
+	@$(MAKE) --no-print-directory check-proof-arrival-reads CHECK_OUT=$(PROOF_OUT)
+	@$(MAKE) --no-print-directory check-proof-scanner-reads CHECK_OUT=$(PROOF_OUT)
+	@$(MAKE) --no-print-directory check-proof-link-regs-reads CHECK_OUT=$(PROOF_OUT)
+	@$(MAKE) --no-print-directory check-arbiter-order CHECK_OUT=$(PROOF_OUT)
