@@ -308,6 +308,9 @@ same stream                                         scanner writes ``head`` and 
 Commit against the scanner on the same word         The commit's write is masked to its own bit and
                                                     to ``highest``; the scanner writes only ``head``
                                                     and clears only words below the new ``head``.
+Register read of a stream's state against a         The read returns ``head`` and ``highest``
+commit of that stream                               either before or after the commit, as the
+                                                    order above falls; software cannot tell which.
 Stream restart against scanner visit                The scanner drops its write-back for a stream
                                                     restarted during its visit.
 Stream restart against packets of that stream       Every packet of the stream that is being

@@ -86,8 +86,8 @@ inputs, and the proofs of the surviving mutants.
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/` |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make check-tests` | every project check on its bad input, each of which must fail |
-| `make proof-survivors` | formal proofs that three surviving mutants change no output (part of `make ci`) |
-| `make check-proof-arbiter`, `make check-proof-payload` | the same proof for the arbiter's and payload path's survivors, which fails or ends undecided (a listed miss) |
+| `make proof-survivors` | formal proofs that four surviving mutants change no output of their level, and the table arbiter's grant order, which a fifth breaks (part of `make ci`, about 90 s) |
+| `make check-proof-arbiter`, `make check-proof-payload` | the module-level proof for the arbiter's and payload path's survivors, which fails or ends undecided (a listed miss) |
 | `make check-antenna-strict LEVEL=rudp_top` | a level's GDS against a stricter copy of the kit's antenna deck (part of `make signoff`, about 20 minutes at the top) |
 | `make check-offgrid LEVEL=rudp_top` | the kit deck's grid, angle, pin and forbidden-layer rules on a level's GDS with every kit SRAM as a black box (part of `make signoff`; stands in for the off-grid `tool:` row) |
 
@@ -143,21 +143,32 @@ Every open item stands in `signoff/pending` with its figure and cause. In short:
   0.2 ns past zero there, because sign-off's largest RC reads them about 0.08 ns slower than the
   flow's extraction.
 - **Surviving mutants**: both levels meet the mutant bars. Each survivor of the last runs has a
-  test, a proof, or a reason written here. `make proof-survivors` (in CI, about a minute) proves
+  test, a proof, or a reason written here. `make proof-survivors` (in CI, about 90 s) proves
   three equivalent by k-induction on a miter of the module and its mutated copy, from reset, with
   every output compared in every cycle: the gap scanner's last bit loaded outside its search (top
   95), the checksum compare's bit 3 (partition 25) and the RESTART read-back (partition 109). The
   commit queue's record shift (partition 105) is caught by a case of `test=errors` since commit
-  `4cb2f8f`. These survivors have neither a test nor a proof of the project's own:
+  `4cb2f8f`. Two more are settled by formal checks, not by the bench:
+  - partition 104, the table arbiter's `state_data` loaded in every cycle, is proved equal at the
+    partition's ports by four proofs: the arbiter and its mutant give equal outputs but
+    `state_data`, which is equal in every cycle in which the partition reads it
+    (`check-proof-state-load`); and the arrival unit with `link_rx`, the gap scanner and the link
+    registers each keep every output and register when `state_data` differs in any other cycle
+    (`check-proof-arrival-reads`, `check-proof-scanner-reads`, `check-proof-link-regs-reads`).
+    They compose because these are the only readers of `state_data` and each proof leaves every
+    other input free, but the arrival's `header_capture`, which follows the arbiter's grant of a
+    header read; that step is reasoning, not a proof.
+  - partition 98, the arbiter's register priority inverted, breaks the grant order that the
+    specification gives (a commit before a register operation that has waited fewer than three
+    cycles); `check-arbiter-order` proves that order on the RTL and fails on the mutant in its
+    first open cycle. The bench cannot see it: a register read that meets a commit in the same
+    cycle returns the state before or after that commit, and the interface allows either.
+
+  These survivors have neither a test nor a proof of the project's own:
   - partition 101, the payload path's packet-end abort flag written in every cycle. It changes the
     outputs only with eight packet ends waiting, and in the top at most seven can wait (two link
     port entries and five record places in the partition). A case of `test=errors` reaches seven.
     `make check-proof-payload` ends undecided.
-  - partition 98 and 104, the table arbiter's register priority inverted and its pending state
-    stuck at 1. `make check-proof-arbiter` shows both change the arbiter's outputs (98 only after
-    the 512-cycle sweep, when a commit and a register operation ask in the same cycle; 104 on the
-    state word while no read is pending). No bench case aligns a register access with a commit to
-    the cycle, and no proof at the partition's ports was tried.
   - top 23, one partition's root clock gate held open, which costs power alone (judged by reading
     the RTL, without a proof).
   - top 25, the register address taken again while `cfg_ack` is high. That happens only once the
