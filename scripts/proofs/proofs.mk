@@ -74,6 +74,12 @@ SCANNER_READS_DEPTH ?= 8
 LINK_REGS_READS_RTL ?= rtl/link/link_regs.sv
 LINK_REGS_READS_DEPTH ?= 8
 
+# Register port (mutant 25 of the top: the address taken again while cfg_ack is high)
+CFG_PORT_MUTATION ?= $(PROOFS)/top_control_25.mutation
+CFG_PORT_DEPTH ?= 8
+CFG_PORT_INPUTS := reg_rst_n core_rst_n cfg_req cfg_we cfg_addr cfg_wdata core_acknowledge core_rdata
+CFG_PORT_OUTPUTS := cfg_ack cfg_rdata core_request core_write core_address core_wdata
+
 # Order of the arbiter's grants, as the specification gives it (mutant 98 of the partition breaks it)
 ORDER_RTL ?= rtl/link/table_arbiter.sv
 ORDER_DEPTH ?= 4
@@ -82,7 +88,7 @@ ORDER_OUTPUTS := commit_grant register_grant scan_grant
 
 .PHONY: check-proof-scanner check-proof-link-rx check-proof-link-regs check-proof-arbiter check-proof-payload \
 	check-proof-state-load check-proof-arrival-reads check-proof-scanner-reads check-proof-link-regs-reads \
-	check-arbiter-order proof-survivors
+	check-proof-cfg-port check-arbiter-order proof-survivors
 check-proof-scanner:
 	$(call check_log,proof_scanner,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(SCANNER_MUTATION) \
 		--module gap_scanner --miter $(PROOFS)/gap_scanner_miter.sv --sby $(PROOFS)/equivalence.sby \
@@ -140,6 +146,13 @@ check-proof-link-regs-reads:
 		--inputs $(subst $(space),$(comma),$(LINK_REGS_INPUTS) other_state_data) \
 		--outputs $(subst $(space),$(comma),$(LINK_REGS_OUTPUTS)) --work $(CHECK_OUT)/proof_link_regs_reads)
 
+check-proof-cfg-port:
+	$(call check_log,proof_cfg_port,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(CFG_PORT_MUTATION) \
+		--module cfg_port --miter $(PROOFS)/cfg_port_miter.sv --sby $(PROOFS)/equivalence.sby \
+		--extra rtl/common/sync_bit.sv --depth $(CFG_PORT_DEPTH) --timeout $(PROOF_TIMEOUT) \
+		--inputs $(subst $(space),$(comma),$(CFG_PORT_INPUTS)) --outputs $(subst $(space),$(comma),$(CFG_PORT_OUTPUTS)) \
+		--work $(CHECK_OUT)/proof_cfg_port)
+
 check-arbiter-order:
 	$(call check_log,arbiter_order,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(ORDER_RTL) \
 		--check arbiter_order --module table_arbiter --miter $(PROOFS)/table_arbiter_order.sv \
@@ -155,4 +168,5 @@ proof-survivors:
 	@$(MAKE) --no-print-directory check-proof-arrival-reads CHECK_OUT=$(PROOF_OUT)
 	@$(MAKE) --no-print-directory check-proof-scanner-reads CHECK_OUT=$(PROOF_OUT)
 	@$(MAKE) --no-print-directory check-proof-link-regs-reads CHECK_OUT=$(PROOF_OUT)
+	@$(MAKE) --no-print-directory check-proof-cfg-port CHECK_OUT=$(PROOF_OUT)
 	@$(MAKE) --no-print-directory check-arbiter-order CHECK_OUT=$(PROOF_OUT)
