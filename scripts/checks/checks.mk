@@ -255,6 +255,7 @@ $(eval $(call check_case,proof-scanner-reads,SCANNER_READS_RTL=tests/cases/scann
 $(eval $(call check_case,proof-link-regs-reads,LINK_REGS_READS_RTL=tests/cases/link_regs_answer_unready.mutation))
 $(eval $(call check_case,arbiter-order,ORDER_RTL=scripts/proofs/link_partition_98.mutation))
 $(eval $(call check_case,proof-cfg-port,CFG_PORT_MUTATION=tests/cases/cfg_port_address_unrequested.mutation))
+$(eval $(call check_case,fabric-gate,FABRIC_GATE_RTL=tests/cases/fabric_count_while_idle.mutation))
 
 check-case-antenna-strict: $(CASES_OUT)/antenna_long_wire.gds
 $(CASES_OUT)/antenna_long_wire.gds: tests/cases/antenna_long_wire.py
@@ -274,7 +275,7 @@ $(CASES_OUT)/tm2_illegal.gds: tests/cases/tm2_parallel_lines.py
 CHECK_CASES := scan xprop-rtl utilization channels decap spares ir-sum current-density idle-power tm2 antenna-strict \
 	offgrid clock-slew flat-timing proof-scanner proof-link-rx \
 	proof-link-regs proof-state-load proof-arrival-reads proof-scanner-reads proof-link-regs-reads arbiter-order \
-	proof-cfg-port
+	proof-cfg-port fabric-gate
 .PHONY: check-tests
 check-tests: $(foreach c,$(CHECK_CASES),check-case-$(c))
 	@echo "check-tests: all $(words $(CHECK_CASES)) checks fail on their bad inputs"

@@ -80,6 +80,11 @@ CFG_PORT_DEPTH ?= 8
 CFG_PORT_INPUTS := reg_rst_n core_rst_n cfg_req cfg_we cfg_addr cfg_wdata core_acknowledge core_rdata
 CFG_PORT_OUTPUTS := cfg_ack cfg_rdata core_request core_write core_address core_wdata
 
+# Register fabric's clock gate (mutant 23 of the top holds it open): the fabric keeps every register
+# in each cycle in which the gate would close
+FABRIC_GATE_RTL ?= rtl/top/reg_fabric.sv
+FABRIC_GATE_DEPTH ?= 4
+
 # Order of the arbiter's grants, as the specification gives it (mutant 98 of the partition breaks it)
 ORDER_RTL ?= rtl/link/table_arbiter.sv
 ORDER_DEPTH ?= 4
@@ -88,7 +93,7 @@ ORDER_OUTPUTS := commit_grant register_grant scan_grant
 
 .PHONY: check-proof-scanner check-proof-link-rx check-proof-link-regs check-proof-arbiter check-proof-payload \
 	check-proof-state-load check-proof-arrival-reads check-proof-scanner-reads check-proof-link-regs-reads \
-	check-proof-cfg-port check-arbiter-order proof-survivors
+	check-proof-cfg-port check-fabric-gate check-arbiter-order proof-survivors
 check-proof-scanner:
 	$(call check_log,proof_scanner,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(SCANNER_MUTATION) \
 		--module gap_scanner --miter $(PROOFS)/gap_scanner_miter.sv --sby $(PROOFS)/equivalence.sby \
@@ -153,6 +158,12 @@ check-proof-cfg-port:
 		--inputs $(subst $(space),$(comma),$(CFG_PORT_INPUTS)) --outputs $(subst $(space),$(comma),$(CFG_PORT_OUTPUTS)) \
 		--work $(CHECK_OUT)/proof_cfg_port)
 
+check-fabric-gate:
+	$(call check_log,fabric_gate,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(FABRIC_GATE_RTL) \
+		--check clock_gate --module reg_fabric --miter $(PROOFS)/reg_fabric_gate.sv --sby $(PROOFS)/equivalence.sby \
+		--depth $(FABRIC_GATE_DEPTH) --timeout $(PROOF_TIMEOUT) --inputs rst_n$(comma)request --outputs active \
+		--work $(CHECK_OUT)/fabric_gate)
+
 check-arbiter-order:
 	$(call check_log,arbiter_order,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(ORDER_RTL) \
 		--check arbiter_order --module table_arbiter --miter $(PROOFS)/table_arbiter_order.sv \
@@ -169,4 +180,5 @@ proof-survivors:
 	@$(MAKE) --no-print-directory check-proof-scanner-reads CHECK_OUT=$(PROOF_OUT)
 	@$(MAKE) --no-print-directory check-proof-link-regs-reads CHECK_OUT=$(PROOF_OUT)
 	@$(MAKE) --no-print-directory check-proof-cfg-port CHECK_OUT=$(PROOF_OUT)
+	@$(MAKE) --no-print-directory check-fabric-gate CHECK_OUT=$(PROOF_OUT)
 	@$(MAKE) --no-print-directory check-arbiter-order CHECK_OUT=$(PROOF_OUT)

@@ -86,7 +86,7 @@ inputs, and the proofs of the surviving mutants.
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/` |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make check-tests` | every project check on its bad input, each of which must fail |
-| `make proof-survivors` | formal proofs that five surviving mutants change no output of their level, and the table arbiter's grant order, which a sixth breaks (part of `make ci`, about 90 s) |
+| `make proof-survivors` | formal proofs that six surviving mutants change no output of their level, and the table arbiter's grant order, which a seventh breaks (part of `make ci`, about 90 s) |
 | `make check-proof-arbiter`, `make check-proof-payload` | the module-level proof for the arbiter's and payload path's survivors, which fails or ends undecided (a listed miss) |
 | `make check-antenna-strict LEVEL=rudp_top` | a level's GDS against a stricter copy of the kit's antenna deck (part of `make signoff`, about 20 minutes at the top) |
 | `make check-offgrid LEVEL=rudp_top` | the kit deck's grid, angle, pin and forbidden-layer rules on a level's GDS with every kit SRAM as a black box (part of `make signoff`; stands in for the off-grid `tool:` row) |
@@ -148,7 +148,11 @@ Every open item stands in `signoff/pending` with its figure and cause. In short:
   every output compared in every cycle: the gap scanner's last bit loaded outside its search (top
   95), the checksum compare's bit 3 (partition 25) and the RESTART read-back (partition 109). The
   commit queue's record shift (partition 105) is caught by a case of `test=errors` since commit
-  `4cb2f8f`. Three more are settled by formal checks, not by the bench:
+  `4cb2f8f`. Four more are settled by formal checks, not by the bench:
+  - top 23, the register fabric's root clock gate held open: `check-fabric-gate` proves that the
+    fabric keeps every register in each cycle in which its gate would close (wake term low), so
+    the edges that the open gate adds change nothing. The wake term is copied from `rudp_top` into
+    the check.
   - top 25, the register address taken again while `cfg_ack` is high, is proved equal in every
     output and register (`check-proof-cfg-port`) for a host that keeps the four-phase handshake of
     the interface: within one request the address does not change, so taking it again changes
@@ -173,8 +177,6 @@ Every open item stands in `signoff/pending` with its figure and cause. In short:
     outputs only with eight packet ends waiting, and in the top at most seven can wait (two link
     port entries and five record places in the partition). A case of `test=errors` reaches seven.
     `make check-proof-payload` ends undecided.
-  - top 23, one partition's root clock gate held open, which costs power alone (judged by reading
-    the RTL, without a proof).
   - top 13, the write flag of link 0's register request front stuck at 0. Sign-off's own analysis
     set it aside in T (proved in 17 s), but reached its 30 s CPU limit in the CI run at `5d7e151`,
     where it then counts as a survivor.
