@@ -19,14 +19,14 @@ integration notes (`doc/integration.rst`).
 ## Status
 
 **Not signed off.** Both levels have been through the whole sign-off run on a routed, filled GDS,
-and every check of both runs ended. The partition's run has the current bench. The top's run has
-the bench from before the last two cases for survivors, which pass in CI. The partition's run is OPEN on one
+and every check of both runs ended, both with the current bench. The partition's run is OPEN on one
 item, the kit's global TopMetal2 density rule, which it cannot meet because its locked limits give
 it no TopMetal2 (a `tool:` row in `signoff/pending`; the top's DRC on the merged GDS stands in).
 The top's run is OPEN on three items: the kit SRAMs' own Metal1 pin grid inside the partitions (a
 `tool:` row, for which the project's off-grid check stands in), and its levels check and LVS item
 for the partition, which follow from the partition's row. Every other check passes at both levels.
-Both `tool:` rows were tried again with sign-off 1.6d and read the same.
+Both `tool:` rows were tried again with sign-off 1.6d and read the same (the off-grid row once more
+in T).
 
 The RTL is frozen at commit `7b2797f` (the last change cancels a packet held at header word 0 when
 its stream is restarted). Later RTL changes need a reason from a report, a review or a failing
@@ -36,11 +36,10 @@ test; none has been made since.
 
 Runs named below: **L** is the whole sign-off run of `rudp_link` on its final filled GDS (run 18,
 commit `6ddc36f`, layout of run 12, figures recorded in `runs/signoff.csv`); **T** is the whole
-sign-off run of `rudp_top` on its final filled GDS (run 17, commit `43f02aa`, layout of commit
-`5701ab1`, figures recorded), whose partition report was run 15 of the partition on the same
-layout; **C** is the project checks (`scripts/checks/`) on the layouts that L and T judged (run
-14); **B** is the bench in the sign-off command in the CI run at `5d7e151` (7 min 53 s), which also
-ran the top's mutants and the proofs of survivors. Records are in `runs/` (runs 12, 14, 17 and 18 for
+sign-off run of `rudp_top` on its final filled GDS (run 19, commit `81b0928`, layout of commit
+`5701ab1`, figures recorded), whose partition report was L; **C** is the project checks (`scripts/checks/`) on the layouts that L and T judged (run
+14); **B** is the bench in the sign-off command in the CI run at `6f8cc07` (8 min 16 s), which also
+ran the top's mutants and the proofs of survivors. Records are in `runs/` (runs 12, 14, 18 and 19 for
 these). The layout picture above is of commit `5701ab1`.
 
 | Target (the specification's limit) | Measured | Run |
@@ -65,7 +64,7 @@ these). The layout picture above is of commit `5701ab1`.
 | No control output unknown after reset (four-state) | 0 unknown samples on the RTL and on the final netlists | C |
 | Memory BIST and all bench runs on the final netlist | pass from three random starts and all ones at both levels, BIST also with a stuck bit in a descriptor copy and in two payload buffers | L, T |
 | Coverage at least 90% of lines and branches | partition 99.28% lines, 98.19% branches; top 99.22% and 98.42% | L, T |
-| Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 29 of 30 and 16 of 20; top 28 of 30 and 19 of 20 in T and 27 of 30 and 19 of 20 in B, where the analysis that set mutant 13 aside in T reached its 30 s limit and left it a survivor; three more survivors proved equivalent | L, T, B |
+| Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 29 of 30 and 16 of 20; top 28 of 30 and 19 of 20 in T and in B (mutant 13 set aside by sign-off and redrawn in both); every survivor of L, T and B but partition 101 is settled by a formal check of the project | L, T, B |
 | Planned size: 14,000 placed cells a partition, 11,600 of the top's own | 17,337 a partition at `PENDING_RANGES` 16; the top's own 23,564 | L, T |
 
 ## Running it
@@ -177,6 +176,9 @@ Every open item stands in `signoff/pending` with its figure and cause. In short:
     outputs only with eight packet ends waiting, and in the top at most seven can wait (two link
     port entries and five record places in the partition). A case of `test=errors` reaches seven.
     `make check-proof-payload` ends undecided.
-  - top 13, the write flag of link 0's register request front stuck at 0. Sign-off's own analysis
-    set it aside in T (proved in 17 s), but reached its 30 s CPU limit in the CI run at `5d7e151`,
-    where it then counts as a survivor.
+  - top 13, the write flag of link 0's register request front cleared whenever no request byte
+    comes. Sign-off sets it aside by its own rule and draws another (in T and B), but reached its 30 s
+    CPU limit on it in the CI run at `5d7e151`, where it then counted as a survivor. Every bench
+    run passes with it: the flag is read at the request's second byte and in the cycle after its
+    last, while the register fabric still sends bytes back to back and the link registers wait
+    idle for the request (judged by reading the RTL, without a proof).
