@@ -159,7 +159,7 @@ def failures(log):
 
 def show_counterexample(trace, step, inputs, outputs):
     steps = read_trace(trace)[:step + 1]
-    print(f"counterexample from reset ({trace}), inputs at each step")
+    print(f"counterexample from the start state ({trace}), inputs at each step")
     print("step " + " ".join(inputs))
     for number, values in enumerate(steps):
         print(f"{number:4} " + " ".join(show_value(values.get(name, "?")) for name in inputs))
@@ -245,11 +245,11 @@ def main():
         if differ:
             trace, step = min(differ, key=lambda item: item[1])
             show_counterexample(work / trace, step, args.inputs.split(","), args.outputs.split(","))
-            print(f"CHECK {args.check} {name} FAIL (counterexample from reset, outputs differ at step {step})")
+            print(f"CHECK {args.check} {name} FAIL (counterexample in the base case, outputs differ at step {step})")
         else:
             where = ", ".join(f"{label} at step {step}" for _, label, step in found) or "no base case trace"
-            if "outputs_equal" in log:
-                print(f"CHECK {args.check} {name} FAIL (invariant fails from reset, {where},"
+            if args.check == "mutant_equivalence":
+                print(f"CHECK {args.check} {name} FAIL (assertion fails in the base case, {where},"
                       f" outputs equal up to depth {args.depth})")
             else:
                 print(f"CHECK {args.check} {name} FAIL (assertion fails in the base case: {where})")
