@@ -99,7 +99,7 @@ inputs, and the proofs of the surviving mutants.
   with their versions and the step each one runs.
 - OpenROAD and OpenSTA, KLayout with its Python module, Verilator 5, GNU make, and the IHP SG13G2
   kit in `$PDK_ROOT/ihp-sg13g2`.
-- SymbiYosys (`sby`) with yices for the proofs of surviving mutants.
+- SymbiYosys (`sby`) with yices for the formal checks of `make proof-survivors`.
 - rumur (Debian package) for `make model`.
 
 ## Repository
@@ -113,7 +113,7 @@ inputs, and the proofs of the surviving mutants.
 | `flow/` | Tcl layout library and each level's setup, floorplan, grid, placement, clock, routing and ECO scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
-| `scripts/` | stage stamps, the floorplan and scan check, and the project checks in `scripts/checks/` |
+| `scripts/` | stage stamps, the floorplan and scan check, the project checks in `scripts/checks/` and the formal checks of surviving mutants in `scripts/proofs/` |
 | `runs/` | run table (`runs/runs.csv`) and records of the runs that decided something |
 | `tests/cases/` | the bad inputs on which each project check is seen to fail |
 
