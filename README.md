@@ -38,7 +38,7 @@ Runs named below: **L** is the whole sign-off run of `rudp_link` on its final fi
 commit `6ddc36f`, layout of run 12, figures recorded in `runs/signoff.csv`); **T** is the whole
 sign-off run of `rudp_top` on its final filled GDS (run 19, commit `81b0928`, layout of commit
 `5701ab1`, figures recorded), whose partition report was L; **C** is the project checks (`scripts/checks/`) on the layouts that L and T judged (run
-14); **B** is the bench in the sign-off command in the CI run at `6f8cc07` (8 min 16 s), which also
+14); **B** is the bench in the sign-off command in the CI run at `6ddfc24` (7 min 30 s), which also
 ran the top's mutants and the proofs of survivors. Records are in `runs/` (runs 12, 14, 18 and 19 for
 these). The layout picture above is of commit `5701ab1`.
 
