@@ -68,6 +68,13 @@ new check proved, each of the 24 project checks failed on its bad input, and
 the top's mutants read 28 of 30 and 19 of 20 with mutant 13 set aside, as in
 this run.
 
-Not run here: the partition, whose run 18 is the partition report and whose
+The partition's ``tool:`` row was tried once more as well, by its DRC alone
+at commit a61110a (``signoff run signoff/rudp_link.toml --only drc``, 710 s),
+and read the same 0% TopMetal2 density::
+
+    OPEN  drc          3 of 4 items passed, 710 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (770.00, 359.10) in rudp_link [open: tool: ...]
+
+Not run here: the partition's whole run, whose run 18 is the partition report and whose
 inputs have not changed, and the project checks, whose inputs have not
 changed since run 14.
