@@ -232,9 +232,13 @@ after that value was read.
 memory BIST, while the payload buffer has no room for another word or eight
 packet ends wait in it, and
 while a ``tlast`` is held because the four-entry commit queue is full.
-Every waiting packet end has its record in one of the top's two link port
-entries or in the partition's five record places, so in ``rudp_top`` at most
-seven packet ends wait and the eight-end condition never arises.
+Every waiting packet end belongs to a packet whose last word has not reached
+the top, and such a packet's record waits either in the partition, which holds
+at most five records (one for each commit queue entry and one for the packet
+in progress, since a record leaves before its verdict returns), or in one of
+the top's two link port entries. So in ``rudp_top`` at most seven packet ends
+wait and the eight-end condition never arises; ``make check-proof-payload-ends``
+proves this bound on the RTL.
 
 NACK output
 ~~~~~~~~~~~

@@ -183,6 +183,7 @@ def main():
     parser.add_argument("--inputs", required=True, help="inputs of the miter, comma separated")
     parser.add_argument("--outputs", required=True, help="outputs of the module, comma separated")
     parser.add_argument("--extra", default="", help="other RTL files of the miter, comma separated")
+    parser.add_argument("--solver", default="yices", choices=("yices", "z3"), help="SMT solver of smtbmc")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
@@ -212,11 +213,11 @@ def main():
     template = string.Template(Path(args.sby).read_text())
     job = work / "equivalence.sby"
     job.write_text(template.substitute(
-        depth=args.depth, timeout=args.timeout, top=Path(args.miter).stem,
+        depth=args.depth, timeout=args.timeout, top=Path(args.miter).stem, solver=args.solver,
         original=original, mutant=mutant.resolve(), miter=Path(args.miter).resolve(),
         extra_read=" ".join(path.name for path in extra),
         extra_files="\n".join(f"{path.name} {path}" for path in extra)))
-    for tool in ("sby", "yosys", "yosys-smtbmc", "yices-smt2"):
+    for tool in ("sby", "yosys", "yosys-smtbmc", {"yices": "yices-smt2", "z3": "z3"}[args.solver]):
         if shutil.which(tool) is None:
             raise SystemExit(f"no {tool} on the path")
 

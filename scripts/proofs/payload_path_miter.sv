@@ -1,4 +1,7 @@
-// Miter of the payload path and a mutant of its queue of packet ends
+// Miter of the payload path and a mutant of its queue of packet ends, with
+// the bound that payload_end_bound.sv proves in the top: at most seven ends
+// wait. Both copies see the same inputs while their outputs are equal, so the
+// bound on the original holds for the pair.
 module payload_path_miter (
   input logic        clk,
   input logic        rst_n,
@@ -133,6 +136,15 @@ module payload_path_miter (
   always_comb begin
     state_equal: assert (`PAYLOAD_STATE(original) == `PAYLOAD_STATE(mutant));
     waiting_aborted: assert (((original.end_aborted ^ mutant.end_aborted) & waiting) == 8'd0);
+    end_pointers: assert (original.end_count <= 4'd8 &&
+                          3'(original.end_write - original.end_read) == original.end_count[2:0]);
+  end
+
+  // The bound of the top
+  always_comb begin
+    if (!first) begin
+      ends_below_eight: assume (original.end_count != 4'd8);
+    end
   end
 
 endmodule

@@ -33,8 +33,8 @@ LINK_REGS_INPUTS := rst_n request_valid request_write request_addr request_wdata
 LINK_REGS_OUTPUTS := request_taken rbus_rsp_valid rbus_rsp_data register_request register_op register_stream \
 	register_word register_head register_highest retry_ticks busy
 
-# Table arbiter and payload path
-# Their mutants change outputs of the module, so these proofs fail and stay
+# Table arbiter
+# Its mutants change outputs of the module, so this proof fails and stays
 # out of proof-survivors. Mutant 104 is proved at the partition instead
 # (check-proof-state-load and the three reader proofs below), and mutant 98
 # breaks the arbiter's grant order (check-arbiter-order).
@@ -46,14 +46,35 @@ ARBITER_INPUTS := rst_n bist_busy header_read header_stream header_word commit_r
 ARBITER_OUTPUTS := sweep_done commit_grant register_grant scan_grant state_data header_capture scan_state_ready \
 	scan_word_capture register_state_ready restart_write restart_stream state_en state_we state_addr state_wdata \
 	state_wmask bitmap_en bitmap_we bitmap_addr bitmap_wdata bitmap_wmask
+
+# Payload path
+# Mutant 101 changes the outputs only with eight packet ends waiting. Its
+# proof takes at most seven as given (an assumption of the miter), and
+# check-proof-payload-ends proves that bound on the partition and the top's
+# link port. Yices stalls in the base case of this miter, z3 does not.
 PAYLOAD_MUTATION ?= $(PROOFS)/link_partition_101.mutation
 PAYLOAD_DEPTH ?= 8
-# Its base case stalls in the solver at step 3, so a short limit ends it undecided.
-PAYLOAD_TIMEOUT ?= 120
+PAYLOAD_TIMEOUT ?= 600
 PAYLOAD_INPUTS := rst_n enable write_valid write_data write_end write_abort record_push record_stream \
 	record_offset record_length pkt_ready word_ready b_rdata
 PAYLOAD_OUTPUTS := write_room end_room pkt_valid pkt_stream pkt_offset pkt_length word_valid word_data word_last \
 	word_abort a_en a_addr a_wdata b_en b_addr busy
+
+# Bound on the payload path's packet ends, in the top: a composition with
+# gated clocks, proved by k-induction over 20 steps of the global clock (ten
+# clock cycles, so that the base case reaches the first payload word)
+ENDS_MUTATION ?=
+ENDS_DEPTH ?= 20
+ENDS_RTL := $(wildcard rtl/common/*.sv rtl/link/*.sv) rtl/top/link_port.sv $(PROOFS)/sram_ports.sv \
+	$(PROOFS)/clock_gate_cell.sv $(PROOFS)/payload_end_bound.sv
+
+# Its two assumptions on the descriptor table and the host writer, proved on
+# the four link ports, those two units and their clock gates
+LOOKUPS_MUTATION ?=
+LOOKUPS_DEPTH ?= 12
+LOOKUPS_RTL := rtl/common/reset_sync.sv rtl/common/clock_gate.sv rtl/common/sram_sp_64x64.sv rtl/top/link_port.sv \
+	rtl/top/descriptor_table.sv rtl/top/host_writer.sv $(PROOFS)/sram_ports.sv $(PROOFS)/clock_gate_cell.sv \
+	$(PROOFS)/port_lookup_bound.sv
 
 # Mutant 104 of the partition: state_data loaded in every cycle
 # The arbiter's outputs change, so the proof is made at the partition: the arbiter and its mutant
@@ -93,7 +114,8 @@ ORDER_OUTPUTS := commit_grant register_grant scan_grant
 
 .PHONY: check-proof-scanner check-proof-link-rx check-proof-link-regs check-proof-arbiter check-proof-payload \
 	check-proof-state-load check-proof-arrival-reads check-proof-scanner-reads check-proof-link-regs-reads \
-	check-proof-cfg-port check-fabric-gate check-arbiter-order proof-survivors
+	check-proof-cfg-port check-fabric-gate check-arbiter-order check-proof-port-lookups check-proof-payload-ends \
+	proof-survivors
 check-proof-scanner:
 	$(call check_log,proof_scanner,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(SCANNER_MUTATION) \
 		--module gap_scanner --miter $(PROOFS)/gap_scanner_miter.sv --sby $(PROOFS)/equivalence.sby \
@@ -122,7 +144,19 @@ check-proof-payload:
 	$(call check_log,proof_payload,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(PAYLOAD_MUTATION) \
 		--module payload_path --miter $(PROOFS)/payload_path_miter.sv --sby $(PROOFS)/equivalence.sby \
 		--depth $(PAYLOAD_DEPTH) --timeout $(PAYLOAD_TIMEOUT) --inputs $(subst $(space),$(comma),$(PAYLOAD_INPUTS)) \
-		--outputs $(subst $(space),$(comma),$(PAYLOAD_OUTPUTS)) --work $(CHECK_OUT)/proof_payload)
+		--outputs $(subst $(space),$(comma),$(PAYLOAD_OUTPUTS)) --solver z3 --work $(CHECK_OUT)/proof_payload)
+
+check-proof-port-lookups:
+	$(call check_log,proof_port_lookups,$(PROOF_PYTHON) $(PROOFS)/property_proof.py --name port_lookup_bound \
+		--top port_lookup_bound --rtl $(subst $(space),$(comma),$(strip $(LOOKUPS_RTL))) \
+		--sby $(PROOFS)/port_lookup_bound.sby --depth $(LOOKUPS_DEPTH) --timeout $(PROOF_TIMEOUT) \
+		$(if $(LOOKUPS_MUTATION),--mutation $(LOOKUPS_MUTATION)) --work $(CHECK_OUT)/proof_port_lookups)
+
+check-proof-payload-ends:
+	$(call check_log,proof_payload_ends,$(PROOF_PYTHON) $(PROOFS)/property_proof.py --name payload_end_bound \
+		--top payload_end_bound --rtl $(subst $(space),$(comma),$(strip $(ENDS_RTL))) \
+		--sby $(PROOFS)/payload_end_bound.sby --depth $(ENDS_DEPTH) --timeout $(PROOF_TIMEOUT) \
+		$(if $(ENDS_MUTATION),--mutation $(ENDS_MUTATION)) --work $(CHECK_OUT)/proof_payload_ends)
 
 check-proof-state-load:
 	$(call check_log,proof_state_load,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(STATE_LOAD_MUTATION) \
@@ -182,3 +216,6 @@ proof-survivors:
 	@$(MAKE) --no-print-directory check-proof-cfg-port CHECK_OUT=$(PROOF_OUT)
 	@$(MAKE) --no-print-directory check-fabric-gate CHECK_OUT=$(PROOF_OUT)
 	@$(MAKE) --no-print-directory check-arbiter-order CHECK_OUT=$(PROOF_OUT)
+	@$(MAKE) --no-print-directory check-proof-port-lookups CHECK_OUT=$(PROOF_OUT)
+	@$(MAKE) --no-print-directory check-proof-payload-ends CHECK_OUT=$(PROOF_OUT)
+	@$(MAKE) --no-print-directory check-proof-payload CHECK_OUT=$(PROOF_OUT)

@@ -64,7 +64,7 @@ these). The layout picture above is of commit `5701ab1`.
 | No control output unknown after reset (four-state) | 0 unknown samples on the RTL and on the final netlists | C |
 | Memory BIST and all bench runs on the final netlist | pass from three random starts and all ones at both levels, BIST also with a stuck bit in a descriptor copy and in two payload buffers | L, T |
 | Coverage at least 90% of lines and branches | partition 99.28% lines, 98.19% branches; top 99.22% and 98.42% | L, T |
-| Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 29 of 30 and 16 of 20; top 28 of 30 and 19 of 20 in T and in B (mutant 13 set aside by sign-off and redrawn in both); every survivor of L, T and B but partition 101 is settled by a formal check of the project | L, T, B |
+| Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 29 of 30 and 16 of 20; top 28 of 30 and 19 of 20 in T and in B (mutant 13 set aside by sign-off and redrawn in both); every survivor of L, T and B is settled by a formal check of the project | L, T, B |
 | Planned size: 14,000 placed cells a partition, 11,600 of the top's own | 17,337 a partition at `PENDING_RANGES` 16; the top's own 23,564 | L, T |
 
 ## Running it
@@ -85,7 +85,7 @@ inputs, and the proofs of the surviving mutants.
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/` |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make check-tests` | every project check on its bad input, each of which must fail |
-| `make proof-survivors` | formal proofs that six surviving mutants change no output of their level, and the table arbiter's grant order, which a seventh breaks (part of `make ci`, about 90 s) |
+| `make proof-survivors` | formal proofs that seven surviving mutants change no output of their level (one of them through a bound proved in the top), and the table arbiter's grant order, which an eighth breaks (part of `make ci`, about 3 min) |
 | `make check-proof-arbiter`, `make check-proof-payload` | the module-level proof for the arbiter's and payload path's survivors, which fails or ends undecided (a listed miss) |
 | `make check-antenna-strict LEVEL=rudp_top` | a level's GDS against a stricter copy of the kit's antenna deck (part of `make signoff`, about 20 minutes at the top) |
 | `make check-offgrid LEVEL=rudp_top` | the kit deck's grid, angle, pin and forbidden-layer rules on a level's GDS with every kit SRAM as a black box (part of `make signoff`; stands in for the off-grid `tool:` row) |
@@ -142,12 +142,12 @@ Every open item stands in `signoff/pending` with its figure and cause. In short:
   0.2 ns past zero there, because sign-off's largest RC reads them about 0.08 ns slower than the
   flow's extraction.
 - **Surviving mutants**: both levels meet the mutant bars. Each survivor of the last runs has a
-  test, a proof, or a reason written here. `make proof-survivors` (in CI, about 90 s) proves
+  test, a proof, or a reason written here. `make proof-survivors` (in CI, about 3 min) proves
   three equivalent by k-induction on a miter of the module and its mutated copy, from reset, with
   every output compared in every cycle: the gap scanner's last bit loaded outside its search (top
   95), the checksum compare's bit 3 (partition 25) and the RESTART read-back (partition 109). The
   commit queue's record shift (partition 105) is caught by a case of `test=errors` since commit
-  `4cb2f8f`. Four more are settled by formal checks, not by the bench:
+  `4cb2f8f`. Five more are settled by formal checks, not by the bench:
   - top 23, the register fabric's root clock gate held open: `check-fabric-gate` proves that the
     fabric keeps every register in each cycle in which its gate would close (wake term low), so
     the edges that the open gate adds change nothing. The wake term is copied from `rudp_top` into
@@ -170,12 +170,20 @@ Every open item stands in `signoff/pending` with its figure and cause. In short:
     cycles); `check-arbiter-order` proves that order on the RTL and fails on the mutant in its
     first open cycle. The bench cannot see it: a register read that meets a commit in the same
     cycle returns the state before or after that commit, and the interface allows either.
+  - partition 101, the payload path's packet-end abort flag written in every cycle, changes the
+    outputs only with eight packet ends waiting. Three proofs settle it. `check-proof-payload-ends`
+    proves that at most seven ends wait, on one partition and the top's link port, each behind its
+    root clock gate: the partition's table arbiter, gap scanner, pending ranges, link registers,
+    BIST and macros are cut to free outputs, and so are the header checks and the window's
+    classes. Its lemmas count each accepted packet's record, verdict and end in two ways (k-induction
+    over ten clock cycles, about a minute). It assumes two things of the descriptor table and the
+    host writer, a check only for a granted and unanswered lookup and a beat taken only while
+    offered, and `check-proof-port-lookups` proves both on the four link ports, those two units and
+    their clock gates (the table's sweep after reset left free). `check-proof-payload` then proves the mutant equal to the payload path in
+    every output and register while at most seven ends wait (on z3, since Yices stalls in its base
+    case).
 
-  These survivors have neither a test nor a proof of the project's own:
-  - partition 101, the payload path's packet-end abort flag written in every cycle. It changes the
-    outputs only with eight packet ends waiting, and in the top at most seven can wait (two link
-    port entries and five record places in the partition). A case of `test=errors` reaches seven.
-    `make check-proof-payload` ends undecided.
+  One mutant has neither a test nor a proof of the project's own:
   - top 13, the write flag of link 0's register request front cleared whenever no request byte
     comes. Sign-off sets it aside by its own rule and draws another (in T and B), but reached its 30 s
     CPU limit on it in the CI run at `5d7e151`, where it then counted as a survivor. Every bench
