@@ -99,7 +99,7 @@ inputs, and the proofs of the surviving mutants.
   with their versions and the step each one runs.
 - OpenROAD and OpenSTA, KLayout with its Python module, Verilator 5, GNU make, and the IHP SG13G2
   kit in `$PDK_ROOT/ihp-sg13g2`.
-- SymbiYosys (`sby`) with yices for the formal checks of `make proof-survivors`.
+- SymbiYosys (`sby`) with yices and z3 (Debian package z3, which `.ci/run` installs when missing) for the formal checks of `make proof-survivors`.
 - rumur (Debian package) for `make model`.
 
 ## Repository
