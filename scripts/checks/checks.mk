@@ -259,6 +259,7 @@ $(eval $(call check_case,fabric-gate,FABRIC_GATE_RTL=tests/cases/fabric_count_wh
 $(eval $(call check_case,proof-payload,PAYLOAD_MUTATION=tests/cases/payload_abort_inverted.mutation))
 $(eval $(call check_case,proof-payload-ends,ENDS_MUTATION=tests/cases/link_rx_end_every_word.mutation))
 $(eval $(call check_case,proof-port-lookups,LOOKUPS_MUTATION=tests/cases/port_lookup_not_held.mutation))
+$(eval $(call check_case,proof-request-write,REQUEST_WRITE_MUTATION=tests/cases/request_write_cleared_in_frame.mutation))
 
 check-case-antenna-strict: $(CASES_OUT)/antenna_long_wire.gds
 $(CASES_OUT)/antenna_long_wire.gds: tests/cases/antenna_long_wire.py
@@ -278,7 +279,7 @@ $(CASES_OUT)/tm2_illegal.gds: tests/cases/tm2_parallel_lines.py
 CHECK_CASES := scan xprop-rtl utilization channels decap spares ir-sum current-density idle-power tm2 antenna-strict \
 	offgrid clock-slew flat-timing proof-scanner proof-link-rx \
 	proof-link-regs proof-state-load proof-arrival-reads proof-scanner-reads proof-link-regs-reads arbiter-order \
-	proof-cfg-port fabric-gate proof-payload proof-payload-ends proof-port-lookups
+	proof-cfg-port fabric-gate proof-payload proof-payload-ends proof-port-lookups proof-request-write
 .PHONY: check-tests
 check-tests: $(foreach c,$(CHECK_CASES),check-case-$(c))
 	@echo "check-tests: all $(words $(CHECK_CASES)) checks fail on their bad inputs"

@@ -76,6 +76,14 @@ LOOKUPS_RTL := rtl/common/reset_sync.sv rtl/common/clock_gate.sv rtl/common/sram
 	rtl/top/descriptor_table.sv rtl/top/host_writer.sv $(PROOFS)/sram_ports.sv $(PROOFS)/clock_gate_cell.sv \
 	$(PROOFS)/port_lookup_bound.sv
 
+# Top mutant 13: link 0's register write flag cleared in each cycle without a
+# request byte. The proof runs in the top with the register fabric and the
+# link registers, each behind its root clock gate.
+REQUEST_WRITE_MUTATION ?= $(PROOFS)/top_control_13.mutation
+REQUEST_WRITE_DEPTH ?= 16
+REQUEST_WRITE_EXTRA := rtl/top/reg_fabric.sv rtl/link/link_regs.sv rtl/common/reset_sync.sv rtl/common/clock_gate.sv \
+	$(PROOFS)/clock_gate_cell.sv
+
 # Mutant 104 of the partition: state_data loaded in every cycle
 # The arbiter's outputs change, so the proof is made at the partition: the arbiter and its mutant
 # give equal outputs but state_data in every cycle and equal state_data in each cycle in which the
@@ -115,7 +123,7 @@ ORDER_OUTPUTS := commit_grant register_grant scan_grant
 .PHONY: check-proof-scanner check-proof-link-rx check-proof-link-regs check-proof-arbiter check-proof-payload \
 	check-proof-state-load check-proof-arrival-reads check-proof-scanner-reads check-proof-link-regs-reads \
 	check-proof-cfg-port check-fabric-gate check-arbiter-order check-proof-port-lookups check-proof-payload-ends \
-	proof-survivors
+	check-proof-request-write proof-survivors
 check-proof-scanner:
 	$(call check_log,proof_scanner,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(SCANNER_MUTATION) \
 		--module gap_scanner --miter $(PROOFS)/gap_scanner_miter.sv --sby $(PROOFS)/equivalence.sby \
@@ -145,6 +153,14 @@ check-proof-payload:
 		--module payload_path --miter $(PROOFS)/payload_path_miter.sv --sby $(PROOFS)/equivalence.sby \
 		--depth $(PAYLOAD_DEPTH) --timeout $(PAYLOAD_TIMEOUT) --inputs $(subst $(space),$(comma),$(PAYLOAD_INPUTS)) \
 		--outputs $(subst $(space),$(comma),$(PAYLOAD_OUTPUTS)) --solver z3 --work $(CHECK_OUT)/proof_payload)
+
+check-proof-request-write:
+	$(call check_log,proof_request_write,$(PROOF_PYTHON) $(PROOFS)/mutant_proof.py $(REQUEST_WRITE_MUTATION) \
+		--module link_clock_control --miter $(PROOFS)/request_write_miter.sv --sby $(PROOFS)/equivalence_gated.sby \
+		--extra $(subst $(space),$(comma),$(strip $(REQUEST_WRITE_EXTRA))) --depth $(REQUEST_WRITE_DEPTH) \
+		--timeout $(PROOF_TIMEOUT) --inputs rst_pin_n$(comma)request$(comma)write$(comma)address \
+		--outputs awake$(comma)request_valid$(comma)request_addr$(comma)request_wdata \
+		--solver z3 --work $(CHECK_OUT)/proof_request_write)
 
 check-proof-port-lookups:
 	$(call check_log,proof_port_lookups,$(PROOF_PYTHON) $(PROOFS)/property_proof.py --name port_lookup_bound \
@@ -219,3 +235,4 @@ proof-survivors:
 	@$(MAKE) --no-print-directory check-proof-port-lookups CHECK_OUT=$(PROOF_OUT)
 	@$(MAKE) --no-print-directory check-proof-payload-ends CHECK_OUT=$(PROOF_OUT)
 	@$(MAKE) --no-print-directory check-proof-payload CHECK_OUT=$(PROOF_OUT)
+	@$(MAKE) --no-print-directory check-proof-request-write CHECK_OUT=$(PROOF_OUT)

@@ -64,7 +64,7 @@ these). The layout picture above is of commit `5701ab1`.
 | No control output unknown after reset (four-state) | 0 unknown samples on the RTL and on the final netlists | C |
 | Memory BIST and all bench runs on the final netlist | pass from three random starts and all ones at both levels, BIST also with a stuck bit in a descriptor copy and in two payload buffers | L, T |
 | Coverage at least 90% of lines and branches | partition 99.28% lines, 98.19% branches; top 99.22% and 98.42% | L, T |
-| Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 29 of 30 and 16 of 20; top 28 of 30 and 19 of 20 in T and in B (mutant 13 set aside by sign-off and redrawn in both); every survivor of L, T and B is settled by a formal check of the project | L, T, B |
+| Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 29 of 30 and 16 of 20; top 28 of 30 and 19 of 20 in T and in B (mutant 13 set aside by sign-off and redrawn in both; the project proves it equivalent); every survivor of L, T and B is settled by a formal check of the project | L, T, B |
 | Planned size: 14,000 placed cells a partition, 11,600 of the top's own | 17,337 a partition at `PENDING_RANGES` 16; the top's own 23,564 | L, T |
 
 ## Running it
@@ -85,7 +85,7 @@ inputs, and the proofs of the surviving mutants.
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/` |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make check-tests` | every project check on its bad input, each of which must fail |
-| `make proof-survivors` | formal proofs that seven surviving mutants change no output of their level (one of them through a bound proved in the top), and the table arbiter's grant order, which an eighth breaks (part of `make ci`, about 3 min) |
+| `make proof-survivors` | formal proofs that eight mutants which the bench leaves alive change no output of their level (two of them across the partition and the top), and the table arbiter's grant order, which a ninth breaks (part of `make ci`, about 3 min) |
 | `make check-proof-arbiter`, `make check-proof-payload` | the module-level proof for the arbiter's and payload path's survivors, which fails or ends undecided (a listed miss) |
 | `make check-antenna-strict LEVEL=rudp_top` | a level's GDS against a stricter copy of the kit's antenna deck (part of `make signoff`, about 20 minutes at the top) |
 | `make check-offgrid LEVEL=rudp_top` | the kit deck's grid, angle, pin and forbidden-layer rules on a level's GDS with every kit SRAM as a black box (part of `make signoff`; stands in for the off-grid `tool:` row) |
@@ -142,12 +142,12 @@ Every open item stands in `signoff/pending` with its figure and cause. In short:
   0.2 ns past zero there, because sign-off's largest RC reads them about 0.08 ns slower than the
   flow's extraction.
 - **Surviving mutants**: both levels meet the mutant bars. Each survivor of the last runs has a
-  test, a proof, or a reason written here. `make proof-survivors` (in CI, about 3 min) proves
+  test or a proof. `make proof-survivors` (in CI, about 3 min) proves
   three equivalent by k-induction on a miter of the module and its mutated copy, from reset, with
   every output compared in every cycle: the gap scanner's last bit loaded outside its search (top
   95), the checksum compare's bit 3 (partition 25) and the RESTART read-back (partition 109). The
   commit queue's record shift (partition 105) is caught by a case of `test=errors` since commit
-  `4cb2f8f`. Five more are settled by formal checks, not by the bench:
+  `4cb2f8f`. Six more are settled by formal checks, not by the bench:
   - top 23, the register fabric's root clock gate held open: `check-fabric-gate` proves that the
     fabric keeps every register in each cycle in which its gate would close (wake term low), so
     the edges that the open gate adds change nothing. The wake term is copied from `rudp_top` into
@@ -183,10 +183,12 @@ Every open item stands in `signoff/pending` with its figure and cause. In short:
     every output and register while at most seven ends wait (on z3, since Yices stalls in its base
     case).
 
-  One mutant has neither a test nor a proof of the project's own:
-  - top 13, the write flag of link 0's register request front cleared whenever no request byte
-    comes. Sign-off sets it aside by its own rule and draws another (in T and B), but reached its 30 s
-    CPU limit on it in the CI run at `5d7e151`, where it then counted as a survivor. Every bench
-    run passes with it: the flag is read at the request's second byte and in the cycle after its
-    last, while the register fabric still sends bytes back to back and the link registers wait
-    idle for the request (judged by reading the RTL, without a proof).
+  - top 13, the write flag of link 0's register request front cleared in each cycle without a
+    request byte. Sign-off sets it aside by its own rule and draws another (in T and B), but reached
+    its 30 s CPU limit on it in the CI run at `5d7e151`, where it then counted as a survivor.
+    `check-proof-request-write` proves the partition unchanged by it in the top: with the register
+    fabric sending the request bytes and the link registers serving the request, each behind its
+    root clock gate, the mutant's outputs equal the original's but the flag, and the flag is equal
+    in every cycle in which the link registers can read it (k-induction over eight clock cycles).
+
+  Every mutant that the bench leaves alive at either level thereby has a test or a proof.
