@@ -38,9 +38,9 @@ Runs named below: **L** is the whole sign-off run of `rudp_link` on its final fi
 commit `6ddc36f`, layout of run 12, figures recorded in `runs/signoff.csv`); **T** is the whole
 sign-off run of `rudp_top` on its final filled GDS (run 19, commit `81b0928`, layout of commit
 `5701ab1`, figures recorded), whose partition report was L; **C** is the project checks (`scripts/checks/`) on the layouts that L and T judged (run
-14); **B** is the bench in the sign-off command in the CI run at `6ddfc24` (7 min 30 s), which also
-ran the top's mutants and the proofs of survivors. Records are in `runs/` (runs 12, 14, 18 and 19 for
-these). The layout picture above is of commit `5701ab1`.
+14); **B** is the bench in the sign-off command in the CI run at `cff594c` (11 min 28 s), which also
+ran the top's mutants and the proofs of survivors. Records are in `runs/` (runs 12, 14, 18, 19 and 20
+for these). The layout picture above is of commit `5701ab1`.
 
 | Target (the specification's limit) | Measured | Run |
 |---|---|---|
@@ -86,7 +86,7 @@ inputs, and the proofs of the surviving mutants.
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make check-tests` | every project check on its bad input, each of which must fail |
 | `make proof-survivors` | formal proofs that eight mutants which the bench leaves alive change no output of their level (two of them across the partition and the top), and the table arbiter's grant order, which a ninth breaks (part of `make ci`, about 3 min) |
-| `make check-proof-arbiter`, `make check-proof-payload` | the module-level proof for the arbiter's and payload path's survivors, which fails or ends undecided (a listed miss) |
+| `make check-proof-arbiter` | the module-level proof for the arbiter's survivors (98 by default), which fails because they change the arbiter's outputs (a listed miss: 104 is settled by proofs at the partition, and 98 breaks the grant order) |
 | `make check-antenna-strict LEVEL=rudp_top` | a level's GDS against a stricter copy of the kit's antenna deck (part of `make signoff`, about 20 minutes at the top) |
 | `make check-offgrid LEVEL=rudp_top` | the kit deck's grid, angle, pin and forbidden-layer rules on a level's GDS with every kit SRAM as a black box (part of `make signoff`; stands in for the off-grid `tool:` row) |
 
