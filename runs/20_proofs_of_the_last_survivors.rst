@@ -102,4 +102,13 @@ inputs, and every proof of ``make proof-survivors`` passing::
     CHECK mutant_equivalence link_partition_101 PASS (outputs and invariants proved, k-induction depth 8, 15 s)
     CHECK mutant_equivalence top_control_13 PASS (outputs and invariants proved, k-induction depth 16, 9 s)
 
-Not run here: any sign-off run of a layout, since no layout or RTL changed.
+The partition's ``tool:`` row was tried once more, by its DRC alone at commit
+1540721 (``signoff run signoff/rudp_link.toml --only drc``, sign-off 1.6d,
+735 s), and read the same 0% TopMetal2 density::
+
+    OPEN  drc          3 of 4 items passed, 735 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (770.00, 359.10) in rudp_link [open: tool: ...]
+
+Not run here: any other sign-off run of a layout, since no layout or RTL
+changed, and the top's DRC for the off-grid row (three hours; run 19 read it
+with the same sign-off version).
