@@ -20,3 +20,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 17,2026-12-26,43f02aa,rudp_top,signoff,0.106,0.000,0.132,0,8192,426901,whole run OPEN with every check ended: all nine DRC decks clean but the kit SRAM pin grid tool row (extra deck 0 in 2 h 23 min with swap); lvs of the partition and levels open; mutants 28 of 30 and 19 of 20; both tool rows tried again with the same result
 18,2026-12-26,6ddc36f,rudp_link,signoff,0.352,0.000,0.075,0,1,,whole run OPEN on TM2.c alone (tool row tried again); mutants 29 of 30 and 16 of 20 with the commit-queue case; three survivors proved equivalent by make proof-survivors; 101 shown unreachable in the top (seven packet ends at most)
 19,2026-12-26,81b0928,rudp_top,signoff,0.106,0.000,0.132,0,8192,426901,whole run OPEN with the current bench on the three items of run 17 (off-grid tool row tried again: same 8192 markers); mutants 28 of 30 and 19 of 20 with 13 set aside by sign-off and redrawn; survivors 23 25 95 each settled by a project proof; partition survivors 98 and 104 settled by formal checks
+21,2026-12-27,204fa96,rudp_link,drc,,,,,1,,tool row TM2.c tried again by the partition's DRC alone (sign-off 1.6d, 912 s): the same 0% TopMetal2 density
+21,2026-12-27,204fa96,rudp_top,drc,,,,,8192,,tool row metal1_pin_Offgrid tried again by the top's DRC alone (sign-off 1.6d, 10309 s): the same 8192 markers in the kit SRAMs inside the partitions; every other deck clean

@@ -25,8 +25,9 @@ it no TopMetal2 (a `tool:` row in `signoff/pending`; the top's DRC on the merged
 The top's run is OPEN on three items: the kit SRAMs' own Metal1 pin grid inside the partitions (a
 `tool:` row, for which the project's off-grid check stands in), and its levels check and LVS item
 for the partition, which follow from the partition's row. Every other check passes at both levels.
-Both `tool:` rows were tried again with sign-off 1.6d and read the same, the off-grid row once more
-in T and the density row twice more by the partition's DRC alone (run records 19 and 20).
+Both `tool:` rows were tried again with sign-off 1.6d and read the same: the off-grid row in T and
+once more by the top's DRC alone, the density row three times more by the partition's DRC alone
+(run records 19, 20 and 21).
 
 The RTL is frozen at commit `7b2797f` (the last change cancels a packet held at header word 0 when
 its stream is restarted). Later RTL changes need a reason from a report, a review or a failing
