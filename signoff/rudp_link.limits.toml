@@ -11,7 +11,10 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
 [decks]
-density = true
+# TopMetal2 is the top's layer: the partition draws none, so the kit's global TopMetal2 density rule
+# cannot hold on its own GDS. Density of every layer, over the partitions too, is judged on the
+# merged GDS of the top, whose limits keep density = true.
+density = false
 
 [power]
 workload = "test=full_load"     # all links saturated with 64-byte payloads, scanner and NACK path busy
@@ -31,3 +34,7 @@ uncertainty_ns = [0.05, 0.26]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.26]
+
+[[goal]]
+figure = "die_area_um2"          # the outline frozen at the RTL freeze: 1540.00 x 718.20 um at 53% utilization
+max = 1106100

@@ -15,6 +15,10 @@ density = true
 
 [power]
 workload = "test=full_load"     # all links saturated with 64-byte payloads, scanner and NACK path busy
+# The chip grid's TopMetal2 taps, three north and two south on each rail, on the outline of 1736.64 x 3307.50 um.
+# The chip team places the block on these, so they do not move.
+sources.VDD = [["TopMetal2", 249.6, 3300.50], ["TopMetal2", 889.6, 3300.50], ["TopMetal2", 1401.6, 3300.50], ["TopMetal2", 377.6, 7.00], ["TopMetal2", 1273.6, 7.00]]
+sources.VSS = [["TopMetal2", 313.6, 3300.50], ["TopMetal2", 953.6, 3300.50], ["TopMetal2", 1465.6, 3300.50], ["TopMetal2", 441.6, 7.00], ["TopMetal2", 1337.6, 7.00]]
 
 [[timing.clock]]
 name = "core_clk"
@@ -80,3 +84,7 @@ min = 94.0
 [[goal]]
 figure = "bench_latency_max_cycles"   # FIGURE latency_max_cycles, printed by the latency run alone
 max = 12
+
+[[goal]]
+figure = "die_area_um2"          # the outline frozen at the RTL freeze: 1736.64 x 3307.50 um at 54% utilization
+max = 5744000

@@ -138,11 +138,8 @@ stage = "layout"
 reason = "the top's flops become scan flops after the floorplan and are stitched after the first placement, the link ports' ahead of their partitions' chains 0 to 15 and the rest into chains 16 to 19"
 
 # supply taps
-# The chip grid lands on these TopMetal2 taps, which follow the outline until the outline is frozen
-# (the grid script writes them to taps.txt).
-[power]
-sources.VDD = [["TopMetal2", 249.6, 3300.50], ["TopMetal2", 889.6, 3300.50], ["TopMetal2", 1401.6, 3300.50], ["TopMetal2", 377.6, 7.00], ["TopMetal2", 1273.6, 7.00]]
-sources.VSS = [["TopMetal2", 313.6, 3300.50], ["TopMetal2", 953.6, 3300.50], ["TopMetal2", 1465.6, 3300.50], ["TopMetal2", 441.6, 7.00], ["TopMetal2", 1337.6, 7.00]]
+# The chip grid's TopMetal2 taps are locked in signoff/rudp_top.limits.toml ([power] sources); the
+# grid script draws them there and stops if one misses a strap of its net.
 
 # structure
 [[allow]]

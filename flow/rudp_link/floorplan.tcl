@@ -13,8 +13,12 @@ link_design $::design
 read_constraints
 
 # outline
-# The core is as tall as the scan-swapped cells need at the target utilization, once the tree and
-# repairs have grown them, and never less than the west macro column with its halos.
+# The outline is frozen (setup.tcl). It was chosen as tall as the scan-swapped cells need at the
+# target utilization, once the tree and repairs have grown them, and never less than the west
+# macro column with its halos. That derivation stays as a report: it gives the height that the
+# netlist would ask for and the utilization expected in the frozen outline, and warns when that
+# leaves the target by more than a point, so that an ECO or a netlist change shows here and never
+# moves the die.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
@@ -33,12 +37,21 @@ foreach inst [$block getInsts] {
 }
 set row_height 3.78
 set core_width [expr {$::die_width - 2 * $::core_margin_x}]
-set core_height [expr {($cell_area * $::area_growth / $::target_utilization + $macro_area) / $core_width}]
+set derived_height [expr {($cell_area * $::area_growth / $::target_utilization + $macro_area) / $core_width}]
 set column [expr {191.34 + 64.36 + 2 * $::macro_halo_y + 20 * $row_height}]
-set core_height [expr {max($core_height, $column)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $::core_margin_y}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set derived_height [expr {max($derived_height, $column)}]
+set derived_height [expr {ceil($derived_height / $row_height) * $row_height}]
+set die_height $::die_height
+set core_height [expr {$die_height - 2 * $::core_margin_y}]
+if {$core_height < $column} { error [format "the frozen core height of %.2f um is less than the macro column's %.2f um" $core_height $column] }
+set expected [expr {100.0 * $cell_area * $::area_growth / ($core_width * $core_height - $macro_area)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, frozen core %.2f x %.2f um (the cells would ask for %.2f um of height)" \
+    $cell_area $macro_area $core_width $core_height $derived_height]
+puts [format "floorplan: frozen outline %.2f x %.2f um, expected utilization %.1f%% against the target of %.1f%%" \
+    $::die_width $die_height $expected [expr {100.0 * $::target_utilization}]]
+if {abs($expected - 100.0 * $::target_utilization) > 1.0} {
+    utl::warn FLW 1 [format "expected utilization %.1f%% leaves the target by more than one point" $expected]
+}
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $::die_width $die_height] \

@@ -10,10 +10,12 @@ set ::payload_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set ::macro_masters [list $::bitmap_master $::stream_state_master $::payload_master]
 
 # floorplan
-# The width is fixed by the column of partitions at the top, and the height follows from the
-# netlist. Tree, repair, hold buffers and spares add about 18% to the synthesized and scan-swapped
-# area, measured on the routed partition.
+# The outline is frozen at 1540.00 x 718.20 um, the figure of the specification's die area goal. The
+# width is fixed by the column of partitions at the top, and floorplan.tcl still derives the height
+# from the netlist as a report. Tree, repair, hold buffers and spares add about 18% to the
+# synthesized and scan-swapped area, measured on the routed partition.
 set ::die_width 1540.0
+set ::die_height 718.2
 set ::target_utilization 0.53
 set ::area_growth 1.19
 set ::core_margin_x 9.6

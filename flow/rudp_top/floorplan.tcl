@@ -81,9 +81,9 @@ set band_route [expr {$east_ports / ([tracks_per_micron $::band_layers] * $::rou
 # outline
 # The column fixes the core's height: four partitions on whole rows, a channel between the partitions
 # of each pair, and the band, which is as tall as its two macro rows and the channel between their
-# pin edges that carries the host bus to the east edge. The width then follows from the free area
-# that the routed cells need at the target utilization, and the strip is what it leaves east of
-# the column. The strip must still carry the partitions' nets, and the passage beside the
+# pin edges that carries the host bus to the east edge. The width was chosen from the free area
+# that the routed cells need at the target utilization and is now frozen, and the strip is what it
+# leaves east of the column. The strip must still carry the partitions' nets, and the passage beside the
 # descriptor row, which is wider than a partition, must carry the south pair's.
 set row_height 3.78
 set site_width 0.48
@@ -95,9 +95,17 @@ if {$channel > $::channel_max} { error "channel of $channel um is wider than $::
 set part_rows [expr {ceil($part_height / $row_height - 1e-6) * $row_height}]
 set core_height [expr {4 * $part_rows + 2 * $channel + $band_height}]
 
+# The outline is frozen (setup.tcl). The derivation from the cell area stays as a report: it gives
+# the width that the netlist would ask for and the utilization expected in the frozen outline, and
+# warns when that leaves the target by more than a point, so that an ECO or a netlist change shows
+# here and never moves the die.
+if {abs($core_height + 2 * $::core_margin_y - $::die_height) > 0.005} {
+    error [format "the column (%.2f um of core and margins) does not fill the frozen die height of %.2f um" \
+        [expr {$core_height + 2 * $::core_margin_y}] $::die_height]
+}
 set free_area [expr {$cell_area * $::area_growth / $::target_utilization}]
-set core_width [expr {($free_area + $blocked_area) / $core_height}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
+set derived_width [expr {round(($free_area + $blocked_area) / $core_height / $site_width) * $site_width}]
+set core_width [expr {$::die_width - 2 * $::core_margin_x}]
 set west_column [expr {$::west_rows + $::west_gap}]
 set strip_width [expr {$core_width - $west_column - $part_width}]
 set desc_row [expr {2 * $desc_width}]
@@ -114,15 +122,16 @@ puts [format "floorplan: %d east nets a partition, strip routing needs %.1f um, 
     $part_nets $strip_route $band_channel $east_ports]
 puts [format "floorplan: core height %.2f um = 4 x %.2f partition + 2 x %.2f channel + %.2f band" \
     $core_height $part_rows $channel $band_height]
-puts [format "floorplan: core width %.2f um for %.0f um2 free, west column %.1f um, strip %.1f um, passage beside the descriptors %.1f um (its nets need %.1f um)" \
-    $core_width $free_area $west_column $strip_width $passage $passage_route]
-puts [format "floorplan: expected utilization %.1f%%" $expected]
+puts [format "floorplan: frozen core width %.2f um (the cells would ask for %.2f um), west column %.1f um, strip %.1f um, passage beside the descriptors %.1f um (its nets need %.1f um)" \
+    $core_width $derived_width $west_column $strip_width $passage $passage_route]
+puts [format "floorplan: frozen outline %.2f x %.2f um, expected utilization %.1f%% against the target of %.1f%%" \
+    $::die_width $::die_height $expected [expr {100.0 * $::target_utilization}]]
 if {abs($expected - 100.0 * $::target_utilization) > 1.0} {
-    utl::warn FLW 1 [format "expected utilization %.1f%% misses the target by more than one point" $expected]
+    utl::warn FLW 1 [format "expected utilization %.1f%% leaves the target by more than one point" $expected]
 }
 
-set die_width [expr {$core_width + 2 * $::core_margin_x}]
-set die_height [expr {$core_height + 2 * $::core_margin_y}]
+set die_width $::die_width
+set die_height $::die_height
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $::core_margin_x $::core_margin_y [expr {$die_width - $::core_margin_x}] [expr {$die_height - $::core_margin_y}]]

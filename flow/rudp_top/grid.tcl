@@ -57,8 +57,9 @@ puts [format "grid: partition TopMetal1 straps %.2f um wide, pitch %.2f um, VDD 
     $strap_width $strap_pitch [expr {[lindex $vdd_x 0] / double($grid_dbu)}] [expr {[lindex $vss_x 0] / double($grid_dbu)}]]
 
 # core grid
-# TopMetal2 runs east-west over everything in pairs of 10 um lines, 10 um apart, which keeps the
-# 5 um that the kit asks between wide TopMetal2 lines running side by side.
+# TopMetal2 runs east-west over everything in VDD and VSS pairs of the width, spacing and pitch
+# that setup.tcl gives (14 um lines 5 um apart on a 42 um pitch), which keeps the 5 um that the kit
+# asks between wide TopMetal2 lines running side by side.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
@@ -220,29 +221,57 @@ foreach name {VDD VSS} {
 puts "grid: $joins TopMetal1 joins between partition straps, $join_vias vias to TopMetal2 on them"
 
 # supply taps
-# The chip grid lands on five taps a rail on TopMetal2, three on the north edge and two on the
-# south edge. Each tap covers the end of a column strap of its own net, where the join reaches the
-# die edge, and is a pin of the block.
+# The chip grid lands on the TopMetal2 taps that the specification's limits lock, three a rail on
+# the north edge and two on the south edge, at the ends of column straps. Each is read from the
+# limits file, drawn as a TopMetal2 pin of its own net over the end of the column strap under it,
+# and joined to that strap by a via. A tap that finds no strap of its net under it, or whose point
+# then lies on TopMetal2 of the other rail or on none of its own, stops the flow.
+proc locked_taps {path} {
+    set taps {}
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^\s*sources\.(\w+)\s*=\s*\[(.*)\]\s*$} $line -> net list]} continue
+        foreach {- layer x y} [regexp -all -inline {\[\s*"(\w+)"\s*,\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\]} $list] {
+            lappend taps [list $net $layer $x $y]
+        }
+    }
+    close $file
+    if {![llength $taps]} { error "no supply taps in $path" }
+    return $taps
+}
+
 set tap_height [expr {round($::tap_height * $grid_dbu)}]
 set tap_via [via_between TopMetal1 TopMetal2 $width_dbu $tap_height]
 set taps {}
-foreach {name edge share} $::supply_taps {
+foreach tap [locked_taps $::tap_limits] {
+    lassign $tap name layer x y
+    if {$layer ne "TopMetal2"} { error "locked $name tap at $x $y um is on $layer, not TopMetal2" }
     set net [$grid_block findNet $name]
+    if {$net eq "NULL"} { error "locked tap of an unknown net $name" }
     set wire [supply_wire $net]
-    set aim [expr {[$die xMin] + $share * [$die dx]}]
+    set xc [expr {round($x * $grid_dbu)}]
+    set yc [expr {round($y * $grid_dbu)}]
     set best {}
     foreach left [dict get $strap_x $name] {
         set x0 [expr {$part_left + $left}]
-        if {$best eq "" || abs($x0 + $width_dbu / 2 - $aim) < abs($best + $width_dbu / 2 - $aim)} { set best $x0 }
+        if {$x0 <= $xc && $xc <= $x0 + $width_dbu} { set best $x0 }
+    }
+    if {$best eq "" || abs($best + $width_dbu / 2 - $xc) > 5} {
+        error [format "locked %s tap at %.3f %.3f um lands on the centre of no column strap of %s" $name $x $y $name]
     }
     set x0 [expr {$best - round($::tap_overhang * $grid_dbu)}]
     set x1 [expr {$best + $width_dbu + round($::tap_overhang * $grid_dbu)}]
-    if {$edge eq "north"} {
+    if {$yc > ([$die yMin] + [$die yMax]) / 2} {
+        set edge north
         set y0 [expr {[$die yMax] - $tap_height}]
         set y1 [$die yMax]
     } else {
+        set edge south
         set y0 [$die yMin]
         set y1 [expr {[$die yMin] + $tap_height}]
+    }
+    if {abs(($y0 + $y1) / 2 - $yc) > 5} {
+        error [format "locked %s tap at %.3f %.3f um is not at the middle of a tap on the %s edge" $name $x $y $edge]
     }
     odb::dbSBox_create $wire $tm2 $x0 $y0 $x1 $y1 STRIPE
     odb::dbSBox_create $wire $tap_via [expr {$best + $width_dbu / 2}] [expr {($y0 + $y1) / 2}] STRIPE
@@ -256,8 +285,30 @@ foreach {name edge share} $::supply_taps {
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin $tm2 $x0 $y0 $x1 $y1
     $pin setPlacementStatus FIRM
-    lappend taps [list $name $edge [expr {($x0 + $x1) / 2.0 / $grid_dbu}] [expr {($y0 + $y1) / 2.0 / $grid_dbu}]]
+    lappend taps [list $name $edge $x $y]
 }
+
+# Each locked point must lie on TopMetal2 of its own net and on none of the other's.
+proc tm2_nets_at {x y} {
+    set found {}
+    foreach name {VDD VSS} {
+        foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+                if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} { lappend found $name }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+foreach tap $taps {
+    lassign $tap name edge x y
+    set nets [tm2_nets_at [expr {round($x * $grid_dbu)}] [expr {round($y * $grid_dbu)}]]
+    if {$nets ne $name} {
+        error [format "locked %s tap at %.3f %.3f um lies on TopMetal2 of {%s}, not on a strap of %s alone" $name $x $y $nets $name]
+    }
+}
+
 set out [open $::flow_out/taps.txt w]
 foreach tap $taps {
     puts $out [format "%s %s %.3f %.3f" {*}$tap]

@@ -36,11 +36,14 @@ proc load_top_stage {name corners} {
 }
 
 # floorplan
-# The outline follows from the netlist (floorplan.tcl). The tree, which delays the top's registers
+# The outline is frozen at 1736.64 x 3307.50 um, the figure of the specification's die area goal.
+# floorplan.tcl still derives the width from the netlist as a report: the tree, which delays the top's registers
 # to the partitions' own insertion delay, repair and hold buffers, antenna diodes and spares took
 # the scan-swapped netlist's 321,500 um2 to 418,800 um2 of routed cells in the first layout on the
 # partition's final views. Port buffers, the west rows' spares and the ECO's setup aim then took it
 # to 430,600 um2 (55.3%), so we size for 34% growth.
+set ::die_width 1736.64
+set ::die_height 3307.50
 set ::target_utilization 0.54
 set ::area_growth 1.34
 set ::core_margin_x 9.6
@@ -122,13 +125,9 @@ set ::strip_strap_spacing 5.0
 set ::strip_east_margin 5.2
 set ::tap_height $::tm2_width
 set ::tap_overhang 5.0
-set ::supply_taps {
-    VDD north 0.17 VSS north 0.21
-    VDD north 0.50 VSS north 0.54
-    VDD north 0.79 VSS north 0.83
-    VDD south 0.25 VSS south 0.29
-    VDD south 0.71 VSS south 0.75
-}
+# The supply taps are the ones that the specification's limits lock under [power] sources.
+# FLOW_TAP_LIMITS names another file for the grid script's own bad-input case (make check-taps-faults-top).
+set ::tap_limits [expr {[info exists ::env(FLOW_TAP_LIMITS)] ? $::env(FLOW_TAP_LIMITS) : "signoff/rudp_top.limits.toml"}]
 set ::clock_max_skew 0.15
 set ::hold_margin 0.1
 set ::eco_slew_margin 30

@@ -94,3 +94,16 @@ modes-top: $(rudp_top_out)/$(rudp_top_modes_stage).odb
 	FLOW_MODE=$$mode FLOW_CORNERS="slow fast" FLOW_PARTITION_VIEWS=$(rudp_top_block_views) \
 	$(PNR) flow/rudp_top/modes.tcl > $(rudp_top_out)/logs/modes_$$mode.log 2>&1 || { tail -20 $(rudp_top_out)/logs/modes_$$mode.log; exit 1; }; \
 	cat $(rudp_top_out)/reports/$(rudp_top_modes_stage).$$mode.rpt; done
+
+# The grid script on its bad input: locked taps of which one lies on a column strap of the other
+# rail. The floorplan stage must stop on it, in a folder of its own.
+TAPS_CASE_OUT := build/checks/taps_case
+.PHONY: check-taps-faults-top
+check-taps-faults-top: $(rudp_top_out)/synth.v
+	@mkdir -p $(TAPS_CASE_OUT)/logs
+	if FLOW_OUT=$(TAPS_CASE_OUT) FLOW_LEVEL=rudp_top FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(rudp_top_out)/synth.v \
+	FLOW_STAGE=floorplan FLOW_PARTITION_VIEWS=$(rudp_top_block_views) FLOW_TAP_LIMITS=tests/cases/taps_off_strap.toml \
+	$(PNR) flow/rudp_top/floorplan.tcl > $(TAPS_CASE_OUT)/logs/floorplan.log 2>&1; then \
+	echo "check-taps-faults-top: the floorplan passed a tap off its strap"; exit 1; fi
+	@grep -m1 "lands on the centre of no column strap" $(TAPS_CASE_OUT)/logs/floorplan.log \
+	|| { echo "check-taps-faults-top: the floorplan stopped for another reason"; tail -5 $(TAPS_CASE_OUT)/logs/floorplan.log; exit 1; }
