@@ -3,7 +3,9 @@
 source flow/lib/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
+source flow/lib/scan.tcl
 source flow/rudp_top/setup.tcl
+source flow/rudp_top/scan.tcl
 
 load_top_stage 3_place {slow fast}
 estimate_parasitics -placement
@@ -39,6 +41,7 @@ clock_tree_synthesis -root_buf $::clock_root_buffer -buf_list $::clock_buffers \
     -sink_clustering_size $::clock_leaf_fanout -distance_between_buffers $::clock_buffer_distance \
     -max_skew $::clock_max_skew
 unset_dont_touch $root
+order_chains_by_leaf
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again on the tree.
 set ::clock_tree_built 1

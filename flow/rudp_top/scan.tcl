@@ -124,3 +124,76 @@ proc stitch_top_chains {} {
     remove_unloaded_ties
     puts "scan: chains [join $lengths {, }]"
 }
+
+# Chain order by clock leaf
+# Stitched by location, neighbours in a chain often hang on different leaves of the tree, and at
+# the top's 4 ns of insertion delay every such shift path needed hold buffers (971 of them, against
+# none between flops of one leaf). Once the tree is built, each chain segment between fixed ends
+# is reordered so that the flops of a leaf follow each other, leaves in the order in which the
+# location order first meets them. The segment's last flop stays last, so no chain comes to end on
+# a synchronizer's first stage.
+proc order_chains_by_leaf {} {
+    set block [ord::get_db_block]
+    set next_by_net {}
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni [dict values $::scan_masters]} continue
+        set scd [$inst findITerm SCD]
+        if {$scd eq "NULL" || [$scd getNet] eq "NULL"} continue
+        dict set next_by_net [[$scd getNet] getName] $inst
+        lappend flops $inst
+    }
+    set heads {}
+    foreach inst $flops {
+        set driver [[[$inst findITerm SCD] getNet] getName]
+        set from_flop 0
+        foreach iterm [[[$inst findITerm SCD] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "Q" &&
+                [[[$iterm getInst] getMaster] getName] in [dict values $::scan_masters]} { set from_flop 1 }
+        }
+        if {!$from_flop} { lappend heads $inst }
+    }
+
+    set segments 0
+    set moves 0
+    set before 0
+    set after 0
+    foreach head $heads {
+        set order [list $head]
+        set inst $head
+        while {1} {
+            set net [[$inst findITerm Q] getNet]
+            if {$net eq "NULL" || ![dict exists $next_by_net [$net getName]]} break
+            set inst [dict get $next_by_net [$net getName]]
+            lappend order $inst
+        }
+        if {[llength $order] < 3} continue
+        set source [[$head findITerm SCD] getNet]
+        set last [lindex $order end]
+        set leaves {}
+        foreach inst [lrange $order 0 end-1] {
+            dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set reordered [concat {*}[dict values $leaves] [list $last]]
+        foreach sequence [list $order $reordered] counter {before after} {
+            for {set index 1} {$index < [llength $sequence]} {incr index} {
+                if {[[[lindex $sequence $index] findITerm CLK] getNet] ne [[[lindex $sequence [expr {$index - 1}]] findITerm CLK] getNet]} {
+                    incr $counter
+                }
+            }
+        }
+        if {$reordered eq $order} continue
+        set net $source
+        foreach inst $reordered {
+            set pin [$inst findITerm SCD]
+            if {[$pin getNet] ne $net} {
+                $pin disconnect
+                $pin connect $net
+                incr moves
+            }
+            set net [q_net $inst]
+        }
+        incr segments
+    }
+    puts "scan: $segments chain segments reordered by clock leaf, $moves scan inputs moved, leaf changes along the chains $before before and $after after"
+}
