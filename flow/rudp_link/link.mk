@@ -50,9 +50,8 @@ clock-report-link: $(rudp_link_out)/$(rudp_link_clock_stage).odb
 
 # Layout picture for the documents, from the final DEF
 doc/images/rudp_link.png: $(rudp_link_out)/6_final.odb flow/lib/picture.py
-	$(GDS_PYTHON) flow/lib/picture.py --def $(rudp_link_out)/6_final.def --tech $(KIT_PLATFORM)/sg13g2.lyt \
-	--map $(KIT_PLATFORM)/sg13g2.map --layers $(KIT_PLATFORM)/sg13g2.lyp $(foreach f,$(rudp_link_gds_lefs),--lef $(f)) \
-	--width 900 --out $@
+	$(GDS_PYTHON) flow/lib/picture.py --def $(rudp_link_out)/6_final.def $(foreach f,$(rudp_link_gds_lefs),--lef $(f)) \
+	--ports 'link=link_*' --ports 'test=scan_*,test_mode,mbist_*' --ports 'top=*' --out $@
 
 .PHONY: picture-link
 picture-link: doc/images/rudp_link.png

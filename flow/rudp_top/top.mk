@@ -80,11 +80,12 @@ final-top: $(rudp_top_out)/6_final.odb
 gds-top: $(rudp_top_out)/6_final.gds
 ir-top: $(rudp_top_out)/reports/$(rudp_top_check_stage).ir.rpt
 
-picture-top: $(rudp_top_out)/6_final.odb
+picture-top: $(rudp_top_out)/6_final.odb flow/lib/picture.py
 	@mkdir -p doc/images
-	$(GDS_PYTHON) flow/lib/picture.py --def $(rudp_top_out)/6_final.def --tech $(KIT_PLATFORM)/sg13g2.lyt \
-	--map $(KIT_PLATFORM)/sg13g2.map --layers $(KIT_PLATFORM)/sg13g2.lyp $(foreach f,$(rudp_top_gds_lefs),--lef $(f)) \
-	--width 500 --out doc/images/rudp_top.png
+	$(GDS_PYTHON) flow/lib/picture.py --def $(rudp_top_out)/6_final.def $(foreach f,$(rudp_top_gds_lefs),--lef $(f)) \
+	--ports 'link0=link0_*' --ports 'link1=link1_*' --ports 'link2=link2_*' --ports 'link3=link3_*' --ports 'nack=nack_*' \
+	--ports 'host=host_*' --ports 'cfg=cfg_*' --ports 'test=scan_*,test_mode,mbist_*' --ports 'clock=*_clk,*_rst_n' \
+	--out doc/images/rudp_top.png
 
 # Setup and hold of a saved stage in each mode, at the slow and fast corners together
 rudp_top_modes_stage ?= 6_final
