@@ -54,3 +54,9 @@ handoff: gds-link views-link gds-top views-top
 	cp constraints/rudp_top/*.sdc $(HANDOFF_OUT)/rudp_top/
 	for level in rudp_link rudp_top; do \
 	cp build/signoff/$$level/parasitics/*.spef $(HANDOFF_OUT)/$$level/ || { echo "run make signoff first for the SPEF"; exit 1; }; done
+
+# Placed cells of each level by class, from its final DEF and synthesized netlist
+.PHONY: cell-classes
+cell-classes: gds-link gds-top
+	$(foreach level,rudp_link rudp_top,python3 scripts/cell_classes.py --def $($(level)_out)/6_final.def \
+	--netlist $($(level)_out)/synth.v --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef --markdown &&) true
