@@ -27,13 +27,24 @@ ci-top-early: $(CI_OUT)/rudp_top_synth/synth.v
 # Each level is rebuilt to its filled GDS first; the partition is judged before the top, whose
 # levels check reads the partition's run. Sign-off writes to build/signoff/NAME, where the project
 # checks read it.
-signoff: signoff-link signoff-top checks-link checks-top
+# The top's DRC outgrows a 47 GB machine, so memory and swap are checked before anything starts.
+# SIGNOFF_FLAGS passes --record or --release.
+SIGNOFF_FLAGS ?=
+SIGNOFF_MEMORY_GB_rudp_link := 24
+SIGNOFF_MEMORY_GB_rudp_top := 72
 
-signoff-link: gds-link views-link
-	signoff run signoff/rudp_link.toml -j $(THREADS)
+.PHONY: check-memory-rudp_link check-memory-rudp_top
+check-memory-rudp_link check-memory-rudp_top:
+	@scripts/check_memory.sh $(SIGNOFF_MEMORY_GB_$(@:check-memory-%=%)) $(@:check-memory-%=%)
 
-signoff-top: gds-top
-	signoff run signoff/rudp_top.toml -j $(THREADS)
+signoff: check-memory-rudp_link check-memory-rudp_top
+	$(MAKE) signoff-link signoff-top checks-link checks-top
+
+signoff-link: check-memory-rudp_link gds-link views-link
+	signoff run signoff/rudp_link.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-top: check-memory-rudp_top gds-top
+	signoff run signoff/rudp_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 checks-link:
 	$(MAKE) LEVEL=rudp_link check-scan check-utilization check-decap check-spares check-clock-slew check-current-density
