@@ -27,17 +27,25 @@ ci-top-early: $(CI_OUT)/rudp_top_synth/synth.v
 # Each level is rebuilt to its filled GDS first; the partition is judged before the top, whose
 # levels check reads the partition's run. Sign-off writes to build/signoff/NAME, where the project
 # checks read it.
-# The top's DRC outgrows a 47 GB machine, so memory and swap are checked before anything starts.
-# SIGNOFF_FLAGS passes --record or --release.
+# Memory and swap are checked before anything starts. The top's DRC takes the partition as a black
+# box once the partition's run has passed; otherwise it judges the partition's GDS inside and outgrows
+# a 47 GB machine. SIGNOFF_FLAGS passes --record or --release.
 SIGNOFF_FLAGS ?=
-SIGNOFF_MEMORY_GB_rudp_link := 24
+SIGNOFF_MEMORY_GB_rudp_link := 16
 SIGNOFF_MEMORY_GB_rudp_top := 72
+SIGNOFF_MEMORY_GB_rudp_top_passed := 24
+PARTITION_REPORT := build/signoff/rudp_link/report.json
 
 .PHONY: check-memory-rudp_link check-memory-rudp_top
-check-memory-rudp_link check-memory-rudp_top:
-	@scripts/check_memory.sh $(SIGNOFF_MEMORY_GB_$(@:check-memory-%=%)) $(@:check-memory-%=%)
+check-memory-rudp_link:
+	@scripts/check_memory.sh $(SIGNOFF_MEMORY_GB_rudp_link) rudp_link
 
-signoff: check-memory-rudp_link check-memory-rudp_top
+check-memory-rudp_top:
+	@scripts/check_memory.sh $(SIGNOFF_MEMORY_GB_rudp_top) rudp_top $(PARTITION_REPORT) $(SIGNOFF_MEMORY_GB_rudp_top_passed)
+
+signoff:
+	@scripts/check_memory.sh $(SIGNOFF_MEMORY_GB_rudp_link) rudp_link
+	@scripts/check_memory.sh $(SIGNOFF_MEMORY_GB_rudp_top_passed) rudp_top
 	$(MAKE) signoff-link signoff-top checks-link checks-top
 
 signoff-link: check-memory-rudp_link gds-link views-link

@@ -131,10 +131,11 @@ set ::tap_limits [expr {[info exists ::env(FLOW_TAP_LIMITS)] ? $::env(FLOW_TAP_L
 set ::clock_max_skew 0.15
 set ::hold_margin 0.1
 set ::eco_slew_margin 30
-# Sign-off's largest RC took 0.076 ns more than this extraction on a host_awready path of 1.4 ns of
-# wire and logic, and an aim of 0.12 ns reached +0.072 here and +0.004 ns at sign-off, so the ECO
-# aims 0.2 ns past zero.
-set ::eco_setup_margin 0.2
+# Sign-off's largest RC reads paths slower than this extraction: 0.076 ns on a host_awready path of
+# 1.4 ns of wire and logic, and 0.17 ns on a descriptor-offset compare whose two weak drivers see
+# slews of 0.5 to 1.1 ns, where the extra 7% of wire load compounds. An aim of 0.2 ns left that
+# path at +0.046 ns at sign-off, so the ECO aims 0.3 ns past zero.
+set ::eco_setup_margin 0.3
 
 # decap, as a share of the cell area, a little over the 5% asked so that rounding keeps it above
 set ::decap_share 0.055
