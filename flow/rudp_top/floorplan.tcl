@@ -105,7 +105,7 @@ if {abs($core_height + 2 * $::core_margin_y - $::die_height) > 0.005} {
 }
 set free_area [expr {$cell_area * $::area_growth / $::target_utilization}]
 set derived_width [expr {round(($free_area + $blocked_area) / $core_height / $site_width) * $site_width}]
-set core_width [expr {$::die_width - 2 * $::core_margin_x}]
+set core_width [expr {$::die_width - $::core_margin_x - $::core_margin_east}]
 set west_column [expr {$::west_rows + $::west_gap}]
 set strip_width [expr {$core_width - $west_column - $part_width}]
 set desc_row [expr {2 * $desc_width}]
@@ -134,7 +134,7 @@ set die_width $::die_width
 set die_height $::die_height
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $::core_margin_x $::core_margin_y [expr {$die_width - $::core_margin_x}] [expr {$die_height - $::core_margin_y}]]
+    -core_area [list $::core_margin_x $::core_margin_y [expr {$die_width - $::core_margin_east}] [expr {$die_height - $::core_margin_y}]]
 make_signal_tracks
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
 

@@ -37,16 +37,20 @@ proc load_top_stage {name corners} {
 
 # floorplan
 # The outline is frozen at 1736.64 x 3307.50 um, the figure of the specification's die area goal.
-# floorplan.tcl still derives the width from the netlist as a report: the tree, which delays the top's registers
-# to the partitions' own insertion delay, repair and hold buffers, antenna diodes and spares took
-# the scan-swapped netlist's 321,500 um2 to 418,800 um2 of routed cells in the first layout on the
-# partition's final views. Port buffers, the west rows' spares and the ECO's setup aim then took it
-# to 430,600 um2 (55.3%), so we size for 34% growth.
+# floorplan.tcl still derives the width from the netlist as a report. The tree, which delays the
+# top's registers to the partitions' own insertion delay, repair and hold buffers, antenna diodes,
+# port buffers and spares take the scan-swapped netlist's 323,200 um2 to 422,900 um2 of routed
+# cells (growth 1.31) once the chains are ordered by clock leaf, 4,000 um2 less than before.
+# Within the frozen die the core's east edge therefore moves one gcell (7.2 um) west, which keeps
+# the top inside 54% +/- 1 and the strip's last gcell column whole, where the host pins' nets turn
+# into the strip (3.84 um left that column split and one track short). The west margin stays, since
+# the partitions' straps carry the locked taps.
 set ::die_width 1736.64
 set ::die_height 3307.50
 set ::target_utilization 0.54
-set ::area_growth 1.34
+set ::area_growth 1.31
 set ::core_margin_x 9.6
+set ::core_margin_east 16.8
 set ::core_margin_y 15.12
 set ::channel_max 30.0
 # The channels between the partitions of a pair carry the supply joins and a few nets only. Three
