@@ -23,16 +23,16 @@ rudp_top,bench_idle_start_ns,22159
 rudp_top,bench_latency_max_cycles,10
 rudp_top,bench_load_end_ns,76328
 rudp_top,bench_load_start_ns,26394
-rudp_top,cell_area_um2,426901
-rudp_top,core_area_um2,5.6285e+06
+rudp_top,cell_area_um2,419596
+rudp_top,core_area_um2,5.6049e+06
 rudp_top,die_area_um2,5.74394e+06
 rudp_top,excepted_endpoints,4542
 rudp_top,exceptions,20
-rudp_top,hold_slack_ns,0.132233
+rudp_top,hold_slack_ns,0.108508
 rudp_top,max_delays_ns,98.695
 rudp_top,period_ns,8.695
-rudp_top,power_mw,62.0971
-rudp_top,setup_slack_ns,0.105844
+rudp_top,power_mw,61.4715
+rudp_top,setup_slack_ns,0.179674
 rudp_top,synth_cells,14273
 rudp_top,timed_endpoints,36585
-rudp_top,wire_length_um,2.30248e+06
+rudp_top,wire_length_um,2.3282e+06
