@@ -157,6 +157,13 @@ def drop_close_fill(layout, top, name, layer, datatype, space):
     return squares.count() - kept.count()
 
 
+def write(layout, path):
+    """Writes without the dates that GDS records by default, so that a layout repeats byte for byte."""
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(path, options)
+
+
 def main():
     args = arguments()
     layout, top = stream(args)
@@ -207,7 +214,7 @@ def main():
 
     for name, count in report:
         print(f"gds: {count} fill shapes on {name}")
-    layout.write(args.out)
+    write(layout, args.out)
     print(f"gds: wrote {args.out}")
 
 

@@ -172,7 +172,7 @@ def main():
         print(f"gds: {count} fill arrays on {name}")
     if not partition:
         print("gds: the partitions are empty cells, so fill inside them is not counted")
-    layout.write(args.out)
+    link_gds.write(layout, args.out)
     print(f"gds: wrote {args.out}")
 
 
