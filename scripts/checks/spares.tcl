@@ -16,11 +16,13 @@ run_check spare_distance_um {
     set link [expr {[input CHECK_GROUP_UM 20.0] * $dbu}]
 
     set spares {}
+    set spare_insts {}
     set cells {}
     foreach inst [$block getInsts] {
         if {[cell_kind [$inst getMaster]] ne "cell"} continue
         if {[string match $pattern [$inst getName]]} {
             lappend spares [center $inst]
+            lappend spare_insts $inst
         } else {
             lappend cells [center $inst]
         }
@@ -77,8 +79,41 @@ run_check spare_distance_um {
         }
     }
     set farthest [expr {$farthest / $dbu}]
-    puts [format "%d spare cells in %d groups, %.2f%% of %d instances; farthest cell %.1f um away at %s" \
+    set found [format "%d spare cells in %d groups, %.2f%% of %d instances; farthest cell %.1f um away at %s" \
         [llength $spares] $groups $share $total $farthest $where]
+    puts $found
+
+    # Each group with its outline and cells, south to north, for the hand-off
+    if {[info exists ::env(CHECK_SPARE_REPORT)] && $::env(CHECK_SPARE_REPORT) ne ""} {
+        set members {}
+        for {set i 0} {$i < $count} {incr i} { dict lappend members $group($i) $i }
+        set order [lsort -real -index 2 [lsort -real -index 1 [lmap g [array names boxes] {
+            lassign $boxes($g) x1 y1 x2 y2
+            list $g [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]
+        }]]]
+        set out [open [input CHECK_SPARE_REPORT] w]
+        puts $out $found
+        puts $out "A group is the spare cells ($pattern) whose centres chain within [input CHECK_GROUP_UM 20.0] um. A distance runs from a"
+        puts $out "standard cell's centre to the outline of the group nearest to it; coordinates are cell centres in um."
+        set number 0
+        foreach entry $order {
+            lassign $entry g x y
+            lassign $boxes($g) x1 y1 x2 y2
+            puts $out ""
+            puts $out [format "group %d at (%.2f, %.2f), spanning (%.2f, %.2f) to (%.2f, %.2f), %d cells" [incr number] \
+                [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}] [expr {$x2 / $dbu}] \
+                [expr {$y2 / $dbu}] [llength [dict get $members $g]]]
+            set rows [lmap i [dict get $members $g] {
+                set inst [lindex $spare_insts $i]
+                lassign [lindex $spares $i] cx cy
+                list [$inst getName] [[$inst getMaster] getName] [expr {$cx / $dbu}] [expr {$cy / $dbu}]
+            }]
+            foreach row [lsort -index 0 $rows] {
+                puts $out [format "  %-24s %-20s (%.2f, %.2f)" {*}$row]
+            }
+        }
+        close $out
+    }
 
     set ok [expr {$farthest <= $reach && $share >= $low && $share <= $high}]
     summary spare_distance_um [format %.1f $farthest] [expr {$ok ? "PASS" : "FAIL"}] \
