@@ -88,7 +88,7 @@ layout_inputs = CHECK_ODB=$(if $(DEF),,$(ODB)) CHECK_DEF=$(DEF) CHECK_LEFS="$(LE
 
 .PHONY: check-scan check-xprop-rtl check-xprop-netlist check-utilization check-channels check-decap
 .PHONY: check-spares check-ir-sum check-current-density check-idle-power check-tm2 check-clock-slew
-.PHONY: check-flat-timing check-antenna-strict
+.PHONY: check-flat-timing check-antenna-strict check-handoff-sdc
 
 # Scan shift on the final netlist; chains are traced from the netlist
 SCAN_TOP ?= $(LEVEL)
@@ -213,6 +213,21 @@ check-flat-timing:
 	$(call check_log,flat_timing,$(CHECK_PYTHON) $(CHECKS)/timing_runs.py flat $(timing_arguments) \
 		--tool "$(CHECK_STA)" --log $(CHECK_OUT)/flat_timing)
 
+# The hand-off SDC against the project's constraints in every mode, on the hand-off's netlist and SPEF,
+# with the slow and fast corners in one session as the hand-off was written
+HANDOFF_DIR ?= build/handoff/$(LEVEL)
+HANDOFF_TOP ?= $(LEVEL)
+HANDOFF_NETLISTS ?= $(HANDOFF_DIR)/$(LEVEL).v
+HANDOFF_CORNERS ?= slow fast
+handoff_corner_libs = $(CORNER_LIBS_$(1)) $(if $(filter $(LEVEL),$(TOP_LEVEL)),build/handoff/$(PARTITION)/$(PARTITION)_$(1).lib)
+handoff_spef = $(or $(HANDOFF_SPEF_$(1)),$(HANDOFF_DIR)/$(LEVEL)_$(1).spef)
+handoff_sdc = $(or $(HANDOFF_SDC_$(1)),$(HANDOFF_DIR)/$(LEVEL)_$(1).sdc)
+check-handoff-sdc:
+	$(call check_log,handoff_sdc,$(CHECK_PYTHON) $(CHECKS)/handoff_sdc.py --top $(HANDOFF_TOP) \
+		$(foreach n,$(HANDOFF_NETLISTS),--netlist $(n)) $(foreach m,$(MODES),--mode $(m)=$(call mode_sdc,$(m))$(comma)$(call handoff_sdc,$(m))) \
+		$(foreach c,$(HANDOFF_CORNERS),--corner $(c)=$(subst $(space),$(comma),$(strip $(call handoff_corner_libs,$(c)))) \
+		--spef $(c)=$(call handoff_spef,$(c))) --tool "$(CHECK_STA)" --log $(CHECK_OUT)/handoff_sdc)
+
 # Every check on its bad input in tests/cases: each must fail on a measured figure.
 CASES_OUT := build/checks/cases
 CASE_LEFS := $(CHECK_TECH_LEF) $(CHECK_CELLS)/lef/sg13g2_stdcell.lef tests/cases/case_partition.lef
@@ -246,6 +261,7 @@ $(eval $(call check_case,antenna-strict,GDS=$(CASES_OUT)/antenna_long_wire.gds L
 $(eval $(call check_case,offgrid,GDS=$(CASES_OUT)/offgrid_pin.gds LEVEL=offgrid_case))
 $(eval $(call check_case,clock-slew,$(case_timing)))
 $(eval $(call check_case,flat-timing,$(case_timing)))
+$(eval $(call check_case,handoff-sdc,LEVEL=handoff_case HANDOFF_TOP=power_case HANDOFF_NETLISTS=tests/cases/power_case.v MODES=func SDC_func=tests/cases/handoff_case.sdc HANDOFF_SDC_func=tests/cases/handoff_case_no_false_path.sdc HANDOFF_CORNERS=slow HANDOFF_SPEF_slow=tests/cases/power_case.spef))
 $(eval $(call check_case,proof-scanner,SCANNER_MUTATION=tests/cases/scanner_gap_inverted.mutation))
 $(eval $(call check_case,proof-link-rx,LINK_RX_MUTATION=tests/cases/link_rx_checksum_unguarded.mutation))
 $(eval $(call check_case,proof-link-regs,LINK_REGS_MUTATION=tests/cases/link_regs_word_kept.mutation))
@@ -277,7 +293,7 @@ $(CASES_OUT)/tm2_illegal.gds: tests/cases/tm2_parallel_lines.py
 	$(CHECK_PYTHON) $< $(CASES_OUT)/tm2_legal.gds $@
 
 CHECK_CASES := scan xprop-rtl utilization channels decap spares ir-sum current-density idle-power tm2 antenna-strict \
-	offgrid clock-slew flat-timing proof-scanner proof-link-rx \
+	offgrid clock-slew flat-timing handoff-sdc proof-scanner proof-link-rx \
 	proof-link-regs proof-state-load proof-arrival-reads proof-scanner-reads proof-link-regs-reads arbiter-order \
 	proof-cfg-port fabric-gate proof-payload proof-payload-ends proof-port-lookups proof-request-write
 .PHONY: check-tests
