@@ -25,6 +25,9 @@ help:
 	@echo "make views-link     abstract and timing views of rudp_link"
 	@echo "make timing-modes-link rudp_link_check_stage=3_place   slow-corner slack in each mode"
 	@echo "make check-floorplan-faults-link   the floorplan check on a copy with planted faults"
+	@echo "make handoff        hand-off views of both levels in build/handoff, after each level's sign-off run"
+	@echo "make handoff-views  the small text views of the hand-off copied to handoff/, to commit"
+	@echo "make checks-handoff each level's hand-off SDC timed against the project's constraints"
 	@echo "make proof-survivors   formal proofs on surviving mutants: equivalence, and the arbiter's grant order"
 	@echo "make versions       tool versions"
 
@@ -140,3 +143,4 @@ include scripts/checks/checks.mk
 include scripts/proofs/proofs.mk
 include flow/rudp_top/top.mk
 include flow/project.mk
+include scripts/handoff/handoff.mk

@@ -1,11 +1,10 @@
-# Project targets: continuous integration, the whole sign-off of both levels, and hand-off
+# Project targets: continuous integration and the whole sign-off of both levels
 
 include model/model.mk
 
 CI_OUT := build/ci
-HANDOFF_OUT := build/handoff
 
-.PHONY: ci ci-function ci-top-early signoff signoff-link signoff-top checks-link checks-top handoff
+.PHONY: ci ci-function ci-top-early signoff signoff-link signoff-top checks-link checks-top
 
 # continuous integration
 # The function checks of RTL and bench, the partition through global placement with its floorplan
@@ -61,18 +60,6 @@ checks-top:
 	$(MAKE) LEVEL=rudp_top check-scan check-utilization check-decap check-spares check-clock-slew check-current-density \
 	check-channels check-ir-sum check-idle-power check-tm2 check-flat-timing check-xprop-rtl check-xprop-netlist \
 	check-antenna-strict check-offgrid
-
-# hand-off views of each level: GDS, LEF, Liberty per corner, Verilog and SPICE netlists, SPEF per corner
-# and SDC per mode
-handoff: gds-link views-link gds-top views-top
-	@mkdir -p $(HANDOFF_OUT)/rudp_link $(HANDOFF_OUT)/rudp_top
-	$(foreach level,rudp_link rudp_top,cp $($(level)_out)/6_final.gds $($(level)_out)/6_final.v \
-	$($(level)_out)/views/$(level).lef $($(level)_out)/views/$(level).cdl $($(level)_out)/views/$(level)_*.lib \
-	$(HANDOFF_OUT)/$(level)/ &&) true
-	cp constraints/rudp_link/*.sdc $(HANDOFF_OUT)/rudp_link/
-	cp constraints/rudp_top/*.sdc $(HANDOFF_OUT)/rudp_top/
-	for level in rudp_link rudp_top; do \
-	cp build/signoff/$$level/parasitics/*.spef $(HANDOFF_OUT)/$$level/ || { echo "run make signoff first for the SPEF"; exit 1; }; done
 
 # Placed cells of each level by class, from its final DEF and synthesized netlist
 .PHONY: cell-classes
