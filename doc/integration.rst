@@ -15,6 +15,23 @@ The Makefile builds every view from a clean checkout. The top's views
 include the partitions. The partition's views are handed over as well, for
 hierarchical timing and for metal-only fixes inside a partition.
 
+``make handoff`` writes the views of each level to ``build/handoff/LEVEL``
+once the level's sign-off run has judged the same final DEF, since the SPEF
+and the IR figures are that run's. The small text views (LEF, SDC, IR and
+spare-cell reports, the top's tap list and each level's manifest of sizes,
+sha256 sums and source commit) are also kept under ``handoff/LEVEL``, and
+sign-off checks that they equal the views just built.
+
+Each SDC stands alone: it reads no file, and gives clocks, uncertainty,
+derates, port delays, drivers, loads and exceptions as numbers, with the
+reason for every exception and case analysis above it. A port delay counts
+from the clock's arrival at the register that its ``-reference_pin`` names,
+the one nearest the clock's mean arrival at the registers at the slow and
+fast corners together. ``make checks-handoff`` times every mode at both
+corners with the hand-off SDC and with the project's constraints, and
+fails on any difference in worst slack, endpoint count or the slack of any
+endpoint.
+
 =================================== =========================== ===============
 View                                ``rudp_top``                ``rudp_link``
 =================================== =========================== ===============
@@ -30,6 +47,8 @@ SDC, per mode                       func, scan_shift,           the same
                                     scan_capture, mbist
 static IR drop report               taps to partition pins      pins to cells
 spare-cell report                   yes                         yes
+supply taps with their currents     yes                         no
+manifest                            yes                         yes
 =================================== =========================== ===============
 
 Both levels are antenna clean, also with a stricter copy of the kit's antenna
