@@ -205,13 +205,13 @@ sign-off drop of the top is still open.
 ================================== ===========================================
 Figure                             Value
 ================================== ===========================================
-``rudp_top`` die                   1,728.00 x 3,307.50 um
+``rudp_top`` die                   1,736.64 x 3,307.50 um
 ``rudp_link`` die                  1,540.00 x 718.20 um, four instances in the
                                    west column, 11.34 um channels
-supply taps on TopMetal2, north    VDD at x = 235.2, 875.2, 1,387.2 um; VSS at
-edge (y = 3,300.5 um)              x = 299.2, 939.2, 1,451.2 um
-supply taps on TopMetal2, south    VDD at x = 491.2, 1,259.2 um; VSS at
-edge (y = 7.0 um)                  x = 555.2, 1,323.2 um
+supply taps on TopMetal2, north    VDD at x = 249.6, 889.6, 1,401.6 um; VSS at
+edge (y = 3,300.5 um)              x = 313.6, 953.6, 1,465.6 um
+supply taps on TopMetal2, south    VDD at x = 377.6, 1,273.6 um; VSS at
+edge (y = 7.0 um)                  x = 441.6, 1,337.6 um
 partition supply pins              TopMetal1 straps 10 um wide, full height,
                                    VSS centred at x = 33.6 + 128k um and VDD
                                    64 um east of each
