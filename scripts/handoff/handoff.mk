@@ -87,9 +87,13 @@ $(eval $(call handoff_level,rudp_top,top))
 handoff-top: handoff-link
 
 # The committed copies of the small text views, which must then equal the built ones
-handoff-views:
-	$(foreach level,rudp_link rudp_top,mkdir -p $(HANDOFF_VIEWS)/$(level) && \
-	cp $(foreach f,$(call handoff_text,$(level)),$(HANDOFF_OUT)/$(level)/$(f)) $(HANDOFF_VIEWS)/$(level)/ &&) true
+.PHONY: handoff-views-link handoff-views-top
+handoff-views: handoff-views-link handoff-views-top
+handoff_level_link := rudp_link
+handoff_level_top := rudp_top
+handoff-views-link handoff-views-top: handoff-views-%:
+	rm -rf $(HANDOFF_VIEWS)/$(handoff_level_$*) && mkdir -p $(HANDOFF_VIEWS)/$(handoff_level_$*)
+	cp $(foreach f,$(call handoff_text,$(handoff_level_$*)),$(HANDOFF_OUT)/$(handoff_level_$*)/$(f)) $(HANDOFF_VIEWS)/$(handoff_level_$*)/
 
 # Each level's hand-off SDC against the project's constraints
 checks-handoff:
