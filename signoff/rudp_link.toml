@@ -71,3 +71,21 @@ hold = { scan_en = 0, "sg13g2_slgcp_1/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched and clock gate test enables tied to test_mode after synthesis"
+
+# hand-off
+# The small text views of the hand-off are committed; make handoff builds them again.
+[[rebuilt]]
+committed = "handoff/rudp_link/*.lef"
+built = "build/handoff/rudp_link/*.lef"
+
+[[rebuilt]]
+committed = "handoff/rudp_link/*.sdc"
+built = "build/handoff/rudp_link/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/rudp_link/*.rpt"
+built = "build/handoff/rudp_link/*.rpt"
+
+[[rebuilt]]
+committed = "handoff/rudp_link/*.txt"
+built = "build/handoff/rudp_link/*.txt"
