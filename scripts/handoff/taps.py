@@ -10,18 +10,20 @@ import tomllib
 
 
 def sources(path):
-    """[(layer, (x1, y1, x2, y2))] in database units, and the full-load watts, from an IR run's script"""
-    boxes = watts = None
+    """[(layer, (x1, y1, x2, y2))] in database units, the full-load watts and the supply volts of an IR run"""
+    boxes = watts = volts = None
     with open(path) as script:
         for line in script:
-            if line.startswith("set ::so::sources "):
+            if line.startswith("set ::so::volts "):
+                volts = float(line.split('"')[1])
+            elif line.startswith("set ::so::sources "):
                 boxes = [(layer, tuple(int(value) for value in box)) for layer, *box in
                          re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', line)]
             elif line.startswith("set ::so::watts "):
                 watts = sum(float(value) for value in re.findall(r'" "([-+0-9.eE]+)"', line))
-    if not boxes or watts is None:
-        raise ValueError(f"{path}: no sources or instance powers")
-    return boxes, watts
+    if not boxes or watts is None or volts is None:
+        raise ValueError(f"{path}: no sources, instance powers or supply voltage")
+    return boxes, watts, volts
 
 
 def tap_currents(path, boxes, dbu):
@@ -80,12 +82,11 @@ def main():
     rows = []
     totals = {}
     for net in dict.fromkeys(net for net, *_ in locked):
-        boxes, watts = sources(os.path.join(args.ir, f"{net}.tcl"))
+        boxes, watts, volts = sources(os.path.join(args.ir, f"{net}.tcl"))
         amperes = tap_currents(os.path.join(args.ir, f"{net}.current.csv"), boxes, args.dbu)
         taps = [(layer, x, y) for name, layer, x, y in locked if name == net]
         if len(taps) != len(boxes):
             raise ValueError(f"{net}: the IR run has {len(boxes)} sources, the limits lock {len(taps)} taps")
-        volts = float(re.search(r'set ::so::volts "([^"]+)"', open(os.path.join(args.ir, f"{net}.tcl")).read()).group(1))
         expected = watts / volts
         total = sum(amperes)
         # Every ampere of the load enters or leaves through a tap; a shortfall means a node was missed.
