@@ -30,7 +30,10 @@ the one nearest the clock's mean arrival at the registers at the slow and
 fast corners together. ``make checks-handoff`` times every mode at both
 corners with the hand-off SDC and with the project's constraints, and
 fails on any difference in worst slack, endpoint count or the slack of any
-endpoint.
+endpoint. Sign-off picks that register for each corner on its own, so the
+slack of a port path with the hand-off SDC lies up to 0.23 ps (partition)
+and 0.35 ps (top) from the sign-off figure of one corner; paths between
+registers do not move.
 
 =================================== =========================== ===============
 View                                ``rudp_top``                ``rudp_link``
