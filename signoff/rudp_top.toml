@@ -146,3 +146,21 @@ reason = "the top's flops become scan flops after the floorplan and are stitched
 what = "constant_output"
 names = ["host_wlast"]
 reason = "every host write is a single beat, so WLAST is always 1"
+
+# hand-off
+# The small text views of the hand-off are committed; make handoff builds them again.
+[[rebuilt]]
+committed = "handoff/rudp_top/*.lef"
+built = "build/handoff/rudp_top/*.lef"
+
+[[rebuilt]]
+committed = "handoff/rudp_top/*.sdc"
+built = "build/handoff/rudp_top/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/rudp_top/*.rpt"
+built = "build/handoff/rudp_top/*.rpt"
+
+[[rebuilt]]
+committed = "handoff/rudp_top/*.txt"
+built = "build/handoff/rudp_top/*.txt"
