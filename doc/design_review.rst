@@ -7,7 +7,8 @@ fixed it and the test or run that must cover it. R1 to R15 come from the
 review of the first plan and S1 to S4 from the review of the fixed plan, whose
 cases a second reading of the plan raised again. S1 to S3 now have directed
 bench cases. S5 onwards were found by the bench, by sign-off runs or by
-tracing a bench run.
+tracing a bench run. T1 to T5 come from the review of the first full pass
+of both levels through sign-off.
 Bench runs are named by their plusarg (``+test=NAME``). The status column
 says whether the covering test exists and has passed.
 
@@ -325,3 +326,65 @@ says whether the covering test exists and has passed.
        memory. The design is unchanged.
      - ``test=registers`` for ``BUSY``
      - document change only; no test reads head during a host stall
+   * - T1
+     - Both levels stay above their planned size with ``PENDING_RANGES`` at
+       its minimum: a partition synthesizes 12,304 cells and places 17,337
+       (+24% over the plan's 14,000), and the top synthesizes 14,273 and
+       places 23,564 of its own (+103% over 11,600). No table showed where
+       the cells went.
+     - minor
+     - ``make cell-classes`` counts each level's placed cells by class. The
+       top's scan chains, stitched by location before the tree, had
+       neighbours on different clock leaves, and 1,009 hold buffers sat on
+       those shift paths. The chains are now reordered by leaf after the
+       tree (same flops, ends and lengths), which leaves 427 there and
+       takes the top to 22,879 placed cells. The other classes follow from
+       the function, the SRAMs' hold times, the fanout limit and the tree's
+       depth. The specification's table now gives the measured sizes.
+     - the cell-class tables in the Cordonbleu-RUDP specification, section
+       Placed cells by class; sign-off size and placed cells; scan flush on
+       the final netlist
+     - done: run record 22
+   * - T2
+     - The top's layout picture at 500 pixels shows only the TopMetal2
+       supply lines, so the partitions, band, strip and macros cannot be
+       told apart.
+     - minor
+     - Both pictures are drawn without the supply, with every partition and
+       SRAM outlined and named and the port groups marked along the edges,
+       about 1,000 pixels on the long side and under 300 KB.
+     - ``make picture-top``, ``make picture-link``
+     - done: 10 KB and 7 KB
+   * - T3
+     - ``flow/rudp_top/grid.tcl`` described the first TopMetal2 grid (10 um
+       pairs 10 um apart) where ``flow/rudp_top/setup.tcl`` gives 14 um
+       lines 5 um apart on a 42 um pitch.
+     - minor
+     - The comment gives the setup's values. Rebuilt by content at 8
+       threads, with the frozen outlines and the locked taps, every stage's
+       DEF of both levels is byte for byte the one before.
+     - the stage DEFs before and after
+     - done: run record 22
+   * - T4
+     - The top's DRC needs more memory than the machine's 47 GB, and the
+       swap file that carried it is not part of the repository, so a run
+       could fail hours in.
+     - serious
+     - ``make signoff`` checks memory and swap together before it starts
+       (24 GB for the partition's run, 72 GB for the top's) and stops with
+       a message naming the shortfall. The README gives the memory, swap
+       and time that each run needs.
+     - ``make check-memory-rudp_top``, seen to fail with a need of 1,000 GB
+     - done: run record 22
+   * - T5
+     - The top's worst setup path, +0.106 ns at sign-off, runs from
+       ``host_awready`` and ``host_wready`` to the link ports' descriptor
+       registers. Where its delay goes was not known.
+     - minor
+     - Read in the final layout: of the 2.6 ns inside the block, the port
+       buffer takes 0.16 ns, the handshake decode and its fanout to the
+       four link ports' registers 1.9 ns, two cells that hold repair put on
+       the path 0.57 ns, and wire about 0.02 ns. Placement does not make it long, and the path meets the
+       limit, so neither the placement nor the frozen RTL is changed.
+     - sign-off slack of ``rudp_top``
+     - done: run record 22

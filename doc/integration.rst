@@ -55,8 +55,13 @@ manifest                            yes                         yes
 =================================== =========================== ===============
 
 Both levels are antenna clean, also with a stricter copy of the kit's antenna
-deck on the top, and density and LVS are clean on the filled GDS, except
-the partition's own TopMetal2 density, since TopMetal2 is the top's layer. Decap is at least 5% of each level's cell area. Spare-cell groups hold
+deck on the top, and LVS is clean on the filled GDS. Density is judged on
+the top's merged GDS, for every layer and over the partitions too. The
+partition draws no TopMetal2, which is the top's supply layer, so the kit's
+global TopMetal2 density rule cannot hold on the partition's own GDS, and
+its own DRC runs without density. A chip that places the partition anywhere
+but under the top's TopMetal2 grid must bring its own TopMetal2 over it.
+Decap is at least 5% of each level's cell area. Spare-cell groups hold
 about 1% of the instances, and no cell is more than 150 um from one, so a
 first-silicon fix needs metal masks only. The spare-cell report lists every
 group with its location and cells.

@@ -21,11 +21,17 @@ Levels and names
 ========= ============= ===================== ================= =======
 Level     Module        Instances             Placed cells      Macros
 ========= ============= ===================== ================= =======
-partition ``rudp_link`` ``u_link0..u_link3``  14,000 each       3 each
-top       ``rudp_top``  one                   11,600 of its own 4
+partition ``rudp_link`` ``u_link0..u_link3``  17,337 each       3 each
+top       ``rudp_top``  one                   22,879 of its own 4
 ========= ============= ===================== ================= =======
 
-The whole block has about 68,000 placed cells and 16 SRAM macros. The
+The placed cells are the measured figures of the final layouts, without
+decap and fill. The plan gave 14,000 a partition and 11,600 for the top, so
+about 68,000 for the block. Those figures were estimates made before the
+first synthesis, and the table now gives what the function, the test logic
+and the physical implementation need, which comes to 92,227 for the block.
+Nothing was padded or cut to move the count. Where the placed cells go is
+shown class by class under `Placed cells by class`_. The
 partition parameter ``PENDING_RANGES`` sets the number of pending gap ranges
 held per link. It starts at 24 and is set once, after the first synthesis,
 to the value between 16 and 32 that brings a partition nearest 14,000 placed
@@ -312,10 +318,14 @@ That is 344,357 / 14,000 = 24.6 um2 a placed cell. The outline is corrected
 once synthesis gives the real area, and utilization is held to 53% within
 one point.
 
-The floorplan script sets the height from the scan-swapped cell area, a
-growth of 1.19 for the tree, repairs and spares measured on the routed
-layout, and 53%, at the fixed width of 1,540 um. The final partition is
-1,540 x 718.20 um, with 52.87% utilization on the routed layout.
+The height was set from the scan-swapped cell area, a growth of 1.19 for
+the tree, repairs and spares measured on the routed layout, and 53%, at the
+fixed width of 1,540 um. The outline is now frozen at 1,540 x 718.20 um,
+with 52.83% utilization on the routed layout. The floorplan script still
+derives the height from the netlist, but only as a report: it prints the
+utilization expected in the frozen outline and warns when that is more than
+one point from 53%, so that an ECO or a netlist change can never move the
+die.
 
 ========== ====== ===========================================================
 Edge       Nets   Groups
@@ -359,7 +369,9 @@ partitions' nets. The descriptor macros draw NWell up to their short edges,
 so they stand 1.92 um apart for the kit's 1.8 um of PWell between NWells
 (NW.b1), and the gap is taken from the west column's, not the passage. Link ports,
 range collector and register fabric are placed in the strip beside their
-partitions. The routed top measures 53.22% utilization.
+partitions. The outline is now frozen at these figures. As in the
+partition, the derivation from the cell area is kept as a report of the
+expected utilization, with a warning at more than one point from 54%.
 
 The top's cells come to about 11,600 x 24.6 = 285,000 um2, which at 54% needs
 528,000 um2 outside the macros and partitions. With the strip and channels
@@ -435,6 +447,65 @@ Supply current density stays under 70% of the LEF DC limit at 1.25 times
 full load. Full load is the bench run ``test=full_load``: all four links
 saturated with 64-byte payloads, with gaps injected so that the scanner and
 the NACK path stay busy. It is the sign-off power workload.
+
+Density
+~~~~~~~
+
+TopMetal2 is the top's supply layer. The partition stops its supply at
+TopMetal1 and draws no TopMetal2, so the kit's global TopMetal2 density rule
+cannot hold on the partition's own GDS. The density of every layer, over the
+partitions too, is therefore judged on the top's merged GDS, where the top's
+TopMetal2 lines cover about 66% of each partition. The partition's own DRC
+runs every other rule of the kit's deck without density.
+
+Placed cells by class
+~~~~~~~~~~~~~~~~~~~~~
+
+The tables below count each level's final layout by class (``make
+cell-classes``, from the final DEF and the synthesized netlist). Sign-off's
+placed cells are the total less decap.
+
+=================== ========= ========= ================================================
+Class               Partition Top       What sets it
+=================== ========= ========= ================================================
+logic               7,592     9,667     synthesis, as sized by repair
+flops               3,481     3,518     the RTL, as scan flops
+clock gates         598       37        inferred and RTL root gates
+clock tree          1,543     1,332     fanout limit of 8 at every gate's leaves
+setup repair        2,800     3,630     timing-driven placement and setup repair
+electrical repair   133       178       slew, capacitance and length repair
+hold                523       2,205     SRAM hold times, clock skew, scan shift
+port buffers        174       501       one buffer at every switching port
+antenna diodes      1         953       one at each partition input and driven gate
+spare cells         196       314       groups within 150 um of every cell
+decap               1,744     1,992     5% of the cell area
+tie cells           296       544       constant pins, resets of flops without one
+total               19,081    24,871
+placed (no decap)   17,337    22,879
+=================== ========= ========= ================================================
+
+The partition's clock tree is large because synthesis infers 597 clock gates
+with about six registers each, and each gate's branch needs its own leaves
+under the fanout limit of 8. Its setup repair class is mostly buffering that
+the timing-driven placement puts on the nets over fanout 8 and on long
+nets. Taking the synthesis buffers out ahead of placement was tried and gave
+141 cells more, so it was not kept.
+
+At the top, the tree delays the top's registers to the partitions' own
+insertion delay (about 4 ns), and at that depth two registers on different
+leaves can differ by a few hundred picoseconds. The scan chains were
+stitched by location before the tree existed, so most neighbours in a chain
+hung on different leaves and every such shift path took hold buffers
+(1,009 of 2,722). The chains are now reordered by leaf once the tree is
+built, with the same flops, ends and lengths, which left 427 on shift paths
+and 2,205 in all. Of the rest, 386 meet the SRAMs' own hold times of up to
+1 ns on their data and address pins, 391 hold the output ports' zero hold
+budget against registers that the tree clocks ahead of its mean, and 989
+sit on register-to-register paths, many of them from the partitions'
+outputs, and 12 at partition inputs. The same spread of the tree causes most of these, and the next
+step would be a shallower partition tree, so that the top's tree needs less
+insertion delay. In the partition, 327 of its 523 hold buffers meet the
+SRAMs' hold times.
 
 Clocking and power
 ------------------
