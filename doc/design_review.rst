@@ -337,10 +337,13 @@ says whether the covering test exists and has passed.
        top's scan chains, stitched by location before the tree, had
        neighbours on different clock leaves, and 1,009 hold buffers sat on
        those shift paths. The chains are now reordered by leaf after the
-       tree (same flops, ends and lengths), which leaves 427 there and
-       takes the top to 22,879 placed cells. The other classes follow from
-       the function, the SRAMs' hold times, the fanout limit and the tree's
-       depth. The specification's table now gives the measured sizes.
+       tree (same flops, ends and lengths), which took the top to 22,886
+       placed cells on the same floorplan. Utilization then fell below its
+       band in the frozen die, so the core's east edge moved one gcell
+       west. The final top places 23,040 cells with 1,772 hold buffers (385
+       on shift paths). The other classes follow from the function, the
+       SRAMs' hold times, the fanout limit and the tree's depth. The
+       specification's table now gives the measured sizes.
      - the cell-class tables in the Cordonbleu-RUDP specification, section
        Placed cells by class; sign-off size and placed cells; scan flush on
        the final netlist
@@ -381,10 +384,13 @@ says whether the covering test exists and has passed.
        ``host_awready`` and ``host_wready`` to the link ports' descriptor
        registers. Where its delay goes was not known.
      - minor
-     - Read in the final layout: of the 2.6 ns inside the block, the port
-       buffer takes 0.16 ns, the handshake decode and its fanout to the
-       four link ports' registers 1.9 ns, two cells that hold repair put on
-       the path 0.57 ns, and wire about 0.02 ns. Placement does not make it long, and the path meets the
-       limit, so neither the placement nor the frozen RTL is changed.
+     - Read in the layout: of the 2.6 ns inside the block, the port buffer
+       takes 0.16 ns, the handshake decode and its fanout to the four link
+       ports' registers 1.9 ns, two cells that hold repair put on the path
+       0.57 ns, and wire about 0.02 ns. Placement does not make it long, so
+       neither the placement nor the frozen RTL changed. The ECO now aims
+       0.3 ns past zero, since sign-off read another path 0.17 ns slower
+       than the flow's extraction.
      - sign-off slack of ``rudp_top``
-     - done: run record 22
+     - done: run record 22; in run 24 a host input is again the worst path,
+       at +0.180 ns

@@ -22,14 +22,14 @@ Levels and names
 Level     Module        Instances             Placed cells      Macros
 ========= ============= ===================== ================= =======
 partition ``rudp_link`` ``u_link0..u_link3``  17,337 each       3 each
-top       ``rudp_top``  one                   22,879 of its own 4
+top       ``rudp_top``  one                   23,040 of its own 4
 ========= ============= ===================== ================= =======
 
 The placed cells are the measured figures of the final layouts, without
 decap and fill. The plan gave 14,000 a partition and 11,600 for the top, so
 about 68,000 for the block. Those figures were estimates made before the
 first synthesis, and the table now gives what the function, the test logic
-and the physical implementation need, which comes to 92,227 for the block.
+and the physical implementation need, which comes to 92,388 for the block.
 Nothing was padded or cut to move the count. Where the placed cells go is
 shown class by class under `Placed cells by class`_. The
 partition parameter ``PENDING_RANGES`` sets the number of pending gap ranges
@@ -359,17 +359,20 @@ west end and the host pins on the east edge.
 The floorplan script sizes the top from its own synthesized area. The band is
 as tall as a range-queue macro, a descriptor macro and the channel between
 their pin edges (381.78 um), the channels between the partition pairs are
-three rows (11.34 um), and the width follows from the free area that 54%
+three rows (11.34 um), and the width followed from the free area that 54%
 needs: 323,232 um2 of scan-swapped cells, times the growth of 1.34 measured
 on the routed top, over 0.54, is 802,094 um2 outside the partitions and
-macros. The core is then 1,717.44 x 3,277.26 um (die 1,736.64 x 3,307.50 um),
-which, less the west column, leaves a strip of 163.0 um and, beside the two
-descriptor macros side by side, a passage of 124.1 um for the south
+macros. The core was then 1,717.44 x 3,277.26 um (die 1,736.64 x 3,307.50 um).
+Once the scan chains were ordered by clock leaf, the routed cells needed
+4,000 um2 less, and the core's east edge moved one gcell (7.2 um) west within
+the frozen die, to 1,710.24 um. Less the west column, that leaves a strip of
+155.8 um and, beside the two descriptor macros side by side, a passage of
+116.9 um for the south
 partitions' nets. The descriptor macros draw NWell up to their short edges,
 so they stand 1.92 um apart for the kit's 1.8 um of PWell between NWells
 (NW.b1), and the gap is taken from the west column's, not the passage. Link ports,
 range collector and register fabric are placed in the strip beside their
-partitions. The outline is now frozen at these figures. As in the
+partitions. The die is now frozen at 1,736.64 x 3,307.50 um. As in the
 partition, the derivation from the cell area is kept as a report of the
 expected utilization, with a warning at more than one point from 54%.
 
@@ -468,20 +471,20 @@ placed cells are the total less decap.
 =================== ========= ========= ================================================
 Class               Partition Top       What sets it
 =================== ========= ========= ================================================
-logic               7,592     9,667     synthesis, as sized by repair
+logic               7,592     9,736     synthesis, as sized by repair
 flops               3,481     3,518     the RTL, as scan flops
 clock gates         598       37        inferred and RTL root gates
-clock tree          1,543     1,332     fanout limit of 8 at every gate's leaves
-setup repair        2,800     3,630     timing-driven placement and setup repair
-electrical repair   133       178       slew, capacitance and length repair
-hold                523       2,205     SRAM hold times, clock skew, scan shift
-port buffers        174       501       one buffer at every switching port
-antenna diodes      1         953       one at each partition input and driven gate
-spare cells         196       314       groups within 150 um of every cell
-decap               1,744     1,992     5% of the cell area
+clock tree          1,543     1,240     fanout limit of 8 at every gate's leaves
+setup repair        2,800     4,165     timing-driven placement and setup repair
+electrical repair   133       231       slew, capacitance and length repair
+hold                523       1,772     SRAM hold times, clock skew, scan shift
+port buffers        174       502       one buffer at every switching port
+antenna diodes      1         988       one at each partition input and driven gate
+spare cells         196       307       groups within 150 um of every cell
+decap               1,744     1,967     5% of the cell area
 tie cells           296       544       constant pins, resets of flops without one
-total               19,081    24,871
-placed (no decap)   17,337    22,879
+total               19,081    25,007
+placed (no decap)   17,337    23,040
 =================== ========= ========= ================================================
 
 The partition's clock tree is large because synthesis infers 597 clock gates
@@ -497,15 +500,18 @@ leaves can differ by a few hundred picoseconds. The scan chains were
 stitched by location before the tree existed, so most neighbours in a chain
 hung on different leaves and every such shift path took hold buffers
 (1,009 of 2,722). The chains are now reordered by leaf once the tree is
-built, with the same flops, ends and lengths, which left 427 on shift paths
-and 2,205 in all. Of the rest, 386 meet the SRAMs' own hold times of up to
-1 ns on their data and address pins, 391 hold the output ports' zero hold
-budget against registers that the tree clocks ahead of its mean, and 989
-sit on register-to-register paths, many of them from the partitions'
-outputs, and 12 at partition inputs. The same spread of the tree causes most of these, and the next
-step would be a shallower partition tree, so that the top's tree needs less
-insertion delay. In the partition, 327 of its 523 hold buffers meet the
-SRAMs' hold times.
+built, with the same flops, ends and lengths. On the same floorplan that took
+the shift paths to 428 hold buffers and the top to 22,886 placed cells, and
+utilization fell below its band (52.72%), so the core's east edge moved one
+gcell west within the frozen die. The final layout has 385 hold buffers on
+shift paths and 1,772 in all. Of the rest, 447 meet the SRAMs' own hold
+times of up to 1 ns on their data and address pins, 308 hold the output
+ports' zero hold budget against registers that the tree clocks ahead of its
+mean, 621 sit on register-to-register paths, many of them from the
+partitions' outputs, and 11 at partition inputs. The spread of the deep tree
+causes most of these, and the next step would be a shallower partition tree,
+so that the top's tree needs less insertion delay. In the partition, 327 of
+its 523 hold buffers meet the SRAMs' hold times.
 
 Clocking and power
 ------------------

@@ -22,3 +22,9 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 19,2026-12-26,81b0928,rudp_top,signoff,0.106,0.000,0.132,0,8192,426901,whole run OPEN with the current bench on the three items of run 17 (off-grid tool row tried again: same 8192 markers); mutants 28 of 30 and 19 of 20 with 13 set aside by sign-off and redrawn; survivors 23 25 95 each settled by a project proof; partition survivors 98 and 104 settled by formal checks
 21,2026-12-27,204fa96,rudp_link,drc,,,,,1,,tool row TM2.c tried again by the partition's DRC alone (sign-off 1.6d, 912 s): the same 0% TopMetal2 density
 21,2026-12-27,204fa96,rudp_top,drc,,,,,8192,,tool row metal1_pin_Offgrid tried again by the top's DRC alone (sign-off 1.6d, 10309 s): the same 8192 markers in the kit SRAMs inside the partitions; every other deck clean
+22,2026-12-27,6f77895,rudp_link,signoff,0.352,0.000,0.075,,0,379260,whole run SIGNOFF PASS under the revised limits (density judged on the top's merged GDS); 1171 s
+22,2026-12-27,6f77895,rudp_top,signoff,0.046,0.000,0.120,0,0,422806,whole run SIGNOFF PASS with the partition passed (its DRC and LVS take the partition as a black box; the off-grid tool row no longer fails and leaves pending); scan chains ordered by clock leaf (hold buffers 2722 to 2205); worst setup a descriptor-offset compare read 0.17 ns slower than the flow; 2084 s
+23,2026-12-27,ee7c025,rudp_link,signoff,0.352,0.000,0.075,,0,379260,whole run SIGNOFF PASS; 1384 s
+23,2026-12-27,ee7c025,rudp_top,signoff,0.184,0.000,0.120,0,0,422859,whole run SIGNOFF PASS with the ECO aiming 0.3 ns past zero; project utilization check 52.72% under 54 +/- 1; 1851 s
+24,2026-12-27,d59f11c,rudp_link,signoff,0.352,0.000,0.075,,0,379260,closure run SIGNOFF PASS; 1222 s
+24,2026-12-27,d59f11c,rudp_top,signoff,0.180,0.000,0.109,0,0,419596,closure run SIGNOFF PASS with the core's east edge one gcell west in the frozen die (utilization 53.90%); hold buffers 1772; 1860 s

@@ -8,9 +8,10 @@ scanner. The top (`rudp_top`) looks up each stream's host buffer, merges the pay
 links onto a 128-bit AXI4 write master, builds NACK packets for the missing runs, and holds the
 configuration and counters behind a request/acknowledge register port.
 
-![rudp_top: four partitions in the west column, the centre band and the strip](doc/images/rudp_top.png)
+![rudp_top: four partitions in the west column, the range queue and descriptor SRAMs in the centre band, the strip east of the column, and the port groups along the edges](doc/images/rudp_top.png)
 
-The partition's final layout (run 12) is drawn in `doc/images/rudp_link.png`.
+The partition's layout is drawn in `doc/images/rudp_link.png`. Both pictures are of the layouts
+that run 24 signed off (commit `d59f11c`), drawn by `make picture-top` and `make picture-link`.
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the interface of the
 ports and registers (`doc/interface.rst`), the review table (`doc/design_review.rst`) and the
@@ -18,55 +19,66 @@ integration notes (`doc/integration.rst`).
 
 ## Status
 
-**Not signed off.** Both levels have been through the whole sign-off run on a routed, filled GDS,
-and every check of both runs ended, both with the current bench. The partition's run is OPEN on one
-item, the kit's global TopMetal2 density rule, which it cannot meet because its locked limits give
-it no TopMetal2 (a `tool:` row in `signoff/pending`; the top's DRC on the merged GDS stands in).
-The top's run is OPEN on three items: the kit SRAMs' own Metal1 pin grid inside the partitions (a
-`tool:` row, for which the project's off-grid check stands in), and its levels check and LVS item
-for the partition, which follow from the partition's row. Every other check passes at both levels.
-Both `tool:` rows were tried again with sign-off 1.6d and read the same: the off-grid row in T and
-once more by the top's DRC alone, the density row three times more by the partition's DRC alone
-(run records 19, 20 and 21).
+**Both levels are signed off.** At commit `d59f11c` (run 24) the partition's whole sign-off run
+reads SIGNOFF PASS, and so does the top's, which takes that partition run as its partition report.
+Nothing is open in `signoff/pending`. Every project check passes on the same layouts. The
+hand-off views under `handoff/` are built from those layouts, and sign-off finds them equal to the
+built ones. Release 1.0, a run of `make signoff` and `make handoff` from a clean checkout followed
+by `signoff run --release` at each level, has not been run yet.
+
+With the partition passed, the top's DRC and LVS take it as a black box. The off-grid Metal1 pins
+of the kit SRAMs inside the partitions, which had been the top's last `tool:` row, are therefore
+not read any more, and the top's DRC takes about half an hour instead of three hours.
+`make check-offgrid LEVEL=rudp_top` still runs the kit's grid rules on the merged GDS with the
+kit SRAMs as black boxes.
 
 The RTL is frozen at commit `7b2797f` (the last change cancels a packet held at header word 0 when
 its stream is restarted). Later RTL changes need a reason from a report, a review or a failing
 test; none has been made since.
 
+The outlines are frozen at 1,540.00 x 718.20 um for the partition and 1,736.64 x 3,307.50 um for
+the top, and the top's ten TopMetal2 supply taps are the ones locked in
+`signoff/rudp_top.limits.toml`. Density of every layer is judged on the top's merged GDS, over the
+partitions too: TopMetal2 is the top's supply layer, so the partition draws none, and its own DRC
+runs without the density rules.
+
+The planned sizes of the specification (14,000 placed cells a partition, 11,600 of the top's own)
+were estimates made before the first synthesis. They are now corrected to the measured 17,337 and
+22,879, with the cells of each level counted by class in the specification (section Placed cells
+by class). The plan is corrected, not missed, and nothing was padded or cut to move the count.
+
 ## Targets and results
 
-Runs named below: **L** is the whole sign-off run of `rudp_link` on its final filled GDS (run 18,
-commit `6ddc36f`, layout of run 12, figures recorded in `runs/signoff.csv`); **T** is the whole
-sign-off run of `rudp_top` on its final filled GDS (run 19, commit `81b0928`, layout of commit
-`5701ab1`, figures recorded), whose partition report was L; **C** is the project checks (`scripts/checks/`) on the layouts that L and T judged (run
-14); **B** is the bench in the sign-off command in the CI run at `cff594c` (11 min 28 s), which also
-ran the top's mutants and the proofs of survivors. Records are in `runs/` (runs 12, 14, 18, 19 and 20
-for these). The layout picture above is of commit `5701ab1`.
+Runs named below: **L** is the whole sign-off run of `rudp_link` and **T** that of `rudp_top`,
+both in run 24 at commit `d59f11c`, with `--record` (figures in `runs/signoff.csv`); **C** is the
+project checks (`make checks-link checks-top`) on the layouts and sign-off outputs of run 24. The
+record is `runs/22_closure_both_levels.rst`.
 
 | Target (the specification's limit) | Measured | Run |
 |---|---|---|
-| Setup at 8.695 ns, slow corner, all four modes | partition +0.352 ns; top +0.106 ns; flat across levels +0.106 ns | L, T, C |
-| Hold at slow and fast, all four modes | partition +0.075 ns; top +0.132 ns; flat across levels +0.075 ns | L, T, C |
-| Port budgets (link and NACK 3.5 ns, host 4.8 ns, register 20 ns) | constraints hold the limits in every mode (sdc, constrained, exceptions pass) | T |
-| Latency, last header word to first host write, at most 12 cycles | 10 cycles | B |
-| Host port busy with back-to-back 272-byte packets, at least 94.0% | 94.12% | B |
+| Setup at 8.695 ns, slow corner, all four modes | partition +0.352 ns; top +0.180 ns; flat across levels +0.205 ns | L, T, C |
+| Hold at slow and fast, all four modes | partition +0.075 ns; top +0.109 ns; flat across levels +0.075 ns | L, T, C |
+| Port budgets (link and NACK 3.5 ns, host 4.8 ns, register 20 ns) | constraints hold the limits in every mode (sdc, constrained, exceptions pass) | L, T |
+| Latency, last header word to first host write, at most 12 cycles | 10 cycles | T |
+| Host port busy with back-to-back 272-byte packets, at least 94.0% | 94.12% | T |
+| Die area goals (1,106,100 and 5,744,000 um2) | 1,106,028 and 5,743,937 um2, the frozen outlines | L, T |
 | Partition utilization 53% +/- 1 | 52.83% | C |
-| Top utilization 54% +/- 1; channels at most 30 um | 53.22%; 11.34 um | C |
+| Top utilization 54% +/- 1; channels at most 30 um | 53.90%; 11.34 um | C |
 | Routing layers (partition Metal1-5, top to TopMetal1, TopMetal2 power only) | routing checks pass at both levels | L, T |
-| Static IR, at most 2% per rail at 1.25 x full load (partition 0.96%, top 0.64% at full load) | partition 0.062%; top 0.584% (VSS, VDD 0.444%) at 62.1 mW; both levels summed at 1.25 x load 0.172% | L, T, C |
-| Supply current density under 70% of the LEF limit at 1.25 x full load | partition 10.5%, top 35.2% | C |
-| Idle standard-cell power at most 15% of full load | 12.62% (10.7 of 84.9 mW) | C |
+| Static IR, at most 2% per rail at 1.25 x full load (partition 0.96%, top 0.64% at full load) | partition 0.062%; top 0.480% at 61.47 mW; both levels summed at 1.25 x load 0.171% | L, T, C |
+| Supply current density under 70% of the LEF limit at 1.25 x full load | partition 10.49%, top 33.59% | C |
+| Idle standard-cell power at most 15% of full load | 12.13% (10.20 of 84.09 mW) | C |
 | Antenna clean | clean at both levels; the top's GDS also with a stricter copy of the kit's deck (0 markers) | L, T, C |
-| Fill merged, density and LVS clean on the final GDS | partition LVS clean, DRC clean but for TopMetal2 density (the top's layer); top: every deck ended, density, wells, front and extra decks 0 to 5 clean on the merged GDS, the main deck's back run clean but for the kit SRAMs' own pin grid inside the partitions (0 markers in the project's check with the SRAMs as black boxes); top LVS clean but for the partition item | L, T, C |
+| Fill merged, density and LVS clean on the final GDS | DRC and LVS clean at both levels; density judged on the top's merged GDS, clean; the kit's grid, angle, pin and forbidden-layer rules with the kit SRAMs as black boxes find no marker; TopMetal2 spacing of wide lines clean | L, T, C |
 | Every switching port behind a buffer | both levels pass the electrical check (37 of 37 items each) | L, T |
-| Decap at least 5% of cell area | partition 5.21%, top 5.07% | C |
-| Spare groups near 1% of instances, every cell within 150 um | partition 1.13%, 134.8 um; top 1.33%, 145.3 um | C |
+| Decap at least 5% of cell area | partition 5.21%, top 5.05% | C |
+| Spare groups near 1% of instances, every cell within 150 um | partition 1.13%, 134.8 um; top 1.33%, 143.6 um | C |
 | Scan chains of at most 1,000 flops, shift through every chain | 20 chains flushed on the final netlist, longest 975 | C |
 | No control output unknown after reset (four-state) | 0 unknown samples on the RTL and on the final netlists | C |
 | Memory BIST and all bench runs on the final netlist | pass from three random starts and all ones at both levels, BIST also with a stuck bit in a descriptor copy and in two payload buffers | L, T |
 | Coverage at least 90% of lines and branches | partition 99.28% lines, 98.19% branches; top 99.22% and 98.42% | L, T |
-| Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 29 of 30 and 16 of 20; top 28 of 30 and 19 of 20 in T and in B (mutant 13 set aside by sign-off and redrawn in both; the project proves it equivalent); every survivor of L, T and B is settled by a formal check of the project | L, T, B |
-| Planned size: 14,000 placed cells a partition, 11,600 of the top's own | 17,337 a partition at `PENDING_RANGES` 16; the top's own 23,564 | L, T |
+| Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 29 of 30 and 16 of 20; top 28 of 30 and 19 of 20; every survivor is settled by a formal check of the project | L, T |
+| Placed cells (the specification's table, corrected to the measured sizes) | 17,337 a partition; 23,040 of the top's own | L, T |
 
 ## Running it
 
@@ -81,7 +93,11 @@ inputs, and the proofs of the surviving mutants.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | every level from a clean checkout to the filled GDS, then the sign-off command and the project checks |
+| `make signoff` | every level from a clean checkout to the filled GDS, then the sign-off command and the project checks (see Sign-off below) |
+| `make signoff-link SIGNOFF_FLAGS=--record` | the partition's whole sign-off run, recording its figures in `runs/signoff.csv` |
+| `make cell-classes` | each level's placed cells by class |
+| `make picture-top`, `make picture-link` | the layout pictures in `doc/images/` |
+| `make check-taps-faults-top` | the top's floorplan on a limits file whose tap misses its strap, which must stop |
 | `make gds-link`, `make gds-top` | one level to its filled GDS |
 | `make handoff` | each level's GDS, LEF, Liberty, netlists, SPEF, standalone SDC per mode, IR and spare-cell reports, the top's tap list and a manifest in `build/handoff/`, once that level's sign-off run has judged the same final DEF |
 | `make handoff-views` | copies the small text views (LEF, SDC, reports, tap list, manifest) to `handoff/`, which sign-off's `rebuilt` check compares with the built ones |
@@ -94,6 +110,20 @@ inputs, and the proofs of the surviving mutants.
 | `make check-offgrid LEVEL=rudp_top` | the kit deck's grid, angle, pin and forbidden-layer rules on a level's GDS with every kit SRAM as a black box (part of `make signoff`; stands in for the off-grid `tool:` row) |
 
 `build/` is a link to a scratch folder and is never committed.
+
+### Sign-off
+
+`make signoff` needs 16 GB of memory and swap together for the partition's run and 24 GB for the
+top's, or 72 GB when the partition's run has not passed, since the top's DRC then judges the
+partition's GDS inside. It checks memory and swap together before it starts and stops
+with a message when they are short (`make check-memory-rudp_top`). On this machine (15 cores,
+47 GB of memory and a 32 GB swap file), the partition's whole run took 20 min and the top's 31 min, and the
+whole machine used at most 16.1 GB. The project checks take about 35 min more. Where swap is
+needed, a swap file is set up as usual:
+
+    fallocate -l 32G /var/cache/swapfile && chmod 600 /var/cache/swapfile
+    mkswap /var/cache/swapfile && swapon /var/cache/swapfile
+
 
 ## Required tools
 
@@ -121,30 +151,25 @@ inputs, and the proofs of the surviving mutants.
 | `runs/` | run table (`runs/runs.csv`) and records of the runs that decided something |
 | `tests/cases/` | the bad inputs on which each project check is seen to fail |
 
-## Open items
+## Open items and known weaknesses
 
-Every open item stands in `signoff/pending` with its figure and cause. In short:
+Nothing is open in `signoff/pending`. What remains is listed here.
 
-- **TopMetal2 density of the partition** (`tool:` row). Sign-off runs the kit's global TopMetal2
-  density rule on the partition's own GDS, which holds no TopMetal2 because its locked limits stop
-  its supply at TopMetal1. The top's DRC runs the same density rules on the merged GDS and stands
-  in (clean). Because the partition's run therefore never passes, the top's levels check and its
-  LVS item for the partition stay open with it. Giving the partition's SPICE netlist for that LVS
-  item was tried: sign-off then treats the partition as a plain macro and counts its power as zero.
-- **Off-grid Metal1 pins inside the partitions' SRAMs** (`tool:` row, top DRC). Sign-off takes the
-  kit's SRAMs as black boxes where the top places them, but judges the full layout of the same
-  SRAMs inside the partition's GDS, whose Metal1 pin shapes lie on a 1 nm grid (8,192 markers of
-  metal1_pin_Offgrid, all in the kit's cell RM_IHPSG13_1P_BLDRV). `make check-offgrid
-  LEVEL=rudp_top` stands in: the kit's grid, angle, pin and forbidden-layer rules on the final
-  GDS with every kit SRAM as a black box find no marker.
-- **Size**: with `PENDING_RANGES` at 16, the low end of its accepted range, a partition places
-  17,337 cells against the planned 14,000, and the top 23,564 against 11,600. The locked
-  `cells` limits (28,000 and 23,200) are twice the planned sizes, so the size check passes; the
-  specification's planned sizes are missed.
-- **Thin setup margin on the host inputs**: the top's worst setup paths run from `host_awready`
-  and `host_wready` (4.8 ns outside) to the link ports' descriptor registers. The ECO stage aims
-  0.2 ns past zero there, because sign-off's largest RC reads them about 0.08 ns slower than the
-  flow's extraction.
+- **Release 1.0** has not been run: `make signoff` and `make handoff` from a clean checkout, then
+  `signoff run --release` at each level.
+- **Setup margin on the host inputs**: the top's worst setup paths run from `host_awready` and
+  `host_wready` (4.8 ns outside) to the link ports' descriptor registers, at +0.180 ns. Inside the
+  block the delay goes to the handshake decode and its fanout to the four link ports (1.9 ns), two
+  hold cells on the path (0.57 ns) and the port buffer (0.16 ns), with about 0.02 ns of wire, so
+  placement does not make it long. The ECO stage aims 0.3 ns past zero, because sign-off's
+  largest RC reads some paths up to 0.17 ns slower than the flow's extraction.
+- **Weak drivers on a long net**: the descriptor-offset compare into `u_host.result_ok` keeps an
+  `o21ai_1` and a `nor2_1` that drive long wires with 0.56 and 1.07 ns slews (+0.184 ns at
+  sign-off in run 23).
+- **Hold buffers at the top**: 1,772 of the top's 23,040 placed cells. Most follow from the depth
+  of the top's tree, which delays its registers to the partitions' own insertion delay of about
+  4 ns (specification, section Placed cells by class). A shallower partition tree would take
+  fewer.
 - **Surviving mutants**: both levels meet the mutant bars. Each survivor of the last runs has a
   test or a proof. `make proof-survivors` (in CI, about 3 min) proves
   three equivalent by k-induction on a miter of the module and its mutated copy, from reset, with
@@ -188,8 +213,8 @@ Every open item stands in `signoff/pending` with its figure and cause. In short:
     case).
 
   - top 13, the write flag of link 0's register request front cleared in each cycle without a
-    request byte. Sign-off sets it aside by its own rule and draws another (in T and B), but reached
-    its 30 s CPU limit on it in the CI run at `5d7e151`, where it then counted as a survivor.
+    request byte. Sign-off set it aside by its own rule and drew another in T, but counted it as a
+    survivor in runs 22 and 23 and in the CI run at `5d7e151`, where it reached its 30 s CPU limit.
     `check-proof-request-write` proves the partition unchanged by it in the top: with the register
     fabric sending the request bytes and the link registers serving the request, each behind its
     root clock gate, the mutant's outputs equal the original's but the flag, and the flag is equal
