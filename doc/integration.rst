@@ -206,9 +206,9 @@ functional use, because BIST leaves the tables with test data.
 Figures from the layout
 -----------------------
 
-The figures below come from the final layouts that the whole sign-off runs of
-both levels judged. The top's drop is the flow's own estimate, since the
-sign-off drop of the top is still open.
+The figures below come from the layouts that the sign-off runs of both
+levels judged in run 24 (commit ``d59f11c``), and from the project checks on
+them.
 
 ================================== ===========================================
 Figure                             Value
@@ -225,7 +225,8 @@ partition supply pins              TopMetal1 straps 10 um wide, full height,
                                    64 um east of each
 ``core_clk`` insertion, partition  2.59 ns slow, 1.64 ns typical, 1.11 ns
                                    fast (mean at the registers)
-full-load power                    10.74 mW a partition (typical corner);
-                                   84.2 mW standard-cell power of the block
-idle standard-cell power           10.5 mW, 12.43% of full load
+full-load power                    10.75 mW a partition, 61.47 mW the top with
+                                   its partitions (sign-off power); 84.09 mW
+                                   of standard cells in the idle-power check
+idle standard-cell power           10.20 mW, 12.13% of full load
 ================================== ===========================================

@@ -44,7 +44,7 @@ runs without the density rules.
 
 The planned sizes of the specification (14,000 placed cells a partition, 11,600 of the top's own)
 were estimates made before the first synthesis. They are now corrected to the measured 17,337 and
-22,879, with the cells of each level counted by class in the specification (section Placed cells
+23,040, with the cells of each level counted by class in the specification (section Placed cells
 by class). The plan is corrected, not missed, and nothing was padded or cut to move the count.
 
 ## Targets and results
@@ -123,7 +123,6 @@ needed, a swap file is set up as usual:
 
     fallocate -l 32G /var/cache/swapfile && chmod 600 /var/cache/swapfile
     mkswap /var/cache/swapfile && swapon /var/cache/swapfile
-
 
 ## Required tools
 
