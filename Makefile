@@ -28,6 +28,8 @@ help:
 	@echo "make handoff        hand-off views of both levels in build/handoff, after each level's sign-off run"
 	@echo "make handoff-views  the small text views of the hand-off copied to handoff/, to commit"
 	@echo "make checks-handoff each level's hand-off SDC timed against the project's constraints"
+	@echo "make clock-insertion LEVEL=rudp_top   clock insertion delay of each clock at each corner, across the hierarchy"
+	@echo "make spare-eco-link SPARE_ECO=FILE   metal-only ECO with the spare groups on the final layout (also spare-eco-top)"
 	@echo "make proof-survivors   formal proofs on surviving mutants: equivalence, and the arbiter's grant order"
 	@echo "make versions       tool versions"
 

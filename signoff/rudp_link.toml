@@ -4,11 +4,12 @@ design = "$design"
 
 [vars]
 design = "designs/rudp_link.json"
+flow = "build/flow_link"
 
 [files]
-synth = "build/flow_link/synth.v"
-def = "build/flow_link/6_final.def"
-gds = "build/flow_link/6_final.gds"
+synth = "$flow/synth.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 # modes
 [[mode]]

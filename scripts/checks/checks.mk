@@ -213,6 +213,22 @@ check-flat-timing:
 	$(call check_log,flat_timing,$(CHECK_PYTHON) $(CHECKS)/timing_runs.py flat $(timing_arguments) \
 		--tool "$(CHECK_STA)" --log $(CHECK_OUT)/flat_timing)
 
+# Clock insertion delay of each clock at each corner, across the hierarchy, in the functional mode:
+# a report for the chip's clock tree (make clock-insertion LEVEL=rudp_top), not a check with a limit
+INSERTION_CORNERS ?= slow typ fast
+.PHONY: clock-insertion
+clock-insertion:
+	@mkdir -p $(CHECK_OUT)/clock_insertion
+	@for corner in $(INSERTION_CORNERS); do \
+	case $$corner in slow) libs="$(CORNER_LIBS_slow)"; spefs="$(CORNER_SPEFS_slow)";; \
+	typ) libs="$(CORNER_LIBS_typ)"; spefs="$(CORNER_SPEFS_typ)";; fast) libs="$(CORNER_LIBS_fast)"; spefs="$(CORNER_SPEFS_fast)";; esac; \
+	CHECK_TOP=$(LEVEL) CHECK_NETLISTS="$(LEVEL_NETLISTS)" CHECK_SDC="$(call mode_sdc,func)" CHECK_LIBERTY="$$libs" \
+	CHECK_SPEFS="$$spefs" CHECK_CORNER=$$corner SIGNOFF_MODE=func SIGNOFF_CORNER=$$corner \
+	$(CHECK_STA) -no_init -no_splash -exit $(CHECKS)/clock_insertion.tcl > $(CHECK_OUT)/clock_insertion/$$corner.log 2>&1; \
+	grep -q "^CHECK clock_insertion_ns .* PASS" $(CHECK_OUT)/clock_insertion/$$corner.log \
+	|| { grep "^CHECK" $(CHECK_OUT)/clock_insertion/$$corner.log; echo "see $(CHECK_OUT)/clock_insertion/$$corner.log"; exit 1; }; \
+	grep "^RESULT" $(CHECK_OUT)/clock_insertion/$$corner.log | cut -d" " -f2-; done
+
 # The hand-off SDC against the project's constraints in every mode, on the hand-off's netlist and SPEF,
 # with the slow and fast corners in one session as the hand-off was written
 HANDOFF_DIR ?= build/handoff/$(LEVEL)
