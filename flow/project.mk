@@ -102,6 +102,7 @@ spare-eco-link: final-link
 	$(foreach f,$(rudp_link_gds_layouts),--gds $(f)) --threads $(THREADS) --out $(SPARE_ECO_OUT)/rudp_link/6_final.gds \
 	> $(SPARE_ECO_OUT)/rudp_link/logs/6_final_gds.log 2>&1 || { tail -20 $(SPARE_ECO_OUT)/rudp_link/logs/6_final_gds.log; exit 1; }
 
+spare-eco-top: export FLOW_PARTITION_VIEWS = $(rudp_top_block_views)
 spare-eco-top: final-top gds-link
 	$(call spare_eco,rudp_top,$(SPARE_ECO_OUT)/rudp_top,$(SPARE_ECO))
 	$(GDS_PYTHON) flow/rudp_top/gds.py --def $(SPARE_ECO_OUT)/rudp_top/6_final.def --top rudp_top \

@@ -31,7 +31,7 @@ name = "mbist"
 sdc = ["constraints/rudp_top/mbist.sdc"]
 
 # port budgets
-# The test ports have no budget of the specification's. We give them 4 ns outside the block in
+# The test ports have no budget of the specification's. They get 4 ns outside the block in
 # every mode, and keep the functional budgets in scan shift, whose 40 ns period they fit easily.
 [[timing.port]]
 name = "scan_*"

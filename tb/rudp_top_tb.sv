@@ -308,7 +308,7 @@ module rudp_top_tb;
   int              required_committed;
   bit              bist_seen;
 
-  // Small helpers
+  // Small utility functions
 
   function automatic bit [47:0] stream_base(int stream);
     return {4'(stream % 16), 44'h0} | (48'(stream) << 20);

@@ -29,7 +29,7 @@ module sram_bist_switch_check (
 endmodule
 
 // Coupling fault of one single-port macro, on the signals after its BIST
-// multiplexer. We keep the aggressor's bit and whether the victim's bit has
+// multiplexer. The model keeps the aggressor's bit and whether the victim's bit has
 // been cleared since the victim was last written, and clear that bit in the
 // read data of a victim read.
 module sram_coupling_fault #(

@@ -16,7 +16,7 @@ set_max_fanout 8 [current_design]
 #
 # link_ faces the MAC across the top's west edge. The top's link ports have 3.5 ns of external delay
 # (40% of 8.695 ns), and the top adds only its port buffer and a short wire to reach the partition
-# pin, so we give the outside 45% (3.91 ns) and keep 55% for the partition's own skid register.
+# pin, so the outside gets 45% (3.91 ns) and the partition's own skid register keeps 55%.
 #
 # pkt_, word_, verdict_, range_, rbus_ and mbist_ are registered on both sides of the boundary. A path
 # runs from a register in the top's link_port through the strip along the partitions' east edges

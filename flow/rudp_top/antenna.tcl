@@ -1,7 +1,7 @@
 # rudp_top antenna diodes at the partitions' edges
 #
 # The partition's abstract has no antenna values, so a long top net into or out of a partition can
-# break the rule in the GDS while the router's check passes. We put a diode beside every partition
+# break the rule in the GDS while the router's check passes. A diode goes beside every partition
 # input and beside every gate that a partition output drives, before global routing.
 set antenna_master [[ord::get_db] findMaster sg13g2_antennanp]
 set antenna_block [ord::get_db_block]

@@ -10,7 +10,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # partition straps
-# The partitions' TopMetal1 straps are the column's north-south feeders. We read their places from
+# The partitions' TopMetal1 straps are the column's north-south feeders. Their places are read from
 # the abstract and continue them with the top's own TopMetal1 at the same x, across the channels,
 # the band and the margins, so that the column has unbroken straps from edge to edge.
 set grid_block [ord::get_db_block]
@@ -146,7 +146,7 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # column straps
-# pdngen keeps the top's TopMetal1 clear of the partitions' own straps. We join each strap to the
+# pdngen keeps the top's TopMetal1 clear of the partitions' own straps. Each strap is joined to the
 # next with TopMetal1 of its width across the channels, the band and the margins, overlapping the
 # partition's strap by 1 um, and drop a via wherever TopMetal2 of the same net crosses a join.
 proc supply_wire {net} {

@@ -10,7 +10,7 @@ source flow/rudp_top/scan.tcl
 
 # spare cells
 # The top's rows lie in the strip and the band only, so a grid over the core would put groups on
-# the partitions. We walk points every 20 um along the rows from the south instead, so that cells
+# the partitions. Points every 20 um along the rows are walked from the south instead, so that cells
 # that the tree, repair and ECO add later are covered too. Each point that no group reaches yet
 # starts one, at whichever of nine points around it, all within the reach of that point, reaches
 # the most points still uncovered. Every row then lies within the reach of a group. The west rows

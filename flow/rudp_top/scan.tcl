@@ -127,7 +127,7 @@ proc stitch_top_chains {} {
 
 # Chain order by clock leaf
 # Stitched by location, neighbours in a chain often hang on different leaves of the tree, and at
-# the top's 4 ns of insertion delay every such shift path needed hold buffers (971 of them, against
+# the top's 4 ns of insertion delay every such shift path needed hold buffers (1,009 of them, against
 # none between flops of one leaf). Once the tree is built, each chain segment between fixed ends
 # is reordered so that the flops of a leaf follow each other, leaves in the order in which the
 # location order first meets them. The segment's last flop stays last, so no chain comes to end on

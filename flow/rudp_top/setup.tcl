@@ -39,8 +39,8 @@ proc load_top_stage {name corners} {
 # The outline is frozen at 1736.64 x 3307.50 um, the figure of the specification's die area goal.
 # floorplan.tcl still derives the width from the netlist as a report. The tree, which delays the
 # top's registers to the partitions' own insertion delay, repair and hold buffers, antenna diodes,
-# port buffers and spares take the scan-swapped netlist's 323,200 um2 to 422,900 um2 of routed
-# cells (growth 1.31) once the chains are ordered by clock leaf, 4,000 um2 less than before.
+# port buffers and spares took the scan-swapped netlist's 323,200 um2 to 419,600 um2 of routed
+# cells once the chains were ordered by clock leaf (growth 1.30); the estimate keeps 1.31.
 # Within the frozen die the core's east edge therefore moves one gcell (7.2 um) west, which keeps
 # the top inside 54% +/- 1 and the strip's last gcell column whole, where the host pins' nets turn
 # into the strip (3.84 um left that column split and one track short). The west margin stays, since
@@ -151,7 +151,8 @@ set ::decap_share 0.055
 set ::route_adjustments {Metal2 0.05 Metal3 0.3 Metal4 0.0 Metal5 0.1 TopMetal1 0.0}
 
 # power estimate
-# Before the full-load workload runs on a netlist, a partition is counted as its planned cells at
-# the top's own average power a cell, plus its three macros. Data toggle once in five cycles.
+# Before the full-load workload runs on a netlist, a partition is counted as 14,000 cells (the first
+# plan; 17,337 were placed) at the top's own average power a cell, plus its three macros. Data
+# toggle once in five cycles.
 set ::partition_cells 14000
 set ::estimate_activity 0.2

@@ -1,4 +1,4 @@
-# Shared helpers of the layout checks
+# Shared procedures of the layout checks
 
 # openroad and sta take no script arguments, so every input comes in an environment variable.
 proc input {name {default ""}} {

@@ -109,7 +109,7 @@ def main():
                     if layer0 == layer1:
                         width = shapes.width(layer0, x0, y0, x1, y1)
                         if width is None:
-                            # Segments off the supply wires run in the cells' own pin metal. We judge
+                            # Segments off the supply wires run in the cells' own pin metal, judged
                             # them at the narrowest supply wire of their layer.
                             narrowest = shapes.narrowest(layer0)
                             if narrowest is None:

@@ -40,7 +40,7 @@ def main():
 
     # Wide parts are what survives shrinking and regrowing by half the width, as the kit's deck
     # finds them. The kit's deck checks them against the layer by separation, which misses a notch
-    # of one polygon, so we take every space and notch over the run length and keep the pairs in
+    # of one polygon, so every space and notch over the run length is taken, keeping the pairs in
     # which one edge lies on a wide part.
     dbu = layout.dbu
     half = int(round(args.width / 2 / dbu))

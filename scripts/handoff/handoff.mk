@@ -13,7 +13,7 @@ HANDOFF_INPUTS := Makefile rtl constraints flow tools scripts design.json design
 HANDOFF_SIGNOFF_NEEDS := $(foreach c,slow typ fast,parasitics/$(CORNER_NAME_$(c)).spef) \
 	$(foreach n,VDD VSS,ir/$(n).voltage.csv ir/$(n).current.csv ir/$(n).tcl ir/$(n).log)
 
-# The small text views that a chip team reads first
+# The small text views that are read first at chip level
 handoff_text = $(1).lef $(foreach m,$(HANDOFF_MODES),$(1)_$(m).sdc) $(1)_ir.rpt $(1)_spares.rpt \
 	$(if $(filter $(1),rudp_top),$(1)_taps.txt) $(1)_manifest.txt
 

@@ -30,7 +30,7 @@ namespace eval ::handoff {
     variable query_kind
     array set query_kind {Pin get_pins Port get_ports Clock get_clocks Instance get_cells Net get_nets LibertyCell get_lib_cells}
 
-    # file and line of the project's command that led here; empty when a proc of a helper issued it
+    # file and line of the project's command that led here; empty when a library proc made the call
     proc site {} {
         for {set level [expr {[info frame] - 2}]} {$level > 0} {incr level -1} {
             set frame [info frame $level]
@@ -192,7 +192,7 @@ run_check handoff_sdc {
     }
     if {!$propagated} { error "no clock section to propagate the clocks in" }
 
-    # It stands alone: no file, helper or unresolved object.
+    # It stands alone: no file, library proc or unresolved object.
     foreach text $output {
         if {[regexp {_p_[A-Z]\w*\M} $text] || [regexp {\msource\s} $text] || [regexp {/opt/|\.sdc\M|\.tcl\M} $text]} {
             error "not standalone: $text"

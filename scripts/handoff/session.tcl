@@ -52,7 +52,7 @@ proc read_final_layout {} {
     sta::set_gated_clk_checks_enabled 1
     set ::clock_tree_built 1
 
-    # The sign-off command's SDC helper leaves macros and partitions out of a clock's sinks only where it
+    # The sign-off command's SDC writer leaves macros and partitions out of a clock's sinks only where it
     # reads the layout, in OpenROAD. Here their masters are named to it once it is sourced, so that the
     # mean arrival is the one that sign-off takes.
     set ::macro_masters [lsort -unique [lmap cell [get_cells -hierarchical *] {

@@ -1,8 +1,8 @@
 // Miter of the register port and a mutant of it that takes the register
 // address again while cfg_ack is high
 //
-// The host keeps the four-phase handshake of the interface (doc/interface.rst,
-// "Register port"): cfg_addr is stable while cfg_req is high, and cfg_req stays
+// The host keeps the four-phase handshake of the Cordonbleu-RUDP interface,
+// section Register port: cfg_addr is stable while cfg_req is high, and cfg_req stays
 // high until cfg_ack rises, unless reg_rst_n abandons the access. core_address
 // is loaded in reg_clk from reg_clk signals alone, and the acknowledge that it
 // waits for comes through the port's own synchronizer, so core_acknowledge is

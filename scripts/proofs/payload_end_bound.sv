@@ -9,7 +9,7 @@
 // which covers every behaviour that they can have. The descriptor table and
 // the host writer are left out, under two assumptions taken from their RTL:
 // - a check returns only for a lookup that the link port has had granted and
-//   not yet seen answered (descriptor_table issues the read in the cycle of
+//   not yet seen answered (descriptor_table starts the read in the cycle of
 //   the grant, and host_writer's check follows it by two registers, while
 //   the port holds lookup_busy until the check);
 // - a beat is taken only while the port offers it (host_writer's beat_take

@@ -114,7 +114,7 @@ CFG_PORT_OUTPUTS := cfg_ack cfg_rdata core_request core_write core_address core_
 FABRIC_GATE_RTL ?= rtl/top/reg_fabric.sv
 FABRIC_GATE_DEPTH ?= 4
 
-# Order of the arbiter's grants, as the specification gives it (mutant 98 of the partition breaks it)
+# Order of the arbiter's grants, as the Cordonbleu-RUDP specification, section Decisions, gives it (mutant 98 of the partition breaks it)
 ORDER_RTL ?= rtl/link/table_arbiter.sv
 ORDER_DEPTH ?= 4
 ORDER_INPUTS := rst_n bist_busy header_read commit_request register_request scan_request

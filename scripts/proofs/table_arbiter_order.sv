@@ -1,6 +1,6 @@
-// Order of the table arbiter's grants, as the specification gives it
-// (doc/specification.rst, "Link partition"; doc/interface.rst, "Requests
-// that meet"): a header read first, then a commit, then a register
+// Order of the table arbiter's grants, as the Cordonbleu-RUDP specification,
+// section Decisions, and the Cordonbleu-RUDP interface, section Requests that
+// meet, give it: a header read first, then a commit, then a register
 // operation, then the scanner; a register operation that has waited three
 // cycles goes ahead of commits, but not of a header read. One grant a cycle,
 // and none while the sweep or the memory test holds the macros.
