@@ -66,8 +66,8 @@ set_output_delay -clock reg_clk -reference_pin [get_pins {u_cfg.core_address[0]$
 # exceptions
 # Crossings between core_clk and reg_clk
 # The clocks are asynchronous. Every crossing is a synchronizer input or data
-# that the four-phase handshake holds stable until it is sampled, so we bound
-# each raw path to one core_clk period rather than time it against an edge.
+# that the four-phase handshake holds stable until it is sampled, so each is
+# bounded raw to one core_clk period rather than timed against an edge.
 set_max_delay -ignore_clock_latency 8.695 -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_max_delay -ignore_clock_latency 8.695 -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # Asynchronous clocks have no hold relation.
@@ -77,7 +77,7 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # Resets
 # Both resets assert asynchronously and are released by a synchronizer in
 # their own domain, or reach every flop directly in test mode, so the ports
-# carry no clock. We bound them to one period of their domain instead.
+# carry no clock. They are bounded to one period of their domain instead.
 set_max_delay -ignore_clock_latency 8.695 -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 50.0 -from [get_ports reg_rst_n]
 # An asynchronous reset has no hold relation to either clock.
