@@ -29,7 +29,7 @@ says whether the covering test exists and has passed.
        cleared word, so a resend of 1000 sets the bit that now stands for
        1512, and the real 1512 is later dropped as a duplicate.
      - serious
-     - ``link_rx`` issues both reads in one cycle once word 1 is held, and
+     - ``link_rx`` starts both reads in one cycle once word 1 is held, and
        the scanner writes head and clears the word in one cycle.
      - pipeline model with word 1 late; ``test=ordering`` with ``tvalid``
        gaps between header words
@@ -138,8 +138,8 @@ says whether the covering test exists and has passed.
        only as tall as its macros and rows, and the strip is sized by
        routing demand.
      - utilization script at the first placement and on the final layout
-     - passed: 53.22% on the final top of run 14 (54 +/- 1), 52.83% on
-       the partition of run 12 (53 +/- 1)
+     - passed: 53.90% on the final top of run 24 (54 +/- 1), 52.83% on
+       the partition of run 24 (53 +/- 1)
    * - R10
      - About 344 nets a partition put 688 nets north of the band and about
        800 south of it, against 670 vertical tracks in a 150 um strip.
@@ -159,9 +159,9 @@ says whether the covering test exists and has passed.
        TopMetal2 joins them, and the top's grid model includes them.
      - sign-off IR at both levels; IR script summing both levels at 1.25
        times full load; current-density script
-     - passed in run 15: partition 0.062%, top 0.584% (VSS, VDD 0.444%)
+     - passed in run 24: partition 0.062%, top 0.480% (VSS, VDD 0.415%)
        against its 0.64% share, with narrow strip straps added (run 11);
-       summed at 1.25 times the load 0.172% (run 14), within the 2% of the
+       summed at 1.25 times the load 0.171%, within the 2% of the
        requirements
    * - R12
      - The latency count skipped the payload buffer's read register.
@@ -248,8 +248,8 @@ says whether the covering test exists and has passed.
        register fabric) and the channels are narrowed. The outline follows
        from the synthesized area.
      - utilization script at the top's placement
-     - passed: 53.22% on the final top of run 14, with link ports, range
-       collector and register fabric in a 163.0 um strip beside 14.4 um of
+     - passed: 53.90% on the final top of run 24, with link ports, range
+       collector and register fabric in a 155.8 um strip beside 14.4 um of
        port buffer rows along the west edge
    * - S5
      - A packet paused after header word 0 while its stream is restarted
@@ -278,7 +278,7 @@ says whether the covering test exists and has passed.
        against the planned 14,000.
      - minor
      - ``PENDING_RANGES`` is 16, the low end of the accepted range: four
-       chains of 870 flops and 17,347 placed cells.
+       chains of 870 or 871 flops and 17,337 placed cells.
      - the project's scan check and the sign-off size check
      - passed
    * - S8
@@ -286,10 +286,10 @@ says whether the covering test exists and has passed.
        about 1,115 each, over the limit of 1,000.
      - serious
      - Each link port's 416 flops shift behind its partition's four chains
-       (870 + 104 a chain); chains 16 to 18 hold 589 each.
+       (870 or 871 + 104 a chain); chains 16 to 18 hold 589 each.
      - the project's scan check and scan shift simulation on the final
        netlist
-     - passed: 20 chains shifted through on the final netlists of run 14,
+     - passed: 20 chains shifted through on the final netlists of run 24,
        longest 975
    * - S9
      - The tree builder put the SRAM clock pins on a tree of their own, 1.0
@@ -312,18 +312,19 @@ says whether the covering test exists and has passed.
        strap moved out of the gcell column beside the partitions' pin edge,
        which a trial with the gap had left one track short.
      - sign-off DRC of ``rudp_top`` (wells deck)
-     - passed: 0 markers in run 14
+     - passed: 0 markers in run 14 and in run 24
    * - S11
      - With the host port stalled, stream 47 read head 3 while only packet 0
        was offered to the host and the beats of 1 and 2 still waited in the
        link port. Head moves once a good verdict lets a packet commit, and
-       the interface document's "handed to the host port" could be read as
-       written out. Found by tracing ``test=errors``.
+       the Cordonbleu-RUDP interface's "handed to the host port" (section
+       Link input) could be read as written out. Found by tracing
+       ``test=errors``.
      - minor
-     - The interface document defines head as passed with a good verdict,
-       its payload still on the way to memory, and gives ``BUSY`` reading
-       0 after a head read as the sign that the payload below it is in
-       memory. The design is unchanged.
+     - The Cordonbleu-RUDP interface, section Link input, defines head as
+       passed with a good verdict, its payload still on the way to memory,
+       and gives ``BUSY`` reading 0 after a head read as the sign that the
+       payload below it is in memory. The design is unchanged.
      - ``test=registers`` for ``BUSY``
      - document change only; no test reads head during a host stall
    * - T1
@@ -343,7 +344,8 @@ says whether the covering test exists and has passed.
        west. The final top places 23,040 cells with 1,772 hold buffers (385
        on shift paths). The other classes follow from the function, the
        SRAMs' hold times, the fanout limit and the tree's depth. The
-       specification's table now gives the measured sizes.
+       Cordonbleu-RUDP specification, section Levels and names, now gives
+       the measured sizes.
      - the cell-class tables in the Cordonbleu-RUDP specification, section
        Placed cells by class; sign-off size and placed cells; scan flush on
        the final netlist
@@ -374,7 +376,8 @@ says whether the covering test exists and has passed.
        could fail hours in.
      - serious
      - ``make signoff`` checks memory and swap together before it starts
-       (24 GB for the partition's run, 72 GB for the top's) and stops with
+       (16 GB for the partition's run; 24 GB for the top's once the
+       partition has passed, 72 GB otherwise) and stops with
        a message naming the shortfall. The README gives the memory, swap
        and time that each run needs.
      - ``make check-memory-rudp_top``, seen to fail with a need of 1,000 GB

@@ -305,7 +305,7 @@ scanner on the stream-state or bitmap port          arrival path first (header r
                                                     register operation that has waited three cycles
                                                     goes ahead of commits, never of a header read,
                                                     and waits at most 8 cycles.
-Header read against a scanner update of the         Both reads are issued in one cycle, and the
+Header read against a scanner update of the         Both reads start in one cycle, and the
 same stream                                         scanner writes ``head`` and clears the word in
                                                     one cycle, so the header sees the state wholly
                                                     before or wholly after the update.

@@ -41,7 +41,7 @@ The first synthesis measured about 156 cells an entry, not 120. At 24 entries
 a partition placed 16,903 cells (18,900 after the clock tree and repairs) and
 held 3,944 flops, close to the scan limit. ``PENDING_RANGES`` is therefore set
 to 16, the low end of the accepted range, which synthesizes to 12,304 cells
-and places 17,347 (with 196 spare cells, without decap and fill). The
+and places 17,337 (with 196 spare cells, without decap and fill). The
 partition stays above the planned 14,000 with the parameter at its minimum,
 and no function is cut to close the difference.
 
@@ -184,8 +184,9 @@ nack_builder                   One three-word NACK packet a range, ``tdest``
 cfg_port, reg_fabric           Four-phase handshake crossing into
                                ``core_clk``, top registers, descriptors,
                                counters and the partitions over ``rbus_``.
-top_mbist                      March C- on the top's macros, then starts and
-                               collects the partitions' controllers.
+top_mbist                      March C- on the top's macros, with the
+                               partitions' controllers started together with
+                               its own, and their results collected.
 ============================== ================================================
 
 A descriptor is ``base[47:12]``, the buffer size in 4 KiB pages (21 bits),
@@ -335,10 +336,11 @@ east       142    ``pkt_`` 51, ``word_`` 36, ``verdict_`` 2, ``range_`` 19,
                   ``rbus_`` 18, ``mbist_`` 4, scan 10, clock and reset 2
 ========== ====== ===========================================================
 
-The 142 east nets sit at a pitch of about 4.6 um along the 650 um edge.
-Signals use Metal1 to Metal5. The grid is horizontal Metal5 straps, which
-also cross the macros' vertical Metal4 supply pins, and vertical TopMetal1
-straps over the full height, which are the partition's supply pins. At least
+The 142 east nets sit at a pitch of about 5.1 um along the 718.20 um edge.
+Signals use Metal1 to Metal5. The grid is the Metal1 rails, joined straight
+to vertical TopMetal1 straps over the full height (10 um wide, at a 128 um
+pitch), which are the partition's supply pins, and Metal5 straps over the
+macros, which cross their vertical Metal4 supply pins. At least
 100 um of each rail's TopMetal1 crosses the partition's width, at the same
 places in all four instances.
 
@@ -400,8 +402,8 @@ in the band. The channels carry no logic and no signals, only the TopMetal2
 that crosses them, so they are narrowed to 15 um. The core is then about
 1,660 x 2,970 um (4,004,000 um2 of partitions, 402,400 um2 of macros and
 528,400 um2 around them). The strip carries both logic and the partitions'
-nets, which the top's first global route must confirm. These figures are
-estimates. The outline follows from the synthesized top area at 54%, within
+nets, which the top's global route confirmed without overflow. These figures
+were the plan's estimates; the frozen outline is given above. The outline follows from the synthesized top area at 54%, within
 one point.
 
 ======= ======================================================================
@@ -530,31 +532,36 @@ must be at most 15% of full-load standard-cell power. With every root gate
 closed what remains is the top's trunk to the four partitions' clock pins,
 the always-on parts, ``cfg_port`` on ``reg_clk`` and leakage. The ratio is
 measured by the bench runs ``test=idle`` and ``test=full_load`` at the typical
-corner and has not been measured yet.
+corner (``make check-idle-power``): 10.20 mW against 84.09 mW, 12.13%.
 
 Test
 ----
 
 Every flop is a mux-D scan flop. A partition has 4 chains. The top has 3
 ``core_clk`` chains and 1 ``reg_clk`` chain, so 20 chains reach the top's
-ports. The top has about 3,350 ``core_clk`` flops, more than three
-chains hold, so each link port's flops (104 a chain) shift behind its
+ports. The top has 3,431 ``core_clk`` scan flops, more than three chains
+of 1,000 hold, so each link port's flops (104 a chain) shift behind its
 partition's four chains: ``scan_out[4N+k]`` is driven by the last of those
-top flops, and a partition chain then holds 870 + 104 flops. The remaining
-top flops take chains 16 to 18 (589 each) and the 87 ``reg_clk`` flops chain
-19. No chain is over 1,000 flops, and none ends on a synchronizer's first
-stage. The limit allows 4,000 scan flops a partition (29% of 14,000 cells)
-and 3,000 ``core_clk`` flops at the top, and the first synthesis must show
-that both counts fit. A chain shifts in 1,000 x 40 ns = 40 us.
+top flops, and a partition chain of 870 or 871 flops then holds 974 or 975.
+The remaining top flops take chains 16 to 18 (589 each) and the 87
+``reg_clk`` flops chain 19. No chain is over 1,000 flops, and none ends on a
+synchronizer's first stage. The limit of 1,000 flops a chain allows 4,000
+scan flops a partition, which holds 3,481, and 3,000 ``core_clk`` flops in
+the top's own three chains, which the top's 3,431 fit once 1,664 of them
+shift behind the partitions' chains. The longest chain shifts in
+975 x 40 ns = 39 us.
 
 Memory BIST runs in mode mbist. The synchronized ``mbist_en`` opens every
 root gate, holds ``tready`` low, stops the scanner and commits, and keeps
 the functional enables low for a cycle on each side of every BIST enable
-change, as the macro datasheets require. The top's controller then starts
-the five controllers, and ``mbist_done`` and ``mbist_fail`` report the result.
-March C- takes 10 operations a word, so a controller that marches its macros
-one after another at one operation a cycle needs 640 + 5,120 + 2 x 5,120 =
-16,000 cycles in a partition and 2 x 640 + 4 x 5,120 = 21,760 cycles (189 us)
+change, as the macro datasheets require. The top's controller starts the
+four partitions' controllers together with its own tests, and
+``mbist_done`` and ``mbist_fail`` report the result. March C- takes 10
+operations a word. A partition tests its bitmap and stream-state macros in
+parallel and its payload buffer through port A and then port B, 2 x 5,120 =
+10,240 operations at one a cycle, and the top's macros are tested in that
+time, so BIST ends 10,255 cycles (89.2 us) after it starts on the final
+netlists. Macros marched one after another would have needed 21,760 cycles
 at the top. The bench run ``test=mbist`` allows 50,000 cycles for
 ``mbist_done``. It runs BIST again with one read bit stuck in a descriptor
 copy, then on port B of one partition's payload buffer and on port A of
@@ -664,8 +671,8 @@ The models fixed the following rules, which the RTL and the testbench follow.
 * A restart holds both macros from its first write until its last word is
   cleared. Each of its writes cancels the stream's queue entries and the
   packet in ``link_rx`` (whose word 0 is held or whose reads have been
-  issued), and sets the scanner's drop flag if the scanner is visiting the
-  stream. The model covers the packet whose reads have been issued; the
+  started), and sets the scanner's drop flag if the scanner is visiting the
+  stream. The model covers the packet whose reads have been started; the
   packet held at word 0 was added after the bench found it committing into
   the new window.
 * A cancelled entry, and an accepted packet whose ``tlast`` is wrong, keep
