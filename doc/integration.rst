@@ -1,12 +1,18 @@
 Cordonbleu-RUDP integration notes
 =================================
 
-The chip team receives ``rudp_top`` as one hard block. It contains the four
+``rudp_top`` is handed over as one hard block. It contains the four
 ``rudp_link`` partitions (``u_link0`` to ``u_link3``) and the 16 SRAM macros,
 and it is placed once on the die. Ports, registers and formats are given in
 the Cordonbleu-RUDP interface, and sizes and budgets in the Cordonbleu-RUDP
 specification. These notes cover what the chip needs in order to place,
 supply, clock, drive and test the block.
+
+Every figure below comes from release 1.0 at commit ``d307ff7``: the run of
+``make signoff`` and ``make handoff`` from a clean checkout, followed by
+``signoff run --release`` at each level, both of which read SIGNOFF PASS. Its record is ``runs/25_release_1_0.rst``, which names the
+commit, the time and memory of each step and the logs that each figure is
+read from.
 
 Hand-off views
 --------------
@@ -17,10 +23,13 @@ hierarchical timing and for metal-only fixes inside a partition.
 
 ``make handoff`` writes the views of each level to ``build/handoff/LEVEL``
 once the level's sign-off run has judged the same final DEF, since the SPEF
-and the IR figures are that run's. The small text views (LEF, SDC, IR and
+and the IR figures are that run's. ``make signoff`` builds them on the way:
+for each level it runs sign-off's parasitics and IR checks first, builds the
+hand-off from them, and then runs the whole sign-off, which compares the
+committed views with the built ones. The small text views (LEF, SDC, IR and
 spare-cell reports, the top's tap list and each level's manifest of sizes,
-sha256 sums and source commit) are also kept under ``handoff/LEVEL``, and
-sign-off checks that they equal the views just built.
+sha256 sums and source commit) are kept under ``handoff/LEVEL``, each with a
+first line that names the target that generated it.
 
 Each SDC stands alone: it reads no file, and gives clocks, uncertainty,
 derates, port delays, drivers, loads and exceptions as numbers, with the
@@ -54,52 +63,101 @@ supply taps with their currents     yes                         no
 manifest                            yes                         yes
 =================================== =========================== ===============
 
-Both levels are antenna clean, also with a stricter copy of the kit's antenna
-deck on the top, and LVS is clean on the filled GDS. Density is judged on
-the top's merged GDS, for every layer and over the partitions too. The
-partition draws no TopMetal2, which is the top's supply layer, so the kit's
-global TopMetal2 density rule cannot hold on the partition's own GDS, and
-its own DRC runs without density. A chip that places the partition anywhere
-but under the top's TopMetal2 grid must bring its own TopMetal2 over it.
-Decap is at least 5% of each level's cell area. Spare-cell groups hold
-about 1% of the instances, and no cell is more than 150 um from one, so a
-first-silicon fix needs metal masks only. The spare-cell report lists every
-group with its location and cells.
+Each Liberty view was written in a session with its corner alone, so the
+fast view carries the fast corner's clock-to-output delays.
 
-Placement and pins
-------------------
+Outline, placement and pins
+---------------------------
+
+The outlines are frozen: ``rudp_top`` is 1,736.64 x 3,307.50 um
+(5,743,937 um2) and ``rudp_link`` 1,540.00 x 718.20 um (1,106,028 um2), the
+die areas that the specification's limits give. The block is placed as
+drawn (orientation N): the supply taps and the port budgets follow from it.
 
 The partitions sit in one column along the block's west edge, ``u_link0``
 and ``u_link1`` north of a centre band and ``u_link2`` and ``u_link3`` south
-of it. The band holds the descriptor and range queue macros and the host
-writer. A strip of top logic and routing runs along the partitions' east
-edges. The block should be placed with its west edge toward the MACs and
-its east edge toward the host fabric, because the port budgets assume that.
+of it, with 11.34 um channels between them. The band holds the descriptor and
+range queue macros and the host writer. A strip of top logic and routing
+runs along the partitions' east edges. The block should be placed with its
+west edge toward the MACs and its east edge toward the host fabric, because
+the port budgets assume that.
 
-======= ============================================================ ==========
-Edge    Ports                                                        External
-                                                                     delay
-======= ============================================================ ==========
-west    ``link0_`` to ``link3_``, each beside its partition          3.5 ns
-west    ``nack_``, at the centre band                                3.5 ns
-east    ``host_`` AXI4 write master, ``core_clk``, ``core_rst_n``    4.8 ns
-south   ``cfg_`` register port                                       20 ns
-south   ``test_mode``, ``scan_en``, ``mbist_en``, ``scan_in``,       none
-        ``scan_out``, ``mbist_done``, ``mbist_fail``,
-        ``reg_clk``, ``reg_rst_n``
-north   none
-======= ============================================================ ==========
+Pins by edge and layer, as the abstract LEF gives them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 62 16
+
+   * - Edge
+     - Layer
+     - Ports
+     - External delay
+   * - west
+     - Metal3
+     - ``link0_`` to ``link3_`` (35 pins each), each beside its partition
+     - 3.5 ns
+   * - west
+     - Metal3
+     - ``nack_`` (37 pins), at the centre band
+     - 3.5 ns
+   * - east
+     - Metal3
+     - ``host_`` AXI4 write master (205 pins)
+     - 4.8 ns
+   * - east
+     - Metal3
+     - ``core_clk``, ``core_rst_n``
+     - clock, reset
+   * - south
+     - Metal2, Metal4
+     - ``cfg_`` register port (83 pins: 52 on Metal2, 31 on Metal4)
+     - 20 ns
+   * - south
+     - Metal2, Metal4
+     - ``scan_in``, ``scan_out``, ``scan_en`` (41 pins: 23 on Metal2, 18 on Metal4); ``mbist_en``, ``mbist_done``, ``mbist_fail`` (2 on Metal2, 1 on Metal4); ``test_mode`` (Metal2)
+     - 4 ns
+   * - south
+     - Metal2
+     - ``reg_clk``, ``reg_rst_n``
+     - clock, reset
+   * - north
+     - TopMetal2
+     - supply taps, and a TopMetal1 supply shape of each rail (see Supply); no signal pin
+     - 
+   * - south
+     - TopMetal2
+     - supply taps and TopMetal1 supply shapes, besides the signal pins above
+     - 
 
 The external delays are the part of the ``core_clk`` or ``reg_clk`` period
-that the chip may use outside the block, in each direction. The block's
-constraints assume every input is driven by ``sg13g2_buf_4`` and every output
-drives 10 fF. The link and NACK budgets need the MACs next to the west edge.
-Every port that switches meets a buffer first inside the block. The link
-ports' buffers sit in a column of rows along the west edge.
+that the chip may use outside the block, in each direction. The test ports'
+4 ns is the project's own budget, since the specification gives them none.
+The block's constraints assume every input is driven by ``sg13g2_buf_4`` and
+every output drives 10 fF. The link and NACK budgets need the MACs next to
+the west edge. Every port that switches meets a buffer first inside the
+block. The link ports' buffers sit in a column of rows along the west edge.
 
-The block uses every layer up to TopMetal1 for signals and TopMetal2 for
-power over its whole area, so no chip signal or supply may cross it. Pin
-layers and shapes are given by the abstract LEF.
+The partition's own pins are all on Metal3: ``link_`` on its west edge and
+every other signal on its east edge, toward the strip. Its supply pins are
+TopMetal1 straps over its full height.
+
+TopMetal2 over the block
+------------------------
+
+The block routes signals on Metal1 to TopMetal1 and draws its supply grid on
+TopMetal2 over its whole area: straps 14 um wide, each ``VDD`` strap 5 um
+from its ``VSS`` partner, the pairs at a 42 um pitch. For the chip this
+means:
+
+- No chip signal and no other supply may cross the block on any layer. A
+  chip net that must pass from west to east goes around the outline.
+- The chip grid reaches the block only at the ten taps below, on
+  TopMetal2. It must not add
+  TopMetal2 shapes inside the outline, not even shapes of ``VDD`` and
+  ``VSS``, since the TopMetal2 spacing of wide lines is judged with the
+  block's straps as drawn.
+- Density of TopMetal2, as of every layer, is judged on the block's merged
+  GDS and holds inside the outline. Chip fill must keep out of the outline.
 
 Supply
 ------
@@ -107,40 +165,113 @@ Supply
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V nominal. The
 SRAMs' array supply is joined to ``VDD`` inside the block. The chip grid
 feeds the block through five taps per rail on TopMetal2, three on the north
-edge and two on the south edge. The taps are pins of the abstract LEF and
-must not move: the block's grid and its IR analysis are built around them,
-so the chip grid must land on them where they are.
+edge and two on the south edge. Each tap is a 20 x 14 um pin of the
+abstract LEF at the outline, and the IR analysis feeds it over a 14 x 14 um
+square at its centre. The taps must not move: the block's grid and its IR
+analysis are built around them, so the chip grid must land on them where
+they are. The abstract also gives each rail a TopMetal1 pin shape 10 um
+wide at the north and south edges (``VDD`` at x = 1,652.6 to 1,662.6 um,
+``VSS`` at x = 1,588.6 to 1,598.6 um), where a strap of the strip ends at
+the outline. They are not taps: the IR analysis draws no current through
+them, and the chip grid connects at the taps alone.
 
-The block's static IR budget is 2% per rail at 1.25 times full-load power,
-counted from the taps inward (0.8% in the top, 1.2% in the partitions). The
-drop in the chip grid up to the taps is outside that budget and belongs to
-the chip. Full load is all four links saturated with 64-byte payloads and
-the scanner and NACK path busy.
+Each tap's current is the current that it carries in the sign-off IR run at
+full load, from ``handoff/rudp_top/rudp_top_taps.txt``. Coordinates are the
+tap's centre from the block's lower-left corner.
 
-Clocks and resets
------------------
+==== ========= ========== ========== =============== ==================
+Net  Edge      x (um)     y (um)     full load (mA)  1.25 x full load
+                                                     (mA)
+==== ========= ========== ========== =============== ==================
+VDD  north     249.60     3,300.50   9.396           11.745
+VDD  north     889.60     3,300.50   9.397           11.747
+VDD  north     1,401.60   3,300.50   9.398           11.748
+VDD  south     377.60     7.00       11.517          14.396
+VDD  south     1,273.60   7.00       11.518          14.397
+VSS  north     313.60     3,300.50   9.373           11.716
+VSS  north     953.60     3,300.50   9.373           11.716
+VSS  north     1,465.60   3,300.50   9.375           11.719
+VSS  south     441.60     7.00       11.552          14.440
+VSS  south     1,337.60   7.00       11.552          14.440
+==== ========= ========== ========== =============== ==================
+
+The taps of each rail carry 51.23 mA together, the 61.47 mW of full load at
+1.20 V. The block's static IR budget is 2% per rail at 1.25 times full-load
+power, counted from the taps inward (0.8% in the top, 1.2% in the
+partitions). The release reads a worst drop from the taps of 0.415% on
+``VDD`` and 0.480% on ``VSS`` at full load (0.519% and 0.600% at 1.25
+times), and 0.171% at 1.25 times summed over both levels along the worst
+partition. The drop in the chip grid up to the taps is outside that budget
+and belongs to the chip. Full load is all four links saturated with 64-byte
+payloads and the scanner and NACK path busy.
+
+Clocks
+------
 
 ================ ================================== ===========================
 Port             Requirement                        Notes
 ================ ================================== ===========================
-``core_clk``     115 MHz, 25 MHz in scan shift      setup uncertainty 0.26 ns,
-                                                    hold 0.05 ns in every mode
-``reg_clk``      20 MHz, 25 MHz in scan shift       asynchronous to
-                                                    ``core_clk``
-``core_rst_n``   low for at least 16 ``core_clk``   asserted asynchronously,
-                 cycles                             released in any cycle
-``reg_rst_n``    low for at least 32 ``reg_clk``    asserted asynchronously,
-                 cycles                             released in any cycle
+``core_clk``     115 MHz (8.695 ns), 25 MHz in      setup uncertainty 0.26 ns,
+                 scan shift                         hold 0.05 ns in every mode
+``reg_clk``      20 MHz (50 ns), 25 MHz in scan     asynchronous to
+                 shift                              ``core_clk``
 ================ ================================== ===========================
 
 The block's clock uncertainty covers the chip's clock jitter, which must stay
-within it. Both clocks must run during a reset, and each reset is released
-through a synchronizer inside the block. ``core_rst_n`` is also the AXI reset
-of the link, NACK and host interfaces, so the chip must reset the four MACs
-and the host interconnect with it. ``reg_rst_n`` may be asserted alone. After
-``core_rst_n`` is released the block initializes its tables for about 515
-cycles, and ``linkN_tready`` stays low until then. What each reset does
-alone is given in the Cordonbleu-RUDP interface, section Clocks and resets.
+within it. Both clocks must run during a reset.
+
+Insertion delay from each clock port to the registers and SRAM clock pins,
+across the hierarchy, on the final netlists of both levels with the
+sign-off parasitics of each corner (``make clock-insertion LEVEL=rudp_top``;
+late rising arrivals, in ns):
+
+============ ======== ============================== ==============================
+Clock        Corner   Registers: min / mean / max    SRAMs: min / mean / max
+============ ======== ============================== ==============================
+``core_clk`` slow     4.353 / 4.507 / 4.624          4.402 / 4.496 / 4.547
+``core_clk`` typical  2.750 / 2.848 / 2.929          2.779 / 2.839 / 2.871
+``core_clk`` fast     1.875 / 1.945 / 2.009          1.906 / 1.941 / 1.961
+``reg_clk``  slow     0.407 / 0.412 / 0.416          none
+``reg_clk``  typical  0.260 / 0.263 / 0.266          none
+``reg_clk``  fast     0.180 / 0.182 / 0.185          none
+============ ======== ============================== ==============================
+
+``core_clk`` reaches 17,492 registers, 3,509 in each partition and 3,456 of
+the top's own, and the 22 SRAM clock pins. ``reg_clk`` reaches the 87
+registers of the top's register port. Inside a partition alone the
+insertion is 2.724 ns slow, 1.721 ns typical and 1.166 ns fast (mean at its
+registers, from its own clock pin).
+
+The port budgets count from the clock's arrival at the block's registers,
+not at its clock port. The chip's tree should therefore clock the MAC and
+host-fabric registers that face the block with the block's insertion delay
+at each corner, that is, balance the chip's leaves against the block's
+``core_clk`` pin plus the mean above. An imbalance of the chip's leaves
+against that figure comes out of the external delays of the port table.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer in their own domain inside the block. The sequence at power-up,
+and after any fault that needs a reset, is:
+
+1. Run both clocks, and hold ``test_mode``, ``scan_en`` and ``mbist_en``
+   low.
+2. Hold ``core_rst_n`` low for at least 16 ``core_clk`` cycles (139 ns),
+   and ``reg_rst_n`` low for at least 32 ``reg_clk`` cycles (1.6 us). They
+   may be asserted and released together or apart, in any cycle.
+3. Reset the four MACs and the host interconnect with ``core_rst_n``, which
+   is also the AXI reset of the link, NACK and host interfaces.
+4. After ``core_rst_n`` is released the block writes its tables for about
+   515 ``core_clk`` cycles; ``linkN_tready`` stays low until then.
+   Software waits until ``STATUS`` bit 0 reads 1 before it writes a
+   descriptor.
+
+``reg_rst_n`` may be asserted alone. What each reset does alone is given in
+the Cordonbleu-RUDP interface, section Clocks and resets. In scan modes
+``test_mode`` bypasses the reset synchronizers, and the tester holds both
+resets inactive while it shifts and captures.
 
 Register port
 -------------
@@ -187,28 +318,116 @@ scan chains             20 at the top's ports: 0 to 15 in the partitions
                         (chain ``4*N + k`` is chain ``k`` of ``u_linkN``),
                         16 to 18 the top's ``core_clk`` chains, 19 its
                         ``reg_clk`` chain
-chain length            at most 1,000 flops
-scan shift              ``test_mode`` 1, ``scan_en`` 1, both clocks at 25 MHz
+chain length            974 or 975 flops in chains 0 to 15 (the partition's
+                        870 or 871 and its link port's 104), 589 in chains
+                        16 to 18, 87 in chain 19; no chain over 1,000
+scan shift              ``test_mode`` 1, ``scan_en`` 1, both clocks at 25 MHz;
+                        a load of the longest chain takes 975 x 40 ns = 39 us
 scan capture            ``test_mode`` 1, ``scan_en`` 0, one pulse at the
                         functional period
-memory BIST             ``test_mode`` 0, ``mbist_en`` 1, ``core_clk`` at
-                        115 MHz, then wait for ``mbist_done``
+memory BIST             ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1,
+                        ``core_clk`` at 115 MHz, then wait for ``mbist_done``
 ======================= =======================================================
 
-``test_mode`` is static and bypasses the reset synchronizers and opens every
-clock gate. ``mbist_en`` may be raised asynchronously. Memory BIST tests all
-16 macros with March C- at speed. ``mbist_done`` rises within the time given
-in the Cordonbleu-RUDP specification, section Test, and ``mbist_fail`` then
-gives the result. The result also
-reads in ``STATUS`` bits 2 and 3. A core reset must follow BIST before
-functional use, because BIST leaves the tables with test data.
+Every chain is non-inverting and every flop of the block is on one; no
+chain ends on a synchronizer's first stage. ``test_mode`` is static: it
+bypasses the reset synchronizers and opens every clock gate.
+
+Memory BIST runs March C- on all 16 macros at speed. The sequence is:
+
+1. Reset the block as above and wait for ``STATUS`` bit 0, or start BIST
+   during the initialization sweep; either works.
+2. Raise ``mbist_en`` (it may be raised asynchronously; the block
+   synchronizes it). The link ports hold ``tready`` low and the block stops
+   its scanner and commits while BIST runs.
+3. Wait for ``mbist_done``. The top's controller starts the partitions'
+   controllers together with its own, and in the release's simulation of
+   the final netlists ``mbist_done`` rose 10,255 ``core_clk`` cycles
+   (89.2 us) after BIST started. The bench allows 50,000 cycles; the
+   Cordonbleu-RUDP specification, section Test, gives 21,760 cycles as the
+   bound for controllers that would run one after another.
+4. Read ``mbist_fail`` while ``mbist_done`` is 1: 0 means that every macro
+   passed, 1 that at least one failed. ``mbist_fail`` is never 1 while
+   ``mbist_done`` is 0. ``STATUS`` bits 2 and 3 read the same two outputs.
+5. Lower ``mbist_en``. Both outputs fall on the fifth ``core_clk`` edge
+   after it falls, so the next BIST reports its own result.
+6. Reset the core (``core_rst_n``) before functional use, because BIST
+   leaves the tables with test data.
+
+``make signoff`` runs both on the final netlists of both levels. Sign-off's
+gate-level simulation runs the bench's ``test=mbist``, with every other bench
+run, on each level's final netlist from three random starts and from all
+ones. That run does BIST once clean, then with one read bit stuck at 1 in a
+descriptor copy, stuck at 0 on port B of ``u_link1``'s payload buffer, stuck
+at 1 on port A of ``u_link2``'s, and with a coupling fault in ``u_link0``'s
+bitmap, each of which must end with ``mbist_fail``, and once more clean. The
+project's scan check (``make check-scan``) traces every chain in each
+level's final netlist and shifts a pattern through it at 40 ns in
+simulation. The release figures are in its run record.
+
+Density
+-------
+
+Density of every layer is judged on the top's merged GDS, over the
+partitions too. The partition draws no TopMetal2, which is the top's supply
+layer, so the kit's global TopMetal2 density rule cannot hold on the
+partition's own GDS, and its own DRC runs without the density rules. A chip
+that places the partition anywhere but under the top's TopMetal2 grid must
+bring its own TopMetal2 over it and judge density there.
+
+Metal-only fixes with the spare groups
+--------------------------------------
+
+Both levels carry spare-cell groups: a NAND2, a NOR2, an inverter and a
+mux2, and a flop on ``core_clk``, with every input on one of two tie cells.
+The partition has 26 groups (196 cells, 1.13% of its instances, every cell
+within 134.8 um of a group). The top has 47 groups (307 cells, 1.33%, every
+cell within 143.6 um), of which the 22 in the narrow rows west of the
+partitions have no flop; each level's spare-cell report under
+``handoff/`` lists every group with its location and cells.
+
+A first-silicon fix is made on metal alone with ``flow/lib/spare_eco.tcl``:
+
+1. Write the fix as a short Tcl file of edits on the level's final layout:
+   ``spare_connect INSTANCE PIN NET`` takes a spare cell's pin off its tie
+   and onto a net, ``pin_connect INSTANCE PIN NET`` moves any cell's pin to
+   another net, and ``new_net NAME`` makes a net for a spare's output.
+   ``tests/cases/spare_eco_buffer.tcl`` is an example.
+2. Run ``make spare-eco-link SPARE_ECO=FILE`` (or ``spare-eco-top``). The
+   script reads the final database, makes the edits, destroys the wires of
+   every net whose pins changed, routes those nets again incrementally and
+   leaves every other wire in place. It stops with an error if any
+   instance was added, removed, moved, flipped or resized, or if routing
+   leaves a violation, so the base layers stay as taped out. It writes the
+   layout under the final stage's names to ``build/spare_eco/LEVEL``, with
+   the filled GDS.
+3. Judge the result with sign-off as it stands:
+   ``signoff run signoff/rudp_link.toml -D flow=build/spare_eco/rudp_link``
+   (the top's configuration takes ``-D flow=build/spare_eco/rudp_top``). For
+   the partition, ``make spare-eco-equivalence-link`` also proves the fixed
+   netlist against the RTL, which a fix that changes the function must
+   fail until the RTL carries the same change.
+
+A fix inside a partition changes the partition's GDS, so the top's GDS is
+merged again with it; the top's own layers do not change.
+
+``tests/cases/spare_eco_buffer.tcl`` moves one load of a register-read net
+behind the inverter and the NAND (as a second inverter) of group
+``spare_0_2`` of the partition. On the release layout, which the working
+build holds byte for byte, it rerouted 4 nets with no routing violation and
+none of the 48,195 instances changed; the fixed netlist was proved equal to
+the RTL, and sign-off's routing, antenna, DRC, LVS, structure and
+equivalence checks passed on the fixed layout
+(``signoff run signoff/rudp_link.toml -D flow=build/spare_eco/rudp_link
+--only routing,antenna,drc,lvs,equiv,structure``). On the top,
+``tests/cases/spare_eco_buffer_top.tcl`` does the same with group
+``spare_10`` in the centre band: 4 nets rerouted, no violation, none of the
+49,535 instances changed, and the GDS merged; sign-off was not run on that
+layout. ``make check-spare-eco-faults-link`` runs the script on a fix that
+resizes a cell, which it must refuse; CI runs that case.
 
 Figures from the layout
 -----------------------
-
-The figures below come from the layouts that the sign-off runs of both
-levels judged in run 24 (commit ``d59f11c``), and from the project checks on
-them.
 
 ================================== ===========================================
 Figure                             Value
@@ -216,17 +435,17 @@ Figure                             Value
 ``rudp_top`` die                   1,736.64 x 3,307.50 um
 ``rudp_link`` die                  1,540.00 x 718.20 um, four instances in the
                                    west column, 11.34 um channels
-supply taps on TopMetal2, north    VDD at x = 249.6, 889.6, 1,401.6 um; VSS at
-edge (y = 3,300.5 um)              x = 313.6, 953.6, 1,465.6 um
-supply taps on TopMetal2, south    VDD at x = 377.6, 1,273.6 um; VSS at
-edge (y = 7.0 um)                  x = 441.6, 1,337.6 um
+placed cells                       17,337 a partition; 23,040 of the top's own
+utilization                        52.83% a partition, 53.90% the top
 partition supply pins              TopMetal1 straps 10 um wide, full height,
                                    VSS centred at x = 33.6 + 128k um and VDD
                                    64 um east of each
-``core_clk`` insertion, partition  2.59 ns slow, 1.64 ns typical, 1.11 ns
-                                   fast (mean at the registers)
 full-load power                    10.75 mW a partition, 61.47 mW the top with
                                    its partitions (sign-off power); 84.09 mW
                                    of standard cells in the idle-power check
 idle standard-cell power           10.20 mW, 12.13% of full load
+worst setup, slow corner           +0.352 ns partition, +0.180 ns top, +0.205
+                                   ns flat across both levels
+worst hold                         +0.075 ns partition, +0.109 ns top, +0.075
+                                   ns flat across both levels
 ================================== ===========================================

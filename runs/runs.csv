@@ -28,3 +28,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 23,2026-12-27,ee7c025,rudp_top,signoff,0.184,0.000,0.120,0,0,422859,whole run SIGNOFF PASS with the ECO aiming 0.3 ns past zero; project utilization check 52.72% under 54 +/- 1; 1851 s
 24,2026-12-27,d59f11c,rudp_link,signoff,0.352,0.000,0.075,,0,379260,closure run SIGNOFF PASS; 1222 s
 24,2026-12-27,d59f11c,rudp_top,signoff,0.180,0.000,0.109,0,0,419596,closure run SIGNOFF PASS with the core's east edge one gcell west in the frozen die (utilization 53.90%); hold buffers 1772; 1860 s
+25,2026-12-27,d307ff7,rudp_link,release,0.352,0.000,0.075,,0,379260,release 1.0 from a clean checkout: make signoff then signoff run --release SIGNOFF PASS; layout byte-identical to run 24; 874 s
+25,2026-12-27,d307ff7,rudp_top,release,0.180,0.000,0.109,0,0,419596,release 1.0 from a clean checkout: make signoff then signoff run --release SIGNOFF PASS; rebuilt 9 of 9; layout byte-identical to run 24; 1869 s

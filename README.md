@@ -10,49 +10,29 @@ configuration and counters behind a request/acknowledge register port.
 
 ![rudp_top: four partitions in the west column, the range queue and descriptor SRAMs in the centre band, the strip east of the column, and the port groups along the edges](doc/images/rudp_top.png)
 
-The partition's layout is drawn in `doc/images/rudp_link.png`. Both pictures are of the layouts
-that run 24 signed off (commit `d59f11c`), drawn by `make picture-top` and `make picture-link`.
+The partition's layout is drawn in `doc/images/rudp_link.png`. Both pictures are of the layouts of
+run 24 (commit `d59f11c`), which release 1.0 rebuilt byte for byte, drawn by `make picture-top` and
+`make picture-link`.
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the interface of the
 ports and registers (`doc/interface.rst`), the review table (`doc/design_review.rst`) and the
 integration notes (`doc/integration.rst`).
 
-## Status
+## Release 1.0
 
-**Both levels are signed off.** At commit `d59f11c` (run 24) the partition's whole sign-off run
-reads SIGNOFF PASS, and so does the top's, which takes that partition run as its partition report.
-Nothing is open in `signoff/pending`. Every project check passes on the same layouts. The
-hand-off views under `handoff/` are built from those layouts, and sign-off finds them equal to the
-built ones. Release 1.0, a run of `make signoff` and `make handoff` from a clean checkout followed
-by `signoff run --release` at each level, has not been run yet.
-
-With the partition passed, the top's DRC and LVS take it as a black box. The off-grid Metal1 pins
-of the kit SRAMs inside the partitions, which had been the top's last `tool:` row, are therefore
-not read any more, and the top's DRC takes about half an hour instead of three hours.
-`make check-offgrid LEVEL=rudp_top` still runs the kit's grid rules on the merged GDS with the
-kit SRAMs as black boxes.
-
-The RTL is frozen at commit `7b2797f` (the last change cancels a packet held at header word 0 when
-its stream is restarted). Later RTL changes need a reason from a report, a review or a failing
-test; none has been made since.
-
-The outlines are frozen at 1,540.00 x 718.20 um for the partition and 1,736.64 x 3,307.50 um for
-the top, and the top's ten TopMetal2 supply taps are the ones locked in
-`signoff/rudp_top.limits.toml`. Density of every layer is judged on the top's merged GDS, over the
-partitions too: TopMetal2 is the top's supply layer, so the partition draws none, and its own DRC
-runs without the density rules.
-
-The planned sizes of the specification (14,000 placed cells a partition, 11,600 of the top's own)
-were estimates made before the first synthesis. They are now corrected to the measured 17,337 and
-23,040, with the cells of each level counted by class in the specification (section Placed cells
-by class). The plan is corrected, not missed, and nothing was padded or cut to move the count.
+**This is release 1.0 of Cordonbleu-RUDP, at commit `d307ff7`.** From a clean checkout with an
+empty build folder, `make signoff` built both levels to their filled GDS, judged each with the
+sign-off command and ran every project check; `make handoff` built the hand-off views; and
+`signoff run --release` then read **SIGNOFF PASS** at each level, the top taking the partition's
+release run as its partition report. The record of that run is `runs/25_release_1_0.rst`, with
+the commit, each step's time and memory, and every figure of the table below.
 
 ## Targets and results
 
-Runs named below: **L** is the whole sign-off run of `rudp_link` and **T** that of `rudp_top`,
-both in run 24 at commit `d59f11c`, with `--record` (figures in `runs/signoff.csv`); **C** is the
-project checks (`make checks-link checks-top`) on the layouts and sign-off outputs of run 24. The
-record is `runs/22_closure_both_levels.rst`.
+Runs named below, all of release 1.0 at commit `d307ff7` (record `runs/25_release_1_0.rst`):
+**L** is the `signoff run --release` of `rudp_link` and **T** that of `rudp_top`; **C** is the
+project checks that `make signoff` ran on the same layouts and sign-off outputs. The layouts are
+byte-identical to those of run 24 (commit `d59f11c`), and every figure equals run 24's.
 
 | Target (the specification's limit) | Measured | Run |
 |---|---|---|
@@ -75,10 +55,49 @@ record is `runs/22_closure_both_levels.rst`.
 | Spare groups near 1% of instances, every cell within 150 um | partition 1.13%, 134.8 um; top 1.33%, 143.6 um | C |
 | Scan chains of at most 1,000 flops, shift through every chain | 20 chains flushed on the final netlist, longest 975 | C |
 | No control output unknown after reset (four-state) | 0 unknown samples on the RTL and on the final netlists | C |
-| Memory BIST and all bench runs on the final netlist | pass from three random starts and all ones at both levels, BIST also with a stuck bit in a descriptor copy and in two payload buffers | L, T |
+| Memory BIST and all bench runs on the final netlist | pass from three random starts and all ones at both levels; BIST ends in 10,255 cycles and reports each planted fault (a stuck bit in a descriptor copy and in two payload buffers, a coupling fault in a bitmap) with `mbist_fail` | L, T |
+| Hand-off views | built from the checkout; the committed LEF, SDC, reports, tap list and manifests equal the built ones (`rebuilt`, 8 and 9 items) | L, T |
 | Coverage at least 90% of lines and branches | partition 99.28% lines, 98.19% branches; top 99.22% and 98.42% | L, T |
 | Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 29 of 30 and 16 of 20; top 28 of 30 and 19 of 20; every survivor is settled by a formal check of the project | L, T |
 | Placed cells (the specification's table, corrected to the measured sizes) | 17,337 a partition; 23,040 of the top's own | L, T |
+
+## Status
+
+Closed:
+
+- Both levels signed off in release runs on the filled GDS: timing in all four modes at three
+  corners, DRC with density on the top's merged GDS, LVS, antenna, IR, power, electrical rules,
+  bench, gate-level simulation, coverage, mutants, equivalence and crossings.
+- Nothing is open in `signoff/pending`.
+- Every project check passes on the release layouts (table above, run **C**).
+- The hand-off views build from the checkout, and sign-off's `rebuilt` check finds the committed
+  views under `handoff/` equal to the built ones at both levels.
+- Test access on the final netlists: memory BIST with its four planted faults and every bench
+  run pass in gate-level simulation at both levels, and all 20 scan chains shift through in
+  simulation of the final netlists.
+- Metal-only fixes have a script (`flow/lib/spare_eco.tcl`), shown on both levels.
+- The integration notes (`doc/integration.rst`) give the outline, taps and their currents, pins
+  by edge and layer, clock insertion per corner, the reset sequence, test access and the ECO
+  procedure with the release's figures.
+
+Open: nothing that fails. The known weaknesses that remain are listed at the end of this file.
+
+The RTL is frozen at commit `7b2797f` (the last change cancels a packet held at header word 0 when
+its stream is restarted). Later RTL changes need a reason from a report, a review or a failing
+test; none has been made since.
+
+The outlines are frozen at 1,540.00 x 718.20 um for the partition and 1,736.64 x 3,307.50 um for
+the top, and the top's ten TopMetal2 supply taps are the ones locked in
+`signoff/rudp_top.limits.toml`. Density of every layer is judged on the top's merged GDS, over the
+partitions too: TopMetal2 is the top's supply layer, so the partition draws none, and its own DRC
+runs without the density rules. With the partition passed, the top's DRC and LVS take it as a
+black box; `make check-offgrid LEVEL=rudp_top` still runs the kit's grid rules on the merged GDS
+with the kit SRAMs as black boxes.
+
+The planned sizes of the specification (14,000 placed cells a partition, 11,600 of the top's own)
+were estimates made before the first synthesis. They are corrected to the measured 17,337 and
+23,040, with the cells of each level counted by class in the Cordonbleu-RUDP specification,
+section Placed cells by class. Nothing was padded or cut to move the count.
 
 ## Running it
 
@@ -89,11 +108,12 @@ The test command, which `.ci/run` calls:
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the
 partition's flow through global placement with the floorplan and scan check, equivalence of that
 netlist with the RTL and the early sign-off of both levels, the project checks on their bad
-inputs, and the proofs of the surviving mutants.
+inputs, the proofs of the surviving mutants, and the spare ECO script on a fix that it must refuse.
+It took 14 min 49 s from a fresh clone with an empty home folder at commit `d307ff7`.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | every level from a clean checkout to the filled GDS, then the sign-off command and the project checks (see Sign-off below) |
+| `make signoff` | every level from a clean checkout to the filled GDS and its hand-off views, then the sign-off command and the project checks (see Sign-off below) |
 | `make signoff-link SIGNOFF_FLAGS=--record` | the partition's whole sign-off run, recording its figures in `runs/signoff.csv` |
 | `make cell-classes` | each level's placed cells by class |
 | `make picture-top`, `make picture-link` | the layout pictures in `doc/images/` |
@@ -101,25 +121,34 @@ inputs, and the proofs of the surviving mutants.
 | `make gds-link`, `make gds-top` | one level to its filled GDS |
 | `make handoff` | each level's GDS, LEF, Liberty, netlists, SPEF, standalone SDC per mode, IR and spare-cell reports, the top's tap list and a manifest in `build/handoff/`, once that level's sign-off run has judged the same final DEF |
 | `make handoff-views` | copies the small text views (LEF, SDC, reports, tap list, manifest) to `handoff/`, which sign-off's `rebuilt` check compares with the built ones |
+| `make clock-insertion LEVEL=rudp_top` | the insertion delay of each clock at each corner, across the hierarchy, on the final netlists (part of `make signoff`) |
+| `make spare-eco-link SPARE_ECO=FILE`, `make spare-eco-top SPARE_ECO=FILE` | a metal-only fix with the spare groups on a level's final layout, written to `build/spare_eco/LEVEL` with its GDS; it stops if any cell was added, moved or resized (see the Cordonbleu-RUDP integration notes, section Metal-only fixes with the spare groups) |
+| `make spare-eco-equivalence-link` | the partition's fixed netlist proved against the RTL |
+| `make check-spare-eco-faults-link` | the spare ECO script on a fix that resizes a cell, which it must refuse (part of `make ci`) |
 | `make checks-handoff` | times every mode at the slow and fast corners with each level's hand-off SDC and with the project's constraints, and fails on any difference in worst slack, endpoint counts or any endpoint's slack |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make check-tests` | every project check on its bad input, each of which must fail |
 | `make proof-survivors` | formal proofs that eight mutants which the bench leaves alive change no output of their level (two of them across the partition and the top), and the table arbiter's grant order, which a ninth breaks (part of `make ci`, about 3 min) |
 | `make check-proof-arbiter` | the module-level proof for the arbiter's survivors (98 by default), which fails because they change the arbiter's outputs (a listed miss: 104 is settled by proofs at the partition, and 98 breaks the grant order) |
-| `make check-antenna-strict LEVEL=rudp_top` | a level's GDS against a stricter copy of the kit's antenna deck (part of `make signoff`, about 20 minutes at the top) |
-| `make check-offgrid LEVEL=rudp_top` | the kit deck's grid, angle, pin and forbidden-layer rules on a level's GDS with every kit SRAM as a black box (part of `make signoff`; stands in for the off-grid `tool:` row) |
+| `make check-antenna-strict LEVEL=rudp_top` | a level's GDS against a stricter copy of the kit's antenna deck (part of `make signoff`, about half an hour at the top) |
+| `make check-offgrid LEVEL=rudp_top` | the kit deck's grid, angle, pin and forbidden-layer rules on a level's GDS with every kit SRAM as a black box (part of `make signoff`; the top's DRC takes the passed partition as a black box and no longer reads those pins) |
 
 `build/` is a link to a scratch folder and is never committed.
 
 ### Sign-off
 
-`make signoff` needs 16 GB of memory and swap together for the partition's run and 24 GB for the
-top's, or 72 GB when the partition's run has not passed, since the top's DRC then judges the
-partition's GDS inside. It checks memory and swap together before it starts and stops
-with a message when they are short (`make check-memory-rudp_top`). On this machine (15 cores,
-47 GB of memory and a 32 GB swap file), the partition's whole run took 20 min and the top's 31 min, and the
-whole machine used at most 16.1 GB. The project checks take about 35 min more. Where swap is
-needed, a swap file is set up as usual:
+`make signoff` builds each level to its filled GDS, runs the sign-off command's parasitics and IR
+checks alone, builds the level's hand-off views from them, and then runs the whole sign-off, which
+compares the committed views with the built ones; the project checks of both levels follow. It
+needs 16 GB of memory and swap together for the partition's run and 24 GB for the top's, or
+72 GB when the partition's run has not passed, since the top's DRC then judges the partition's GDS
+inside. It checks memory and swap together before it starts and stops with a message when they
+are short (`make check-memory-rudp_top`). For release 1.0 on this machine (15 cores, 47 GB of
+memory and a 32 GB swap file, 8 threads), `make signoff` took 2 h 18 min from an empty build
+folder: 31 min for the partition and 42 min for the top to their sign-off, 66 min of project
+checks. `make handoff` then took 2 min, and the release runs 15 min (partition) and 31 min (top).
+The machine used at most 14.0 GB and no swap. Where swap is needed, a swap file is set up as
+usual:
 
     fallocate -l 32G /var/cache/swapfile && chmod 600 /var/cache/swapfile
     mkswap /var/cache/swapfile && swapon /var/cache/swapfile
@@ -152,10 +181,8 @@ needed, a swap file is set up as usual:
 
 ## Open items and known weaknesses
 
-Nothing is open in `signoff/pending`. What remains is listed here.
+Nothing is open in `signoff/pending`, and nothing fails. What remains is listed here.
 
-- **Release 1.0** has not been run: `make signoff` and `make handoff` from a clean checkout, then
-  `signoff run --release` at each level.
 - **Setup margin on the host inputs**: the top's worst setup paths run from `host_awready` and
   `host_wready` (4.8 ns outside) to the link ports' descriptor registers, at +0.180 ns. Inside the
   block the delay goes to the handshake decode and its fanout to the four link ports (1.9 ns), two
@@ -163,12 +190,12 @@ Nothing is open in `signoff/pending`. What remains is listed here.
   placement does not make it long. The ECO stage aims 0.3 ns past zero, because sign-off's
   largest RC reads some paths up to 0.17 ns slower than the flow's extraction.
 - **Weak drivers on a long net**: the descriptor-offset compare into `u_host.result_ok` keeps an
-  `o21ai_1` and a `nor2_1` that drive long wires with 0.56 and 1.07 ns slews (+0.184 ns at
-  sign-off in run 23).
+  `o21ai_1` and a `nor2_1` that drive long wires with 0.56 and 1.07 ns slews, within the slew
+  limit; the path into `u_host.result_ok[0]` reads +0.611 ns at the slow corner in release 1.0.
 - **Hold buffers at the top**: 1,772 of the top's 23,040 placed cells. Most follow from the depth
   of the top's tree, which delays its registers to the partitions' own insertion delay of about
-  4 ns (specification, section Placed cells by class). A shallower partition tree would take
-  fewer.
+  4 ns (the Cordonbleu-RUDP specification, section Placed cells by class). A shallower partition
+  tree would take fewer.
 - **Surviving mutants**: both levels meet the mutant bars. Each survivor of the last runs has a
   test or a proof. `make proof-survivors` (in CI, about 3 min) proves
   three equivalent by k-induction on a miter of the module and its mutated copy, from reset, with
@@ -194,7 +221,7 @@ Nothing is open in `signoff/pending`. What remains is listed here.
     other input free, but the arrival's `header_capture`, which follows the arbiter's grant of a
     header read; that step is reasoning, not a proof.
   - partition 98, the arbiter's register priority inverted, breaks the grant order that the
-    specification gives (a commit before a register operation that has waited fewer than three
+    Cordonbleu-RUDP specification gives in section Decisions (a commit before a register operation that has waited fewer than three
     cycles); `check-arbiter-order` proves that order on the RTL and fails on the mutant in its
     first open cycle. The bench cannot see it: a register read that meets a commit in the same
     cycle returns the state before or after that commit, and the interface allows either.
@@ -210,7 +237,6 @@ Nothing is open in `signoff/pending`. What remains is listed here.
     their clock gates (the table's sweep after reset left free). `check-proof-payload` then proves the mutant equal to the payload path in
     every output and register while at most seven ends wait (on z3, since Yices stalls in its base
     case).
-
   - top 13, the write flag of link 0's register request front cleared in each cycle without a
     request byte. Sign-off set it aside by its own rule and drew another in T, but counted it as a
     survivor in runs 22 and 23 and in the CI run at `5d7e151`, where it reached its 30 s CPU limit.
