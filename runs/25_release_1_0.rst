@@ -263,7 +263,14 @@ Hand-off views
 for the partition and 17 for the top, and ``make handoff-views`` then left
 ``handoff/`` unchanged. Sign-off's ``rebuilt`` check found the committed
 views equal to the built ones in ``make signoff`` and in both release runs
-(8 and 9 items).
+(8 and 9 items). After the release runs, ``make checks-handoff`` on the same
+build timed every mode at the slow and fast corners with each level's
+hand-off SDC and with the project's constraints (5 min 17 s)::
+
+    CHECK handoff_sdc_differences 0 PASS (limit 0; worst slack, endpoint counts and every endpoint's slack in 4 modes at 2 corners)
+    CHECK handoff_sdc_differences 0 PASS (limit 0; worst slack, endpoint counts and every endpoint's slack in 4 modes at 2 corners)
+
+The first line is the partition's, the second the top's.
 
 Spare ECO
 ---------

@@ -56,7 +56,7 @@ byte-identical to those of run 24 (commit `d59f11c`), and every figure equals ru
 | Scan chains of at most 1,000 flops, shift through every chain | 20 chains flushed on the final netlist, longest 975 | C |
 | No control output unknown after reset (four-state) | 0 unknown samples on the RTL and on the final netlists | C |
 | Memory BIST and all bench runs on the final netlist | pass from three random starts and all ones at both levels; BIST ends in 10,255 cycles and reports each planted fault (a stuck bit in a descriptor copy and in two payload buffers, a coupling fault in a bitmap) with `mbist_fail` | L, T |
-| Hand-off views | built from the checkout; the committed LEF, SDC, reports, tap list and manifests equal the built ones (`rebuilt`, 8 and 9 items) | L, T |
+| Hand-off views | built from the checkout; the committed LEF, SDC, reports, tap list and manifests equal the built ones (`rebuilt`, 8 and 9 items); each hand-off SDC gives the project constraints' slack at every endpoint in 4 modes at 2 corners (`make checks-handoff`, 0 differences) | L, T, C |
 | Coverage at least 90% of lines and branches | partition 99.28% lines, 98.19% branches; top 99.22% and 98.42% | L, T |
 | Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 29 of 30 and 16 of 20; top 28 of 30 and 19 of 20; every survivor is settled by a formal check of the project | L, T |
 | Placed cells (the specification's table, corrected to the measured sizes) | 17,337 a partition; 23,040 of the top's own | L, T |
