@@ -1,6 +1,27 @@
 # Spare-cell groups: their share of the instances and the farthest standard cell from a group
 source [file join [file dirname [info script]] common.tcl]
 
+# A spare is in use once a fix has joined it into the logic: a data input off its tie cell, or an
+# output that drives a load. A spare flop's clock pin is on the tree from the start.
+proc in_use {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[[$iterm getMTerm] getName] eq "CLK"} continue
+        if {[$iterm isInputSignal]} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && ![string match "sg13g2_tie*" [[[$other getInst] getMaster] getName]]} {
+                    return 1
+                }
+            }
+        } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] > 1 &&
+                  ![string match "sg13g2_tie*" [[$inst getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -82,6 +103,8 @@ run_check spare_distance_um {
     set found [format "%d spare cells in %d groups, %.2f%% of %d instances; farthest cell %.1f um away at %s" \
         [llength $spares] $groups $share $total $farthest $where]
     puts $found
+    set used [lsort [lmap inst $spare_insts { expr {[in_use $inst] ? [$inst getName] : [continue]} }]]
+    if {[llength $used]} { puts "[llength $used] spare cells in use: [join $used {, }]" }
 
     # Each group with its outline and cells, south to north, for the hand-off
     if {[info exists ::env(CHECK_SPARE_REPORT)] && $::env(CHECK_SPARE_REPORT) ne ""} {
@@ -93,6 +116,7 @@ run_check spare_distance_um {
         }]]]
         set out [open [input CHECK_SPARE_REPORT] w]
         puts $out $found
+        if {[llength $used]} { puts $out "[llength $used] spare cells in use by a fix, marked below: [join $used {, }]" }
         puts $out "A group is the spare cells ($pattern) whose centres chain within [input CHECK_GROUP_UM 20.0] um. A distance runs from a"
         puts $out "standard cell's centre to the outline of the group nearest to it; coordinates are cell centres in um."
         set number 0
@@ -106,10 +130,11 @@ run_check spare_distance_um {
             set rows [lmap i [dict get $members $g] {
                 set inst [lindex $spare_insts $i]
                 lassign [lindex $spares $i] cx cy
-                list [$inst getName] [[$inst getMaster] getName] [expr {$cx / $dbu}] [expr {$cy / $dbu}]
+                list [$inst getName] [[$inst getMaster] getName] [expr {$cx / $dbu}] [expr {$cy / $dbu}] \
+                    [expr {[in_use $inst] ? "  in use" : ""}]
             }]
             foreach row [lsort -index 0 $rows] {
-                puts $out [format "  %-24s %-20s (%.2f, %.2f)" {*}$row]
+                puts $out [format "  %-24s %-20s (%.2f, %.2f)%s" {*}$row]
             }
         }
         close $out
@@ -117,5 +142,6 @@ run_check spare_distance_um {
 
     set ok [expr {$farthest <= $reach && $share >= $low && $share <= $high}]
     summary spare_distance_um [format %.1f $farthest] [expr {$ok ? "PASS" : "FAIL"}] \
-        [format "limit <= %s; spares %.2f%% in %d groups, limit %s to %s%%" $reach $share $groups $low $high]
+        [format "limit <= %s; spares %.2f%% in %d groups, limit %s to %s%%%s" $reach $share $groups $low $high \
+            [expr {[llength $used] ? "; [llength $used] in use" : ""}]]
 }
