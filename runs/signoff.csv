@@ -17,6 +17,24 @@ rudp_link,setup_slack_ns,0.351845
 rudp_link,synth_cells,12304
 rudp_link,timed_endpoints,35899
 rudp_link,wire_length_um,991913
+rudp_link-eco1,bench_host_busy_pct,94.12
+rudp_link-eco1,bench_idle_end_ns,56939
+rudp_link-eco1,bench_idle_start_ns,22159
+rudp_link-eco1,bench_latency_max_cycles,10
+rudp_link-eco1,bench_load_end_ns,76328
+rudp_link-eco1,bench_load_start_ns,26394
+rudp_link-eco1,cell_area_um2,379260
+rudp_link-eco1,core_area_um2,758739
+rudp_link-eco1,die_area_um2,1.10603e+06
+rudp_link-eco1,excepted_endpoints,0
+rudp_link-eco1,exceptions,12
+rudp_link-eco1,hold_slack_ns,0.075083
+rudp_link-eco1,period_ns,8.695
+rudp_link-eco1,power_mw,10.7557
+rudp_link-eco1,setup_slack_ns,0.352333
+rudp_link-eco1,synth_cells,12312
+rudp_link-eco1,timed_endpoints,35899
+rudp_link-eco1,wire_length_um,992170
 rudp_top,bench_host_busy_pct,94.12
 rudp_top,bench_idle_end_ns,56939
 rudp_top,bench_idle_start_ns,22159
