@@ -8,7 +8,7 @@ review of the first plan and S1 to S4 from the review of the fixed plan, whose
 cases a second reading of the plan raised again. S1 to S3 now have directed
 bench cases. S5 onwards were found by the bench, by sign-off runs or by
 tracing a bench run. T1 to T5 come from the review of the first full pass
-of both levels through sign-off.
+of both levels through sign-off. U1 is the change of release 1.1.
 Bench runs are named by their plusarg (``+test=NAME``). The status column
 says whether the covering test exists and has passed.
 
@@ -397,3 +397,18 @@ says whether the covering test exists and has passed.
      - sign-off slack of ``rudp_top``
      - done: run record 22; in run 24 a host input is again the worst path,
        at +0.180 ns
+   * - U1
+     - From release 1.1 a data header of version 0x02 must be accepted like
+       one of version 0x01; release 1.0 drops its packet and counts it in
+       ``HEADER_ERRORS``. The change must cost metal masks only.
+     - serious
+     - ``eco/release_1_1_rtl.patch`` accepts both versions in ``link_rx``.
+       ``eco/release_1_1_link.tcl`` makes the same change on release 1.0's
+       partition with one spare mux and inverter, and no cell is added,
+       removed, moved or resized.
+     - ``test=errors,version2`` (both versions mixed on all four links, a
+       version 1 gap refilled by a version 2 resend, versions 0x00, 0x03,
+       0x81 and 0xFF counted); sign-off's ``frozen``, ``equiv`` and ``rtl``
+       on the ECO netlist; the mask-layer list of each level
+     - done: fails on release 1.0's RTL and final netlist, passes on release
+       1.1's RTL and final netlists; run record 26

@@ -727,3 +727,37 @@ counterexample below. Every one is a directed testbench case.
      - The scanner reads head 13 and the word with 13 set, a restart clears
        the stream, and the scanner writes head 14 over a clear bit.
      - ``test=restart`` restarts streams while the scanner moves their head.
+
+Release 1.1
+-----------
+
+Release 1.1 accepts data headers of version 0x02 beside 0x01. Both versions
+share one layout, checksum and rules, every other version is still a bad
+header, and NACK packets keep version 0x01 (Cordonbleu-RUDP interface,
+section Link input). The change is one term of the header check in
+``link_rx``, so that word 0 passes with version bits 15:8 equal to 0x01 or
+0x02. The RTL and testbench changes are the patches
+``eco/release_1_1_rtl.patch`` and ``eco/release_1_1_tb.patch``, which make
+applies to copies of ``rtl/`` and ``tb/`` in ``build/eco1/src``, so that
+``rtl/`` and ``tb/`` stay as release 1.0 and ``make signoff`` still rebuilds
+it.
+
+The release is made on release 1.0's layouts with metal and via layers
+alone, so that it costs metal masks only. In the released partition the
+version test reaches one four-input NOR of the ``word0_ok`` cone as bit 9 and
+as the inverse of bit 8, so the gate passes version bits 9:8 equal to 01
+only. ``eco/release_1_1_link.tcl`` moves both of those pins to the XNOR of
+bits 8 and 9, which the mux and the inverter of the nearest spare group
+build (bit 9 selects bit 8 or its inverse). The NOR then passes 01 and 10,
+and bits 15:10 keep their own terms. No cell is added, removed, moved or
+resized, and the top's own layout is unchanged. The top is assembled again
+around the new partition, whose abstract is byte for byte that of release
+1.0.
+
+The directed run ``+test=errors,version2`` mixes both versions on all four
+links in sustained traffic, refills a gap opened by a version 1 packet with a
+version 2 resend, and checks that versions 0x00, 0x03, 0x81 and 0xFF are
+dropped, never written and counted in ``HEADER_ERRORS`` of their own link. It
+follows the errors run in one simulation, after a reset of both domains,
+because the bench has twelve runs at most. It fails on release 1.0's RTL and
+final netlist and passes on release 1.1's.
