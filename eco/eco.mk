@@ -101,17 +101,20 @@ eco1-equivalence: $(ECO1_LINK)/6_final.odb $(rudp_link_eco1_out)/synth.v
 	$(call equivalence,rudp_link_eco1,$(ECO1_LINK)/6_final.v)
 
 # top assembled again
-# The top's final DEF is read with the ECO partition's abstract and written out unchanged, its views
-# take the ECO partition's, and its GDS takes the ECO partition's layout.
+# A metal-only ECO keeps the partition's abstract, which the top's final database already holds, so
+# that database is saved again unchanged. The top's views take the ECO partition's timing views and
+# SPICE netlist, and its GDS takes the ECO partition's layout.
 $(ECO1_KEYS)/top: $(rudp_top_out)/6_final.odb $(ECO1_LINK)/views/rudp_link.lef FORCE
-	@$(STAMP) $@ $(rudp_top_out)/6_final.def $(rudp_top_out)/synth.v $(rudp_top_out)/taps.txt eco/assemble_top.tcl \
+	@$(STAMP) $@ $(rudp_top_out)/6_final.def $(rudp_top_block_views)/rudp_link.lef $(rudp_top_out)/synth.v $(rudp_top_out)/taps.txt eco/assemble_top.tcl \
 	$(wildcard $(ECO1_LINK)/views/*) $(ECO1_LINK)/6_final.gds flow/rudp_top/gds.py $(rudp_top_flow) $(rudp_top_sdc) $(LIBRARY)
 
 $(ECO1_TOP)/6_final.odb: $(ECO1_KEYS)/top
 	rm -rf $(ECO1_TOP) && mkdir -p $(ECO1_TOP)/logs
+	@cmp -s $(rudp_top_block_views)/rudp_link.lef $(ECO1_LINK)/views/rudp_link.lef || { echo "eco1: the ECO \
+	changed the partition's abstract, which the top's database holds, so the top needs new layout"; exit 1; }
 	cp $(rudp_top_out)/synth.v $(rudp_top_out)/taps.txt $(ECO1_TOP)/
 	FLOW_OUT=$(ECO1_TOP) FLOW_LEVEL=rudp_top FLOW_THREADS=$(THREADS) FLOW_PARTITION_VIEWS=$(ECO1_LINK)/views \
-	FLOW_TOP_DEF=$(rudp_top_out)/6_final.def $(PNR) eco/assemble_top.tcl > $(ECO1_TOP)/logs/assemble.log 2>&1 \
+	FLOW_TOP_DB=$(rudp_top_out)/6_final.odb $(PNR) eco/assemble_top.tcl > $(ECO1_TOP)/logs/assemble.log 2>&1 \
 	|| { tail -20 $(ECO1_TOP)/logs/assemble.log; exit 1; }
 	tools/hooks/check_log.sh $(ECO1_TOP)/logs/assemble.log
 	@grep "^assemble" $(ECO1_TOP)/logs/assemble.log
@@ -130,6 +133,23 @@ $(ECO1_TOP)/views/rudp_top.lef: $(ECO1_TOP)/6_final.odb
 	$(foreach corner,slow typ fast,$(call eco1_views,rudp_top,$(ECO1_TOP),$(corner)))
 
 eco1-top: $(ECO1_TOP)/views/rudp_top.lef
+
+# The top's own layout stays release 1.0's: its final DEF and netlist, byte for byte. With these
+# equal no cell moved and no net was rerouted at the top. ECO1_TOP_BEFORE names other files to
+# compare with, for the check's bad input.
+ECO1_TOP_BEFORE ?= $(rudp_top_out)/6_final
+ECO1_TOP_AFTER ?= $(ECO1_TOP)/6_final
+.PHONY: check-eco1-top-unchanged check-case-eco1-top-unchanged
+check-eco1-top-unchanged:
+	@for suffix in def v; do cmp $(ECO1_TOP_BEFORE).$$suffix $(ECO1_TOP_AFTER).$$suffix \
+	|| { echo "eco1: $(ECO1_TOP_AFTER).$$suffix differs from $(ECO1_TOP_BEFORE).$$suffix"; exit 1; }; done
+	@echo "eco1: $(ECO1_TOP_AFTER).def and .v equal release 1.0's byte for byte: 0 cells moved, 0 nets rerouted, every layer kept"
+
+# on the partition, which the ECO changes, the same comparison must fail
+check-case-eco1-top-unchanged:
+	@if $(MAKE) --no-print-directory check-eco1-top-unchanged ECO1_TOP_BEFORE=$(rudp_link_out)/6_final \
+	ECO1_TOP_AFTER=$(ECO1_LINK)/6_final; then echo "case eco1-top-unchanged: passed a changed layout"; exit 1; fi
+	@echo "case eco1-top-unchanged: fails as it must on the ECO partition"
 
 # hand-off of release 1.1, beside that of release 1.0
 $(eval $(call handoff_level,rudp_link,link-eco1,$(ECO1_LINK),$(ECO1_SIGNOFF_LINK),$(HANDOFF_OUT)/eco1/rudp_link,,,eco1-link,$(rudp_link_out)/6_final.gds,release 1.0))
@@ -196,7 +216,7 @@ release-1.1:
 	$(MAKE) check-release-1-0
 	$(MAKE) signoff-link-eco1
 	$(MAKE) signoff-top-eco1
-	$(MAKE) eco1-equivalence
+	$(MAKE) eco1-equivalence check-eco1-top-unchanged
 	$(MAKE) checks-link-eco1 checks-top-eco1
 
 # The mask-layer list on its bad input: a base-layer shape moved between two small layouts
