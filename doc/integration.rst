@@ -426,6 +426,40 @@ equivalence checks passed on the fixed layout
 layout. ``make check-spare-eco-faults-link`` runs the script on a fix that
 resizes a cell, which it must refuse; CI runs that case.
 
+Taking release 1.1
+------------------
+
+Release 1.1 accepts data headers of version 0x02 beside 0x01 (Cordonbleu-RUDP
+interface, section Link input). It was made on release 1.0's layouts with
+metal and via layers alone, and its views are under ``handoff/eco1/LEVEL``
+(built in ``build/handoff/eco1/LEVEL`` by ``make release-1.1``), beside those
+of release 1.0 under ``handoff/LEVEL``.
+
+The chip team replaces the following views of ``rudp_top``: the GDS, whose
+four partitions carry the new wiring, the Liberty views at the three corners,
+whose figures moved by 0.07 ps at most, and the manifest.
+Its outline, pins, supply taps, LEF, netlist, SPICE netlist, SPEF and SDC
+are release 1.0's; the LEF, SDC and IR report differ only in the first line,
+which names the target that generated them, and the tap list gives each
+tap's current up to 0.002 mA higher (61.47 mW in all, as before). The top's SPICE netlist
+names ``rudp_link`` as a subcircuit, so chip-level LVS takes the partition's
+new SPICE netlist. For that, for hierarchical timing and for a later fix
+inside a partition, the partition's GDS, netlist, SPICE netlist, SPEF and
+Liberty views (whose figures moved by 0.35 ps at most) are replaced; its
+LEF and SDC differ only in their first line.
+
+The masks to order are listed for each level in ``LEVEL_masks.txt``: the
+metal masks Metal1 to Metal5 and Via1 to Via4 differ, TopVia1, TopMetal1,
+TopVia2 and TopMetal2 do not, and no base layer differs. Metal4, Metal5 and
+their vias change because the two long nets that feed the spare cells, bit 9
+and the inverse of bit 8 of the held header word, were routed again whole;
+the fill on each changed layer follows its new wires.
+
+In the partition the fix uses the mux and the inverter of spare group
+``spare_2_4``, 87.0 and 77.8 um from the NOR gate that they feed, and the
+spare-cell report marks both as in use. The other 194 spare cells remain for
+later fixes.
+
 Figures from the layout
 -----------------------
 

@@ -54,3 +54,22 @@ rudp_top,setup_slack_ns,0.179674
 rudp_top,synth_cells,14273
 rudp_top,timed_endpoints,36585
 rudp_top,wire_length_um,2.3282e+06
+rudp_top-eco1,bench_host_busy_pct,94.12
+rudp_top-eco1,bench_idle_end_ns,56939
+rudp_top-eco1,bench_idle_start_ns,22159
+rudp_top-eco1,bench_latency_max_cycles,10
+rudp_top-eco1,bench_load_end_ns,76328
+rudp_top-eco1,bench_load_start_ns,26394
+rudp_top-eco1,cell_area_um2,419596
+rudp_top-eco1,core_area_um2,5.6049e+06
+rudp_top-eco1,die_area_um2,5.74394e+06
+rudp_top-eco1,excepted_endpoints,4542
+rudp_top-eco1,exceptions,20
+rudp_top-eco1,hold_slack_ns,0.108508
+rudp_top-eco1,max_delays_ns,98.695
+rudp_top-eco1,period_ns,8.695
+rudp_top-eco1,power_mw,61.4754
+rudp_top-eco1,setup_slack_ns,0.179674
+rudp_top-eco1,synth_cells,14273
+rudp_top-eco1,timed_endpoints,36585
+rudp_top-eco1,wire_length_um,2.3282e+06
