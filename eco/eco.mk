@@ -52,8 +52,9 @@ $(rudp_link_eco1_out)/synth.v: $(ECO1_KEYS)/synth
 
 eco1-synth: $(rudp_link_eco1_out)/synth.v
 
-# Release 1.0's final DEFs, as make rebuilds them, must be those of the release record.
-check-release-1-0: gds-link gds-top
+# Release 1.0's final DEFs, as make rebuilds them, must be those of the release record. The top's
+# flow reads the partition's views, which come first.
+check-release-1-0: gds-link views-link gds-top
 	@for level in rudp_link rudp_top; do \
 	case $$level in rudp_link) def=$(rudp_link_out)/6_final.def want=$(RELEASE_1_0_DEF_rudp_link);; \
 	rudp_top) def=$(rudp_top_out)/6_final.def want=$(RELEASE_1_0_DEF_rudp_top);; esac; \
