@@ -12,7 +12,8 @@ Every figure below comes from release 1.0 at commit ``d307ff7``: the run of
 ``make signoff`` and ``make handoff`` from a clean checkout, followed by
 ``signoff run --release`` at each level, both of which read SIGNOFF PASS. Its record is ``runs/25_release_1_0.rst``, which names the
 commit, the time and memory of each step and the logs that each figure is
-read from.
+read from. Release 1.1 changes none of these figures beyond what the
+section Taking release 1.1 gives.
 
 Hand-off views
 --------------

@@ -30,3 +30,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 24,2026-12-27,d59f11c,rudp_top,signoff,0.180,0.000,0.109,0,0,419596,closure run SIGNOFF PASS with the core's east edge one gcell west in the frozen die (utilization 53.90%); hold buffers 1772; 1860 s
 25,2026-12-27,d307ff7,rudp_link,release,0.352,0.000,0.075,,0,379260,release 1.0 from a clean checkout: make signoff then signoff run --release SIGNOFF PASS; layout byte-identical to run 24; 874 s
 25,2026-12-27,d307ff7,rudp_top,release,0.180,0.000,0.109,0,0,419596,release 1.0 from a clean checkout: make signoff then signoff run --release SIGNOFF PASS; rebuilt 9 of 9; layout byte-identical to run 24; 1869 s
+26,2026-12-27,9f23af2,rudp_link,release,0.352,0.000,0.075,,0,379260,release 1.1 from a clean checkout: make release-1.1 then signoff run --release of rudp_link-eco1 SIGNOFF PASS; metal-only ECO with two spare cells, 6 nets rerouted, no cell added, removed, resized or moved; 615 s
+26,2026-12-27,9f23af2,rudp_top,release,0.180,0.000,0.109,0,0,419596,release 1.1 from a clean checkout: signoff run --release of rudp_top-eco1 SIGNOFF PASS; the top's DEF and netlist release 1.0's byte for byte; rebuilt 10 of 10; 1038 s

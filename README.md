@@ -12,30 +12,54 @@ configuration and counters behind a request/acknowledge register port.
 
 The partition's layout is drawn in `doc/images/rudp_link.png`. Both pictures are of the layouts of
 run 24 (commit `d59f11c`), which release 1.0 rebuilt byte for byte, drawn by `make picture-top` and
-`make picture-link`.
+`make picture-link`. Release 1.1 changes six nets inside each partition, which the pictures do not
+resolve.
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the interface of the
 ports and registers (`doc/interface.rst`), the review table (`doc/design_review.rst`) and the
 integration notes (`doc/integration.rst`).
 
-## Release 1.0
+## Release 1.1
 
-**This is release 1.0 of Cordonbleu-RUDP, at commit `d307ff7`.** From a clean checkout with an
-empty build folder, `make signoff` built both levels to their filled GDS, judged each with the
-sign-off command and ran every project check; `make handoff` built the hand-off views; and
-`signoff run --release` then read **SIGNOFF PASS** at each level, the top taking the partition's
-release run as its partition report. The record of that run is `runs/25_release_1_0.rst`, with
-the commit, each step's time and memory, and every figure of the table below.
+**This is release 1.1 of Cordonbleu-RUDP, at commit `9f23af2`.** A partition now accepts data
+headers of version 0x02 beside 0x01; every other version is still a bad header, and NACK packets
+keep version 0x01 (the Cordonbleu-RUDP interface, section Link input). The change was made on
+release 1.0's layouts with metal and via layers alone:
+
+- The RTL and bench changes are patches in `eco/`, which make applies to copies of `rtl/` and `tb/`
+  in `build/eco1/src`. `rtl/` and `tb/` are release 1.0's and belong to the locked reference.
+- `eco/release_1_1_link.tcl` joins the mux and the inverter of spare group `spare_2_4` (87.0 and
+  77.8 um from the gate that they feed) into the version check of the released partition. Six nets
+  were routed again; no cell was added, removed, moved or resized.
+- The top's own layout is release 1.0's byte for byte. It is assembled again with the new
+  partition's views and GDS.
+- The masks that change are Metal1 to Metal5 and Via1 to Via4, at both levels; no base layer
+  changes (`handoff/eco1/LEVEL/LEVEL_masks.txt`).
+
+From a clean checkout with an empty build folder, `make release-1.1` rebuilt release 1.0's final
+databases (with the sha256 of the release record), made the ECO, judged both levels with
+`signoff/rudp_link_eco1.toml` and `signoff/rudp_top_eco1.toml`, proved the ECO netlist against
+the patched RTL and ran every project check on the new layouts. `signoff run --release` of both
+configurations then read **SIGNOFF PASS**. The record is `runs/26_release_1_1.rst`.
+
+Release 1.0 (commit `d307ff7`, record `runs/25_release_1_0.rst`) is still built by `make signoff`
+from `rtl/` and `tb/`, and its sign-off configurations are `signoff/rudp_link.toml` and
+`signoff/rudp_top.toml`.
 
 ## Targets and results
 
-Runs named below, all of release 1.0 at commit `d307ff7` (record `runs/25_release_1_0.rst`):
-**L** is the `signoff run --release` of `rudp_link` and **T** that of `rudp_top`; **C** is the
-project checks that `make signoff` ran on the same layouts and sign-off outputs. The layouts are
-byte-identical to those of run 24 (commit `d59f11c`), and every figure equals run 24's.
+Runs named below, all of release 1.1 at commit `9f23af2` (record `runs/26_release_1_1.rst`):
+**L** is the `signoff run --release` of `rudp_link-eco1` and **T** that of `rudp_top-eco1`; **C**
+is the project checks that `make release-1.1` ran on the same layouts and sign-off outputs.
+Release 1.0's figures are in `runs/25_release_1_0.rst`; where release 1.1 moved one, the table
+gives both.
 
 | Target (the specification's limit) | Measured | Run |
 |---|---|---|
+| Data headers of version 0x01 and 0x02 accepted, every other version a header error, NACK version 0x01 | `+test=errors,version2` passes on release 1.1's RTL and on both levels' final netlists from three random starts and all ones; it fails on release 1.0's RTL and final partition netlist | L, T |
+| Metal-only change (release 1.1's goals: no cell added, removed, resized or moved) | partition 0, 0, 0, 0 with 6 nets rerouted, and placement, base layers, pins, pin order, outline, clock tree, TopVia1 and TopMetal1 unchanged (`frozen`, 9 of 9 items); top 0, 0, 0 from release 1.0's netlist (`frozen`, 4 of 4), and its final DEF and netlist release 1.0's byte for byte (0 moved, 0 rerouted) | L, T, C |
+| Masks that change | Metal1 to Metal5 and Via1 to Via4 at both levels; no base layer (`handoff/eco1/LEVEL/LEVEL_masks.txt`) | C |
+| ECO netlist against the patched RTL | proved (sign-off `equiv` with the patched RTL's own netlist and `rtl` with the RTL; `make eco1-equivalence`) | L, C |
 | Setup at 8.695 ns, slow corner, all four modes | partition +0.352 ns; top +0.180 ns; flat across levels +0.205 ns | L, T, C |
 | Hold at slow and fast, all four modes | partition +0.075 ns; top +0.109 ns; flat across levels +0.075 ns | L, T, C |
 | Port budgets (link and NACK 3.5 ns, host 4.8 ns, register 20 ns) | constraints hold the limits in every mode (sdc, constrained, exceptions pass) | L, T |
@@ -45,46 +69,44 @@ byte-identical to those of run 24 (commit `d59f11c`), and every figure equals ru
 | Partition utilization 53% +/- 1 | 52.83% | C |
 | Top utilization 54% +/- 1; channels at most 30 um | 53.90%; 11.34 um | C |
 | Routing layers (partition Metal1-5, top to TopMetal1, TopMetal2 power only) | routing checks pass at both levels | L, T |
-| Static IR, at most 2% per rail at 1.25 x full load (partition 0.96%, top 0.64% at full load) | partition 0.062%; top 0.480% at 61.47 mW; both levels summed at 1.25 x load 0.171% | L, T, C |
+| Static IR, at most 2% per rail at 1.25 x full load (partition 0.96%, top 0.64% at full load) | partition 0.062%; top 0.480% at 61.48 mW (release 1.0: 61.47 mW); both levels summed at 1.25 x load 0.171% | L, T, C |
 | Supply current density under 70% of the LEF limit at 1.25 x full load | partition 10.49%, top 33.59% | C |
-| Idle standard-cell power at most 15% of full load | 12.13% (10.20 of 84.09 mW) | C |
+| Idle standard-cell power at most 15% of full load | 12.13% (10.20 of 84.10 mW) | C |
 | Antenna clean | clean at both levels; the top's GDS also with a stricter copy of the kit's deck (0 markers) | L, T, C |
 | Fill merged, density and LVS clean on the final GDS | DRC and LVS clean at both levels; density judged on the top's merged GDS, clean; the kit's grid, angle, pin and forbidden-layer rules with the kit SRAMs as black boxes find no marker; TopMetal2 spacing of wide lines clean | L, T, C |
 | Every switching port behind a buffer | both levels pass the electrical check (37 of 37 items each) | L, T |
 | Decap at least 5% of cell area | partition 5.21%, top 5.05% | C |
-| Spare groups near 1% of instances, every cell within 150 um | partition 1.13%, 134.8 um; top 1.33%, 143.6 um | C |
-| Scan chains of at most 1,000 flops, shift through every chain | 20 chains flushed on the final netlist, longest 975 | C |
-| No control output unknown after reset (four-state) | 0 unknown samples on the RTL and on the final netlists | C |
-| Memory BIST and all bench runs on the final netlist | pass from three random starts and all ones at both levels; BIST ends in 10,255 cycles and reports each planted fault (a stuck bit in a descriptor copy and in two payload buffers, a coupling fault in a bitmap) with `mbist_fail` | L, T |
-| Hand-off views | built from the checkout; the committed LEF, SDC, reports, tap list and manifests equal the built ones (`rebuilt`, 8 and 9 items); each hand-off SDC gives the project constraints' slack at every endpoint in 4 modes at 2 corners (`make checks-handoff`, 0 differences) | L, T, C |
+| Spare groups near 1% of instances, every cell within 150 um | partition 1.13%, 134.8 um, 2 spare cells in use by release 1.1; top 1.33%, 143.6 um | C |
+| Scan chains of at most 1,000 flops, shift through every chain | 20 chains flushed on the final netlists, longest 975 | C |
+| No control output unknown after reset (four-state) | 0 unknown samples on the patched RTL and on the final netlists | C |
+| Memory BIST and all bench runs on the final netlist | pass from three random starts and all ones at both levels, BIST with its four planted faults | L, T |
+| Hand-off views | built from the checkout; the committed LEF, SDC, reports, tap list, mask-layer lists and manifests equal the built ones (`rebuilt`, 9 and 10 items) | L, T |
 | Coverage at least 90% of lines and branches | partition 99.28% lines, 98.19% branches; top 99.22% and 98.42% | L, T |
-| Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 29 of 30 and 16 of 20; top 28 of 30 and 19 of 20; every survivor is settled by a formal check of the project | L, T |
+| Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 29 of 30 and 17 of 20; top 27 of 30 and 19 of 20; every survivor is settled by a formal check of the project | L, T |
 | Placed cells (the specification's table, corrected to the measured sizes) | 17,337 a partition; 23,040 of the top's own | L, T |
 
 ## Status
 
 Closed:
 
-- Both levels signed off in release runs on the filled GDS: timing in all four modes at three
-  corners, DRC with density on the top's merged GDS, LVS, antenna, IR, power, electrical rules,
-  bench, gate-level simulation, coverage, mutants, equivalence and crossings.
+- Both levels of release 1.1 signed off in release runs on the filled GDS: timing in all four
+  modes at three corners, DRC with density on the top's merged GDS, LVS, antenna, IR, power,
+  electrical rules, bench, gate-level simulation, coverage, mutants, equivalence, crossings and the
+  frozen comparison with release 1.0.
 - Nothing is open in `signoff/pending`.
-- Every project check passes on the release layouts (table above, run **C**).
-- The hand-off views build from the checkout, and sign-off's `rebuilt` check finds the committed
-  views under `handoff/` equal to the built ones at both levels.
-- Test access on the final netlists: memory BIST with its four planted faults and every bench
-  run pass in gate-level simulation at both levels, and all 20 scan chains shift through in
-  simulation of the final netlists.
-- Metal-only fixes have a script (`flow/lib/spare_eco.tcl`), shown on both levels.
-- The integration notes (`doc/integration.rst`) give the outline, taps and their currents, pins
-  by edge and layer, clock insertion per corner, the reset sequence, test access and the ECO
-  procedure with the release's figures.
+- Every project check passes on the release 1.1 layouts (table above, run **C**).
+- The hand-off views of both releases build from the checkout, and sign-off's `rebuilt` check finds
+  the committed views under `handoff/` (release 1.0) and `handoff/eco1/` (release 1.1) equal to the
+  built ones.
+- The release 1.1 bench fails on release 1.0's RTL and final partition netlist
+  (`make eco1-case-on-release-1-0`) and passes on release 1.1's.
+- The integration notes (`doc/integration.rst`) say what the chip team replaces to take release 1.1
+  in place of 1.0.
 
 Open: nothing that fails. The known weaknesses that remain are listed at the end of this file.
 
-The RTL is frozen at commit `7b2797f` (the last change cancels a packet held at header word 0 when
-its stream is restarted). Later RTL changes need a reason from a report, a review or a failing
-test; none has been made since.
+The RTL of release 1.0 is frozen at commit `7b2797f` and locked. Release 1.1's RTL is that RTL with
+`eco/release_1_1_rtl.patch`.
 
 The outlines are frozen at 1,540.00 x 718.20 um for the partition and 1,736.64 x 3,307.50 um for
 the top, and the top's ten TopMetal2 supply taps are the ones locked in
@@ -108,12 +130,23 @@ The test command, which `.ci/run` calls:
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the
 partition's flow through global placement with the floorplan and scan check, equivalence of that
 netlist with the RTL and the early sign-off of both levels, the project checks on their bad
-inputs, the proofs of the surviving mutants, and the spare ECO script on a fix that it must refuse.
-It took 14 min 49 s from a fresh clone with an empty home folder at commit `d307ff7`.
+inputs, the proofs of the surviving mutants, the spare ECO script on a fix that it must refuse, the
+mask-layer list on a moved base-layer shape, and the design and bench checks of release 1.1 on its
+patched sources. It took 10 min 18 s from a fresh clone with an empty home folder at commit
+`6650061`, sharing the machine with the release build.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | every level from a clean checkout to the filled GDS and its hand-off views, then the sign-off command and the project checks (see Sign-off below) |
+| `make release-1.1` | release 1.1 from a clean checkout: release 1.0's final databases (checked against the release record's sha256), the ECO, sign-off of both ECO configurations with their hand-off views, the ECO netlist proved against the patched RTL, the top's layout held to release 1.0's, and the project checks (see Sign-off below) |
+| `make signoff` | release 1.0: every level from a clean checkout to the filled GDS and its hand-off views, then the sign-off command and the project checks |
+| `make eco1-src`, `make eco1-synth` | the patched copies of `rtl/` and `tb/` in `build/eco1/src`, and the patched partition's reference netlist |
+| `make eco1-link`, `make eco1-top` | the ECO on the partition's final layout, and the top assembled again around it, each with its views and GDS in `build/eco1/LEVEL` |
+| `make signoff-link-eco1`, `make signoff-top-eco1` | one level of release 1.1: sign-off's parasitics and IR, its hand-off in `build/handoff/eco1/LEVEL`, then the whole run |
+| `make checks-link-eco1`, `make checks-top-eco1` | the project checks on release 1.1's layouts and sign-off outputs, four at a time |
+| `make handoff-eco1`, `make handoff-views-eco1` | release 1.1's hand-off views, and the copy of its small text views (with each level's mask-layer list) to `handoff/eco1/` |
+| `make check-release-1-0` | release 1.0's final DEFs against the sha256 of its release record |
+| `make eco1-equivalence`, `make check-eco1-top-unchanged` | the ECO netlist proved against the patched RTL; the top's final DEF and netlist compared with release 1.0's byte for byte (`make check-case-eco1-top-unchanged` shows it failing on the partition) |
+| `make eco1-case-on-release-1-0` | release 1.1's bench on release 1.0's RTL and final partition netlist, where its version run must fail |
 | `make signoff-link SIGNOFF_FLAGS=--record` | the partition's whole sign-off run, recording its figures in `runs/signoff.csv` |
 | `make cell-classes` | each level's placed cells by class |
 | `make picture-top`, `make picture-link` | the layout pictures in `doc/images/` |
@@ -136,6 +169,15 @@ It took 14 min 49 s from a fresh clone with an empty home folder at commit `d307
 `build/` is a link to a scratch folder and is never committed.
 
 ### Sign-off
+
+`make release-1.1` builds release 1.0's final databases of both levels and checks their sha256,
+makes the ECO and assembles the top again, runs each level's sign-off in three steps (parasitics
+and IR, the hand-off, the whole run), proves the ECO netlist against the patched RTL, holds the top
+to release 1.0's layout and runs the project checks four at a time. It needs the same memory as
+`make signoff` and checks it first. For release 1.1 on this machine it took 1 h 7 min from an empty
+build folder (5 min for release 1.0's databases, 20 min for the partition's sign-off, 23 min for
+the top's, 14 min of project checks), and the release runs took 10 min (partition) and 17 min
+(top). The machine used at most 15.6 GB and no swap.
 
 `make signoff` builds each level to its filled GDS, runs the sign-off command's parasitics and IR
 checks alone, builds the level's hand-off views from them, and then runs the whole sign-off, which
@@ -175,13 +217,35 @@ usual:
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `scripts/` | stage stamps, the floorplan and scan check, the project checks in `scripts/checks/`, the formal checks of surviving mutants in `scripts/proofs/` and the hand-off writers in `scripts/handoff/` |
-| `handoff/` | the committed hand-off views of each level, generated by `make handoff` and `make handoff-views` |
+| `handoff/` | the committed hand-off views of each level, generated by `make handoff` and `make handoff-views`; release 1.1's under `handoff/eco1/` |
+| `eco/` | release 1.1: the RTL and bench patches, the ECO script, the top's assembly script and their make rules |
+| `designs/` | the partition's design description and those of release 1.1 |
 | `runs/` | run table (`runs/runs.csv`) and records of the runs that decided something |
 | `tests/cases/` | the bad inputs on which each project check is seen to fail |
 
 ## Open items and known weaknesses
 
 Nothing is open in `signoff/pending`, and nothing fails. What remains is listed here.
+
+- **The top's frozen comparison in release 1.1**: sign-off's `frozen` check refuses a start that
+  is byte-identical to the final layout (`frozen.start is the final layout itself`), and the top's
+  final DEF is release 1.0's byte for byte. `signoff/rudp_top_eco1.toml` therefore starts from
+  release 1.0's final netlist, which holds the top's ports, netlist, clock tree and logic (cells
+  added, removed and resized all 0), and `make check-eco1-top-unchanged` holds the DEF and netlist
+  byte for byte, which gives cells moved and nets rerouted (0) and keeps every layer. On a start
+  that differed in one comment line the check ran and found 0 changes in every kind; the project's
+  DEF carries no such line.
+- **Masks of release 1.1**: the ECO routes each touched net again whole, so the two long nets
+  that feed the spare cells (bit 9 and the inverse of bit 8, 560 to 750 um) changed their wires on
+  Metal4 and Metal5 too, and nine metal masks change. A fix that kept those nets' wires and added
+  only the branches to the spares would change fewer masks; it was not tried.
+- **One bench run for two tests**: sign-off allows twelve bench runs, so release 1.1's version run
+  follows the errors run in one simulation (`+test=errors,version2`), with both domains, the bench
+  and the model reset in between. Either part failing fails the run.
+- **Hand-off manifests**: each manifest names the last commit of the build inputs, so a commit to
+  any input changes every manifest's commit column, and `make handoff-views handoff-views-eco1`
+  must follow it. Release 1.0's manifests were written again this way for release 1.1; every
+  sha256 in them is unchanged.
 
 - **Setup margin on the host inputs**: the top's worst setup paths run from `host_awready` and
   `host_wready` (4.8 ns outside) to the link ports' descriptor registers, at +0.180 ns. Inside the
