@@ -71,7 +71,7 @@ gives both.
 | Routing layers (partition Metal1-5, top to TopMetal1, TopMetal2 power only) | routing checks pass at both levels | L, T |
 | Static IR, at most 2% per rail at 1.25 x full load (partition 0.96%, top 0.64% at full load) | partition 0.062%; top 0.480% at 61.48 mW (release 1.0: 61.47 mW); both levels summed at 1.25 x load 0.171% | L, T, C |
 | Supply current density under 70% of the LEF limit at 1.25 x full load | partition 10.49%, top 33.59% | C |
-| Idle standard-cell power at most 15% of full load | 12.13% (10.20 of 84.10 mW) | C |
+| Idle standard-cell power at most 15% of full load | 12.13% (10.20 of 84.10 mW; release 1.0: 84.09 mW) | C |
 | Antenna clean | clean at both levels; the top's GDS also with a stricter copy of the kit's deck (0 markers) | L, T, C |
 | Fill merged, density and LVS clean on the final GDS | DRC and LVS clean at both levels; density judged on the top's merged GDS, clean; the kit's grid, angle, pin and forbidden-layer rules with the kit SRAMs as black boxes find no marker; TopMetal2 spacing of wide lines clean | L, T, C |
 | Every switching port behind a buffer | both levels pass the electrical check (37 of 37 items each) | L, T |
@@ -82,7 +82,7 @@ gives both.
 | Memory BIST and all bench runs on the final netlist | pass from three random starts and all ones at both levels, BIST with its four planted faults | L, T |
 | Hand-off views | built from the checkout; the committed LEF, SDC, reports, tap list, mask-layer lists and manifests equal the built ones (`rebuilt`, 9 and 10 items) | L, T |
 | Coverage at least 90% of lines and branches | partition 99.28% lines, 98.19% branches; top 99.22% and 98.42% | L, T |
-| Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 29 of 30 and 17 of 20; top 27 of 30 and 19 of 20; every survivor is settled by a formal check of the project | L, T |
+| Mutants: 26 of 30 over all, 14 of 20 in control logic | partition 29 of 30 and 17 of 20; top 27 of 30 and 19 of 20 (release 1.0: 16 of 20 and 28 of 30); every survivor is settled by a formal check of the project | L, T |
 | Placed cells (the specification's table, corrected to the measured sizes) | 17,337 a partition; 23,040 of the top's own | L, T |
 
 ## Status
