@@ -132,8 +132,8 @@ partition's flow through global placement with the floorplan and scan check, equ
 netlist with the RTL and the early sign-off of both levels, the project checks on their bad
 inputs, the proofs of the surviving mutants, the spare ECO script on a fix that it must refuse, the
 mask-layer list on a moved base-layer shape, and the design and bench checks of release 1.1 on its
-patched sources. It took 10 min 18 s from a fresh clone with an empty home folder at commit
-`6650061`, sharing the machine with the release build.
+patched sources. It took 9 min 20 s from a fresh clone with an empty home folder at commit
+`5209cbe`.
 
 | Target | What it does |
 |---|---|
