@@ -74,7 +74,7 @@
       "+test=ordering",
       "+test=restart",
       "+test=loss",
-      "+test=errors",
+      "+test=errors,version2",
       "+test=registers",
       "+test=resets",
       "+test=mbist",

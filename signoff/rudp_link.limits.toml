@@ -18,6 +18,8 @@ density = false
 
 [power]
 workload = "test=full_load"     # all links saturated with 64-byte payloads, scanner and NACK path busy
+from_ns = "load_start_ns"       # full load is the saturated part of the run, between the FIGUREs that it prints
+to_ns = "load_end_ns"
 
 [[timing.clock]]
 name = "core_clk"

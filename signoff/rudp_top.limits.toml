@@ -15,6 +15,8 @@ density = true
 
 [power]
 workload = "test=full_load"     # all links saturated with 64-byte payloads, scanner and NACK path busy
+from_ns = "load_start_ns"       # full load is the saturated part of the run, between the FIGUREs that it prints
+to_ns = "load_end_ns"
 # The chip grid's TopMetal2 taps, three north and two south on each rail, on the outline of 1736.64 x 3307.50 um.
 # The chip team places the block on these, so they do not move.
 sources.VDD = [["TopMetal2", 249.6, 3300.50], ["TopMetal2", 889.6, 3300.50], ["TopMetal2", 1401.6, 3300.50], ["TopMetal2", 377.6, 7.00], ["TopMetal2", 1273.6, 7.00]]

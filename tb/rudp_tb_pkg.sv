@@ -10,7 +10,12 @@ package rudp_tb_pkg;
   localparam int SWEEP_CYCLES = 512;
   localparam bit [15:0] DATA_MAGIC = 16'h5244;
   localparam bit [15:0] NACK_MAGIC = 16'h4E4B;
+
+  // data header and NACK versions
   localparam bit [7:0] VERSION = 8'h01;
+  localparam bit [7:0] VERSION_2 = 8'h02;
+  localparam bit [7:0] NACK_VERSION = 8'h01;
+
   localparam int LINK_OUTSTANDING = 8;
 
   // pause_after counts payload words, so -3 pauses after header word 1
@@ -207,6 +212,7 @@ package rudp_tb_pkg;
     int        fault_arg;
     int        pause_after;
     bit        resend;
+    bit [7:0]  version;
   } packet_t;
 
   typedef struct {
@@ -433,10 +439,15 @@ package rudp_tb_pkg;
     int              latency_count;
 
     function new(bit [63:0] seed);
-      rng = new(seed);
       cycle = 0;
       errors = 0;
       max_errors = 20;
+      start_run(seed);
+    endfunction
+
+    // State of a fresh run; errors already found stay counted
+    function void start_run(bit [63:0] seed);
+      rng = new(seed);
       lag_cycles = 400;
       stale_cycles = 4000;
       settle_cycles = 300;
@@ -455,6 +466,9 @@ package rudp_tb_pkg;
         desc_nack[s] = 0;
         desc_change[s] = 0;
       end
+      memory.delete();
+      written.delete();
+      nack_log.delete();
       core_reset();
     endfunction
 
@@ -462,8 +476,7 @@ package rudp_tb_pkg;
       errors++;
       $display("BENCH FAIL [%0d] %s", cycle, message);
       if (errors >= max_errors) begin
-        $display("BENCH FAIL too many errors, stopping");
-        $finish;
+        $fatal(1, "BENCH FAIL too many errors, stopping");
       end
     endfunction
 
@@ -558,6 +571,7 @@ package rudp_tb_pkg;
       p.fault_arg = 0;
       p.pause_after = NO_PAUSE;
       p.resend = 0;
+      p.version = VERSION;
       return p;
     endfunction
 
@@ -570,12 +584,11 @@ package rudp_tb_pkg;
       bit [15:0] checksum;
       int payload;
       bit [47:0] base;
-      w0 = {DATA_MAGIC, VERSION, 8'(p.stream)};
+      w0 = {DATA_MAGIC, header_version(p), 8'(p.stream)};
       w2 = p.offset;
       length = 16'(p.length);
       case (p.fault)
         FAULT_MAGIC: w0[31:16] = 16'h5245;
-        FAULT_VERSION: w0[15:8] = 8'h02;
         FAULT_STREAM: w0[7:0] = 8'(p.fault_arg);
         FAULT_LENGTH: length = 16'(p.fault_arg);
         FAULT_ALIGN: w2 = p.offset | 32'(p.fault_arg);
@@ -652,9 +665,14 @@ package rudp_tb_pkg;
       return p.fault inside {FAULT_EARLY_TLAST, FAULT_LATE_TLAST};
     endfunction
 
+    // a version fault sends the version that fault_arg gives
+    function bit [7:0] header_version(packet_t p);
+      return p.fault == FAULT_VERSION ? 8'(p.fault_arg) : p.version;
+    endfunction
+
     function bit header_bad(packet_t p);
-      return p.fault inside {FAULT_MAGIC, FAULT_VERSION, FAULT_STREAM, FAULT_LENGTH, FAULT_ALIGN,
-                             FAULT_CHECKSUM, FAULT_HEADER_TLAST};
+      if (!(header_version(p) inside {VERSION, VERSION_2})) return 1;
+      return p.fault inside {FAULT_MAGIC, FAULT_STREAM, FAULT_LENGTH, FAULT_ALIGN, FAULT_CHECKSUM, FAULT_HEADER_TLAST};
     endfunction
 
     // Outcome that a packet would meet if it started now
@@ -678,8 +696,9 @@ package rudp_tb_pkg;
       stream_track t;
       entry = null;
       outcome = predict(p);
-      if (verbose) note($sformatf("link %0d stream %0d seq %h offset %h length %0d fault %s: %s%s", p.link, p.stream,
-                                  p.seq, p.offset, p.length, p.fault.name(), outcome.name(), p.resend ? " (resend)" : ""));
+      if (verbose) note($sformatf("link %0d stream %0d seq %h offset %h length %0d version %h fault %s: %s%s", p.link,
+                                  p.stream, p.seq, p.offset, p.length, header_version(p), p.fault.name(), outcome.name(),
+                                  p.resend ? " (resend)" : ""));
       if (outcome == OUT_AMBIGUOUS) return 0;
       total_packets++;
       if (outcome == OUT_HEADER_ERROR) begin
@@ -1027,8 +1046,12 @@ package rudp_tb_pkg;
       stream = int'(w0[7:0]);
       first = w1;
       count = int'(w2[31:16]);
-      if (w0[31:16] != NACK_MAGIC || w0[15:8] != VERSION) begin
+      if (w0[31:16] != NACK_MAGIC) begin
         fail($sformatf("NACK word 0 %h", w0));
+        return;
+      end
+      if (w0[15:8] != NACK_VERSION) begin
+        fail($sformatf("NACK version %h, expected %h (word 0 %h)", w0[15:8], NACK_VERSION, w0));
         return;
       end
       if (w2[15:0] != nack_checksum(w0, w1, w2[31:16])) fail($sformatf("NACK checksum %h, expected %h", w2[15:0],

@@ -667,16 +667,8 @@ module rudp_top_tb;
 
   // One bench cycle: judge the edge, then drive the next one
 
-  initial begin
-    bit [63:0] seed64;
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    seed64 = 64'(seed);
-    model = new(seed64);
-    cycle = 0;
-    since_release = 0;
-    reset_edges = 0;
-    core_reset_acted = 0;
-    mbist_edges = 0;
+  // Senders, host slave, NACK sink and generators as a run starts them
+  function automatic void bench_defaults();
     w_handshakes = 0;
     aw_stall_percent = 0;
     w_stall_percent = 0;
@@ -684,6 +676,7 @@ module rudp_top_tb;
     b_hold = 0;
     b_release = 0;
     error_stream = -1;
+    error_plan.delete();
     watch_stream = -1;
     watch_closed = 0;
     nack_ready_percent = 100;
@@ -694,16 +687,45 @@ module rudp_top_tb;
       mac_release[l] = 0;
       mac_done[l] = 0;
       mac_ambiguous[l] = 0;
+      mac_start_cycle[l].delete();
+      mac_start_beats[l].delete();
       gap_percent[l] = 0;
       header_gap_percent[l] = 0;
       gap_max[l] = 1;
-      link_tvalid[l] = 0;
-      link_tlast[l] = 0;
-      link_tdata[l] = '0;
       for (int s = 0; s < STREAMS; s++) begin
         sync_request[l][s] = 0;
         last_lost[l][s] = 0;
       end
+      gen_on[l] = 0;
+      gen_streams[l].delete();
+      gen_limit[l] = -1;
+      gen_count[l] = 0;
+      gen_next[l] = 0;
+      gen_min_length[l] = 64;
+      gen_max_length[l] = 64;
+      gen_loss_percent[l] = 0;
+      gen_burst_max[l] = 1;
+      gen_random_lane[l] = 0;
+      gen_fault_percent[l] = 0;
+      gen_duplicate_percent[l] = 0;
+    end
+  endfunction
+
+  initial begin
+    bit [63:0] seed64;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    seed64 = 64'(seed);
+    model = new(seed64);
+    cycle = 0;
+    since_release = 0;
+    reset_edges = 0;
+    core_reset_acted = 0;
+    mbist_edges = 0;
+    bench_defaults();
+    for (int l = 0; l < LINKS; l++) begin
+      link_tvalid[l] = 0;
+      link_tlast[l] = 0;
+      link_tdata[l] = '0;
     end
     nack_tready = 0;
     host_awready = 0;
@@ -1001,17 +1023,6 @@ module rudp_top_tb;
 
   for (genvar g = 0; g < LINKS; g++) begin : g_generator
     initial begin
-      gen_on[g] = 0;
-      gen_limit[g] = -1;
-      gen_count[g] = 0;
-      gen_next[g] = 0;
-      gen_min_length[g] = 64;
-      gen_max_length[g] = 64;
-      gen_loss_percent[g] = 0;
-      gen_burst_max[g] = 1;
-      gen_random_lane[g] = 0;
-      gen_fault_percent[g] = 0;
-      gen_duplicate_percent[g] = 0;
       forever begin
         @(posedge core_clk);
         if (model == null || !gen_on[g] || !core_rst_n || gen_streams[g].size() == 0) continue;
@@ -1289,6 +1300,11 @@ module rudp_top_tb;
     scan_in = '0;
     core_resets = 0;
     #1;
+    reset_both();
+  endtask
+
+  // Both domains through reset together, then the initialization sweep
+  task automatic reset_both();
     core_rst_n = 0;
     reg_rst_n = 0;
     #(REG_PERIOD_NS * real'(REG_RESET_MIN + 4));
@@ -1296,6 +1312,35 @@ module rudp_top_tb;
     #(REG_PERIOD_NS / 2.0);
     reg_rst_n = 1;
     wait_sweep();
+  endtask
+
+  // A later run in the same simulation starts from the state of a fresh one.
+  // Bench and model are reset while both domains are held, so no sender or
+  // slave step sees a half-reset bench.
+  task automatic start_next_run();
+    @(posedge core_clk);
+    #(core_period_ns / 3.0);
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    core_resets++;
+    cfg_req = 0;
+    cfg_we = 0;
+    cfg_addr = 0;
+    cfg_wdata = 0;
+    test_mode = 0;
+    scan_en = 0;
+    mbist_en = 0;
+    scan_in = '0;
+    model.start_run(64'(seed));
+    clear_memory_fault();
+    clear_coupling_fault();
+    bench_defaults();
+    required_beats = 0;
+    required_nacks = 0;
+    required_committed = 0;
+    bist_seen = 0;
+    reg_accesses = 0;
+    reset_both();
   endtask
 
   task automatic configure_streams(input int first, input int last, input bit nack);

@@ -1730,10 +1730,224 @@
     required_committed = 300;
   endtask
 
+  // Version 2: data headers of versions 1 and 2 mixed in traffic, a gap of
+  // version 1 refilled by a version 2 resend, and every other version dropped
+
+  localparam int VERSION_RETRY = 8;
+
+  // plan_offset stays below byte 15600 of each link's 16 KiB
+  localparam int UNUSED_OFFSET = 15616;
+
+  function automatic bit [7:0] bad_version(int k);
+    bit [7:0] versions[$];
+    versions = '{8'h00, 8'h03, 8'h81, 8'hFF};
+    return versions[k % versions.size()];
+  endfunction
+
+  function automatic void send_version(int link, int stream, int length, int lane, bit [7:0] version);
+    packet_t p;
+    p = next_packet(link, stream, length, lane);
+    p.version = version;
+    send(p);
+  endfunction
+
+  // A packet aimed at bytes that no good packet writes, on the next sequence
+  // of its stream without using it up
+  function automatic packet_t packet_to_drop(int link, int stream);
+    return model.make_packet(link, stream, model.track[link][stream].next_seq, 32'(link * 16384 + UNUSED_OFFSET), 64);
+  endfunction
+
+  function automatic bit payload_written(packet_t p);
+    for (int i = 0; i < p.length / 4; i++) begin
+      bit [47:0] a;
+      a = model.desc_base[p.stream] + 48'(p.offset) + 48'(4 * i);
+      if (model.memory.exists(a[47:2])) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic read_header_errors(output bit [31:0] counts [LINKS]);
+    for (int l = 0; l < LINKS; l++) reg_read(link_reg(l, LREG_HEADER_ERRORS), counts[l]);
+  endtask
+
+  task automatic expect_header_errors(input bit [31:0] start [LINKS], input int added [LINKS], input string what);
+    bit [31:0] now [LINKS];
+    read_header_errors(now);
+    for (int l = 0; l < LINKS; l++)
+      if (now[l] - start[l] != 32'(added[l]))
+        model.fail($sformatf("%s: link %0d HEADER_ERRORS went from %0d to %0d, expected %0d more", what, l, start[l],
+                             now[l], added[l]));
+  endtask
+
+  task automatic test_version2();
+    bit [31:0] start [LINKS];
+    int added [LINKS];
+    int version_1_count [LINKS];
+    int version_2_count [LINKS];
+    packet_t dropped [$];
+    bit [31:0] lost [LINKS];
+    bit [31:0] found [LINKS];
+    bit [31:0] taken [LINKS];
+    int n;
+    configure_streams(0, 11, 1);
+    set_all_retry(2);
+
+    // mixed versions in sustained traffic
+    read_header_errors(start);
+    mac_gaps(5, 20, 3);
+    w_stall_percent = 20;
+    for (int l = 0; l < LINKS; l++) begin
+      added[l] = 0;
+      version_1_count[l] = 0;
+      version_2_count[l] = 0;
+    end
+    for (int k = 0; k < 60; k++)
+      for (int l = 0; l < LINKS; l++) begin
+        int stream;
+        packet_t p;
+        stream = 2 * l + k % 2;
+
+        // every unsupported version on each link
+        if (k % 15 == 9) begin
+          p = packet_to_drop(l, stream);
+          p.fault = FAULT_VERSION;
+          p.fault_arg = int'(bad_version(k / 15 + l));
+          send(p);
+          dropped.push_back(p);
+          added[l]++;
+        end
+
+        // version 1 alone at first, then both; a lost packet is resent in its own version
+        p = next_packet(l, stream, 4 * model.rng.range(1, 64), model.rng.below(4));
+        if (k >= 6 && model.rng.percent(50)) p.version = VERSION_2;
+        if (p.version == VERSION_2) version_2_count[l]++;
+        else version_1_count[l]++;
+        if (k % 16 == 11 + l) lose(p);
+        else send(p);
+      end
+    wait_complete(60000, "version2 mixed traffic");
+    mac_gaps(0, 0, 1);
+    w_stall_percent = 0;
+    expect_header_errors(start, added, "mixed versions");
+    for (int l = 0; l < LINKS; l++)
+      if (version_1_count[l] < 10 || version_2_count[l] < 10)
+        model.fail($sformatf("version2: link %0d sent %0d headers of version 1 and %0d of version 2", l,
+                             version_1_count[l], version_2_count[l]));
+
+    // Version 2 resend of a loss in version 1 traffic. The front end ignores
+    // the request, so only the version 2 copy can close the gap.
+    set_all_retry(VERSION_RETRY);
+    for (int l = 0; l < LINKS; l++) begin
+      reg_read(link_reg(l, LREG_RANGES_FOUND), found[l]);
+      reg_read(link_reg(l, LREG_RANGES_SENT), taken[l]);
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      model.ignore_nacks[l][8 + l] = 1;
+      for (int k = 0; k < 10; k++)
+        if (k == 5) begin
+          lost[l] = model.track[l][8 + l].next_seq;
+          lose(next_packet(l, 8 + l, 64, l));
+        end
+        else send_version(l, 8 + l, 64, l, VERSION);
+    end
+
+    // one request for each gap
+    for (int l = 0; l < LINKS; l++) begin
+      n = 0;
+      while (model.nacks_for(l, 8 + l) == 0 && n < 8000) begin
+        @(posedge core_clk);
+        n++;
+      end
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      nack_t request;
+      packet_t p;
+      if (model.nacks_for(l, 8 + l) != 1) begin
+        model.fail($sformatf("version2: link %0d stream %0d NACKed %0d times for one loss", l, 8 + l,
+                             model.nacks_for(l, 8 + l)));
+        continue;
+      end
+      foreach (model.nack_log[k])
+        if (model.nack_log[k].link == l && model.nack_log[k].stream == 8 + l) request = model.nack_log[k];
+      if (request.first != lost[l] || request.count != 1)
+        model.fail($sformatf("version2: link %0d NACK (%0d, %0d), expected (%0d, 1)", l, request.first, request.count,
+                             lost[l]));
+      p = model.track[l][8 + l].sent[lost[l]];
+      p.version = VERSION_2;
+      p.resend = 1;
+      send(p);
+    end
+    wait_complete(20000, "version2 resend");
+    for (int l = 0; l < LINKS; l++) check_stream(l, 8 + l);
+
+    // no request after the retry interval
+    wait_cycles((VERSION_RETRY + 4) * TICK_CYCLES);
+    for (int l = 0; l < LINKS; l++) begin
+      if (model.nacks_for(l, 8 + l) != 1)
+        model.fail($sformatf("version2: link %0d stream %0d NACKed %0d times after its version 2 resend", l, 8 + l,
+                             model.nacks_for(l, 8 + l)));
+      reg_expect(link_reg(l, LREG_RANGES_FOUND), found[l] + 1, 32'hFFFF_FFFF, "RANGES_FOUND for a version 2 resend");
+      reg_expect(link_reg(l, LREG_RANGES_SENT), taken[l] + 1, 32'hFFFF_FFFF, "RANGES_SENT for a version 2 resend");
+    end
+
+    // each unsupported version alone
+    for (int i = 0; i < LINKS; i++) begin
+      packet_t p;
+      for (int l = 0; l < LINKS; l++) added[l] = l == i ? 1 : 0;
+      read_header_errors(start);
+      send_version(i, 2 * i, 32, 0, VERSION);
+      p = packet_to_drop(i, 2 * i);
+      p.fault = FAULT_VERSION;
+      p.fault_arg = int'(bad_version(i));
+      send(p);
+      dropped.push_back(p);
+      send_version(i, 2 * i, 32, 1, VERSION_2);
+      wait_until_sent(i, 4000);
+      wait_quiet(4000, "version2 unsupported version");
+      expect_header_errors(start, added, $sformatf("version %h alone on link %0d", bad_version(i), i));
+
+      // version 2 with a wrong checksum
+      read_header_errors(start);
+      p = packet_to_drop(i, 2 * i + 1);
+      p.version = VERSION_2;
+      p.fault = FAULT_CHECKSUM;
+      send(p);
+      dropped.push_back(p);
+      send_version(i, 2 * i + 1, 32, 2, VERSION_2);
+      wait_until_sent(i, 4000);
+      wait_quiet(4000, "version2 checksum");
+      expect_header_errors(start, added, $sformatf("version 2 with a wrong checksum on link %0d", i));
+    end
+
+    // dropped payloads never written
+    foreach (dropped[k])
+      if (payload_written(dropped[k]))
+        model.fail($sformatf("version2: link %0d stream %0d payload of a dropped header (version %h, %s) was written",
+                             dropped[k].link, dropped[k].stream, model.header_version(dropped[k]),
+                             dropped[k].fault.name()));
+    model.note($sformatf("version2: %0d dropped headers, none written", dropped.size()));
+    required_beats = 1500;
+    required_nacks = 16;
+    required_committed = 4 * (60 + 10 + 3);
+  endtask
+
+  // Closing checks of one run against its own requirements
+  task automatic finish_run(input string name);
+    final_checks(name);
+    require(model.total_beats >= required_beats, $sformatf("%0d host beats of %0d", model.total_beats, required_beats));
+    require(model.total_nacks >= required_nacks, $sformatf("%0d NACKs of %0d", model.total_nacks, required_nacks));
+    require(model.total_committed >= required_committed,
+            $sformatf("%0d packets committed of %0d", model.total_committed, required_committed));
+    model.note($sformatf("%s: %0d packets, %0d committed, %0d beats, %0d NACKs, %0d register accesses", name,
+                         model.total_packets, model.total_committed, model.total_beats, model.total_nacks,
+                         reg_accesses));
+  endtask
+
   // Run selection
 
   initial begin : main
     int watchdog_cycles;
+    string run_name;
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     required_beats = 0;
     required_nacks = 0;
@@ -1746,12 +1960,12 @@
     fork
       begin
         #(core_period_ns * real'(watchdog_cycles));
-        $display("BENCH FAIL watchdog: %s still running after %0d cycles", test_name, watchdog_cycles);
-        $finish;
+        $fatal(1, "BENCH FAIL watchdog: %s still running after %0d cycles", test_name, watchdog_cycles);
       end
     join_none
     #0.5;
     model.verbose = $test$plusargs("verbose");
+    run_name = test_name;
     start_bench();
     case (test_name)
       "throughput": test_throughput();
@@ -1766,17 +1980,21 @@
       "mbist": test_mbist();
       "idle": test_idle();
       "random": test_random();
+      "version2": test_version2();
+
+      // Sign-off takes twelve runs at most, so errors and version2 share one
+      // simulation; each keeps its own checks and requirements.
+      "errors,version2": begin
+        test_errors();
+        finish_run("errors");
+        start_next_run();
+        run_name = "version2";
+        test_version2();
+      end
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
-    final_checks(test_name);
-    require(model.total_beats >= required_beats, $sformatf("%0d host beats of %0d", model.total_beats, required_beats));
-    require(model.total_nacks >= required_nacks, $sformatf("%0d NACKs of %0d", model.total_nacks, required_nacks));
-    require(model.total_committed >= required_committed,
-            $sformatf("%0d packets committed of %0d", model.total_committed, required_committed));
-    model.note($sformatf("%s: %0d packets, %0d committed, %0d beats, %0d NACKs, %0d register accesses", test_name,
-                         model.total_packets, model.total_committed, model.total_beats, model.total_nacks,
-                         reg_accesses));
+    finish_run(run_name);
     if (model.errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %0d errors", model.errors);
+    else $error("BENCH FAIL %0d errors", model.errors);
     $finish;
   end

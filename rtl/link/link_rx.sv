@@ -202,7 +202,9 @@ module link_rx (
       case (header_index)
         2'd0: begin
           stream_field <= main_data[5:0];
-          word0_ok     <= (main_data[31:16] == 16'h5244) && (main_data[15:8] == 8'h01) &&
+          // Versions 0x01 and 0x02 share one header layout, checksum and rules.
+          word0_ok     <= (main_data[31:16] == 16'h5244) &&
+                          ((main_data[15:8] == 8'h01) || (main_data[15:8] == 8'h02)) &&
                           (main_data[7:6] == 2'b00);
           checksum_sum <= {3'd0, main_data[31:16]} + {3'd0, main_data[15:0]};
         end

@@ -1,6 +1,6 @@
 // Arbiter of the single-port stream-state and bitmap macros. One requester
 // owns both macros in a cycle, in the order header read, commit, register
-// operation, scanner, and a register operation that has waited 4 cycles goes
+// operation, scanner, and a register operation that has waited 3 cycles goes
 // ahead of commits. After every reset a sweep empties both tables first.
 module table_arbiter (
   input  logic        clk,
