@@ -146,4 +146,3 @@ include scripts/proofs/proofs.mk
 include flow/rudp_top/top.mk
 include flow/project.mk
 include scripts/handoff/handoff.mk
-include eco/eco.mk

@@ -9,11 +9,9 @@ CI_OUT := build/ci
 # continuous integration
 # The function checks of RTL and bench, the partition through global placement with its floorplan
 # and scan check, equivalence and early sign-off, the top's early sign-off on a netlist that takes
-# the partitions as black boxes, every project check on its bad input, and the proofs of the
-# surviving mutants that no test can catch, the spare ECO script and the mask-layer list on their bad
-# inputs, and the design and bench checks of release 1.1 on its patched sources.
-ci: ci-function ci-link ci-top-early check-tests proof-survivors check-spare-eco-faults-link ci-function-eco1 \
-	check-case-mask-layers
+# the partitions as black boxes, every project check on its bad input, the proofs of the surviving
+# mutants that no test can catch, and the spare ECO script on its bad input.
+ci: ci-function ci-link ci-top-early check-tests proof-survivors check-spare-eco-faults-link
 
 ci-function:
 	signoff run signoff/rudp_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function

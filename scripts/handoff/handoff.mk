@@ -8,7 +8,7 @@ HANDOFF_LOGS := $(HANDOFF_OUT)/logs
 HANDOFF_MODES := func scan_shift scan_capture mbist
 HANDOFF_SCRIPTS := scripts/handoff
 # The manifest names the last commit that changed any of these.
-HANDOFF_INPUTS := Makefile rtl eco constraints flow tools scripts design.json designs signoff/rudp_link.limits.toml \
+HANDOFF_INPUTS := Makefile rtl constraints flow tools scripts design.json designs signoff/rudp_link.limits.toml \
 	signoff/rudp_top.limits.toml
 HANDOFF_SIGNOFF_NEEDS := $(foreach c,slow typ fast,parasitics/$(CORNER_NAME_$(c)).spef) \
 	$(foreach n,VDD VSS,ir/$(n).voltage.csv ir/$(n).current.csv ir/$(n).tcl ir/$(n).log)
