@@ -107,6 +107,8 @@ XPROP_CLOCKS ?= core_clk=8.695 reg_clk=50
 XPROP_RESETS ?= core_rst_n=core_clk=16 reg_rst_n=reg_clk=32
 XPROP_SET ?=
 XPROP_CONTROL ?= nack_tdest
+# judged past the partitions' sweep (about 515 core cycles), so the outputs are seen once initialized
+XPROP_AFTER ?= 1000
 XPROP_KIT_MODELS ?= $(CHECK_CELLS)/verilog/sg13g2_udp.v $(CHECK_CELLS)/verilog/sg13g2_stdcell.v \
 	$(CHECK_SRAMS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(CHECK_SRAMS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -114,7 +116,7 @@ XPROP_KIT_MODELS ?= $(CHECK_CELLS)/verilog/sg13g2_udp.v $(CHECK_CELLS)/verilog/s
 XPROP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/link/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(XPROP_KIT_MODELS)
 XPROP_NETLISTS ?= $(TOP_NETLIST) $(PARTITION_NETLIST) $(XPROP_KIT_MODELS)
 xprop_arguments = --top $(XPROP_TOP) $(foreach c,$(XPROP_CLOCKS),--clock $(c)) $(foreach r,$(XPROP_RESETS),--reset $(r)) \
-	$(foreach s,$(XPROP_SET),--set $(s)) $(foreach c,$(XPROP_CONTROL),--control $(c)) --define FUNCTIONAL
+	$(foreach s,$(XPROP_SET),--set $(s)) $(foreach c,$(XPROP_CONTROL),--control $(c)) --after $(XPROP_AFTER) --define FUNCTIONAL
 check-xprop-rtl:
 	$(call check_log,xprop_rtl,$(CHECK_PYTHON) $(CHECKS)/xprop.py --sim "$(SIM4)" $(xprop_arguments) \
 		$(foreach f,$(XPROP_RTL),--file $(f)) --work $(CHECK_OUT)/xprop_rtl)
