@@ -264,10 +264,15 @@ and after any fault that needs a reset, is:
    may be asserted and released together or apart, in any cycle.
 3. Reset the four MACs and the host interconnect with ``core_rst_n``, which
    is also the AXI reset of the link, NACK and host interfaces.
-4. After ``core_rst_n`` is released the block writes its tables for about
-   515 ``core_clk`` cycles; ``linkN_tready`` stays low until then.
-   Software waits until ``STATUS`` bit 0 reads 1 before it writes a
-   descriptor.
+4. After ``core_rst_n`` is released the top sweeps its descriptor copies for
+   64 ``core_clk`` cycles, which the top's ``STATUS`` bit 0 reports, and the
+   partitions sweep their stream-state and bitmap tables until about 515
+   cycles after the release, which each link's ``STATUS`` bit 0 reports.
+   ``linkN_tready`` stays low until the partitions' sweep ends. A descriptor
+   read or a ``DESC_HIGH`` write waits for the descriptor copies' sweep, a
+   stream-state read or a ``RESTART`` waits for the partitions' sweep, and a
+   ``DESC_LOW`` write is staged at once. Software waits until the top's
+   ``STATUS`` bit 0 reads 1 before it writes a descriptor.
 
 ``reg_rst_n`` may be asserted alone. What each reset does alone is given in
 the Cordonbleu-RUDP interface, section Clocks and resets. In scan modes
@@ -291,8 +296,8 @@ Software rules
 
 The block relies on software to order a few operations.
 
-1. After a core reset, software waits until ``STATUS`` bit 0 (initialization
-   done) reads 1.
+1. After a core reset, software waits until ``STATUS`` bit 0 (descriptor
+   sweep done) reads 1.
 2. A stream is configured by writing ``DESC_LOW`` and then ``DESC_HIGH`` with
    enable set. The low half is staged, and both descriptor copies change when
    the high half is written.

@@ -42,18 +42,21 @@ A reset of one domain alone behaves as follows.
 
 * ``core_rst_n`` alone clears every core register, the partitions, the link,
   NACK and host interfaces and the range queue. Writes and NACKs in progress
-  are abandoned. After release an initialization sweep of 512 cycles writes an
-  empty window to every stream-state word (head 0, highest 0xFFFFFFFF), zero
-  to every bitmap word and a disabled descriptor to both descriptor copies.
-  ``linkN_tready`` stays low until the sweep ends. A register access that was
-  in progress in the reg domain is performed once the core domain is out of
-  reset, and table accesses wait for the sweep, so the access completes with
-  post-reset contents. A table access counts as started only once the sweep
-  has ended.
+  are abandoned. After release each partition sweeps its tables for 512
+  cycles, writing an empty window to every stream-state word (head 0, highest
+  0xFFFFFFFF) and zero to every bitmap word, and the top writes a disabled
+  descriptor to both descriptor copies in a sweep of 64 cycles.
+  ``linkN_tready`` stays low until the partitions' sweep ends. A register
+  access that was in progress in the reg domain is performed once the core
+  domain is out of reset, and it completes with post-reset contents. A
+  descriptor read or a ``DESC_HIGH`` write waits for the descriptor copies'
+  sweep, which the top's ``STATUS`` bit 0 reports. A stream-state read or a
+  ``RESTART`` waits for the partitions' sweep, about 515 cycles after release,
+  which each link's ``STATUS`` bit 0 reports. A ``DESC_LOW`` write is staged
+  at once.
 * ``reg_rst_n`` alone clears the register port. The access in progress is
   abandoned and ``cfg_ack`` goes low. If the core side has already started the
-  access it finishes it (a write takes effect), otherwise it drops it. An
-  access that still waits for the initialization sweep has not started. Either
+  access it finishes it (a write takes effect), otherwise it drops it. Either
   way the core side is idle again within the minimum ``reg_rst_n`` length, so
   the first access after the release is served normally.
 * Both together act as both of the above.
@@ -135,14 +138,15 @@ payload word that the beat carries. The AW and W of one write are offered in
 the same cycle, and each channel stays valid until its own handshake, so
 either may be accepted first. No W is sent before its AW is offered.
 
-At most 8 writes of each link, 32 in all, may be outstanding (accepted on
-AW, no response yet). Each B response decrements its link's count, and a
-response that arrives for a link with none outstanding is ignored, neither
-counted nor latched. To keep the port full, the interconnect must answer each
-write within 34 cycles. ``host_bready`` is 1 outside reset. The first
-response with ``BRESP`` other than OKAY is latched in ``HOST_ERROR`` with its
-link and stream. ``HOST_ERROR`` keeps its fields after a clear until the next
-error, and an error that arrives in the cycle of the clear is latched.
+At most 8 writes of each link, 32 in all, may be outstanding (accepted on AW,
+no response yet). Each B response decrements its link's count, and a response
+that arrives for a link with none outstanding is ignored, neither counted nor
+latched. To keep the port full, the interconnect must answer each write within
+31 cycles of its AW and W handshakes. ``host_bready`` is 1 outside reset. The
+first response with ``BRESP`` other than OKAY is latched in ``HOST_ERROR``
+with its link and stream. ``HOST_ERROR`` keeps its fields after a clear until
+the next error, and an error that arrives in the cycle of the clear is
+latched.
 
 Payload word ``i`` (0 based) of a packet with offset ``o`` goes to byte
 address ``A = {base, 12'b0} + o + 4*i``. It lands in the beat at
@@ -205,23 +209,29 @@ stream that has not yet committed is a duplicate too, whatever the later
 verdict of the earlier one.
 
 An accepted packet enters the four-entry commit queue, in arrival order, at
-its ``tlast``. When it reaches the head of the queue and its verdict is in,
-it raises ``highest`` to ``s`` where ``s - highest`` is below 2^31 and not 0.
-It also commits, which sets its arrival bit, when all of the following hold:
-``tlast`` came exactly on the word that the length gives, the top's verdict
-is good, and the stream has not been restarted since the header was checked.
+its ``tlast``. When it reaches the head of the queue and its verdict is in, it
+raises ``highest`` to ``s`` where ``s - highest`` is below 2^31 and not 0. It
+also commits, which sets its arrival bit, when all of the following hold:
+``tlast`` came exactly on the word that the length gives, the top's verdict is
+good, and the stream has not been restarted since the header was checked.
 Otherwise it is dropped without a commit (``LENGTH_ERRORS`` for an early or
 late ``tlast`` of an accepted packet, ``REJECTED`` for every bad verdict, so
 one packet can count in both). Because ``highest`` still covers it, the
-dropped sequence is found missing and requested again. A packet cancelled by
-a restart changes nothing. A header that is being checked when its stream is
-restarted is decided on the old state and may be counted in ``DUPLICATES`` or
-``BEYOND_WINDOW``, but it never commits. Words after the length are
-never forwarded, and a packet whose ``tlast`` comes late has ``last``
-without ``abort`` on the word that ends its length. A packet whose ``tlast`` comes early is closed toward the top
-by its last word with ``abort``. The top writes no part of that word, and
-drops a beat that would hold only that word. Words already written to the
-host stay written.
+dropped sequence is found missing and requested again. The top's verdict is
+good when the stream's descriptor has enable set and the whole payload lies in
+the buffer, that is when offset + length, summed without wrapping, is at most
+size x 4,096 bytes. A packet with a bad verdict writes nothing to the host and
+counts in ``REJECTED`` and ``PACKETS_REJECTED``. A packet cancelled by a
+restart changes no stream state, no bitmap bit and not ``PACKETS_COMMITTED``,
+and counts in ``REJECTED`` for a bad verdict and in ``LENGTH_ERRORS`` for a
+wrong ``tlast`` as any other packet. A header that is being checked when its
+stream is restarted is decided on the old state and may be counted in
+``DUPLICATES`` or ``BEYOND_WINDOW``, but it never commits. Words after the
+length are never forwarded, and a packet whose ``tlast`` comes late has
+``last`` without ``abort`` on the word that ends its length. A packet whose
+``tlast`` comes early is closed toward the top by its last word with
+``abort``. The top writes no part of that word, and drops a beat that would
+hold only that word. Words already written to the host stay written.
 
 ``head`` means that every packet below it has passed the top's lookup and
 bounds check with a good verdict (or was received before a restart), so its
@@ -231,17 +241,27 @@ does not mean that the host has acknowledged the writes. The payload below a
 ``head`` value is known to be in memory once ``BUSY`` of the stream has read 0
 after that value was read.
 
-``linkN_tready`` is low during reset and the initialization sweep, during
-memory BIST, while the payload buffer has no room for another word or eight
-packet ends wait in it, and
-while a ``tlast`` is held because the four-entry commit queue is full.
-Every waiting packet end belongs to a packet whose last word has not reached
-the top, and such a packet's record waits either in the partition, which holds
-at most five records (one for each commit queue entry and one for the packet
-in progress, since a record leaves before its verdict returns), or in one of
-the top's two link port entries. So in ``rudp_top`` at most seven packet ends
-wait and the eight-end condition never arises; ``make check-proof-payload-ends``
-proves this bound on the RTL.
+``linkN_tready`` is low during reset and the initialization sweep and during
+memory BIST. The partition holds a payload word while the payload buffer has
+no room for it, a word that ends a packet while eight packet ends wait in the
+buffer, and a ``tlast`` while the four-entry commit queue is full. Its input
+register takes the held word and one word more, so ``tready`` falls one word
+after the word that is held. With four verdicts outstanding, for example, the
+fifth packet's ``tlast`` and the sixth packet's word 0 are taken, and
+``tready`` is low from the sixth packet's word 1. Once the partition has been
+idle and its clock is gated, ``tready`` is low until the cycle after
+``tvalid`` rises.
+
+The eight packet ends are counted in the payload buffer alone. The ends of
+words already read out toward the top (the macro's held output and the
+``word_`` register) are not counted, so with ``word_ready`` low a partition
+holds two more. Every waiting packet end belongs to a packet whose last word
+has not reached the top, and such a packet's record waits either in the
+partition, which holds at most five records (one for each commit queue entry
+and one for the packet in progress, since a record leaves before its verdict
+returns), or in one of the top's two link port entries. So in ``rudp_top`` at
+most seven packet ends wait and the eight-end condition never arises; ``make
+check-proof-payload-ends`` proves this bound on the RTL.
 
 NACK output
 ~~~~~~~~~~~
@@ -284,7 +304,8 @@ pending range of the same stream, that is ``(first - entry.first) mod 2^32 <
 entry.count``. Otherwise it takes a free entry, or is lost and counted in
 ``RANGES_LOST`` when none is free. The top takes untaken entries one at a time.
 A taken entry is freed ``RETRY_TICKS`` retry ticks (256 cycles each) after it
-was taken, so a gap that is still open is found and sent again. An untaken
+was taken, counted with the ``RETRY_TICKS`` value in force when the top took
+it, so a gap that is still open is found and sent again. An untaken
 entry that ``head`` passes is dropped. So, after a burst loss of sequences
 100 to 104 and a NACK for (100, 5), the resent 100 leaves the run (101, 4),
 which is already held, and no second NACK is sent until the retry interval
@@ -343,7 +364,8 @@ Software rules
   and keeps the stored low half. Either way the ``DESC_HIGH`` write uses up
   the staged half, so a later ``DESC_HIGH`` write for the staged stream also
   keeps the stored low half. Reads return the stored descriptor, not the
-  staged half, and bits 29:25 of ``DESC_HIGH`` read 0.
+  staged half, and bits 29:25 of ``DESC_HIGH`` read 0. The staged half is
+  kept across a ``reg_rst_n`` alone and discarded by ``core_rst_n``.
 * Before a stream is restarted, its front-end is stopped, its descriptor is
   disabled, and every packet of the stream that was sent has been delivered
   by the link. A late packet of the old run would otherwise fall in the new
@@ -368,7 +390,8 @@ An access is a four-phase handshake in the ``reg_clk`` domain. The host raises
 ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, the block
 raises ``cfg_ack`` (with ``cfg_rdata`` valid for a read), the host lowers
 ``cfg_req``, and the block lowers ``cfg_ack``. ``cfg_rdata`` is 0 after a
-write. An access to an unmapped address completes and reads 0.
+write. An access to an unmapped address completes and reads 0. Reserved bits
+read 0 and ignore writes.
 
 ================ ======================= ==== ====================================
 Address          Name                    Type Contents
@@ -376,12 +399,13 @@ Address          Name                    Type Contents
 0x0000           ``ID``                  RO   0x52554450
 0x0004           ``CONTROL``             RW   bit 0: NACK output enable (reset 1);
                                               at 0 ranges wait in the queue
-0x0008           ``STATUS``              RW   bit 0 initialization done (RO);
+0x0008           ``STATUS``              RW   bit 0 descriptor sweep done (RO);
                                               bit 1 host error (write 1 to clear);
                                               bit 2 BIST done, bit 3 BIST fail (RO)
 0x000C           ``HOST_ERROR``          RO   bits 1:0 BRESP, 3:2 link,
                                               13:8 stream, of the first error
-0x0010           ``BUSY_SELECT``         RW   bits 5:0 stream
+                                              (0 until then)
+0x0010           ``BUSY_SELECT``         RW   bits 5:0 stream (reset 0)
 0x0014           ``BUSY``                RO   bit 0: the selected stream is busy
 0x0020           ``BEATS``               RO   host beats written
 0x0024           ``NACKS``               RO   NACK packets sent
@@ -395,7 +419,8 @@ Address          Name                    Type Contents
 0x1000*(N+1)     Link N registers        --   below, at offset ``addr[11:0]``
 ================ ======================= ==== ====================================
 
-Counters are 32 bits, count from reset and wrap.
+Counters are 32 bits, count from reset and wrap. The initialization sweep
+leaves every descriptor all zeros, so every stream is disabled.
 
 Link registers, at ``0x1000 * (N + 1)`` plus:
 
@@ -404,11 +429,11 @@ Offset   Name                    Type Contents
 ======== ======================= ==== ==========================================
 0x000    ``RETRY_TICKS``         RW   bits 7:0, retry interval in ticks of 256
                                       cycles (reset 64, 0 means 256)
-0x004    ``STATUS``              RO   bit 0 initialization done, bit 1 restart
-                                      in progress
-0x008    ``RESTART_HEAD``        RW   new head for the next restart
-0x00C    ``RESTART``             WO   bits 5:0 stream to restart
-0x010    ``STATE_SELECT``        RW   bits 5:0 stream
+0x004    ``STATUS``              RO   bit 0 stream-state and bitmap sweep done,
+                                      bit 1 restart in progress
+0x008    ``RESTART_HEAD``        RW   new head for the next restart (reset 0)
+0x00C    ``RESTART``             WO   bits 5:0 stream to restart (reads 0)
+0x010    ``STATE_SELECT``        RW   bits 5:0 stream (reset 0)
 0x014    ``STATE_HEAD``          RO   head of the selected stream
 0x018    ``STATE_HIGHEST``       RO   highest of the selected stream
 0x020    ``PACKETS_COMMITTED``   RO

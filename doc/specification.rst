@@ -45,8 +45,7 @@ and places 17,337 (with 196 spare cells, without decap and fill). The
 partition stays above the planned 14,000 with the parameter at its minimum,
 and no function is cut to close the difference.
 
-The RTL is frozen at commit ``7b2797f``. A later RTL change needs a reason
-from a report, a review or a failing test.
+An RTL change needs a reason from a report, a review or a failing test.
 
 Clocks, resets and modes
 ------------------------
@@ -79,13 +78,14 @@ Reset          Minimum length         Time     What it covers
 ``reg_rst_n``  32 ``reg_clk`` cycles  1,600 ns a started core-side access (at most 100 cycles, 870 ns)
 ============== ====================== ======== =======================================================
 
-After every core reset an initialization sweep of 512 cycles writes an empty
-window to every stream-state word, zero to every bitmap word and a disabled
-descriptor to both descriptor copies. ``linkN_tready`` stays low until it
-ends, about 515 cycles after release. The core side accepts a register access
-to a table only after the sweep, so an access that is still waiting for the
-sweep has not started, and a ``reg_rst_n`` drops it. This keeps the 100-cycle
-bound behind the ``reg_rst_n`` minimum length true after a core reset.
+After every core reset each partition sweeps its tables for 512 cycles,
+writing an empty window to every stream-state word and zero to every bitmap
+word, and the top writes a disabled descriptor to both descriptor copies in a
+sweep of 64 cycles. ``linkN_tready`` stays low until the partitions' sweep
+ends, about 515 cycles after release. A descriptor read or a ``DESC_HIGH``
+write waits only for the descriptor copies' sweep, and a stream-state read or
+a ``RESTART`` waits for the partitions' sweep. A ``DESC_LOW`` write is staged
+at once.
 
 ============ ============= =========== ============ ================================
 Mode         ``test_mode`` ``scan_en`` ``mbist_en`` What runs
@@ -286,9 +286,13 @@ ready. With offsets that are not 16-byte aligned a packet takes 17 beats, so the
 links offer 68 beats in 68 cycles, the whole port, and any host stall backs
 up into the payload buffers and then into ``tready``.
 
-At most 32 writes may be outstanding. At 0.941 writes a cycle the port stays
-busy only while the interconnect returns each response within
-32 / 0.941 = 34 cycles of its write.
+At most 8 writes of each link may be outstanding, 32 in all. A link writes 16
+beats in every 68 cycles, so each of its 8 writes may hold its place for
+8 x 68 / 16 = 34 cycles. The place is taken when the beat is loaded, a cycle
+before the AW and W handshakes, and freed two cycles after the response,
+which is registered before it is counted. The port therefore stays busy only
+while the interconnect returns each response within 34 - 3 = 31 cycles of its
+write's handshakes.
 
 Floorplan
 ---------
@@ -736,11 +740,7 @@ share one layout, checksum and rules, every other version is still a bad
 header, and NACK packets keep version 0x01 (Cordonbleu-RUDP interface,
 section Link input). The change is one term of the header check in
 ``link_rx``, so that word 0 passes with version bits 15:8 equal to 0x01 or
-0x02. The RTL and testbench changes are the patches
-``eco/release_1_1_rtl.patch`` and ``eco/release_1_1_tb.patch``, which make
-applies to copies of ``rtl/`` and ``tb/`` in ``build/eco1/src``, so that
-``rtl/`` and ``tb/`` stay as release 1.0 and ``make signoff`` still rebuilds
-it.
+0x02.
 
 The release is made on release 1.0's layouts with metal and via layers
 alone, so that it costs metal masks only. In the released partition the
