@@ -9,6 +9,7 @@ module arrival (
   // header from link_rx
   input  logic        header_read,
   input  logic        header_waiting,
+  input  logic        header_cancelled,
   input  logic [5:0]  header_stream,
   input  logic [31:0] header_seq,
   input  logic        header_end,
@@ -140,15 +141,18 @@ module arrival (
   assign restart_current = restart_write && (restart_stream == current_stream);
 
   // Restart before the reads
-  // A packet whose word 0 is held when its stream is restarted would read the
+  // A packet whose stream is restarted before its header read would read the
   // restarted state and could commit into the new window, so the restart is
-  // remembered until the reads and cancels the packet there.
+  // remembered until the reads and cancels the packet there. link_rx marks a
+  // restart that met word 0 before it was taken.
   assign restart_waiting = restart_write && header_waiting && (restart_stream == header_stream);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       early_cancelled <= 1'b0;
-    end else if (header_read || !header_waiting) begin
+    end else if (!header_waiting) begin
+      early_cancelled <= header_cancelled;
+    end else if (header_read) begin
       early_cancelled <= 1'b0;
     end else if (restart_waiting) begin
       early_cancelled <= 1'b1;

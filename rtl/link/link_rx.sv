@@ -12,10 +12,14 @@ module link_rx (
   input  logic        link_tlast,
   output logic        link_tready,
 
+  input  logic        restart_write,
+  input  logic [5:0]  restart_stream,
+
   // header to the arrival unit
   output logic        header_read,
   output logic [5:0]  header_stream,
   output logic        header_waiting,
+  output logic        header_cancelled,
   output logic [31:0] header_seq,
   output logic        header_end,
   output logic        header_good,
@@ -99,6 +103,44 @@ module link_rx (
   logic [1:0] header_index;
   logic [7:0] word_index;
   logic       over_length;
+
+  // Restart of a held word 0
+  // Word 0 of the next packet can wait in the main or skid register while a
+  // tlast waits for a commit entry. A restart of its stream in that time
+  // is kept with the word and cancels the packet once word 0 is taken.
+  logic main_word0;
+  logic input_word0;
+  logic main_cancel;
+  logic skid_cancel;
+
+  assign main_word0  = !in_body && (header_index == 2'd0);
+  assign input_word0 = main_valid ? main_last : main_word0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_cancel <= 1'b0;
+      skid_cancel <= 1'b0;
+    end else begin
+      if (!main_valid || take) begin
+        if (skid_valid) begin
+          main_cancel <= skid_cancel || (main_last && restart_write && (restart_stream == skid_data[5:0]));
+        end else begin
+          main_cancel <= input_word0 && restart_write && (restart_stream == link_tdata[5:0]);
+        end
+        skid_cancel <= 1'b0;
+      end else begin
+        main_cancel <= main_cancel || (main_word0 && restart_write && (restart_stream == main_data[5:0]));
+        if (accept_input) begin
+          skid_cancel <= main_last && restart_write && (restart_stream == link_tdata[5:0]);
+        end else begin
+          skid_cancel <= skid_cancel || (skid_valid && main_last && restart_write && (restart_stream == skid_data[5:0]));
+        end
+      end
+    end
+  end
+
+  assign header_cancelled = take && main_word0 &&
+                            (main_cancel || (restart_write && (restart_stream == main_data[5:0])));
 
   // Header fields
   logic [5:0]  stream_field;

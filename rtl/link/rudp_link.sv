@@ -110,6 +110,9 @@ module rudp_link #(
   // Link input
   logic        header_read;
   logic        header_waiting;
+  logic        header_cancelled;
+  logic        restart_write;
+  logic [5:0]  restart_stream;
   logic [5:0]  header_stream;
   logic [31:0] header_seq;
   logic        header_end;
@@ -142,9 +145,12 @@ module rudp_link #(
     .link_tvalid        (link_tvalid),
     .link_tlast         (link_tlast),
     .link_tready        (link_tready),
+    .restart_write      (restart_write),
+    .restart_stream     (restart_stream),
     .header_read        (header_read),
     .header_stream      (header_stream),
     .header_waiting     (header_waiting),
+    .header_cancelled   (header_cancelled),
     .header_seq         (header_seq),
     .header_end         (header_end),
     .header_good        (header_good),
@@ -193,8 +199,6 @@ module rudp_link #(
   logic        scan_state_ready;
   logic        scan_word_capture;
   logic        register_state_ready;
-  logic        restart_write;
-  logic [5:0]  restart_stream;
 
   table_arbiter u_table_arbiter (
     .clk                  (clk),
@@ -257,6 +261,7 @@ module rudp_link #(
     .rst_n            (core_rst_n),
     .header_read      (header_read),
     .header_waiting   (header_waiting),
+    .header_cancelled (header_cancelled),
     .header_stream    (header_stream),
     .header_seq       (header_seq),
     .header_end       (header_end),
