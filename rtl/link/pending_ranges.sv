@@ -1,7 +1,8 @@
 // Pending ranges: missing runs held until the top takes them. One comparator
 // walks the entries a cycle each, checks each scanner event against all of
-// them in one round and hands untaken entries to the top. A taken entry is
-// freed by the retry tick at which it expires, so an open gap is sent again.
+// them in one round and offers untaken entries to the top. An entry counts as
+// taken when the top has its last beat, and is then freed by the retry tick
+// at which it expires, so an open gap is sent again.
 module pending_ranges #(
   parameter int ENTRIES = 24
 ) (
@@ -86,6 +87,10 @@ module pending_ranges #(
   logic                   allocate;
   logic [INDEX_WIDTH-1:0] allocate_index;
 
+  // Entry on offer
+  logic                   offer_live;
+  logic [INDEX_WIDTH-1:0] offer_index;
+
   // Walk
   // The fields of the entry under the pointer are registered, so the compare
   // of a cycle concerns the entry that the pointer showed a cycle before.
@@ -93,6 +98,7 @@ module pending_ranges #(
   // in between is seen; the other fields change only when an entry is
   // allocated, which is passed on at once.
   logic [ENTRIES-1:0]     untaken_entries;
+  logic [ENTRIES-1:0]     offered_entry;
   logic                   walking;
   logic [INDEX_WIDTH-1:0] pointer;
   logic [INDEX_WIDTH-1:0] here;
@@ -107,7 +113,13 @@ module pending_ranges #(
   logic [31:0]            pointer_first;
   logic [9:0]             pointer_count;
 
-  assign untaken_entries = entry_valid & ~entry_taken;
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      offered_entry[i] = offer_live && (offer_index == INDEX_WIDTH'(i));
+    end
+  end
+
+  assign untaken_entries = entry_valid & ~entry_taken & ~offered_entry;
 
   always_comb begin
     here_valid     = 1'b0;
@@ -149,14 +161,16 @@ module pending_ranges #(
 
   // Compare with the entry under the pointer
   // The outcome is registered and applied a cycle later. A passed entry is
-  // dropped only if it is still untaken then, since the walk may have handed
-  // it to the top in between.
+  // dropped only if it is still untaken then. If it is on offer by then, it
+  // is left to the beat output, which withdraws the offer unless beat 0 has
+  // gone.
   logic [31:0]            distance;
   logic                   same_stream;
   logic                   below_count;
   logic                   held_result;
   logic                   passed_result;
   logic [INDEX_WIDTH-1:0] result_index;
+  logic                   result_offered;
   logic                   passed_here;
 
   assign distance    = active_value - here_first;
@@ -170,7 +184,7 @@ module pending_ranges #(
       event_finish  <= 1'b0;
     end else begin
       held_result   <= same_stream && below_count;
-      passed_result <= same_stream && active_head && !below_count && !distance[31];
+      passed_result <= same_stream && active_head && (distance != 32'd0) && !distance[31];
       event_finish  <= event_last && !event_kill;
     end
   end
@@ -179,11 +193,13 @@ module pending_ranges #(
     result_index <= here;
   end
 
+  assign result_offered = offer_live && (result_index == offer_index);
+
   always_comb begin
     passed_here = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (result_index == INDEX_WIDTH'(i)) begin
-        passed_here = passed_result && entry_valid[i] && !entry_taken[i];
+        passed_here = passed_result && entry_valid[i] && !entry_taken[i] && !result_offered;
       end
     end
   end
@@ -221,41 +237,64 @@ module pending_ranges #(
   end
 
   // Beat output
+  // The offered entry stays untaken until beat 3 goes. If head passes it or
+  // its stream is restarted before beat 0 has gone, we withdraw the offer and
+  // drop the entry. Once beat 0 has gone the range is sent whole, and the
+  // entry is marked taken at beat 3 unless a restart has dropped it.
   logic        load;
   logic        beat_done;
+  logic        take;
+  logic        offer_restarted;
+  logic        withdraw;
   logic [1:0]  beat;
   logic [15:0] first_high;
   logic [9:0]  out_count;
   logic [5:0]  out_stream;
 
-  assign beat_done = range_valid && range_ready;
-  assign load      = here_valid && !here_taken && !here_dropped &&
-                     (!range_valid || (beat_done && range_last));
+  assign beat_done       = range_valid && range_ready;
+  assign take            = beat_done && range_last && offer_live;
+  assign offer_restarted = offer_live && restart_write && (restart_stream == out_stream);
+  assign withdraw        = range_valid && !range_ready && (beat == 2'd0) &&
+                           ((passed_result && result_offered) || offer_restarted);
+  assign load            = here_valid && !here_taken && !here_dropped &&
+                           !(offer_live && (here == offer_index)) &&
+                           (!range_valid || (beat_done && range_last));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       range_valid <= 1'b0;
       range_last  <= 1'b0;
       beat        <= 2'd0;
+      offer_live  <= 1'b0;
     end else begin
       if (load) begin
         range_valid <= 1'b1;
         range_last  <= 1'b0;
         beat        <= 2'd0;
-      end else if (beat_done) begin
-        range_valid <= !range_last;
-        range_last  <= (beat == 2'd2);
-        beat        <= beat + 2'd1;
+        offer_live  <= 1'b1;
+      end else if (withdraw) begin
+        range_valid <= 1'b0;
+        offer_live  <= 1'b0;
+      end else begin
+        if (beat_done) begin
+          range_valid <= !range_last;
+          range_last  <= (beat == 2'd2);
+          beat        <= beat + 2'd1;
+        end
+        if (offer_restarted || (beat_done && range_last)) begin
+          offer_live <= 1'b0;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      range_data <= here_first[15:0];
-      first_high <= here_first[31:16];
-      out_count  <= here_count;
-      out_stream <= here_stream;
+      range_data  <= here_first[15:0];
+      first_high  <= here_first[31:16];
+      out_count   <= here_count;
+      out_stream  <= here_stream;
+      offer_index <= here;
     end else if (beat_done) begin
       case (beat)
         2'd0:    range_data <= first_high;
@@ -312,10 +351,11 @@ module pending_ranges #(
         if (allocate && (allocate_index == INDEX_WIDTH'(i))) begin
           entry_valid[i] <= 1'b1;
           entry_taken[i] <= 1'b0;
-        end else if (restart_drop[i] || expired[i] || ((result_index == INDEX_WIDTH'(i)) && passed_here)) begin
+        end else if (restart_drop[i] || expired[i] || ((result_index == INDEX_WIDTH'(i)) && passed_here) ||
+                     (offered_entry[i] && withdraw)) begin
           entry_valid[i] <= 1'b0;
           entry_taken[i] <= 1'b0;
-        end else if ((here == INDEX_WIDTH'(i)) && load) begin
+        end else if (offered_entry[i] && take) begin
           entry_taken[i] <= 1'b1;
         end
       end
@@ -329,7 +369,7 @@ module pending_ranges #(
         entry_first[i]  <= active_value;
         entry_count[i]  <= active_count;
       end
-      if ((here == INDEX_WIDTH'(i)) && load) begin
+      if (offered_entry[i] && take) begin
         entry_expiry[i] <= (tick ? tick_next : tick_count) + retry_ticks;
       end
     end
@@ -346,7 +386,7 @@ module pending_ranges #(
       count_found <= allocate;
       count_sent  <= beat_done && range_last;
       count_lost  <= run_new && !free_found;
-      changed     <= allocate || passed_here || (((restart_drop | expired) & entry_valid) != '0);
+      changed     <= allocate || passed_here || withdraw || (((restart_drop | expired) & entry_valid) != '0);
     end
   end
 

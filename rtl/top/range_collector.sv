@@ -1,6 +1,7 @@
 // Pending ranges from the four links, round-robin, gathered into queue entries.
 // A link is chosen among those offering a range and keeps the grant until its
-// fourth beat, and the entry then waits until the queue takes it.
+// fourth beat, unless the link withdraws its range before beat 0, and the
+// entry then waits until the queue takes it.
 module range_collector (
   input  logic            clk,
   input  logic            rst_n,
@@ -64,6 +65,12 @@ module range_collector (
         last_link <= choice_link;
         beat <= 2'd0;
         range_ready <= choice;
+      end
+
+      // a link may withdraw its range before beat 0 is taken
+      if (collecting && (beat == 2'd0) && !range_valid[link]) begin
+        collecting <= 1'b0;
+        range_ready <= 4'd0;
       end
 
       if (beat_push) begin
