@@ -11,6 +11,7 @@ module clock_reset (
 
   output logic       core_reset_n,
   output logic       reg_reset_n,
+  output logic       port_reset_n,
   output logic       mbist_sync,
 
   input  logic [3:0] wake,
@@ -29,6 +30,14 @@ module clock_reset (
     .rst_n_in  (reg_rst_n),
     .test_mode (test_mode),
     .rst_n_out (reg_reset_n)
+  );
+
+  // Either reset, released on reg_clk, for the register port's request
+  reset_sync u_port_reset (
+    .clk       (reg_clk),
+    .rst_n_in  (core_rst_n & reg_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (port_reset_n)
   );
 
   sync_bit #(.RESET_VALUE(1'b0)) u_mbist_sync (

@@ -3,7 +3,7 @@
 // A register write goes to both copies in one cycle that neither looks up, and
 // a register read goes to copy 0. An access that has waited three cycles goes
 // ahead of the lookups. After reset both copies are swept with disabled
-// descriptors.
+// descriptors, and the count runs on to the end of the partitions' sweep.
 module descriptor_table (
   input  logic             clk,
   input  logic             rst_n,
@@ -27,6 +27,7 @@ module descriptor_table (
   input  logic [63:0]      access_wmask,
   output logic             access_done,
   output logic             init_done,
+  output logic             link_init_done,
   output logic             active,
 
   input  logic [1:0]       bist_en,
@@ -39,7 +40,7 @@ module descriptor_table (
   output logic [1:0][63:0] macro_rdata
 );
 
-  logic [6:0] sweep_count;
+  logic [9:0] sweep_count;
   logic       sweeping;
   logic       access_pending;
   logic [1:0] access_wait;
@@ -58,8 +59,12 @@ module descriptor_table (
   logic [1:0][63:0] ram_wdata;
   logic [1:0][63:0] ram_wmask;
 
-  assign sweeping = ~sweep_count[6];
-  assign init_done = sweep_count[6];
+  assign sweeping = sweep_count[9:6] == 4'd0;
+  assign init_done = ~sweeping;
+
+  // The partitions sweep their tables for 512 cycles and stop while BIST
+  // runs, one cycle behind block, so they are done by the time we are.
+  assign link_init_done = sweep_count[9];
 
   // arbitration
   assign lookup_any[0] = lookup_valid[0] | lookup_valid[1];
@@ -149,7 +154,7 @@ module descriptor_table (
   // sweep, access and read tags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sweep_count <= 7'd0;
+      sweep_count <= 10'd0;
       access_pending <= 1'b0;
       access_wait <= 2'd0;
       access_read <= 1'b0;
@@ -159,8 +164,8 @@ module descriptor_table (
       read_valid <= 2'b00;
       read_link <= 2'b00;
     end else begin
-      if (sweeping && !block)
-        sweep_count <= sweep_count + 7'd1;
+      if (!link_init_done && !block)
+        sweep_count <= sweep_count + 10'd1;
 
       access_pending <= access_request & (access_pending | access_issue);
       if (access_request && !access_pending && !access_issue && !access_forced)
@@ -179,7 +184,7 @@ module descriptor_table (
     end
   end
 
-  assign active = sweeping | access_request | access_pending | access_read | access_done
+  assign active = ~link_init_done | access_request | access_pending | access_read | access_done
                 | |issued | |read_valid;
 
 endmodule

@@ -1,9 +1,11 @@
 // The core side of the register port: top registers and counters, descriptor
 // access, and the byte-frame register bus to the four partitions. An access
 // is taken when the synchronized request rises and acknowledged with its read
-// data held until the request falls. A descriptor access that still waits for
-// the sweep, or for memory BIST to end, is dropped if the request falls first.
-// Any other access, once taken, is finished.
+// data held until the request falls. A descriptor access, or a link access
+// that needs the partition's tables, waits here until the sweep and memory
+// BIST are over, and is dropped if the request falls first. Any other access,
+// once taken, is finished, with the acknowledge held high from the fall of
+// the request until it is done.
 module reg_fabric (
   input  logic            clk,
   input  logic            rst_n,
@@ -24,6 +26,7 @@ module reg_fabric (
   input  logic            desc_done,
   input  logic [63:0]     desc_rdata,
   input  logic            init_done,
+  input  logic            link_init_done,
 
   output logic            shadow_write,
   output logic [5:0]      shadow_stream,
@@ -52,6 +55,11 @@ module reg_fabric (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5255_4450;
+
+  // link registers that use the partition's tables
+  localparam logic [9:0] LINK_RESTART       = 10'h003;
+  localparam logic [9:0] LINK_STATE_HEAD    = 10'h005;
+  localparam logic [9:0] LINK_STATE_HIGHEST = 10'h006;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -84,6 +92,7 @@ module reg_fabric (
   logic        is_table;
   logic        is_link;
   logic        is_high;
+  logic        is_link_table;
   logic [1:0]  link;
   logic        table_direct;
   logic        stage_match;
@@ -100,6 +109,9 @@ module reg_fabric (
   assign is_link = (access_address[15:12] != 4'd0) & (access_address[15:14] == 2'd0 | access_address[15:12] == 4'd4);
   assign link = 2'(access_address[15:12] - 4'd1);
   assign is_high = access_address[2];
+  assign is_link_table = access_write ? (access_address[11:2] == LINK_RESTART)
+                                      : (access_address[11:2] == LINK_STATE_HEAD ||
+                                         access_address[11:2] == LINK_STATE_HIGHEST);
   assign table_direct = access_write & ~is_high;
 
   // descriptor access
@@ -163,6 +175,10 @@ module reg_fabric (
       shadow_write <= 1'b0;
       error_clear <= 1'b0;
 
+      // request cut by reg_rst_n while we finish the access
+      if (!request && (state == TABLE || state == FRAME || state == ANSWER))
+        acknowledge <= 1'b1;
+
       case (state)
         IDLE: begin
           if (request)
@@ -191,10 +207,14 @@ module reg_fabric (
               state <= TABLE;
             end
           end else if (is_link) begin
-            rbus_req_valid[link] <= 1'b1;
-            frame_byte <= 3'd1;
-            answer_byte <= 2'd0;
-            state <= FRAME;
+            if (is_link_table && !request) begin
+              state <= IDLE;
+            end else if (!is_link_table || (link_init_done && !block)) begin
+              rbus_req_valid[link] <= 1'b1;
+              frame_byte <= 3'd1;
+              answer_byte <= 2'd0;
+              state <= FRAME;
+            end
           end else begin
             acknowledge <= 1'b1;
             state <= DONE;

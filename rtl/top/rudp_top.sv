@@ -56,6 +56,7 @@ module rudp_top (
   // clocks, resets and mode
   logic       core_reset_n;
   logic       reg_reset_n;
+  logic       port_reset_n;
   logic       mbist_sync;
   logic       mbist_busy;
   logic       block;
@@ -143,6 +144,7 @@ module rudp_top (
   logic [63:0] desc_wmask;
   logic        desc_done;
   logic        init_done;
+  logic        link_init_done;
   logic        shadow_write;
   logic [5:0]  shadow_stream;
   logic        shadow_send;
@@ -207,6 +209,7 @@ module rudp_top (
     .mbist_en     (mbist_en),
     .core_reset_n (core_reset_n),
     .reg_reset_n  (reg_reset_n),
+    .port_reset_n (port_reset_n),
     .mbist_sync   (mbist_sync),
     .wake         (wake),
     .gated_clk    (gated_clk)
@@ -429,6 +432,7 @@ module rudp_top (
     .access_wmask   (desc_wmask),
     .access_done    (desc_done),
     .init_done      (init_done),
+    .link_init_done (link_init_done),
     .active         (table_active),
     .bist_en        (desc_bist_en),
     .bist_men       (desc_bist_men),
@@ -552,6 +556,7 @@ module rudp_top (
   cfg_port u_cfg (
     .reg_clk          (reg_clk),
     .reg_rst_n        (reg_reset_n),
+    .request_rst_n    (port_reset_n),
     .core_clk         (core_clk),
     .core_rst_n       (core_reset_n),
     .cfg_req          (cfg_req),
@@ -586,6 +591,7 @@ module rudp_top (
     .desc_done      (desc_done),
     .desc_rdata     (read_word[0]),
     .init_done      (init_done),
+    .link_init_done (link_init_done),
     .shadow_write   (shadow_write),
     .shadow_stream  (shadow_stream),
     .shadow_send    (shadow_send),
