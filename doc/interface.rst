@@ -19,6 +19,8 @@ Port            Domain   Notes
 =============== ======== ==================================================
 
 Each reset is released through a two-stage synchronizer in its own domain.
+``core_rst_n`` also clears the register port's request toward the core side,
+through a third synchronizer in the ``reg_clk`` domain.
 ``core_rst_n`` is also the AXI reset of the link, NACK and host interfaces, so
 the MACs and the host interconnect must be reset with it.
 
@@ -35,8 +37,8 @@ Minimum reset lengths are:
      - two synchronizer stages and the one-cycle partition release, with margin
    * - ``reg_rst_n``
      - 32 ``reg_clk`` cycles
-     - a register access that the core side has already started (at most 100
-       core cycles)
+     - a register access that the core side has already started (at most 60
+       core cycles, 522 ns)
 
 A reset of one domain alone behaves as follows.
 
@@ -47,18 +49,22 @@ A reset of one domain alone behaves as follows.
   0xFFFFFFFF) and zero to every bitmap word, and the top writes a disabled
   descriptor to both descriptor copies in a sweep of 64 cycles.
   ``linkN_tready`` stays low until the partitions' sweep ends. A register
-  access that was in progress in the reg domain is performed once the core
-  domain is out of reset, and it completes with post-reset contents. A
-  descriptor read or a ``DESC_HIGH`` write waits for the descriptor copies'
-  sweep, which the top's ``STATUS`` bit 0 reports. A stream-state read or a
-  ``RESTART`` waits for the partitions' sweep, about 515 cycles after release,
-  which each link's ``STATUS`` bit 0 reports. A ``DESC_LOW`` write is staged
-  at once.
+  access that was in progress in the reg domain and has not raised
+  ``cfg_ack`` is performed once the core domain is out of reset, even if the
+  core side had already performed it, and it completes with post-reset
+  contents. A descriptor read or a ``DESC_HIGH`` write waits for the
+  descriptor copies' sweep, which the top's ``STATUS`` bit 0 reports. A
+  stream-state read or a ``RESTART`` waits for the partitions' sweep, about
+  515 cycles after release, which each link's ``STATUS`` bit 0 reports. Both
+  kinds also wait while memory BIST runs. A ``DESC_LOW`` write is staged at
+  once.
 * ``reg_rst_n`` alone clears the register port. The access in progress is
   abandoned and ``cfg_ack`` goes low. If the core side has already started the
-  access it finishes it (a write takes effect), otherwise it drops it. Either
-  way the core side is idle again within the minimum ``reg_rst_n`` length, so
-  the first access after the release is served normally.
+  access it finishes it (a write takes effect), otherwise it drops it. An
+  access that still waits for a sweep or for memory BIST has not started.
+  Either way the core side is idle again within the minimum ``reg_rst_n``
+  length, and the port starts the first access after the release only once
+  it has seen the core side idle, so that access is served normally.
 * Both together act as both of the above.
 
 No port accepts a transfer while the logic behind it is in reset or
@@ -302,17 +308,19 @@ A partition holds ``PENDING_RANGES`` pending ranges (stream, first sequence,
 count, retry age). A run is ignored when its first sequence lies inside a
 pending range of the same stream, that is ``(first - entry.first) mod 2^32 <
 entry.count``. Otherwise it takes a free entry, or is lost and counted in
-``RANGES_LOST`` when none is free. The top takes untaken entries one at a time.
-A taken entry is freed ``RETRY_TICKS`` retry ticks (256 cycles each) after it
-was taken, counted with the ``RETRY_TICKS`` value in force when the top took
-it, so a gap that is still open is found and sent again. An untaken
-entry that ``head`` passes is dropped. So, after a burst loss of sequences
-100 to 104 and a NACK for (100, 5), the resent 100 leaves the run (101, 4),
-which is already held, and no second NACK is sent until the retry interval
-has passed.
+``RANGES_LOST`` when none is free. The partition offers untaken entries to
+the top one at a time, and an entry counts as taken when the top takes its
+last beat. A taken entry is freed ``RETRY_TICKS`` retry ticks (256 cycles
+each) after it was taken, counted with the ``RETRY_TICKS`` value in force when
+the top took it, so a gap that is still open is found and sent again. So,
+after a burst loss of sequences 100 to 104 and a NACK for (100, 5), the resent
+100 leaves the run (101, 4), which is already held, and no second NACK is sent
+until the retry interval has passed.
 
-An untaken entry is dropped once ``head`` has passed its first sequence.
-After a full pass that finds nothing to do, the scanner rests until a commit,
+An untaken entry is dropped once ``head`` has passed its first sequence, and
+so is every entry of a stream that is restarted. An entry that is on offer is
+withdrawn in the same way as long as the top has not taken its first beat.
+Once the first beat has gone the range is sent whole. After a full pass that finds nothing to do, the scanner rests until a commit,
 a restart, or an entry being allocated, dropped or expiring, so a run lost
 for want of a free entry is found again after such a change. The retry tick
 runs while the partition's clock is gated, and an expiring entry wakes it.
@@ -370,7 +378,8 @@ Software rules
   disabled, and every packet of the stream that was sent has been delivered
   by the link. A late packet of the old run would otherwise fall in the new
   window. A packet that is still being received when the restart is written
-  is dropped without a commit.
+  is dropped without a commit, including one whose word 0 waits in the
+  partition's input register.
 * A lost packet is found only when a later packet of its stream arrives, so a
   front-end keeps sending, or repeats its last packet, until its stream is
   complete.
@@ -443,7 +452,7 @@ Offset   Name                    Type Contents
 0x030    ``LENGTH_ERRORS``       RO   early or late ``tlast``
 0x034    ``REJECTED``            RO   bad verdict from the top
 0x038    ``RANGES_FOUND``        RO   runs that took a pending entry
-0x03C    ``RANGES_SENT``         RO   entries taken by the top
+0x03C    ``RANGES_SENT``         RO   ranges taken by the top
 0x040    ``RANGES_LOST``         RO   runs lost with every entry in use
 ======== ======================= ==== ==========================================
 
@@ -494,7 +503,10 @@ Port                 Dir   Width Notes
 ==================== ===== ===== ==================================================
 
 A record, a word and a range beat each transfer in a cycle in which valid and
-ready are both 1. A packet's record may leave before, with or after its first
+ready are both 1. ``range_valid`` may fall before beat 0 has transferred, when
+the partition withdraws the range (see Gap scanning and pending ranges), and
+the top then drops its grant. From beat 0 on, ``range_valid`` stays high and
+``range_data`` holds until beat 3 has transferred. A packet's record may leave before, with or after its first
 word. The verdict of a record is returned by the top at most once a cycle,
 in record order, and may come before the packet's last word.
 

@@ -67,15 +67,18 @@ Both resets are active low, asserted asynchronously and released through a
 two-stage synchronizer wrapper in their own domain. ``core_rst_n`` is also the
 AXI reset of the link, NACK and host interfaces, so the MACs and the host
 interconnect are reset with it. The top releases the partitions' reset from
-one register, so all four leave reset in the same cycle. What a reset of one
-domain alone does is given in the Cordonbleu-RUDP interface, section Clocks
-and resets.
+one register, so all four leave reset in the same cycle. Either reset also
+clears the register port's request, through a reset synchronizer in the
+``reg_clk`` domain, so an acknowledge that a core reset caught on its way back
+completes nothing and the access is sent again after the reset. What a reset
+of one domain alone does is given in the Cordonbleu-RUDP interface, section
+Clocks and resets.
 
 ============== ====================== ======== =======================================================
 Reset          Minimum length         Time     What it covers
 ============== ====================== ======== =======================================================
 ``core_rst_n`` 16 ``core_clk`` cycles 139 ns   two synchronizer stages, the partition release and margin
-``reg_rst_n``  32 ``reg_clk`` cycles  1,600 ns a started core-side access (at most 100 cycles, 870 ns)
+``reg_rst_n``  32 ``reg_clk`` cycles  1,600 ns a started core-side access (at most 60 cycles, 522 ns)
 ============== ====================== ======== =======================================================
 
 After every core reset each partition sweeps its tables for 512 cycles,
@@ -85,7 +88,22 @@ sweep of 64 cycles. ``linkN_tready`` stays low until the partitions' sweep
 ends, about 515 cycles after release. A descriptor read or a ``DESC_HIGH``
 write waits only for the descriptor copies' sweep, and a stream-state read or
 a ``RESTART`` waits for the partitions' sweep. A ``DESC_LOW`` write is staged
-at once.
+at once. The register fabric holds such an access, not yet started, while a
+sweep or memory BIST runs, and drops it if the request falls. The descriptor
+table's sweep counter runs on for 512 cycles, stopped while BIST runs as the
+partitions' counters are, and tells the fabric when the partitions' tables are
+open.
+
+The longest started access is a ``RESTART``. Its six-byte frame reaches the
+partition in 7 cycles, its nine table writes are granted within 4 cycles each
+behind commits and header reads, and its answer and acknowledge follow, 57
+cycles in all. With the request's two synchronizer stages and the fabric's
+return to idle, the core side is idle at most 60 cycles (522 ns) after
+``reg_rst_n`` is asserted, well within the minimum length. After
+``reg_rst_n`` the port raises a new request only once it has sampled the
+fabric's acknowledge low, and the fabric holds the acknowledge high while it
+finishes an access whose request fell, so no access takes the acknowledge of
+an earlier one.
 
 ============ ============= =========== ============ ================================
 Mode         ``test_mode`` ``scan_en`` ``mbist_en`` What runs
@@ -131,8 +149,8 @@ payload is still arriving. The commit, which sets the arrival bit and raises
 ``highest`` by masked writes, waits until ``tlast`` has matched the length
 and the top's verdict has come back. A new header is compared with every
 queue entry and the newest match is bypassed, so back-to-back packets of one
-stream see each other's commits. ``link_rx`` holds a ``tlast`` only while the
-queue is full.
+stream see each other's commits. For the commit queue, ``link_rx`` holds a
+``tlast`` only while the queue is full.
 
 Three rules keep a stream from stalling or from being corrupted by late work.
 
@@ -650,7 +668,9 @@ The models fixed the following rules, which the RTL and the testbench follow.
   scanner reports runs up to the lower of ``highest`` and ``base + 511``.
   Without this a stream that loses the rest of its window never sends a NACK.
 * An untaken pending range is dropped when ``head`` has passed its first
-  sequence. A taken range stays until its retry interval ends, so the run
+  sequence. A range counts as taken when the top takes its last beat, and its
+  retry interval starts then. A range on offer whose first beat the top has
+  not taken is withdrawn like an untaken one. A taken range stays until its retry interval ends, so the run
   that remains after a partial resend is held by it. A run that has grown
   past the end of its entry waits for that entry's retry interval.
 * Before a restart software stops the front-end, disables the descriptor and
@@ -674,11 +694,10 @@ The models fixed the following rules, which the RTL and the testbench follow.
   length, since its header has passed every check.
 * A restart holds both macros from its first write until its last word is
   cleared. Each of its writes cancels the stream's queue entries and the
-  packet in ``link_rx`` (whose word 0 is held or whose reads have been
-  started), and sets the scanner's drop flag if the scanner is visiting the
-  stream. The model covers the packet whose reads have been started; the
-  packet held at word 0 was added after the bench found it committing into
-  the new window.
+  packet in ``link_rx`` whose word 0 has been accepted (held in the input or
+  skid register, or taken) or whose reads have been started, and sets the
+  scanner's drop flag if the scanner is visiting the stream. The model covers
+  the packet whose reads have been started.
 * A cancelled entry, and an accepted packet whose ``tlast`` is wrong, keep
   their place in the queue until their verdict arrives, because verdicts
   come in record order. They then leave without a write.
