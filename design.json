@@ -69,14 +69,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=throughput",
-      "+test=latency",
+      "+test=latency,ranges_held",
       "+test=full_load",
       "+test=ordering",
-      "+test=restart",
+      "+test=restart,restart_held",
       "+test=loss",
       "+test=errors,version2",
       "+test=registers",
-      "+test=resets",
+      "+test=resets,reset_cut",
       "+test=mbist",
       "+test=idle",
       "+test=random +seed=7"

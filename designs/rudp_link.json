@@ -58,14 +58,14 @@
     "instance": "dut.u_link0",
     "plusargs": [
       "+test=throughput",
-      "+test=latency",
+      "+test=latency,ranges_held",
       "+test=full_load",
       "+test=ordering",
-      "+test=restart",
+      "+test=restart,restart_held",
       "+test=loss",
       "+test=errors,version2",
       "+test=registers",
-      "+test=resets",
+      "+test=resets,reset_cut",
       "+test=mbist",
       "+test=idle",
       "+test=random +seed=7"

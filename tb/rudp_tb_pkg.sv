@@ -18,6 +18,10 @@ package rudp_tb_pkg;
 
   localparam int LINK_OUTSTANDING = 8;
 
+  // pending ranges of a partition and depth of the top's range queue
+  localparam int PENDING_RANGES = 16;
+  localparam int RANGE_QUEUE = 512;
+
   // pause_after counts payload words, so -3 pauses after header word 1
   localparam int NO_PAUSE = -8;
 
@@ -990,6 +994,26 @@ package rudp_tb_pkg;
             total_committed--;
             commit_slack[link]++;
           end
+          e.kind = KIND_MAY;
+          e.commits = 0;
+          count_slack[link]++;
+        end
+      end
+    endfunction
+
+    // Before a restart that meets packets of the stream which cannot have
+    // committed yet, because their verdicts wait behind a stalled host port:
+    // every one of them is dropped, its tlast taken or not.
+    function void restart_drops(int link, int stream);
+      foreach (expected[link][k]) begin
+        expect_entry e;
+        e = expected[link][k];
+        if (e.pkt.stream == stream && e.kind == KIND_MUST) begin
+          if (e.commits) begin
+            count_committed[link]--;
+            total_committed--;
+          end
+          if (length_fault(e.pkt)) count_length[link]--;
           e.kind = KIND_MAY;
           e.commits = 0;
           count_slack[link]++;

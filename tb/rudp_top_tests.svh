@@ -471,6 +471,83 @@
     required_committed = 400;
   endtask
 
+  // Restart with word 0 held: stream 34 of link 0 is restarted while the
+  // host port is stalled, the commit queue is full, the tlast of HEAD + 3
+  // waits for an entry and word 0 of HEAD + 4 has been taken. Both packets
+  // must be dropped without a commit (Cordonbleu-RUDP interface, Link input
+  // and Requests that meet), so the new run's HEAD + 3 and HEAD + 4 are
+  // accepted and written.
+
+  localparam bit [31:0] HELD_HEAD = 32'h0000_7100;
+
+  function automatic bit held_at_word_1(bit [31:0] seq);
+    return mac_active[0] && mac_packet[0].stream == 34 && mac_packet[0].seq == seq && mac_index[0] == 1;
+  endfunction
+
+  task automatic test_restart_held();
+    bit [31:0] committed;
+    bit [31:0] duplicates;
+    bit [31:0] busy;
+    bit held;
+    int n;
+    restart_stream(0, 2, 32'd0);
+    restart_stream(0, 34, HELD_HEAD);
+    write_descriptor(2, stream_base(2), 1024, 1, 1);
+    write_descriptor(34, stream_base(34), 64, 1, 1);
+    reg_read(link_reg(0, LREG_PACKETS_COMMITTED), committed);
+    reg_read(link_reg(0, LREG_DUPLICATES), duplicates);
+
+    // six long packets fill the records and the commit queue behind the stall
+    aw_stall_percent = 100;
+    w_stall_percent = 100;
+    for (int k = 0; k < 6; k++) send(model.make_packet(0, 2, 32'(k), 32'(1024 * k), 256));
+    model.track[0][2].next_seq = 6;
+    send(model.make_packet(0, 34, HELD_HEAD + 3, 32'h300, 16));
+    send(model.make_packet(0, 34, HELD_HEAD + 4, 32'h400, 16));
+    n = 0;
+    while (!held_at_word_1(HELD_HEAD + 4) && n < 4000) begin
+      @(posedge core_clk);
+      n++;
+    end
+    held = held_at_word_1(HELD_HEAD + 4);
+    for (n = 0; n < 800 && held; n++) begin
+      @(posedge core_clk);
+      held = held_at_word_1(HELD_HEAD + 4) && s_tready[0] === 1'b0;
+    end
+    require(held, "word 0 of the second packet of stream 34 taken and link0_tready low for 800 cycles");
+
+    // software restart as the interface's rules give it
+    write_descriptor(34, stream_base(34), 64, 0, 1);
+    reg_write(REG_BUSY_SELECT, 32'd34);
+    reg_read(REG_BUSY, busy);
+    require(busy[0] == 1'b0, "BUSY of stream 34 reads 0 with its packets held in link 0");
+    model.restart_drops(0, 34);
+    restart_stream(0, 34, HELD_HEAD);
+    write_descriptor(34, stream_base(34), 64, 1, 1);
+
+    aw_stall_percent = 0;
+    w_stall_percent = 0;
+    wait_until_sent(0, 4000);
+    wait_quiet(4000, "restart_held");
+    wait_cycles(200);
+    expect_state(0, 34, HELD_HEAD, HELD_HEAD - 1, "restart with word 0 of a packet held in link 0");
+    reg_expect(link_reg(0, LREG_PACKETS_COMMITTED), committed + 6, 32'hFFFF_FFFF,
+               "PACKETS_COMMITTED after a restart with word 0 of a packet held in link 0");
+
+    // the new run, its first three packets lost and requested
+    for (int k = 0; k < 3; k++) lose(model.make_packet(0, 34, HELD_HEAD + 32'(k), 32'(256 * k), 16));
+    send(model.make_packet(0, 34, HELD_HEAD + 3, 32'h300, 16));
+    send(model.make_packet(0, 34, HELD_HEAD + 4, 32'h400, 16));
+    model.track[0][34].next_seq = HELD_HEAD + 5;
+    wait_complete(20000, "restart_held");
+    expect_state(0, 34, HELD_HEAD + 5, HELD_HEAD + 4, "new run after a restart with word 0 of a packet held");
+    reg_expect(link_reg(0, LREG_DUPLICATES), duplicates, 32'hFFFF_FFFF,
+               "DUPLICATES after a restart with word 0 of a packet held");
+    required_beats = 6 * 16 + 5;
+    required_nacks = 1;
+    required_committed = 6 + 5;
+  endtask
+
   // Loss: burst loss and partial refill, a window-sized burst, wraparound, retry
 
   localparam int RETRY_LONG = 100;
@@ -815,6 +892,181 @@
     required_beats = 121 + 630 + 512 + 50 + 521;
     required_nacks = 10;
     required_committed = 121 + 630 + 512 + 50 + 521;
+  endtask
+
+  // Ranges held: NACK output off and the range queue filled by links 2 and
+  // 3, so the ranges that links 0 and 1 offer wait untaken. The run (7, 1)
+  // of link 0 stream 2 is passed by head and must never be sent. On stream 3
+  // head passes only the first sequence of the run (7, 3), which must be
+  // dropped all the same, and the rest is found again as (8, 2). Link 1
+  // holds more open runs than it has entries, and with nothing taken no
+  // entry may be freed, so RANGES_FOUND stays within PENDING_RANGES
+  // (Cordonbleu-RUDP interface, NACK output and Gap scanning and pending
+  // ranges).
+
+  localparam int HELD_RETRY = 2;
+
+  task automatic test_ranges_held();
+    bit [31:0] found [LINKS];
+    bit [31:0] taken [LINKS];
+    bit [31:0] value;
+    bit [31:0] head;
+    bit [31:0] highest;
+    bit done;
+    int total;
+    int last_total;
+    bit full;
+    int lag;
+    int n;
+    int partial_nacks;
+    configure_streams(0, 19, 1);
+    configure_streams(42, 43, 1);
+    set_all_retry(HELD_RETRY);
+    set_retry_ticks(2, 1);
+    set_retry_ticks(3, 1);
+    set_control(0);
+
+    // 16 open runs on each of links 2 and 3, queued again every tick
+    for (int l = 2; l < LINKS; l++)
+      for (int k = 0; k <= 32; k++) begin
+        if (k % 2 == 1) lose(next_packet(l, 40 + l, 4, 0));
+        else send_new(l, 40 + l, 4, 0);
+      end
+    full = 0;
+    last_total = -1;
+    for (int k = 0; k < 40 && !full; k++) begin
+      wait_cycles(2 * TICK_CYCLES);
+      total = 0;
+      for (int l = 2; l < LINKS; l++) begin
+        reg_read(link_reg(l, LREG_RANGES_SENT), value);
+        total += int'(value);
+      end
+      full = total == last_total;
+      last_total = total;
+    end
+    require(full && total >= RANGE_QUEUE, $sformatf("range queue full with NACK output off (%0d ranges taken)", total));
+    for (int l = 0; l < 2; l++) begin
+      reg_read(link_reg(l, LREG_RANGES_FOUND), found[l]);
+      reg_read(link_reg(l, LREG_RANGES_SENT), taken[l]);
+    end
+
+    // link 0: stream 2 without 7; link 1: streams 0 to 19 with 0, 2 and 4
+    for (int k = 0; k < 20; k++) begin
+      if (k == 7) lose(next_packet(0, 2, 8, 0));
+      else send_new(0, 2, 8, 0);
+    end
+    for (int s = 0; s < 20; s++)
+      for (int k = 0; k < 5; k++) begin
+        if (k % 2 == 1) lose(next_packet(1, s, 8, 0));
+        else send_new(1, s, 8, 0);
+      end
+    wait_until_sent(0, 4000);
+    n = 0;
+    value = found[0];
+    while (value == found[0] && n < 20) begin
+      wait_cycles(100);
+      reg_read(link_reg(0, LREG_RANGES_FOUND), value);
+      n++;
+    end
+    require(value == found[0] + 1, "link 0 found the run (7, 1)");
+    reg_expect(link_reg(0, LREG_RANGES_SENT), taken[0], 32'hFFFF_FFFF, "RANGES_SENT of link 0 with the range queue full");
+
+    // 7 arrives and head passes the untaken entry
+    send(model.track[0][2].sent[7]);
+    wait_until_sent(0, 4000);
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      read_state(0, 2, head, highest, done);
+      if (head == 20) break;
+      wait_cycles(200);
+    end
+    expect_state(0, 2, 32'd20, 32'd19, "link 0 stream 2 after 7 arrived");
+
+    // link 0: stream 3 without 7 to 9, then 7 alone
+    for (int k = 0; k < 20; k++) begin
+      if (k inside {[7:9]}) lose(next_packet(0, 3, 8, 0));
+      else send_new(0, 3, 8, 0);
+    end
+    wait_until_sent(0, 4000);
+    n = 0;
+    value = found[0] + 1;
+    while (value == found[0] + 1 && n < 20) begin
+      wait_cycles(100);
+      reg_read(link_reg(0, LREG_RANGES_FOUND), value);
+      n++;
+    end
+    require(value == found[0] + 2, "link 0 found the run (7, 3)");
+    reg_expect(link_reg(0, LREG_RANGES_SENT), taken[0], 32'hFFFF_FFFF,
+               "RANGES_SENT of link 0 with the run (7, 3) on offer");
+    send(model.track[0][3].sent[7]);
+    wait_until_sent(0, 4000);
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      read_state(0, 3, head, highest, done);
+      if (head == 8) break;
+      wait_cycles(200);
+    end
+    expect_state(0, 3, 32'd8, 32'd19, "link 0 stream 3 after 7 arrived");
+
+    // head inside the run: (7, 3) dropped, (8, 2) found
+    n = 0;
+    while (value == found[0] + 2 && n < 20) begin
+      wait_cycles(100);
+      reg_read(link_reg(0, LREG_RANGES_FOUND), value);
+      n++;
+    end
+    if (value != found[0] + 3)
+      model.fail($sformatf("ranges_held: link 0 RANGES_FOUND rose by %0d after head passed 7 of (7, 3), expected 3",
+                           value - found[0]));
+    reg_expect(link_reg(0, LREG_RANGES_SENT), taken[0], 32'hFFFF_FFFF,
+               "RANGES_SENT of link 0 after head passed 7 of (7, 3)");
+
+    // nothing taken from link 1 for several retry intervals
+    wait_until_sent(1, 4000);
+    wait_cycles(3 * HELD_RETRY * TICK_CYCLES);
+    reg_read(link_reg(1, LREG_RANGES_SENT), value);
+    require(value == taken[1], "link 1 offers its ranges with the range queue full");
+    reg_read(link_reg(1, LREG_RANGES_FOUND), value);
+    if (value - found[1] > PENDING_RANGES)
+      model.fail($sformatf("ranges_held: link 1 RANGES_FOUND rose by %0d with %0d entries and none taken",
+                           value - found[1], PENDING_RANGES));
+
+    // every queued copy leaves once NACK output resumes
+    lag = model.lag_cycles;
+    model.lag_cycles = 4000;
+    set_control(1);
+    wait_complete(60000, "ranges_held");
+    model.lag_cycles = lag;
+    if (model.nacks_for(0, 2) != 0)
+      model.fail($sformatf("ranges_held: link 0 sent %0d NACKs for stream 2 after head passed its untaken range",
+                           model.nacks_for(0, 2)));
+
+    // stream 3: only (8, 2) may be requested, and each request is one range sent
+    partial_nacks = 0;
+    foreach (model.nack_log[k])
+      if (model.nack_log[k].link == 0 && model.nack_log[k].stream == 3) begin
+        nack_t request;
+        request = model.nack_log[k];
+        if (request.first == 7)
+          model.fail($sformatf("ranges_held: link 0 stream 3 NACK (%0d, %0d) after head passed 7", request.first,
+                               request.count));
+        else if (partial_nacks == 0 && !(request.first == 8 && request.count == 2))
+          model.fail($sformatf("ranges_held: link 0 stream 3 first NACK (%0d, %0d), expected (8, 2)", request.first,
+                               request.count));
+        partial_nacks++;
+      end
+    if (partial_nacks == 0) model.fail("ranges_held: link 0 stream 3 never requested (8, 2)");
+    expect_state(0, 3, 32'd20, 32'd19, "link 0 stream 3 after 8 and 9 were resent");
+    reg_expect(link_reg(0, LREG_RANGES_SENT), taken[0] + 32'(partial_nacks), 32'hFFFF_FFFF,
+               "RANGES_SENT of link 0 against its NACKs");
+    // Every (8, 2) entry was taken, but for a last one that head may have
+    // passed before the top took it.
+    reg_read(link_reg(0, LREG_RANGES_FOUND), value);
+    if (value - found[0] < 32'(2 + partial_nacks) || value - found[0] > 32'(3 + partial_nacks))
+      model.fail($sformatf("ranges_held: link 0 RANGES_FOUND rose by %0d for %0d ranges sent and 2 or 3 dropped",
+                           value - found[0], partial_nacks));
+    model.note($sformatf("ranges_held: link 0 found %0d ranges, sent %0d", value - found[0], partial_nacks));
+    required_beats = 40 + 100 + 66;
+    required_nacks = 41;
+    required_committed = 40 + 100 + 66;
   endtask
 
   // Errors: bad headers, early and late tlast, disabled streams, bounds, error responses
@@ -1489,6 +1741,136 @@
     required_committed = 50;
   endtask
 
+  // Reset cut: a register access cut by a reset of one domain (Cordonbleu-RUDP
+  // interface, Clocks and resets; Cordonbleu-RUDP integration notes, Resets)
+
+  // RESTART of stream 11 raised while the partitions sweep, then cut by
+  // reg_rst_n. It has not started, so it is dropped, and the two writes
+  // raised in the first reg_clk cycle after the release are served as
+  // written.
+  task automatic reset_cut_restart(input int link, input int delay);
+    int cut;
+    int head_ticket;
+    int restart_ticket;
+    bit [31:0] unused;
+    bit done;
+    core_reset_pulse(CORE_RESET_MIN);
+    reg_write(link_reg(link, LREG_RESTART_HEAD), 32'h5501);
+    cut = reg_queue(1, link_reg(link, LREG_RESTART), 32'd11);
+    while (!(cfg_req && cfg_addr == link_reg(link, LREG_RESTART))) @(posedge core_clk);
+    wait_cycles(delay);
+    require(s_tready[link] === 1'b0 && since_release < SWEEP_CYCLES,
+            $sformatf("reg_rst_n %0d cycles into RESTART, before the sweep ends", delay));
+    fork
+      reg_reset_pulse(REG_RESET_MIN);
+    join_none
+    wait (reg_rst_n === 1'b0);
+    head_ticket = reg_queue(1, link_reg(link, LREG_RESTART_HEAD), 32'h6601);
+    restart_ticket = reg_queue(1, link_reg(link, LREG_RESTART), 32'd31);
+    reg_wait(cut, unused, done);
+    reg_wait(head_ticket, unused, done);
+    reg_wait(restart_ticket, unused, done);
+    model.restart(link, 31, 32'h6601);
+    reg_expect(link_reg(link, LREG_RESTART_HEAD), 32'h6601, 32'hFFFF_FFFF,
+               $sformatf("RESTART_HEAD written after reg_rst_n cut RESTART %0d cycles in", delay));
+    expect_state(link, 31, 32'h6601, 32'h6600,
+                 $sformatf("stream restarted after reg_rst_n cut RESTART %0d cycles in", delay));
+    expect_state(link, 11, 32'h0, 32'hFFFF_FFFF,
+                 $sformatf("stream whose RESTART reg_rst_n cut %0d cycles in, during the sweep", delay));
+  endtask
+
+  // The same with a STATE_HEAD read cut, and RETRY_TICKS and CONTROL
+  // written first after the release, in either order
+  task automatic reset_cut_read(input int link, input int delay, input bit control_first);
+    int cut;
+    int tickets[2];
+    bit [31:0] unused;
+    bit done;
+    core_reset_pulse(CORE_RESET_MIN);
+    reg_write(link_reg(link, LREG_STATE_SELECT), 32'd5);
+    cut = reg_queue(0, link_reg(link, LREG_STATE_HEAD), 32'h0);
+    while (!(cfg_req && cfg_addr == link_reg(link, LREG_STATE_HEAD))) @(posedge core_clk);
+    wait_cycles(delay);
+    require(s_tready[link] === 1'b0 && since_release < SWEEP_CYCLES,
+            $sformatf("reg_rst_n %0d cycles into STATE_HEAD, before the sweep ends", delay));
+    fork
+      reg_reset_pulse(REG_RESET_MIN);
+    join_none
+    wait (reg_rst_n === 1'b0);
+    if (control_first) begin
+      tickets[0] = reg_queue(1, REG_CONTROL, 32'h0);
+      tickets[1] = reg_queue(1, link_reg(link, LREG_RETRY_TICKS), 32'h37);
+    end
+    else begin
+      tickets[0] = reg_queue(1, link_reg(link, LREG_RETRY_TICKS), 32'h37);
+      tickets[1] = reg_queue(1, REG_CONTROL, 32'h0);
+    end
+    reg_wait(cut, unused, done);
+    foreach (tickets[k]) reg_wait(tickets[k], unused, done);
+    model.retry_ticks[link] = 32'h37;
+    model.control_nack = 0;
+    model.control_change = cycle;
+    reg_expect(link_reg(link, LREG_RETRY_TICKS), 32'h37, 32'hFF,
+               $sformatf("RETRY_TICKS written after reg_rst_n cut a STATE_HEAD read %0d cycles in", delay));
+    reg_expect(REG_CONTROL, 32'h0, 32'h1,
+               $sformatf("CONTROL written after reg_rst_n cut a STATE_HEAD read %0d cycles in", delay));
+    set_control(1);
+  endtask
+
+  // core_rst_n in each cycle of a CONTROL write of 0 before its cfg_ack
+  // rises. The access is in progress in the reg domain, so it is performed
+  // once the core is out of reset and CONTROL reads 0, not its reset value.
+  task automatic reset_cut_core();
+    int judged;
+    bit acknowledged;
+    judged = 0;
+    acknowledged = 0;
+    for (int offset = 0; offset < 60 && !acknowledged; offset++) begin
+      int ticket;
+      bit [31:0] unused;
+      bit done;
+      ticket = reg_queue(1, REG_CONTROL, 32'h0);
+      while (!cfg_req) @(posedge core_clk);
+      repeat (offset + 1) @(posedge core_clk);
+      #(core_period_ns / 3.0);
+      acknowledged = cfg_ack !== 1'b0;
+      if (!acknowledged) begin
+        core_rst_n = 0;
+        core_resets++;
+        model.core_reset();
+        #(core_period_ns * real'(CORE_RESET_MIN));
+        core_rst_n = 1;
+      end
+      reg_wait(ticket, unused, done);
+      model.control_nack = 0;
+      model.control_change = cycle;
+      if (!acknowledged) begin
+        judged++;
+        reg_expect(REG_CONTROL, 32'h0, 32'h1, $sformatf("CONTROL after core_rst_n %0d cycles into its write", offset));
+      end
+      set_control(1);
+    end
+    require(acknowledged && judged >= 10, $sformatf("core_rst_n in %0d cycles of a write before its cfg_ack", judged));
+    model.note($sformatf("reset_cut: core_rst_n applied in each of %0d cycles of a CONTROL write", judged));
+  endtask
+
+  task automatic test_reset_cut();
+    int delays[$];
+    delays = '{20, 90, 160, 230, 300};
+    foreach (delays[k]) reset_cut_restart(k % LINKS, delays[k]);
+    for (int k = 0; k < 4; k++) reset_cut_read((k + 1) % LINKS, 20 + 90 * k, k % 2 == 1);
+    reset_cut_core();
+
+    // traffic on every link once the sweep is over
+    while (since_release < SWEEP_CYCLES + 16) @(posedge core_clk);
+    configure_streams(0, 7, 1);
+    for (int l = 0; l < LINKS; l++)
+      for (int k = 0; k < 8; k++) send_new(l, 2 * l, 64, 0);
+    wait_complete(20000, "reset_cut");
+    required_beats = 4 * 8 * 4;
+    required_committed = 4 * 8;
+  endtask
+
   // Memory BIST from idle, again with a read fault in one macro at a time,
   // then clean once more, then a core reset and traffic
 
@@ -1945,9 +2327,32 @@
 
   // Run selection
 
+  task automatic run_test(input string name);
+    case (name)
+      "throughput": test_throughput();
+      "latency": test_latency();
+      "full_load": test_full_load();
+      "ordering": test_ordering();
+      "restart": test_restart();
+      "restart_held": test_restart_held();
+      "loss": test_loss();
+      "ranges_held": test_ranges_held();
+      "errors": test_errors();
+      "registers": test_registers();
+      "resets": test_resets();
+      "reset_cut": test_reset_cut();
+      "mbist": test_mbist();
+      "idle": test_idle();
+      "random": test_random();
+      "version2": test_version2();
+      default: model.fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin : main
     int watchdog_cycles;
     string run_name;
+    string run_names[$];
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     required_beats = 0;
     required_nacks = 0;
@@ -1965,35 +2370,25 @@
     join_none
     #0.5;
     model.verbose = $test$plusargs("verbose");
-    run_name = test_name;
-    start_bench();
-    case (test_name)
-      "throughput": test_throughput();
-      "latency": test_latency();
-      "full_load": test_full_load();
-      "ordering": test_ordering();
-      "restart": test_restart();
-      "loss": test_loss();
-      "errors": test_errors();
-      "registers": test_registers();
-      "resets": test_resets();
-      "mbist": test_mbist();
-      "idle": test_idle();
-      "random": test_random();
-      "version2": test_version2();
 
-      // Sign-off takes twelve runs at most, so errors and version2 share one
-      // simulation; each keeps its own checks and requirements.
-      "errors,version2": begin
-        test_errors();
-        finish_run("errors");
-        start_next_run();
-        run_name = "version2";
-        test_version2();
+    // Sign-off takes twelve runs at most, so one run may name several tests
+    // (+test=errors,version2). Each starts from a reset of both domains and
+    // keeps its own checks and requirements.
+    run_name = "";
+    foreach (test_name[k])
+      if (test_name[k] == ",") begin
+        run_names.push_back(run_name);
+        run_name = "";
       end
-      default: model.fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run(run_name);
+      else run_name = {run_name, string'(test_name[k])};
+    run_names.push_back(run_name);
+
+    start_bench();
+    foreach (run_names[k]) begin
+      if (k > 0) start_next_run();
+      run_test(run_names[k]);
+      finish_run(run_names[k]);
+    end
     if (model.errors == 0) $display("BENCH PASS");
     else $error("BENCH FAIL %0d errors", model.errors);
     $finish;
