@@ -1,7 +1,8 @@
 // Miter of two copies of the arrival unit that see different state_data
 // outside its compare stage, to show that it reads the stream-state word only
-// then. One link_rx, driven by the original copy, feeds both, so the header
-// words and their timing are those of the partition. header_capture follows
+// then. One link_rx, driven by the original copy and by the restarts that
+// both copies see, feeds both, so the header words, their timing and the
+// restarts that they meet are those of the partition. header_capture follows
 // the table arbiter: the read of a header is granted in the cycle of
 // header_read, since link_rx takes words only while the tables are open, and
 // header_capture is high in the cycle after.
@@ -49,6 +50,7 @@ module arrival_reads_miter (
   // Shared link input
   logic        header_read;
   logic        header_waiting;
+  logic        header_cancelled;
   logic [5:0]  header_stream;
   logic [31:0] header_seq;
   logic        header_end;
@@ -59,7 +61,8 @@ module arrival_reads_miter (
   link_rx rx (
     .clk, .rst_n, .enable, .awake, .link_tdata, .link_tvalid, .link_tlast,
     .link_tready        (),
-    .header_read, .header_stream, .header_waiting, .header_seq, .header_end, .header_good,
+    .restart_write, .restart_stream,
+    .header_read, .header_stream, .header_waiting, .header_cancelled, .header_seq, .header_end, .header_good,
     .packet_accept      (original_out.packet_accept),
     .packet_entry       (original_out.packet_entry),
     .queue_full         (original_out.queue_full),
@@ -87,8 +90,8 @@ module arrival_reads_miter (
 
 `define ARRIVAL_PORTS(out) \
     .clk, .rst_n, \
-    .header_read, .header_waiting, .header_stream, .header_seq, .header_end, .header_good, \
-    .header_capture, .bitmap_rdata, \
+    .header_read, .header_waiting, .header_cancelled, .header_stream, .header_seq, .header_end, \
+    .header_good, .header_capture, .bitmap_rdata, \
     .decision (out.decision), .packet_accept (out.packet_accept), .packet_entry (out.packet_entry), \
     .packet_end, .packet_length_ok, .queue_full (out.queue_full), \
     .verdict_valid, .verdict_ok, .restart_write, .restart_stream, \

@@ -7,10 +7,12 @@
 // is loaded in reg_clk from reg_clk signals alone, and the acknowledge that it
 // waits for comes through the port's own synchronizer, so core_acknowledge is
 // left free and core_clk is tied to reg_clk: the core side is the same logic
-// with equal inputs in both copies at any clock ratio.
+// with equal inputs in both copies at any clock ratio. request_rst_n, the
+// request's own reset (port_reset_n of clock_reset), is a free input too.
 module cfg_port_miter (
   input logic        clk,
   input logic        reg_rst_n,
+  input logic        request_rst_n,
   input logic        core_rst_n,
   input logic        cfg_req,
   input logic        cfg_we,
@@ -33,7 +35,8 @@ module cfg_port_miter (
   outputs_t mutant_out;
 
   cfg_port original (
-    .reg_clk (clk), .reg_rst_n, .core_clk (clk), .core_rst_n, .cfg_req, .cfg_we, .cfg_addr, .cfg_wdata,
+    .reg_clk (clk), .reg_rst_n, .request_rst_n, .core_clk (clk), .core_rst_n,
+    .cfg_req, .cfg_we, .cfg_addr, .cfg_wdata,
     .cfg_ack      (original_out.cfg_ack),
     .cfg_rdata    (original_out.cfg_rdata),
     .core_request (original_out.core_request),
@@ -44,7 +47,8 @@ module cfg_port_miter (
   );
 
   cfg_port_mutant mutant (
-    .reg_clk (clk), .reg_rst_n, .core_clk (clk), .core_rst_n, .cfg_req, .cfg_we, .cfg_addr, .cfg_wdata,
+    .reg_clk (clk), .reg_rst_n, .request_rst_n, .core_clk (clk), .core_rst_n,
+    .cfg_req, .cfg_we, .cfg_addr, .cfg_wdata,
     .cfg_ack      (mutant_out.cfg_ack),
     .cfg_rdata    (mutant_out.cfg_rdata),
     .core_request (mutant_out.core_request),
@@ -76,7 +80,7 @@ module cfg_port_miter (
 
   always_comb begin
     if (first) begin
-      reset_first: assume (!reg_rst_n && !core_rst_n);
+      reset_first: assume (!reg_rst_n && !request_rst_n && !core_rst_n);
       start_equal: assume (`CFG_PORT_STATE(original) == `CFG_PORT_STATE(mutant));
     end else begin
       if (held_req && cfg_req) begin

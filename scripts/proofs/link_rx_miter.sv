@@ -7,6 +7,8 @@ module link_rx_miter (
   input logic [31:0] link_tdata,
   input logic        link_tvalid,
   input logic        link_tlast,
+  input logic        restart_write,
+  input logic [5:0]  restart_stream,
   input logic        packet_accept,
   input logic        packet_entry,
   input logic        queue_full,
@@ -19,6 +21,7 @@ module link_rx_miter (
     logic        header_read;
     logic [5:0]  header_stream;
     logic        header_waiting;
+    logic        header_cancelled;
     logic [31:0] header_seq;
     logic        header_end;
     logic        header_good;
@@ -42,9 +45,11 @@ module link_rx_miter (
   link_rx original (
     .clk, .rst_n, .enable, .awake, .link_tdata, .link_tvalid, .link_tlast,
     .link_tready        (original_out.link_tready),
+    .restart_write, .restart_stream,
     .header_read        (original_out.header_read),
     .header_stream      (original_out.header_stream),
     .header_waiting     (original_out.header_waiting),
+    .header_cancelled   (original_out.header_cancelled),
     .header_seq         (original_out.header_seq),
     .header_end         (original_out.header_end),
     .header_good        (original_out.header_good),
@@ -67,9 +72,11 @@ module link_rx_miter (
   link_rx_mutant mutant (
     .clk, .rst_n, .enable, .awake, .link_tdata, .link_tvalid, .link_tlast,
     .link_tready        (mutant_out.link_tready),
+    .restart_write, .restart_stream,
     .header_read        (mutant_out.header_read),
     .header_stream      (mutant_out.header_stream),
     .header_waiting     (mutant_out.header_waiting),
+    .header_cancelled   (mutant_out.header_cancelled),
     .header_seq         (mutant_out.header_seq),
     .header_end         (mutant_out.header_end),
     .header_good        (mutant_out.header_good),
@@ -92,9 +99,9 @@ module link_rx_miter (
   // Every register
 `define LINK_RX_STATE(copy) { \
     copy.main_valid, copy.main_data, copy.main_last, copy.skid_valid, copy.skid_data, copy.skid_last, \
-    copy.ready_q, copy.in_body, copy.header_index, copy.word_index, copy.over_length, \
-    copy.count_header_error, copy.count_length_error, copy.stream_field, copy.word0_ok, copy.offset_ok, \
-    copy.checksum_sum, copy.offset_field, copy.length_field, copy.last_index}
+    copy.ready_q, copy.main_cancel, copy.skid_cancel, copy.in_body, copy.header_index, copy.word_index, \
+    copy.over_length, copy.count_header_error, copy.count_length_error, copy.stream_field, copy.word0_ok, \
+    copy.offset_ok, copy.checksum_sum, copy.offset_field, copy.length_field, copy.last_index}
 
   // Reset in the first cycle
   // Both copies start from one arbitrary state.

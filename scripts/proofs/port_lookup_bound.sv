@@ -148,6 +148,7 @@ module port_lookup_bound (
     .access_wmask   (desc_wmask),
     .access_done    (),
     .init_done      (),
+    .link_init_done (),
     .active         (table_active),
     .bist_en        (2'b00),
     .bist_men       (2'b00),

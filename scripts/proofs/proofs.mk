@@ -17,11 +17,11 @@ SCANNER_OUTPUTS := scan_request scan_op scan_stream scan_word scan_head scan_cle
 # Link input
 LINK_RX_MUTATION ?= $(PROOFS)/link_partition_25.mutation
 LINK_RX_DEPTH ?= 8
-LINK_RX_INPUTS := rst_n enable awake link_tdata link_tvalid link_tlast packet_accept packet_entry queue_full \
-	payload_room end_room
-LINK_RX_OUTPUTS := link_tready header_read header_stream header_waiting header_seq header_end header_good \
-	packet_end packet_length_ok record_stream record_offset record_length payload_write payload_data payload_end \
-	payload_abort count_header_error count_length_error busy
+LINK_RX_INPUTS := rst_n enable awake link_tdata link_tvalid link_tlast restart_write restart_stream packet_accept \
+	packet_entry queue_full payload_room end_room
+LINK_RX_OUTPUTS := link_tready header_read header_stream header_waiting header_cancelled header_seq header_end \
+	header_good packet_end packet_length_ok record_stream record_offset record_length payload_write payload_data \
+	payload_end payload_abort count_header_error count_length_error busy
 
 # Link registers
 LINK_REGS_MUTATION ?= $(PROOFS)/link_partition_109.mutation
@@ -106,7 +106,7 @@ LINK_REGS_READS_DEPTH ?= 8
 # Register port (mutant 25 of the top: the address taken again while cfg_ack is high)
 CFG_PORT_MUTATION ?= $(PROOFS)/top_control_25.mutation
 CFG_PORT_DEPTH ?= 8
-CFG_PORT_INPUTS := reg_rst_n core_rst_n cfg_req cfg_we cfg_addr cfg_wdata core_acknowledge core_rdata
+CFG_PORT_INPUTS := reg_rst_n request_rst_n core_rst_n cfg_req cfg_we cfg_addr cfg_wdata core_acknowledge core_rdata
 CFG_PORT_OUTPUTS := cfg_ack cfg_rdata core_request core_write core_address core_wdata
 
 # Register fabric's clock gate (mutant 23 of the top holds it open): the fabric keeps every register
