@@ -1872,7 +1872,7 @@
   endtask
 
   // Memory BIST from idle, again with a read fault in one macro at a time,
-  // then clean once more, then a core reset and traffic
+  // then clean without and then after a core reset, and traffic
 
   // March C- makes ten accesses a word, and the two ports of a 512-word
   // two-port macro share one array, so their runs cannot overlap
@@ -1986,6 +1986,17 @@
     bist_with_fault("u_link1.u_payload.u_macro", PORT_B, 17, 1'b0);
     bist_with_fault("u_link2.u_payload.u_macro", PORT_A, 6, 1'b1);
     bist_with_coupling("u_link0.u_bitmap.u_macro", 100, 5, 9);
+
+    // A stream-state fault, then a clean run with no core reset between them.
+    // Only mbist_en falling clears the march engines here, so a fail left over
+    // from the faulty run would show in the clean one.
+    bist_with_fault("u_link3.u_state.u_macro", PORT_A, 52, 1'b0);
+    #(core_period_ns * 0.37);
+    mbist_en = 1;
+    wait_bist_done("clean without a core reset", n);
+    check_bist_result(0, "clean without a core reset");
+    stop_bist("clean without a core reset");
+    wait_cycles(20);
 
     // clean again once the faults are released, entered during the
     // initialization sweep after a core reset, with a packet offered while it
