@@ -164,6 +164,45 @@ proc via_between {bottom top width height} {
     error "no $bottom to $top via of [expr {$width / 1000.0}] x [expr {$height / 1000.0}] um in the grid"
 }
 
+# A stack from a Metal1 rail to TopMetal1 of the given width, as pdngen draws it under its own
+# straps: one cut a layer, the TopMetal1 landing as wide as the strap.
+proc rail_stack {width} {
+    set stack {}
+    foreach {bottom top} {Metal1 Metal2 Metal2 Metal3 Metal3 Metal4 Metal4 Metal5 Metal5 TopMetal1} {
+        set found ""
+        foreach via [[ord::get_db_block] getVias] {
+            if {[[$via getBottomLayer] getName] eq $bottom && [[$via getTopLayer] getName] eq $top &&
+                [string match "via*_${width}_440_1_1_*" [$via getName]]} { set found $via }
+        }
+        if {$found eq ""} { error "no one-cut $bottom to $top via under a strap [expr {$width / 1000.0}] um wide in the grid" }
+        lappend stack $found
+    }
+    return $stack
+}
+
+# Each Metal1 rail of a net that crosses x inside y0 to y1 gets a stack at x. One cut leaves too
+# little Metal2 to Metal4 for the minimum area, so each gets the patch that pdngen draws under its
+# own straps (0.2 x 0.72 um, along the layer's direction).
+proc rail_stacks {net wire stack x y0 y1} {
+    set tech [ord::get_db_tech]
+    set patches {}
+    foreach {layer dx dy} {Metal2 100 360 Metal3 360 100 Metal4 100 360} { lappend patches [$tech findLayer $layer] $dx $dy }
+    set count 0
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal1" || [$box getWireShapeType] ne "FOLLOWPIN"} continue
+            set yc [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$yc <= $y0 || $yc >= $y1 || [$box xMin] > $x || [$box xMax] < $x} continue
+            foreach via $stack { odb::dbSBox_create $wire $via $x $yc STRIPE }
+            foreach {layer dx dy} $patches {
+                odb::dbSBox_create $wire $layer [expr {$x - $dx}] [expr {$yc - $dy}] [expr {$x + $dx}] [expr {$yc + $dy}] DRCFILL
+            }
+            incr count
+        }
+    }
+    return $count
+}
+
 set tm1 [$tech findLayer TopMetal1]
 set tm2 [$tech findLayer TopMetal2]
 set die [$grid_block getDieArea]
@@ -171,6 +210,7 @@ set overlap [expr {round(1.0 * $grid_dbu)}]
 set width_dbu [expr {round($strap_width * $grid_dbu)}]
 set tm2_dbu [expr {round($::tm2_width * $grid_dbu)}]
 set cross_via [via_between TopMetal1 TopMetal2 $width_dbu $tm2_dbu]
+set join_stack [rail_stack $width_dbu]
 
 set edges [list [$die yMin]]
 foreach inst [lreverse $partitions] {
@@ -181,6 +221,7 @@ lappend edges [$die yMax]
 set part_left [lindex [[lindex $partitions 0] getLocation] 0]
 set joins 0
 set join_vias 0
+set join_stacks 0
 foreach name {VDD VSS} {
     set net [$grid_block findNet $name]
     set wire [supply_wire $net]
@@ -202,6 +243,7 @@ foreach name {VDD VSS} {
         foreach {y0 y1} $edges {
             odb::dbSBox_create $wire $tm1 $x0 $y0 $x1 $y1 STRIPE
             incr joins
+            incr join_stacks [rail_stacks $net $wire $join_stack $xc $y0 $y1]
             foreach crossing $crossings {
                 lassign $crossing cx0 cx1 cy0 cy1
                 if {$cx0 > $x0 || $cx1 < $x1 || $cy0 < $y0 || $cy1 > $y1 || $cy1 - $cy0 != $tm2_dbu} continue
@@ -218,7 +260,38 @@ foreach name {VDD VSS} {
         }
     }
 }
-puts "grid: $joins TopMetal1 joins between partition straps, $join_vias vias to TopMetal2 on them"
+puts "grid: $joins TopMetal1 joins between partition straps, $join_vias vias to TopMetal2 and $join_stacks rail stacks on them"
+
+# middle strip strap
+# Each rail reaches a strap through one via column, about 84 ohm, and the strip's rows reach VSS
+# only at the pitch's strap and at the east end, 119 um apart. At full load that left strip cells
+# 0.75% above VSS. A VSS strap midway between the pitch's VSS and VDD straps in the strip gives each
+# row a third stack. pdngen drops a second single-net strap of this width, so it is drawn here,
+# with its rail stacks and its vias to the TopMetal2 lines that cross it.
+set vdd_east [lindex [pitch_centres [lindex $vdd_x 0]] end]
+set middle_vss [expr {($east_vss + $vdd_east) / 2}]
+set middle_clear [expr {($strap_width + $::strip_strap_width) / 2 + $::strip_strap_spacing}]
+if {$middle_vss < $strip_left || abs($middle_vss - $east_vss) < $middle_clear || abs($vdd_east - $middle_vss) < $middle_clear} {
+    error [format "no room for a VSS strap between the strip's pitch straps at %.2f and %.2f um" $east_vss $vdd_east]
+}
+set middle_net [$grid_block findNet VSS]
+set middle_wire [supply_wire $middle_net]
+set middle_half [expr {round($::strip_strap_width * $grid_dbu / 2)}]
+set middle_x [expr {round($middle_vss * $grid_dbu)}]
+set core_box [$grid_block getCoreArea]
+odb::dbSBox_create $middle_wire $tm1 [expr {$middle_x - $middle_half}] [$core_box yMin] [expr {$middle_x + $middle_half}] [$core_box yMax] STRIPE
+set middle_stacks [rail_stacks $middle_net $middle_wire [rail_stack [expr {2 * $middle_half}]] $middle_x [$core_box yMin] [$core_box yMax]]
+set middle_cross [via_between TopMetal1 TopMetal2 [expr {2 * $middle_half}] $tm2_dbu]
+set middle_vias 0
+foreach swire [$middle_net getSWires] {
+    foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $tm2 || [$box yMax] - [$box yMin] != $tm2_dbu} continue
+        if {[$box xMin] > $middle_x - $middle_half || [$box xMax] < $middle_x + $middle_half} continue
+        odb::dbSBox_create $middle_wire $middle_cross $middle_x [expr {([$box yMin] + [$box yMax]) / 2}] STRIPE
+        incr middle_vias
+    }
+}
+puts [format "grid: middle strip VSS strap at %.2f um, %d rail stacks, %d vias to TopMetal2" $middle_vss $middle_stacks $middle_vias]
 
 # supply taps
 # The chip grid lands on the TopMetal2 taps that the specification's limits lock, three a rail on
