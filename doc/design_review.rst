@@ -8,7 +8,8 @@ review of the first plan and S1 to S4 from the review of the fixed plan, whose
 cases a second reading of the plan raised again. S1 to S3 now have directed
 bench cases. S5 onwards were found by the bench, by sign-off runs or by
 tracing a bench run. T1 to T5 come from the review of the first full pass
-of both levels through sign-off. U1 is the change of release 1.1.
+of both levels through sign-off. U1 is the change of release 1.1, and V1 to
+V5 are the faults repaired in release 1.2.
 Bench runs are named by their plusarg (``+test=NAME``). The status column
 says whether the covering test exists and has passed.
 
@@ -402,13 +403,68 @@ says whether the covering test exists and has passed.
        one of version 0x01; release 1.0 drops its packet and counts it in
        ``HEADER_ERRORS``. The change must cost metal masks only.
      - serious
-     - ``eco/release_1_1_rtl.patch`` accepts both versions in ``link_rx``.
-       ``eco/release_1_1_link.tcl`` makes the same change on release 1.0's
-       partition with one spare mux and inverter, and no cell is added,
-       removed, moved or resized.
+     - ``link_rx`` accepts both versions. Release 1.1 made the change on
+       release 1.0's partition with one spare mux and inverter
+       (``eco/release_1_1_link.tcl``), and release 1.2 is laid out with it.
      - ``test=errors,version2`` (both versions mixed on all four links, a
        version 1 gap refilled by a version 2 resend, versions 0x00, 0x03,
        0x81 and 0xFF counted); sign-off's ``frozen``, ``equiv`` and ``rtl``
        on the ECO netlist; the mask-layer list of each level
      - done: fails on release 1.0's RTL and final netlist, passes on release
-       1.1's RTL and final netlists; run record 26
+       1.1's and 1.2's RTL and final netlists; run records 26 and 27
+   * - V1
+     - A restart does not cancel a packet whose word 0 waits in ``link_rx``'s
+       main or skid register behind a ``tlast`` that the full commit queue
+       holds. The packet reads the restarted state and commits into the new
+       window, and the new run's packet of that sequence is dropped as a
+       duplicate.
+     - serious
+     - The restart is kept with the held word (``main_cancel``,
+       ``skid_cancel``), also in the cycle the word is accepted or taken, and
+       cancels the packet when word 0 is taken.
+     - ``test=restart_held``
+     - done: fails on the RTL before the repair, passes after it; run record 27
+   * - V2
+     - A pending range counts as taken, and starts its retry interval, when it
+       is first offered. While the top's range queue is full, ranges leave
+       after ``head`` has passed them, ``RANGES_FOUND`` exceeds the entry
+       count and runs are offered again within their retry interval. An
+       untaken range was dropped only once ``head`` passed its last sequence.
+     - serious
+     - An entry is taken when the top takes its last beat, with the
+       ``RETRY_TICKS`` value of that cycle. An offer whose beat 0 has not gone
+       is withdrawn when ``head`` passes its first sequence or its stream is
+       restarted, and the range collector drops its grant then.
+     - ``test=ranges_held``
+     - done: fails on the RTL before the repair, passes after it; run record 27
+   * - V3
+     - Across a reset of one domain the register port takes an old
+       acknowledge for a new access, a ``RESTART`` or stream-state read cut by
+       ``reg_rst_n`` during the sweep or BIST completes later, and an
+       acknowledge caught by ``core_rst_n`` completes a write that the reset
+       undid.
+     - serious
+     - Link table accesses wait unstarted in the fabric until the partitions'
+       sweep and BIST are over and are dropped if the request falls. The
+       fabric holds its acknowledge high while it finishes a cut access, the
+       port's acknowledge synchronizer resets to 1, and either reset clears
+       the port's request.
+     - ``test=reset_cut``
+     - done: fails on the RTL before the repair, passes after it; run record 27
+   * - V4
+     - Sign-off power, IR, current density and the hand-off's tap currents are
+       read over the whole ``test=full_load`` run, with its reset, sweep,
+       set-up and drain, not over the saturated window.
+     - serious
+     - The limits read power between ``FIGURE load_start_ns`` and
+       ``FIGURE load_end_ns``.
+     - sign-off ``power`` and ``ir`` at both levels, ``make check-ir-sum``,
+       ``make check-current-density``, the tap list
+     - done: run record 27
+   * - V5
+     - The four-state reset check judges only 200 cycles after release, while
+       the partitions' sweep holds ``linkN_tready`` low for about 515.
+     - minor
+     - The check judges 1,000 ``core_clk`` cycles after release.
+     - ``make check-xprop-rtl``, ``make check-xprop-netlist``
+     - done: run record 27

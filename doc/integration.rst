@@ -8,12 +8,11 @@ the Cordonbleu-RUDP interface, and sizes and budgets in the Cordonbleu-RUDP
 specification. These notes cover what the chip needs in order to place,
 supply, clock, drive and test the block.
 
-Every figure below comes from release 1.0 at commit ``d307ff7``: the run of
-``make signoff`` and ``make handoff`` from a clean checkout, followed by
-``signoff run --release`` at each level, both of which read SIGNOFF PASS. Its record is ``runs/25_release_1_0.rst``, which names the
-commit, the time and memory of each step and the logs that each figure is
-read from. Release 1.1 changes none of these figures beyond what the
-section Taking release 1.1 gives.
+Every figure below comes from release 1.2 at commit ``RELEASE_COMMIT``: the
+sign-off runs of both levels in the working build at that commit, and the
+project checks on the same layouts. Its record is ``runs/27_release_1_2.rst``,
+which names the runs, the time and memory of each step and the logs that each
+figure is read from.
 
 Hand-off views
 --------------
@@ -41,8 +40,9 @@ fast corners together. ``make checks-handoff`` times every mode at both
 corners with the hand-off SDC and with the project's constraints, and
 fails on any difference in worst slack, endpoint count or the slack of any
 endpoint. Sign-off picks that register for each corner on its own, so the
-slack of a port path with the hand-off SDC lies up to 0.23 ps (partition)
-and 0.35 ps (top) from the sign-off figure of one corner; paths between
+slack of a port path with the hand-off SDC can lie a fraction of a picosecond
+from the sign-off figure of one corner (up to 0.23 ps in the partition and
+0.35 ps in the top, measured on release 1.0's layouts). Paths between
 registers do not move.
 
 =================================== =========================== ===============
@@ -111,15 +111,15 @@ Pins by edge and layer, as the abstract LEF gives them:
      - clock, reset
    * - south
      - Metal2, Metal4
-     - ``cfg_`` register port (83 pins: 52 on Metal2, 31 on Metal4)
+     - ``cfg_`` register port (83 pins: 50 on Metal2, 33 on Metal4)
      - 20 ns
    * - south
      - Metal2, Metal4
-     - ``scan_in``, ``scan_out``, ``scan_en`` (41 pins: 23 on Metal2, 18 on Metal4); ``mbist_en``, ``mbist_done``, ``mbist_fail`` (2 on Metal2, 1 on Metal4); ``test_mode`` (Metal2)
+     - ``scan_in``, ``scan_out``, ``scan_en`` (41 pins: 23 on Metal2, 18 on Metal4); ``mbist_en``, ``mbist_done``, ``mbist_fail`` (Metal2); ``test_mode`` (Metal2)
      - 4 ns
    * - south
-     - Metal2
-     - ``reg_clk``, ``reg_rst_n``
+     - Metal2, Metal4
+     - ``reg_clk`` (Metal4), ``reg_rst_n`` (Metal2)
      - clock, reset
    * - north
      - TopMetal2
@@ -184,27 +184,29 @@ tap's centre from the block's lower-left corner.
 Net  Edge      x (um)     y (um)     full load (mA)  1.25 x full load
                                                      (mA)
 ==== ========= ========== ========== =============== ==================
-VDD  north     249.60     3,300.50   9.396           11.745
-VDD  north     889.60     3,300.50   9.397           11.747
-VDD  north     1,401.60   3,300.50   9.398           11.748
-VDD  south     377.60     7.00       11.517          14.396
-VDD  south     1,273.60   7.00       11.518          14.397
-VSS  north     313.60     3,300.50   9.373           11.716
-VSS  north     953.60     3,300.50   9.373           11.716
-VSS  north     1,465.60   3,300.50   9.375           11.719
-VSS  south     441.60     7.00       11.552          14.440
-VSS  south     1,337.60   7.00       11.552          14.440
+VDD  north     249.60     3,300.50   17.885          22.356
+VDD  north     889.60     3,300.50   17.886          22.357
+VDD  north     1,401.60   3,300.50   17.889          22.361
+VDD  south     377.60     7.00       21.376          26.720
+VDD  south     1,273.60   7.00       21.376          26.720
+VSS  north     313.60     3,300.50   17.849          22.311
+VSS  north     953.60     3,300.50   17.850          22.312
+VSS  north     1,465.60   3,300.50   17.854          22.318
+VSS  south     441.60     7.00       21.429          26.786
+VSS  south     1,337.60   7.00       21.431          26.789
 ==== ========= ========== ========== =============== ==================
 
-The taps of each rail carry 51.23 mA together, the 61.47 mW of full load at
+The taps of each rail carry 96.41 mA together, the 115.70 mW of full load at
 1.20 V. The block's static IR budget is 2% per rail at 1.25 times full-load
 power, counted from the taps inward (0.8% in the top, 1.2% in the
-partitions). The release reads a worst drop from the taps of 0.415% on
-``VDD`` and 0.480% on ``VSS`` at full load (0.519% and 0.600% at 1.25
-times), and 0.171% at 1.25 times summed over both levels along the worst
+partitions). The release reads a worst drop from the taps of 0.582% on
+``VDD`` and 0.555% on ``VSS`` at full load (0.728% and 0.694% at 1.25
+times), and 0.303% at 1.25 times summed over both levels along the worst
 partition. The drop in the chip grid up to the taps is outside that budget
-and belongs to the chip. Full load is all four links saturated with 64-byte
-payloads and the scanner and NACK path busy.
+and belongs to the chip. Full load is the window of the bench run
+``test=full_load`` in which all four links are saturated with 64-byte
+payloads and the scanner and NACK path are busy (26,394 to 76,328 ns of the
+run), and its power is the mean over that window.
 
 Clocks
 ------
@@ -229,18 +231,18 @@ late rising arrivals, in ns):
 ============ ======== ============================== ==============================
 Clock        Corner   Registers: min / mean / max    SRAMs: min / mean / max
 ============ ======== ============================== ==============================
-``core_clk`` slow     4.353 / 4.507 / 4.624          4.402 / 4.496 / 4.547
-``core_clk`` typical  2.750 / 2.848 / 2.929          2.779 / 2.839 / 2.871
-``core_clk`` fast     1.875 / 1.945 / 2.009          1.906 / 1.941 / 1.961
-``reg_clk``  slow     0.407 / 0.412 / 0.416          none
-``reg_clk``  typical  0.260 / 0.263 / 0.266          none
-``reg_clk``  fast     0.180 / 0.182 / 0.185          none
+``core_clk`` slow     4.422 / 4.552 / 4.660          4.458 / 4.588 / 4.648
+``core_clk`` typical  2.792 / 2.873 / 2.953          2.815 / 2.892 / 2.928
+``core_clk`` fast     1.896 / 1.958 / 2.021          1.934 / 1.970 / 2.004
+``reg_clk``  slow     0.434 / 0.438 / 0.442          none
+``reg_clk``  typical  0.277 / 0.280 / 0.284          none
+``reg_clk``  fast     0.189 / 0.193 / 0.197          none
 ============ ======== ============================== ==============================
 
-``core_clk`` reaches 17,492 registers, 3,509 in each partition and 3,456 of
-the top's own, and the 22 SRAM clock pins. ``reg_clk`` reaches the 87
+``core_clk`` reaches 17,523 registers, 3,516 in each partition and 3,459 of
+the top's own, and the 22 SRAM clock pins. ``reg_clk`` reaches the 89
 registers of the top's register port. Inside a partition alone the
-insertion is 2.724 ns slow, 1.721 ns typical and 1.166 ns fast (mean at its
+insertion is 2.928 ns slow, 1.841 ns typical and 1.236 ns fast (mean at its
 registers, from its own clock pin).
 
 The port budgets count from the clock's arrival at the block's registers,
@@ -324,11 +326,11 @@ scan chains             20 at the top's ports: 0 to 15 in the partitions
                         (chain ``4*N + k`` is chain ``k`` of ``u_linkN``),
                         16 to 18 the top's ``core_clk`` chains, 19 its
                         ``reg_clk`` chain
-chain length            974 or 975 flops in chains 0 to 15 (the partition's
-                        870 or 871 and its link port's 104), 589 in chains
-                        16 to 18, 87 in chain 19; no chain over 1,000
+chain length            976 flops in chains 0 to 15 (the partition's 872
+                        and its link port's 104), 590 in chains 16 to 18,
+                        89 in chain 19; no chain over 1,000
 scan shift              ``test_mode`` 1, ``scan_en`` 1, both clocks at 25 MHz;
-                        a load of the longest chain takes 975 x 40 ns = 39 us
+                        a load of the longest chain takes 976 x 40 ns = 39 us
 scan capture            ``test_mode`` 1, ``scan_en`` 0, one pulse at the
                         functional period
 memory BIST             ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1,
@@ -365,8 +367,11 @@ gate-level simulation runs the bench's ``test=mbist``, with every other bench
 run, on each level's final netlist from three random starts and from all
 ones. That run does BIST once clean, then with one read bit stuck at 1 in a
 descriptor copy, stuck at 0 on port B of ``u_link1``'s payload buffer, stuck
-at 1 on port A of ``u_link2``'s, and with a coupling fault in ``u_link0``'s
-bitmap, each of which must end with ``mbist_fail``, and once more clean. The
+at 1 on port A of ``u_link2``'s, with a coupling fault in ``u_link0``'s
+bitmap and with a bit stuck at 0 in ``u_link3``'s stream-state macro, each
+of which must end with ``mbist_fail``. It then runs BIST clean twice, first
+straight after the last fault without a core reset and then during the
+initialization sweep of a core reset, and neither may report a failure. The
 project's scan check (``make check-scan``) traces every chain in each
 level's final netlist and shifts a pattern through it at 40 ns in
 simulation. The release figures are in its run record.
@@ -386,11 +391,13 @@ Metal-only fixes with the spare groups
 
 Both levels carry spare-cell groups: a NAND2, a NOR2, an inverter and a
 mux2, and a flop on ``core_clk``, with every input on one of two tie cells.
-The partition has 26 groups (196 cells, 1.13% of its instances, every cell
-within 134.8 um of a group). The top has 47 groups (307 cells, 1.33%, every
-cell within 143.6 um), of which the 22 in the narrow rows west of the
-partitions have no flop; each level's spare-cell report under
-``handoff/`` lists every group with its location and cells.
+The partition has 26 groups (196 cells, 1.11% of its instances, every cell
+within 132.7 um of a group). The top has 48 groups (313 cells, 1.36%, every
+cell within 136.1 um), of which the 23 in the narrow rows west of the
+partitions have no flop. Each level's spare-cell report under ``handoff/``
+lists every group with its location and cells. It joins groups whose cells
+lie within 20 um of each other, so two of the top's west groups
+(``spare_35`` and ``spare_36``) appear there as one and the report counts 47.
 
 A first-silicon fix is made on metal alone with ``flow/lib/spare_eco.tcl``:
 
@@ -419,52 +426,79 @@ merged again with it; the top's own layers do not change.
 
 ``tests/cases/spare_eco_buffer.tcl`` moves one load of a register-read net
 behind the inverter and the NAND (as a second inverter) of group
-``spare_0_2`` of the partition. On the release layout, which the working
-build holds byte for byte, it rerouted 4 nets with no routing violation and
-none of the 48,195 instances changed; the fixed netlist was proved equal to
-the RTL, and sign-off's routing, antenna, DRC, LVS, structure and
-equivalence checks passed on the fixed layout
+``spare_0_2`` of the partition. Both case files name nets and cells of
+release 1.0's layout, and the figures that follow were measured there. The
+partition's case rerouted 4 nets with no routing violation and none of the
+48,195 instances changed. The fixed netlist was proved equal to the RTL, and
+sign-off's routing, antenna, DRC, LVS, structure and equivalence checks
+passed on the fixed layout
 (``signoff run signoff/rudp_link.toml -D flow=build/spare_eco/rudp_link
 --only routing,antenna,drc,lvs,equiv,structure``). On the top,
 ``tests/cases/spare_eco_buffer_top.tcl`` does the same with group
 ``spare_10`` in the centre band: 4 nets rerouted, no violation, none of the
-49,535 instances changed, and the GDS merged; sign-off was not run on that
+49,535 instances changed, and the GDS merged. Sign-off was not run on that
 layout. ``make check-spare-eco-faults-link`` runs the script on a fix that
 resizes a cell, which it must refuse; CI runs that case.
 
-Taking release 1.1
+Taking release 1.2
 ------------------
 
-Release 1.1 accepts data headers of version 0x02 beside 0x01 (Cordonbleu-RUDP
-interface, section Link input). It was made on release 1.0's layouts with
-metal and via layers alone, and its views are under ``handoff/eco1/LEVEL``
-(built in ``build/handoff/eco1/LEVEL`` by ``make release-1.1``), beside those
-of release 1.0 under ``handoff/LEVEL``.
+Release 1.2 is laid out again at both levels from the RTL, which accepts
+header versions 0x01 and 0x02 and carries three repairs that the
+Cordonbleu-RUDP interface describes: a restart also cancels a packet whose
+word 0 waits in the partition's input registers, a pending range counts as
+taken when the top takes its last beat and an offer not yet taken is
+withdrawn once ``head`` passes it, and the register port is defined across
+a reset of one domain. Both levels are placed and routed again, so the
+release needs a full mask set, and every view of both levels is replaced:
+GDS, abstract LEF, Liberty views at the three corners, netlists, SPICE
+netlists, SPEF, SDC, IR reports, the top's tap list, spare-cell reports and
+manifests.
 
-The chip team replaces the following views of ``rudp_top``: the GDS, whose
-four partitions carry the new wiring, the Liberty views at the three corners,
-whose figures moved by 0.07 ps at most, and the manifest.
-Its outline, pins, supply taps, LEF, netlist, SPICE netlist, SPEF and SDC
-are release 1.0's; the LEF, SDC and IR report differ only in the first line,
-which names the target that generated them, and the tap list gives each
-tap's current up to 0.002 mA higher (61.47 mW in all, as before). The top's SPICE netlist
-names ``rudp_link`` as a subcircuit, so chip-level LVS takes the partition's
-new SPICE netlist. For that, for hierarchical timing and for a later fix
-inside a partition, the partition's GDS, netlist, SPICE netlist, SPEF and
-Liberty views (whose figures moved by 0.35 ps at most) are replaced; its
-LEF and SDC differ only in their first line.
+The outlines, the supply taps and the TopMetal1 supply shapes are those of
+release 1.0, and every signal pin is on the same edge as before. The pins
+have moved along their edges, though (466 of the top's 514 signal pins and
+167 of the partition's 177, by up to 774 um), and 44 pins of the top's south
+edge have changed between Metal2 and Metal4, among them ``reg_clk`` (now
+Metal4) and ``mbist_fail`` (now Metal2). Chip-level routing to the block
+must therefore follow the new LEF. The SDC keeps its clocks, budgets and
+exceptions, and its port delays count from other reference registers of the
+new clock tree.
 
-The masks to order are listed for each level in ``LEVEL_masks.txt``: the
-metal masks Metal1 to Metal5 and Via1 to Via4 differ, TopVia1, TopMetal1,
-TopVia2 and TopMetal2 do not, and no base layer differs. Metal4, Metal5 and
-their vias change because the two long nets that feed the spare cells, bit 9
-and the inverse of bit 8 of the held header word, were routed again whole;
-the fill on each changed layer follows its new wires.
+Sign-off now reads full-load power over the saturated window of
+``test=full_load`` (see Supply), where releases 1.0 and 1.1 read it over the
+whole run. The figures are higher for that reason:
 
-In the partition the fix uses the mux and the inverter of spare group
-``spare_2_4``, 87.0 and 77.8 um from the NOR gate that they feed, and the
-spare-cell report marks both as in use. The other 194 spare cells remain for
-later fixes.
+=============================== ================== ==================
+Figure                          Releases 1.0, 1.1  Release 1.2
+=============================== ================== ==================
+full-load power, block          61.47 mW           115.70 mW
+full-load power, a partition    10.75 mW           21.49 mW
+current of one tap              9.37 to 11.55 mA   17.85 to 21.43 mA
+current of the taps of one rail 51.23 mA           96.41 mA
+=============================== ================== ==================
+
+The chip grid up to the taps must be sized for the new currents. The
+block's own drop from the taps stays within the top's share, at 0.582%
+(``VDD``) and 0.555% (``VSS``) of 1.2 V at full load against 0.64%.
+
+The register port follows the Cordonbleu-RUDP interface, section Clocks and
+resets, across a reset of one domain. Either reset clears the port's
+request, so an access that a core reset interrupts before ``cfg_ack`` rises
+is performed again after the reset, and a ``reg_rst_n`` of the minimum
+length covers a core-side access that has already started. A ``RESTART`` and
+a stream-state read wait in the block, not yet started, while the
+partitions' sweep or memory BIST runs, and are dropped if ``cfg_req`` falls
+first. After a core reset their ``cfg_ack`` therefore comes only once the
+sweep has ended, about 515 ``core_clk`` cycles after the release, and during
+BIST only once BIST has ended. The host interconnect must return each write
+response within 31 cycles of the write's AW and W handshakes to keep the
+host port full (Cordonbleu-RUDP interface, section Host writes).
+
+Release 1.1's metal-only change applies to release 1.0's layouts alone.
+Its ECO scripts, sign-off configurations and design descriptions are kept
+under ``eco/`` and run at commit ``9f23af2``, where ``make release-1.1``
+builds its views. No spare cell of release 1.2 is in use.
 
 Figures from the layout
 -----------------------
@@ -475,17 +509,19 @@ Figure                             Value
 ``rudp_top`` die                   1,736.64 x 3,307.50 um
 ``rudp_link`` die                  1,540.00 x 718.20 um, four instances in the
                                    west column, 11.34 um channels
-placed cells                       17,337 a partition; 23,040 of the top's own
-utilization                        52.83% a partition, 53.90% the top
+placed cells                       17,710 a partition; 23,038 of the top's own
+utilization                        53.38% a partition, 54.28% the top
 partition supply pins              TopMetal1 straps 10 um wide, full height,
                                    VSS centred at x = 33.6 + 128k um and VDD
                                    64 um east of each
-full-load power                    10.75 mW a partition, 61.47 mW the top with
-                                   its partitions (sign-off power); 84.09 mW
-                                   of standard cells in the idle-power check
-idle standard-cell power           10.20 mW, 12.13% of full load
-worst setup, slow corner           +0.352 ns partition, +0.180 ns top, +0.205
-                                   ns flat across both levels
-worst hold                         +0.075 ns partition, +0.109 ns top, +0.075
+full-load power                    21.49 mW a partition, 115.70 mW the top
+                                   with its partitions (sign-off power);
+                                   85.15 mW of standard cells in the
+                                   idle-power check
+idle standard-cell power           10.12 mW, 11.89% of full load
+worst setup, slow corner           +0.087 ns partition (recovery at a reset
+                                   pin, +0.204 ns on data paths), +0.217 ns
+                                   top, +0.204 ns flat across both levels
+worst hold                         +0.057 ns partition, +0.122 ns top, +0.057
                                    ns flat across both levels
 ================================== ===========================================

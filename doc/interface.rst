@@ -173,7 +173,7 @@ with ``tlast`` on the last payload word.
 Word Bits      Field
 ==== ========= ================================================================
 0    31:16     magic, 0x5244
-0    15:8      version, 0x01 or 0x02 (0x02 from release 1.1)
+0    15:8      version, 0x01 or 0x02
 0    7:0       stream number, below 64
 1    31:0      sequence number
 2    31:0      byte offset into the stream's host buffer, a multiple of 4
@@ -181,8 +181,7 @@ Word Bits      Field
 3    15:0      header checksum
 ==== ========= ================================================================
 
-Versions 0x01 and 0x02 have the same layout, checksum and rules. A partition of
-release 1.0 accepts version 0x01 only, and one of release 1.1 accepts both.
+Versions 0x01 and 0x02 have the same layout, checksum and rules.
 
 The checksum is the ones'-complement of the ones'-complement sum of the seven
 16-bit halves that precede it (word 0 high and low, word 1 high and low, word
@@ -280,7 +279,7 @@ packet, and ``tlast`` on word 2.
 Word Bits      Field
 ==== ========= ================================================================
 0    31:16     magic, 0x4E4B
-0    15:8      version, 0x01 in every release
+0    15:8      version, 0x01
 0    7:0       stream number
 1    31:0      first missing sequence number
 2    31:16     count of missing packets, 1 to 512

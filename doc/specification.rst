@@ -21,15 +21,15 @@ Levels and names
 ========= ============= ===================== ================= =======
 Level     Module        Instances             Placed cells      Macros
 ========= ============= ===================== ================= =======
-partition ``rudp_link`` ``u_link0..u_link3``  17,337 each       3 each
-top       ``rudp_top``  one                   23,040 of its own 4
+partition ``rudp_link`` ``u_link0..u_link3``  17,710 each       3 each
+top       ``rudp_top``  one                   23,038 of its own 4
 ========= ============= ===================== ================= =======
 
 The placed cells are the measured figures of the final layouts, without
 decap and fill. The plan gave 14,000 a partition and 11,600 for the top, so
 about 68,000 for the block. Those figures were estimates made before the
 first synthesis, and the table now gives what the function, the test logic
-and the physical implementation need, which comes to 92,388 for the block.
+and the physical implementation need, which comes to 93,878 for the block.
 Nothing was padded or cut to move the count. Where the placed cells go is
 shown class by class under `Placed cells by class`_. The
 partition parameter ``PENDING_RANGES`` sets the number of pending gap ranges
@@ -40,8 +40,8 @@ cells (an entry costs about 120 cells).
 The first synthesis measured about 156 cells an entry, not 120. At 24 entries
 a partition placed 16,903 cells (18,900 after the clock tree and repairs) and
 held 3,944 flops, close to the scan limit. ``PENDING_RANGES`` is therefore set
-to 16, the low end of the accepted range, which synthesizes to 12,304 cells
-and places 17,337 (with 196 spare cells, without decap and fill). The
+to 16, the low end of the accepted range, which synthesizes to 12,428 cells
+and places 17,710 (with 196 spare cells, without decap and fill). The
 partition stays above the planned 14,000 with the parameter at its minimum,
 and no function is cut to close the difference.
 
@@ -126,9 +126,10 @@ units below handle it in this order.
 ============== ================================================================
 Unit           Function
 ============== ================================================================
-link_rx        Input skid register, header capture and checks (magic, version,
-               stream, length, offset alignment, checksum). Once word 1 is held
-               it reads the stream state and the bitmap in the same cycle.
+link_rx        Input skid register, header capture and checks (magic, version
+               0x01 or 0x02, stream, length, offset alignment, checksum). Once
+               word 1 is held it reads the stream state and the bitmap in the
+               same cycle.
 arrival        Window and duplicate test, then commit through a four-entry
                in-order queue, each entry with its own verdict.
 payload_path   Payload words into the two-port buffer (port A) and out through
@@ -344,7 +345,7 @@ one point.
 The height was set from the scan-swapped cell area, a growth of 1.19 for
 the tree, repairs and spares measured on the routed layout, and 53%, at the
 fixed width of 1,540 um. The outline is now frozen at 1,540 x 718.20 um,
-with 52.83% utilization on the routed layout. The floorplan script still
+with 53.38% utilization on the routed layout. The floorplan script still
 derives the height from the netlist, but only as a report: it prints the
 utilization expected in the frozen outline and warns when that is more than
 one point from 53%, so that an ECO or a netlist change can never move the
@@ -453,8 +454,13 @@ only one strap a rail, so it has narrow VDD straps of its own (2 um): one
 16.4 um east of the partitions, clear of the gcell column beside their pin
 edge, which the strip's nets fill, and one at its east end beside the pitch's
 VSS strap (or a VDD and VSS pair where the pitch leaves none there). They keep
-every strip cell within about 45 um of both rails on Metal1. Where TopMetal2 lines wider than 5 um
-run side by side for over 50 um they are kept 5 um apart.
+every strip cell within about 45 um of both rails on Metal1. A row reaches
+each strap through a single via column of about 84 ohm, so a third narrow
+strap, of VSS, runs midway between the pitch's VSS and VDD straps in the
+strip (at x = 1,625.6 um) and gives every strip row a third way to VSS. The
+TopMetal1 joins that carry the partitions' straps across the band reach the
+band's Metal1 rails through via stacks too. Where TopMetal2 lines wider than
+5 um run side by side for over 50 um they are kept 5 um apart.
 
 The static IR budget of 2% per rail at 1.25 times full-load power is shared
 between the levels, because their drops add. Drop scales with current, so
@@ -473,7 +479,9 @@ total     2.0%                    1.6%              19.2 mV
 Supply current density stays under 70% of the LEF DC limit at 1.25 times
 full load. Full load is the bench run ``test=full_load``: all four links
 saturated with 64-byte payloads, with gaps injected so that the scanner and
-the NACK path stay busy. It is the sign-off power workload.
+the NACK path stay busy. It is the sign-off power workload, and sign-off
+reads power over the saturated window that the run reports (``load_start_ns``
+to ``load_end_ns``, 26,394 to 76,328 ns), not over the whole run.
 
 Density
 ~~~~~~~
@@ -495,23 +503,23 @@ placed cells are the total less decap.
 =================== ========= ========= ================================================
 Class               Partition Top       What sets it
 =================== ========= ========= ================================================
-logic               7,592     9,736     synthesis, as sized by repair
-flops               3,481     3,518     the RTL, as scan flops
-clock gates         598       37        inferred and RTL root gates
-clock tree          1,543     1,240     fanout limit of 8 at every gate's leaves
-setup repair        2,800     4,165     timing-driven placement and setup repair
-electrical repair   133       231       slew, capacitance and length repair
-hold                523       1,772     SRAM hold times, clock skew, scan shift
-port buffers        174       502       one buffer at every switching port
-antenna diodes      1         988       one at each partition input and driven gate
-spare cells         196       307       groups within 150 um of every cell
-decap               1,744     1,967     5% of the cell area
+logic               7,692     9,979     synthesis, as sized by repair
+flops               3,488     3,523     the RTL, as scan flops
+clock gates         599       37        inferred and RTL root gates
+clock tree          1,616     1,314     fanout limit of 8 at every gate's leaves
+setup repair        2,888     3,730     timing-driven placement and setup repair
+electrical repair   137       430       slew, capacitance and length repair
+hold                623       1,710     SRAM hold times, clock skew, scan shift
+port buffers        175       501       one buffer at every switching port
+antenna diodes      0         957       one at each partition input and driven gate
+spare cells         196       313       groups within 150 um of every cell
+decap               1,763     2,023     5% of the cell area
 tie cells           296       544       constant pins, resets of flops without one
-total               19,081    25,007
-placed (no decap)   17,337    23,040
+total               19,473    25,061
+placed (no decap)   17,710    23,038
 =================== ========= ========= ================================================
 
-The partition's clock tree is large because synthesis infers 597 clock gates
+The partition's clock tree is large because synthesis infers 598 clock gates
 with about six registers each, and each gate's branch needs its own leaves
 under the fanout limit of 8. Its setup repair class is mostly buffering that
 the timing-driven placement puts on the nets over fanout 8 and on long
@@ -527,15 +535,15 @@ hung on different leaves and every such shift path took hold buffers
 built, with the same flops, ends and lengths. On the same floorplan that took
 the shift paths to 428 hold buffers and the top to 22,886 placed cells, and
 utilization fell below its band (52.72%), so the core's east edge moved one
-gcell west within the frozen die. The final layout has 385 hold buffers on
-shift paths and 1,772 in all. Of the rest, 447 meet the SRAMs' own hold
-times of up to 1 ns on their data and address pins, 308 hold the output
+gcell west within the frozen die. The final layout has 402 hold buffers on
+shift paths and 1,710 in all. Of the rest, 407 meet the SRAMs' own hold
+times of up to 1 ns on their data and address pins, 219 hold the output
 ports' zero hold budget against registers that the tree clocks ahead of its
-mean, 621 sit on register-to-register paths, many of them from the
-partitions' outputs, and 11 at partition inputs. The spread of the deep tree
+mean, 680 sit on register-to-register paths, many of them from the
+partitions' outputs, and 2 at partition inputs. The spread of the deep tree
 causes most of these, and the next step would be a shallower partition tree,
-so that the top's tree needs less insertion delay. In the partition, 327 of
-its 523 hold buffers meet the SRAMs' hold times.
+so that the top's tree needs less insertion delay. In the partition, 315 of
+its 623 hold buffers meet the SRAMs' hold times.
 
 Clocking and power
 ------------------
@@ -554,24 +562,23 @@ must be at most 15% of full-load standard-cell power. With every root gate
 closed what remains is the top's trunk to the four partitions' clock pins,
 the always-on parts, ``cfg_port`` on ``reg_clk`` and leakage. The ratio is
 measured by the bench runs ``test=idle`` and ``test=full_load`` at the typical
-corner (``make check-idle-power``): 10.20 mW against 84.09 mW, 12.13%.
+corner (``make check-idle-power``): 10.12 mW against 85.15 mW, 11.89%.
 
 Test
 ----
 
 Every flop is a mux-D scan flop. A partition has 4 chains. The top has 3
 ``core_clk`` chains and 1 ``reg_clk`` chain, so 20 chains reach the top's
-ports. The top has 3,431 ``core_clk`` scan flops, more than three chains
+ports. The top has 3,434 ``core_clk`` scan flops, more than three chains
 of 1,000 hold, so each link port's flops (104 a chain) shift behind its
 partition's four chains: ``scan_out[4N+k]`` is driven by the last of those
-top flops, and a partition chain of 870 or 871 flops then holds 974 or 975.
-The remaining top flops take chains 16 to 18 (589 each) and the 87
-``reg_clk`` flops chain 19. No chain is over 1,000 flops, and none ends on a
-synchronizer's first stage. The limit of 1,000 flops a chain allows 4,000
-scan flops a partition, which holds 3,481, and 3,000 ``core_clk`` flops in
-the top's own three chains, which the top's 3,431 fit once 1,664 of them
-shift behind the partitions' chains. The longest chain shifts in
-975 x 40 ns = 39 us.
+top flops, and a partition chain of 872 flops then holds 976. The remaining
+top flops take chains 16 to 18 (590 each) and the 89 ``reg_clk`` flops
+chain 19. No chain is over 1,000 flops, and none ends on a synchronizer's
+first stage. The limit of 1,000 flops a chain allows 4,000 scan flops a
+partition, which holds 3,488, and 3,000 ``core_clk`` flops in the top's own
+three chains, which the top's 3,434 fit once 1,664 of them shift behind the
+partitions' chains. The longest chain shifts in 976 x 40 ns = 39 us.
 
 Memory BIST runs in mode mbist. The synchronized ``mbist_en`` opens every
 root gate, holds ``tready`` low, stops the scanner and commits, and keeps
@@ -589,12 +596,15 @@ at the top. The bench run ``test=mbist`` allows 50,000 cycles for
 copy, then on port B of one partition's payload buffer and on port A of
 another's, then with a coupling fault in one partition's bitmap (a write that
 takes a bit of word 100 from 1 to 0 clears the same bit of word 5, which only
-the descending elements read back), each of which must end with
-``mbist_fail``, and then once more without a fault, started during the
-initialization sweep of a core reset. A core reset, with its sweep, follows
-BIST. The bench's models of the macros check at every change of a BIST
-enable that the port's functional enable is low in the cycle before and the
-cycle after. Scan and BIST must pass in simulation on the final netlist.
+the descending elements read back), then with a bit stuck in a fourth
+partition's stream-state macro, each of which must end with ``mbist_fail``.
+It then runs without a fault twice, once straight after the stream-state
+fault with no core reset between, so that only ``mbist_en`` falling clears
+the march engines, and once started during the initialization sweep of a
+core reset. A core reset, with its sweep, follows BIST. The bench's models
+of the macros check at every change of a BIST enable that the port's
+functional enable is low in the cycle before and the cycle after. Scan and
+BIST must pass in simulation on the final netlist.
 
 Protocol models
 ---------------
@@ -745,38 +755,10 @@ counterexample below. Every one is a directed testbench case.
        into the new window.
      - ``test=restart`` restarts a stream during a paused 1024-byte packet,
        once after host writes of it have begun, and then expects the new
-       packets 0 to 100 to commit.
+       packets 0 to 100 to commit. ``test=restart_held`` restarts a stream
+       while word 0 of its next packet waits behind a ``tlast`` that the full
+       commit queue holds.
    * - drop the scanner's write-back
      - The scanner reads head 13 and the word with 13 set, a restart clears
        the stream, and the scanner writes head 14 over a clear bit.
      - ``test=restart`` restarts streams while the scanner moves their head.
-
-Release 1.1
------------
-
-Release 1.1 accepts data headers of version 0x02 beside 0x01. Both versions
-share one layout, checksum and rules, every other version is still a bad
-header, and NACK packets keep version 0x01 (Cordonbleu-RUDP interface,
-section Link input). The change is one term of the header check in
-``link_rx``, so that word 0 passes with version bits 15:8 equal to 0x01 or
-0x02.
-
-The release is made on release 1.0's layouts with metal and via layers
-alone, so that it costs metal masks only. In the released partition the
-version test reaches one four-input NOR of the ``word0_ok`` cone as bit 9 and
-as the inverse of bit 8, so the gate passes version bits 9:8 equal to 01
-only. ``eco/release_1_1_link.tcl`` moves both of those pins to the XNOR of
-bits 8 and 9, which the mux and the inverter of the nearest spare group
-build (bit 9 selects bit 8 or its inverse). The NOR then passes 01 and 10,
-and bits 15:10 keep their own terms. No cell is added, removed, moved or
-resized, and the top's own layout is unchanged. The top is assembled again
-around the new partition, whose abstract is byte for byte that of release
-1.0.
-
-The directed run ``+test=errors,version2`` mixes both versions on all four
-links in sustained traffic, refills a gap opened by a version 1 packet with a
-version 2 resend, and checks that versions 0x00, 0x03, 0x81 and 0xFF are
-dropped, never written and counted in ``HEADER_ERRORS`` of their own link. It
-follows the errors run in one simulation, after a reset of both domains,
-because the bench has twelve runs at most. It fails on release 1.0's RTL and
-final netlist and passes on release 1.1's.

@@ -1,7 +1,7 @@
 # Metal-only ECO case on the final rudp_link layout (make spare-eco-link SPARE_ECO=this file)
 # One load of net _00016_, the register read of u_link_regs.restart_highest[12], moves behind two
 # spare inverters of group spare_0_2: its inverter, then its NAND with both inputs joined. The
-# logic stays the same and only wires change. Net and cell names are those of the release layout.
+# logic stays the same and only wires change. Net and cell names are those of release 1.0's layout.
 new_net eco_case_a
 new_net eco_case_b
 spare_connect spare_0_2_inv A _00016_
