@@ -11,8 +11,8 @@ supply, clock, drive and test the block.
 Every figure below comes from release 1.2 at commit ``RELEASE_COMMIT``: the
 sign-off runs of both levels in the working build at that commit, and the
 project checks on the same layouts. Its record is ``runs/27_release_1_2.rst``,
-which names the runs, the time and memory of each step and the logs that each
-figure is read from.
+which names the runs, the time of each step and the logs that each figure is
+read from.
 
 Hand-off views
 --------------
@@ -462,8 +462,7 @@ have moved along their edges, though (466 of the top's 514 signal pins and
 edge have changed between Metal2 and Metal4, among them ``reg_clk`` (now
 Metal4) and ``mbist_fail`` (now Metal2). Chip-level routing to the block
 must therefore follow the new LEF. The SDC keeps its clocks, budgets and
-exceptions, and its port delays count from other reference registers of the
-new clock tree.
+exceptions.
 
 Sign-off now reads full-load power over the saturated window of
 ``test=full_load`` (see Supply), where releases 1.0 and 1.1 read it over the
