@@ -8,7 +8,7 @@ the Cordonbleu-RUDP interface, and sizes and budgets in the Cordonbleu-RUDP
 specification. These notes cover what the chip needs in order to place,
 supply, clock, drive and test the block.
 
-Every figure below comes from release 1.2 at commit ``RELEASE_COMMIT``: the
+Every figure below comes from release 1.2 at commit ``07f1538``: the
 sign-off runs of both levels in the working build at that commit, and the
 project checks on the same layouts. Its record is ``runs/27_release_1_2.rst``,
 which names the runs, the time of each step and the logs that each figure is

@@ -32,3 +32,8 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 25,2026-12-27,d307ff7,rudp_top,release,0.180,0.000,0.109,0,0,419596,release 1.0 from a clean checkout: make signoff then signoff run --release SIGNOFF PASS; rebuilt 9 of 9; layout byte-identical to run 24; 1869 s
 26,2026-12-27,9f23af2,rudp_link,release,0.352,0.000,0.075,,0,379260,release 1.1 from a clean checkout: make release-1.1 then signoff run --release of rudp_link-eco1 SIGNOFF PASS; metal-only ECO with two spare cells, 6 nets rerouted, no cell added, removed, resized or moved; 615 s
 26,2026-12-27,9f23af2,rudp_top,release,0.180,0.000,0.109,0,0,419596,release 1.1 from a clean checkout: signoff run --release of rudp_top-eco1 SIGNOFF PASS; the top's DEF and netlist release 1.0's byte for byte; rebuilt 10 of 10; 1038 s
+27,2026-12-28,bd0d030,rudp_link,eco,0.137,0.000,0.074,,0,383198,release 1.2 partition from the repaired RTL; flow extraction after the ECO stage; 0 routing violations
+27,2026-12-28,825090e,rudp_top,global_route,-0.510,,,0,,,Metal3 reserve 0.3 to 0.25: at 0.3 single strip gcells came out one horizontal track short with the repaired RTL
+27,2026-12-28,a1c329d,rudp_top,eco,0.302,0.000,0.131,0,0,,grid with rail stacks under the band joins and a middle strip VSS strap; sign-off IR at the full-load window 0.675/0.753% before and 0.582/0.555% after (limit 0.64%)
+27,2026-12-28,ffb8749,rudp_top,signoff,0.217,0.000,0.122,0,0,422585,release 1.2 whole run SIGNOFF PASS at 115.70 mW over the full-load window; rebuilt 9 of 9; 2180 s
+27,2026-12-28,07f1538,rudp_link,signoff,0.087,0.000,0.057,,0,383198,release 1.2 third whole run SIGNOFF PASS with the BIST case that catches mutant 30 (29 of 30 and 16 of 20 mutants); 21.49 mW over the full-load window; rebuilt 8 of 8; 2218 s
