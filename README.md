@@ -47,9 +47,10 @@ commit `9f23af2`; release 1.0 is commit `d307ff7`.
 
 ## Targets and results
 
-Runs named below, all of release 1.2 at commit `07f1538` (record `runs/27_release_1_2.rst`):
-**L** is the whole sign-off run of `rudp_link` and **T** that of `rudp_top`; **C** is the project
-checks on the same layouts and sign-off outputs. Earlier releases' figures are in their records.
+Runs named below, all of release 1.2 (record `runs/27_release_1_2.rst`): **L** is the whole
+sign-off run of `rudp_link` at commit `07f1538` and **T** that of `rudp_top` at `ffb8749`, whose
+build inputs are those of `07f1538`; **C** is the project checks on the same layouts and sign-off
+outputs. Earlier releases' figures are in their records.
 
 | Target (the specification's limit) | Measured | Run |
 |---|---|---|
