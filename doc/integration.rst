@@ -490,7 +490,9 @@ a stream-state read wait in the block, not yet started, while the
 partitions' sweep or memory BIST runs, and are dropped if ``cfg_req`` falls
 first. After a core reset their ``cfg_ack`` therefore comes only once the
 sweep has ended, about 515 ``core_clk`` cycles after the release, and during
-BIST only once BIST has ended. The host interconnect must return each write
+BIST only once BIST has ended. A descriptor or stream-state access that BIST
+catches after it has started is dropped and acknowledged within a few cycles,
+a read with 0, so software that reads ``STATUS`` during BIST is never held. The host interconnect must return each write
 response within 31 cycles of the write's AW and W handshakes to keep the
 host port full (Cordonbleu-RUDP interface, section Host writes).
 

@@ -61,10 +61,12 @@ A reset of one domain alone behaves as follows.
 * ``reg_rst_n`` alone clears the register port. The access in progress is
   abandoned and ``cfg_ack`` goes low. If the core side has already started the
   access it finishes it (a write takes effect), otherwise it drops it. An
-  access that still waits for a sweep or for memory BIST has not started.
-  Either way the core side is idle again within the minimum ``reg_rst_n``
-  length, and the port starts the first access after the release only once
-  it has seen the core side idle, so that access is served normally.
+  access that still waits for a sweep or for memory BIST has not started,
+  and a table access that memory BIST catches after it has started has
+  already been dropped (see Requests that meet). Either way the core side is
+  idle again within the minimum ``reg_rst_n`` length, and the port starts the
+  first access after the release only once it has seen the core side idle,
+  so that access is served normally.
 * Both together act as both of the above.
 
 No port accepts a transfer while the logic behind it is in reset or
@@ -356,6 +358,14 @@ Two links on one descriptor copy in one cycle       The lower-numbered link is s
 Descriptor register write against a lookup          A lookup in the same cycle as the write sees
                                                     the old descriptor; any later lookup the new
                                                     one. Both copies are written in the same cycle.
+Descriptor read, ``DESC_HIGH`` write, stream-state  An access raised while BIST runs waits until
+read or ``RESTART`` against memory BIST             BIST is over. One that BIST catches after the
+                                                    core side has started it is dropped within a
+                                                    few cycles and acknowledged as usual, a read
+                                                    with 0. A dropped ``RESTART`` may have cleared
+                                                    part of the stream's bitmap. BIST leaves test
+                                                    data in the tables in any case, so a core
+                                                    reset must follow it.
 Four links on the host port                         Round-robin over links with a beat ready.
 Four links on the range queue                       Round-robin over links with a range ready. When
                                                     the queue is full, links wait.
@@ -514,8 +524,9 @@ A register request is a frame of bytes on consecutive cycles, one with
 byte 1 is ``addr[7:0]``, and a write adds four data bytes, least significant
 first. The partition answers with four bytes of read data (zero for a write),
 least significant first, on consecutive cycles with ``rbus_rsp_valid`` high,
-once the access is done. The top sends no new frame until the answer has
-arrived.
+once the access is done. A stream-state read or ``RESTART`` that memory BIST
+catches is dropped and answered at once, a read with 0. The top sends no new
+frame until the answer has arrived.
 
 A memory BIST is run by ``mbist_en`` high, then ``mbist_start`` high. The
 partition raises ``mbist_done`` when its three macros have been tested and

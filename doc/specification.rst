@@ -89,7 +89,12 @@ ends, about 515 cycles after release. A descriptor read or a ``DESC_HIGH``
 write waits only for the descriptor copies' sweep, and a stream-state read or
 a ``RESTART`` waits for the partitions' sweep. A ``DESC_LOW`` write is staged
 at once. The register fabric holds such an access, not yet started, while a
-sweep or memory BIST runs, and drops it if the request falls. The descriptor
+sweep or memory BIST runs, and drops it if the request falls. An access that
+BIST catches once started is dropped where it waits: the descriptor table
+refuses a request that it has not yet issued, and the partition's link
+registers leave a table read or a ``RESTART`` and answer at once, a read with
+0. Both happen within a few cycles of the synchronized ``mbist_en``, so BIST
+never holds a started access. The descriptor
 table's sweep counter runs on for 512 cycles, stopped while BIST runs as the
 partitions' counters are, and tells the fabric when the partitions' tables are
 open.
@@ -97,9 +102,10 @@ open.
 The longest started access is a ``RESTART``. Its six-byte frame reaches the
 partition in 7 cycles, its nine table writes are granted within 4 cycles each
 behind commits and header reads, and its answer and acknowledge follow, 57
-cycles in all. With the request's two synchronizer stages and the fabric's
-return to idle, the core side is idle at most 60 cycles (522 ns) after
-``reg_rst_n`` is asserted, well within the minimum length. After
+cycles in all, and an access that BIST catches ends sooner. With the
+request's two synchronizer stages and the fabric's return to idle, the core
+side is idle at most 60 cycles (522 ns) after ``reg_rst_n`` is asserted,
+well within the minimum length, whatever BIST is doing. After
 ``reg_rst_n`` the port raises a new request only once it has sampled the
 fabric's acknowledge low, and the fabric holds the acknowledge high while it
 finishes an access whose request fell, so no access takes the acknowledge of

@@ -1,7 +1,10 @@
 // Link registers, counters and the stream restart. A request captured by
 // the always-on front is served here, with table reads and the restart going
 // through the arbiter. The restart clears the stream's eight bitmap words and
-// then writes head and highest = head - 1 together.
+// then writes head and highest = head - 1 together. A table operation that
+// memory BIST catches is dropped and answered at once (a read with 0), since
+// BIST fills the tables with test data and the register port must not wait
+// for mbist_en to fall.
 module link_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,6 +20,7 @@ module link_regs (
   output logic [7:0]  rbus_rsp_data,
 
   input  logic        sweep_done,
+  input  logic        bist_busy,
 
   // table operations
   output logic        register_request,
@@ -189,7 +193,10 @@ module link_regs (
         end
 
         TABLE_READ: begin
-          if (register_grant) begin
+          if (bist_busy) begin
+            answer <= 32'd0;
+            step   <= ANSWER;
+          end else if (register_grant) begin
             step <= TABLE_WAIT;
           end
         end
@@ -202,7 +209,9 @@ module link_regs (
         end
 
         RESTART_CLEAR: begin
-          if (register_grant) begin
+          if (bist_busy) begin
+            step <= ANSWER;
+          end else if (register_grant) begin
             register_word <= register_word + 3'd1;
             if (register_word == 3'd7) begin
               step <= RESTART_STATE;
@@ -211,7 +220,7 @@ module link_regs (
         end
 
         RESTART_STATE: begin
-          if (register_grant) begin
+          if (bist_busy || register_grant) begin
             step <= ANSWER;
           end
         end

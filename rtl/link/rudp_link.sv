@@ -415,6 +415,7 @@ module rudp_link #(
     .rbus_rsp_valid       (rbus_rsp_valid),
     .rbus_rsp_data        (rbus_rsp_data),
     .sweep_done           (sweep_done),
+    .bist_busy            (bist_busy),
     .register_request     (register_request),
     .register_op          (register_op),
     .register_stream      (register_stream),

@@ -2,8 +2,9 @@
 // for links 2 and 3. Each copy serves one lookup a cycle, the lower link first.
 // A register write goes to both copies in one cycle that neither looks up, and
 // a register read goes to copy 0. An access that has waited three cycles goes
-// ahead of the lookups. After reset both copies are swept with disabled
-// descriptors, and the count runs on to the end of the partitions' sweep.
+// ahead of the lookups, and one that memory BIST catches before it is issued
+// is dropped. After reset both copies are swept with disabled descriptors,
+// and the count runs on to the end of the partitions' sweep.
 module descriptor_table (
   input  logic             clk,
   input  logic             rst_n,
@@ -26,6 +27,7 @@ module descriptor_table (
   input  logic [63:0]      access_wdata,
   input  logic [63:0]      access_wmask,
   output logic             access_done,
+  output logic             access_dropped,
   output logic             init_done,
   output logic             link_init_done,
   output logic             active,
@@ -82,6 +84,10 @@ module descriptor_table (
         access_issue = ~lookup_any[0];
     end
   end
+
+  // An access is never issued while block is high, and one issued before
+  // has access_pending set until its request falls.
+  assign access_dropped = access_request & ~access_pending & block;
 
   assign copy_access[0] = access_issue;
   assign copy_access[1] = access_issue & access_write;

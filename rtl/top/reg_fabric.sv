@@ -5,7 +5,9 @@
 // that needs the partition's tables, waits here until the sweep and memory
 // BIST are over, and is dropped if the request falls first. Any other access,
 // once taken, is finished, with the acknowledge held high from the fall of
-// the request until it is done.
+// the request until it is done. A table access that BIST catches after it has
+// started is dropped by the descriptor table or the partition, and answered
+// as done with read data 0.
 module reg_fabric (
   input  logic            clk,
   input  logic            rst_n,
@@ -24,6 +26,7 @@ module reg_fabric (
   output logic [63:0]     desc_wdata,
   output logic [63:0]     desc_wmask,
   input  logic            desc_done,
+  input  logic            desc_dropped,
   input  logic [63:0]     desc_rdata,
   input  logic            init_done,
   input  logic            link_init_done,
@@ -230,6 +233,10 @@ module reg_fabric (
               stage_valid <= 1'b0;
               shadow_write <= 1'b1;
             end
+          end else if (desc_dropped) begin
+            desc_request <= 1'b0;
+            acknowledge <= 1'b1;
+            state <= DONE;
           end
         end
 
@@ -282,6 +289,8 @@ module reg_fabric (
       rdata <= 32'd0;
     else if (state == TABLE && desc_done)
       rdata <= access_write ? 32'd0 : (is_high ? desc_rdata[63:32] : desc_rdata[31:0]);
+    else if (state == TABLE && desc_dropped)
+      rdata <= 32'd0;
     else if (state == ANSWER && answer_valid)
       rdata <= (access_write && answer_byte == 2'd3) ? 32'd0 : {answer_data, rdata[31:8]};
 

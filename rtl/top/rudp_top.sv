@@ -143,6 +143,7 @@ module rudp_top (
   logic [63:0] desc_wdata;
   logic [63:0] desc_wmask;
   logic        desc_done;
+  logic        desc_dropped;
   logic        init_done;
   logic        link_init_done;
   logic        shadow_write;
@@ -431,6 +432,7 @@ module rudp_top (
     .access_wdata   (desc_wdata),
     .access_wmask   (desc_wmask),
     .access_done    (desc_done),
+    .access_dropped (desc_dropped),
     .init_done      (init_done),
     .link_init_done (link_init_done),
     .active         (table_active),
@@ -589,6 +591,7 @@ module rudp_top (
     .desc_wdata     (desc_wdata),
     .desc_wmask     (desc_wmask),
     .desc_done      (desc_done),
+    .desc_dropped   (desc_dropped),
     .desc_rdata     (read_word[0]),
     .init_done      (init_done),
     .link_init_done (link_init_done),

@@ -147,6 +147,7 @@ module port_lookup_bound (
     .access_wdata   (desc_wdata),
     .access_wmask   (desc_wmask),
     .access_done    (),
+    .access_dropped (),
     .init_done      (),
     .link_init_done (),
     .active         (table_active),

@@ -27,7 +27,7 @@ LINK_RX_OUTPUTS := link_tready header_read header_stream header_waiting header_c
 LINK_REGS_MUTATION ?= $(PROOFS)/link_partition_109.mutation
 # The base case runs from reset past a whole restart and its answer.
 LINK_REGS_DEPTH ?= 16
-LINK_REGS_INPUTS := rst_n request_valid request_write request_addr request_wdata sweep_done register_grant \
+LINK_REGS_INPUTS := rst_n request_valid request_write request_addr request_wdata sweep_done bist_busy register_grant \
 	register_state_ready state_data count_committed count_header_error count_duplicate count_beyond \
 	count_length_error count_rejected count_found count_sent count_lost
 LINK_REGS_OUTPUTS := request_taken rbus_rsp_valid rbus_rsp_data register_request register_op register_stream \

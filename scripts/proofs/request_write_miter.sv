@@ -24,6 +24,7 @@ module request_write_miter (
   input logic [15:0]     address,
   input logic [31:0]     wdata,
   input logic            desc_done,
+  input logic            desc_dropped,
   input logic [63:0]     desc_rdata,
   input logic            init_done,
   input logic            link_init_done,
@@ -36,6 +37,7 @@ module request_write_miter (
   input logic            ageing,
   input logic            other_busy,
   input logic            sweep_done,
+  input logic            bist_busy,
   input logic            register_grant,
   input logic            register_state_ready,
   input logic [63:0]     state_data,
@@ -106,6 +108,7 @@ module request_write_miter (
     .desc_wdata     (),
     .desc_wmask     (),
     .desc_done      (desc_done),
+    .desc_dropped   (desc_dropped),
     .desc_rdata     (desc_rdata),
     .init_done      (init_done),
     .link_init_done (link_init_done),
@@ -175,7 +178,7 @@ module request_write_miter (
     if (!core_reset_n) begin
       core_busy <= 1'b1;
     end else begin
-      core_busy <= !sweep_done || other_busy || regs_busy;
+      core_busy <= !sweep_done || bist_busy || other_busy || regs_busy;
     end
   end
 
@@ -190,6 +193,7 @@ module request_write_miter (
     .rbus_rsp_valid       (regs_rsp_valid),
     .rbus_rsp_data        (regs_rsp_data),
     .sweep_done           (sweep_done),
+    .bist_busy            (bist_busy),
     .register_request     (),
     .register_op          (),
     .register_stream      (),
