@@ -77,7 +77,7 @@
       "+test=errors,version2",
       "+test=registers",
       "+test=resets,reset_cut",
-      "+test=mbist",
+      "+test=mbist,bist_cut",
       "+test=idle",
       "+test=random +seed=7"
     ]

@@ -2028,6 +2028,244 @@
     required_committed = 4 * 12;
   endtask
 
+  // BIST cut: a table access caught by memory BIST once the core side has
+  // started it, with and without reg_rst_n during BIST (Cordonbleu-RUDP
+  // interface, Clocks and resets, Requests that meet and Register port)
+
+  typedef enum int {CUT_RESTART, CUT_STATE_HEAD, CUT_DESC_HIGH, CUT_DESC_READ} cut_access_e;
+
+  // A started access takes at most 60 core cycles (522 ns) at the core side,
+  // and its acknowledge then crosses back through a two-stage synchronizer and
+  // the cfg_ack register. After a reg_rst_n release the port first waits for
+  // its own reset synchronizer and for the fabric's acknowledge to be seen
+  // low, two reg_clk cycles each, and an ID read is a short access. Either
+  // fits in 16 reg_clk cycles (800 ns, 92 core cycles), while an access held
+  // until mbist_en falls comes thousands of cycles late.
+  localparam real CUT_ACK_NS = 16.0 * REG_PERIOD_NS;
+  localparam int CUT_WATCH_CYCLES = 2000;
+  localparam int CUT_HOLD_CYCLES = 3000;
+
+  // cfg_req is taken at the next reg_clk edge and crosses two synchronizer
+  // stages, and mbist_en crosses two of its own. With the phases below the
+  // fabric has started the access when mbist_en follows cfg_req by 7 core
+  // cycles (early) or 6 (late), and a cycle sooner BIST finds it waiting.
+  localparam int CUT_STARTED_EARLY = 7;
+  localparam int CUT_STARTED_LATE = 6;
+
+  localparam int CUT_STREAM = 5;
+  localparam int CUT_DESC_STREAM = 9;
+  localparam bit [31:0] CUT_HEAD = 32'h0000_4C21;
+  localparam bit [47:0] CUT_DESC_BASE = 48'h0000_1234_5000;
+
+  int cut_state_dropped;
+  int cut_desc_dropped;
+  realtime cut_core_edge;
+
+  always @(posedge core_clk) cut_core_edge = $realtime;
+
+  // Which core_clk edge first sees the request depends on where the reg_clk
+  // edge that raises cfg_req falls in the core_clk cycle. Each round picks
+  // that phase, with the next core_clk edge 2.5 to 4.5 ns (early) or 7.5 to
+  // 9 ns (late) after it, so that its offsets mean the same in every run.
+  task automatic cut_align(input bit late);
+    realtime rise;
+    realtime next_core;
+    real phase;
+    forever begin
+      @(posedge reg_clk);
+      #(DRIVE_NS);
+      rise = $realtime - DRIVE_NS + REG_PERIOD_NS;
+      next_core = cut_core_edge;
+      while (next_core <= rise + DRIVE_NS) next_core += core_period_ns;
+      phase = next_core - rise;
+      if (late ? (phase > 7.5 && phase < 9.0) : (phase > 2.5 && phase < 4.5)) break;
+    end
+  endtask
+
+  // Core cycles until the sampled cfg_ack is high, -1 if not within limit
+  task automatic cycles_to_ack(input int limit, output int n);
+    n = 0;
+    while (s_cfg_ack !== 1'b1 && n < limit) begin
+      @(posedge core_clk);
+      n++;
+    end
+    if (s_cfg_ack !== 1'b1) n = -1;
+  endtask
+
+  // ID read raised in the first reg_clk cycle after a reg_rst_n release,
+  // checked against the bound
+  task automatic cut_id_read(input string what, output int n);
+    int ticket;
+    bit [31:0] id;
+    bit done;
+    fork
+      reg_reset_pulse(REG_RESET_MIN);
+    join_none
+    wait (reg_rst_n === 1'b0);
+    ticket = reg_queue(0, REG_ID, 32'h0);
+    @(posedge reg_rst_n);
+    cycles_to_ack(CUT_WATCH_CYCLES, n);
+    reg_wait(ticket, id, done);
+    if (n < 0 || n > int'(CUT_ACK_NS / core_period_ns))
+      model.fail($sformatf("%s: ID read after reg_rst_n acknowledged %s", what,
+                           n < 0 ? $sformatf("not within %0d cycles", CUT_WATCH_CYCLES)
+                                 : $sformatf("%0d cycles after the release", n)));
+    if (!done || id != 32'h5255_4450) model.fail($sformatf("%s: ID read after reg_rst_n returned %h", what, id));
+  endtask
+
+  task automatic bist_cut_round(input cut_access_e kind, input int link, input int offset, input bit late,
+                                input int cut);
+    string what;
+    bit we;
+    bit [15:0] addr;
+    bit [31:0] wdata;
+    bit [31:0] served;
+    bit [31:0] got;
+    bit done;
+    int ticket;
+    int bound;
+    int ack;
+    int id_ack;
+    int bist_cycles;
+    longint unsigned bist_start;
+
+    bound = int'(CUT_ACK_NS / core_period_ns);
+    we = 0;
+    wdata = 32'h0;
+    served = 32'h0;
+    case (kind)
+      CUT_RESTART: begin
+        we = 1;
+        addr = link_reg(link, LREG_RESTART);
+        wdata = 32'(CUT_STREAM);
+        what = $sformatf("link %0d RESTART", link);
+      end
+      CUT_STATE_HEAD: begin
+        addr = link_reg(link, LREG_STATE_HEAD);
+        served = CUT_HEAD;
+        what = $sformatf("link %0d STATE_HEAD", link);
+      end
+      CUT_DESC_HIGH: begin
+        we = 1;
+        addr = REG_DESC + 16'(8 * CUT_DESC_STREAM + 4);
+        wdata = {1'b0, 1'b1, 5'h0, 21'd40, 4'h0};
+        what = "DESC_HIGH write";
+      end
+      default: begin
+        addr = REG_DESC + 16'(8 * CUT_DESC_STREAM);
+        served = CUT_DESC_BASE[43:12];
+        what = "DESC_LOW read";
+      end
+    endcase
+    what = $sformatf("%s, mbist_en %0d cycles after cfg_req", what, offset);
+    what = {what, late ? string'(" (late phase)") : string'(" (early phase)")};
+    if (cut >= 0) what = $sformatf("%s, reg_rst_n %0d cycles into BIST", what, cut);
+
+    // sweeps over, known contents for a read
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_sweep();
+    reg_expect(REG_STATUS, 32'h1, 32'h1, $sformatf("%s: descriptor sweep before BIST", what));
+    for (int l = 0; l < LINKS; l++)
+      reg_expect(link_reg(l, LREG_STATUS), 32'h1, 32'h1, $sformatf("%s: link %0d sweep before BIST", what, l));
+    if (kind == CUT_STATE_HEAD) begin
+      restart_stream(link, CUT_STREAM, CUT_HEAD);
+      reg_write(link_reg(link, LREG_STATE_SELECT), 32'(CUT_STREAM));
+    end
+    if (kind == CUT_DESC_READ) write_descriptor(CUT_DESC_STREAM, CUT_DESC_BASE, 40, 0, 1);
+    wait_cycles(20);
+
+    // access, then BIST behind it
+    cut_align(late);
+    ticket = reg_queue(we, addr, wdata);
+    while (!(cfg_req && cfg_addr == addr)) @(posedge core_clk);
+    repeat (offset) @(posedge core_clk);
+    #(DRIVE_NS);
+    mbist_en = 1;
+    bist_start = cycle;
+    id_ack = -1;
+    fork
+      wait_bist_done(what, bist_cycles);
+      begin
+        cycles_to_ack(cut >= 0 ? cut : CUT_WATCH_CYCLES, ack);
+        if (cut >= 0) begin
+          while (cycle - bist_start < 64'(cut)) @(posedge core_clk);
+          cut_id_read(what, id_ack);
+        end
+        reg_wait(ticket, got, done);
+      end
+    join
+
+    // A started access is dropped and answered, one that BIST meets before
+    // the fabric takes it waits, and here reg_rst_n drops it.
+    if (offset >= (late ? CUT_STARTED_LATE : CUT_STARTED_EARLY)) begin
+      if (ack < 0 || ack > bound)
+        model.fail($sformatf("%s: access acknowledged %s", what,
+                             ack < 0 ? $sformatf("not within %0d cycles of mbist_en", cut >= 0 ? cut : CUT_WATCH_CYCLES)
+                                     : $sformatf("%0d cycles after mbist_en rose, over %0d", ack, bound)));
+    end
+    else if (ack >= 0) model.fail($sformatf("%s: access acknowledged %0d cycles into BIST", what, ack));
+    if (done && !we && got != 32'h0 && got != served)
+      model.fail($sformatf("%s: read %h, expected %h or 0", what, got, served));
+    if (done && kind == CUT_STATE_HEAD && got == 32'h0) cut_state_dropped++;
+    if (done && kind == CUT_DESC_READ && got == 32'h0) cut_desc_dropped++;
+
+    check_bist_result(0, what);
+    wait_cycles(CUT_HOLD_CYCLES);
+    stop_bist(what);
+    model.note($sformatf("bist_cut: %s: access ack %0d, ID ack %0d cycles (bound %0d), read %h", what, ack, id_ack,
+                         bound, got));
+  endtask
+
+  task automatic test_bist_cut();
+    int reference;
+    bist_seen = 1;
+    cut_state_dropped = 0;
+    cut_desc_dropped = 0;
+    cut_id_read("no access, no BIST", reference);
+    model.note($sformatf("bist_cut: ID read %0d cycles after a reg_rst_n release with the port idle", reference));
+
+    // reg_rst_n while BIST runs
+    bist_cut_round(CUT_RESTART, 0, 10, 0, 100);
+    bist_cut_round(CUT_RESTART, 0, 13, 1, 1700);
+    bist_cut_round(CUT_RESTART, 0, 16, 0, 3000);
+    bist_cut_round(CUT_STATE_HEAD, 1, 13, 1, 400);
+    bist_cut_round(CUT_DESC_HIGH, 0, 11, 0, 600);
+    bist_cut_round(CUT_DESC_READ, 0, 14, 1, 1300);
+
+    // The shorter accesses are over by ten cycles, so BIST catches them
+    // only just after the fabric has started them.
+    bist_cut_round(CUT_STATE_HEAD, 2, 7, 0, 2200);
+    bist_cut_round(CUT_STATE_HEAD, 3, 6, 1, 900);
+    bist_cut_round(CUT_DESC_HIGH, 0, 7, 0, 1100);
+    bist_cut_round(CUT_DESC_HIGH, 0, 6, 1, 150);
+    bist_cut_round(CUT_DESC_READ, 0, 7, 0, 2600);
+    bist_cut_round(CUT_DESC_READ, 0, 6, 1, 700);
+
+    // BIST alone
+    bist_cut_round(CUT_RESTART, 0, 12, 0, -1);
+    bist_cut_round(CUT_STATE_HEAD, 2, 8, 1, -1);
+    bist_cut_round(CUT_DESC_HIGH, 0, 6, 1, -1);
+    bist_cut_round(CUT_DESC_READ, 0, 7, 0, -1);
+
+    // BIST ahead of the fabric
+    bist_cut_round(CUT_RESTART, 0, 3, 0, 500);
+    bist_cut_round(CUT_DESC_READ, 0, 6, 0, 300);
+    require(cut_state_dropped > 0 && cut_desc_dropped > 0,
+            $sformatf("%0d STATE_HEAD and %0d descriptor reads dropped by BIST", cut_state_dropped, cut_desc_dropped));
+    model.note($sformatf("bist_cut: %0d STATE_HEAD and %0d descriptor reads dropped by BIST", cut_state_dropped,
+                         cut_desc_dropped));
+
+    core_reset_pulse(CORE_RESET_MIN);
+    bist_seen = 0;
+    wait_sweep();
+    configure_streams(0, 7, 1);
+    for (int l = 0; l < LINKS; l++)
+      for (int k = 0; k < 8; k++) send_new(l, 2 * l, 64, 0);
+    wait_complete(20000, "bist_cut");
+    required_beats = 4 * 8 * 4;
+    required_committed = 4 * 8;
+  endtask
+
   // Idle: a short burst, then links and register port quiet
 
   localparam int RETRY_ASLEEP = 8;
@@ -2353,6 +2591,7 @@
       "resets": test_resets();
       "reset_cut": test_reset_cut();
       "mbist": test_mbist();
+      "bist_cut": test_bist_cut();
       "idle": test_idle();
       "random": test_random();
       "version2": test_version2();
