@@ -130,9 +130,39 @@ proc add_top_spares {} {
             incr count
         }
         dict for {tie net} $ties { $net setDoNotTouch 1 }
+        if {$position >= $west_first} { lock_west_group $name $y }
     }
     global_connect
     puts "spares: $count cells in [llength $groups] groups and [llength $west_groups] in the west rows, every row within $::spare_reach um of one"
+}
+
+# A west group goes on legal sites in the two west rows nearest its point and is locked there until
+# the end of the stage. Left to the legalizer, the groups beside a link pin zone were pushed up to
+# 121 um along the column by the cells that global placement leaves in the west rows.
+proc lock_west_group {name y} {
+    set block [ord::get_db_block]
+    set rows [lsort -integer -index 1 [lmap row [$block getRows] {
+        if {![string match WEST_ROW_* [$row getName]]} continue
+        list $row [[$row getBBox] yMin]
+    }]]
+    set index 1
+    for {set k 1} {$k < [llength $rows]} {incr k} {
+        if {abs([lindex $rows $k 1] - $y) < abs([lindex $rows $index 1] - $y)} { set index $k }
+    }
+    set upper [lindex $rows $index 0]
+    set lower [lindex $rows [expr {$index - 1}] 0]
+    set x [[$upper getBBox] xMin]
+    foreach role {inv tie_low_a tie_low_b nand nor} {
+        set inst [$block findInst ${name}_$role]
+        $inst setOrient [$upper getOrient]
+        $inst setLocation $x [[$upper getBBox] yMin]
+        $inst setPlacementStatus LOCKED
+        incr x [[$inst getMaster] getWidth]
+    }
+    set inst [$block findInst ${name}_mux]
+    $inst setOrient [$lower getOrient]
+    $inst setLocation [[$lower getBBox] xMin] [[$lower getBBox] yMin]
+    $inst setPlacementStatus LOCKED
 }
 
 if {$::env(FLOW_STAGE) eq "global"} {
@@ -184,6 +214,11 @@ if {$::env(FLOW_STAGE) eq "global"} {
     estimate_parasitics -placement
     repair_timing -setup
     detailed_placement
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
     estimate_parasitics -placement
     check_flow_rules
     report_stage 3_place
