@@ -75,3 +75,38 @@ proc check_flow_rules {{timing 1} {legal 0}} {
     }
     puts "flow rules: all endpoints constrained, supplies connected, macros legal"
 }
+
+# Chains from tie cells
+# repair_design meets the fanout of a constant with chains of buffers and inverters from a tie
+# cell. The flow's timer gives those nets no slew, since no arrival reaches them, but sign-off's
+# timer starts each chain at zero and read 1.046 ns against its limit of 1 ns on one long net of
+# the partition. The delay calculator needs no arrival, so every driver in such a chain is judged
+# by it at the slow corner, and those over the limit given are returned as "name slew/limit".
+proc tie_chain_slews {limit} {
+    set block [ord::get_db_block]
+    set queue [lmap inst [$block getInsts] {
+        if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+        set inst
+    }]
+    set found {}
+    while {[llength $queue]} {
+        set queue [lassign $queue inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                set next [$load getInst]
+                if {![$load isInputSignal] || [$next isDoNotTouch]} continue
+                if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$next getMaster] getName] -> kind]} continue
+                lappend queue $next
+                set output [expr {$kind eq "buf" ? "X" : "Y"}]
+                with_output_to_variable report {
+                    report_dcalc -corner slow -from [$next getName]/A -to [$next getName]/$output -digits 4
+                }
+                set slew 0.0
+                foreach {- value} [regexp -all -inline {Slew = ([0-9.]+)} $report] { set slew [expr {max($slew, $value)}] }
+                if {$slew > $limit} { lappend found "[$next getName] [format %.4f $slew]/[format %.2f $limit]" }
+            }
+        }
+    }
+    return $found
+}

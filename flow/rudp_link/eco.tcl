@@ -23,13 +23,16 @@ foreach line [split $report "\n"] {
     if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
     incr electrical
 }
+# Sign-off extracts at the slow corner's largest RC and starts each chain from a tie cell at zero
+# slew, so the drivers of those chains keep the margin below its slew limit.
+set ties [tie_chain_slews [expr {(1.0 - $::eco_slew_margin / 100.0) * $::slew_limit}]]
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set edits [lsort [glob -nocomplain eco/$::design/*.tcl]]
-puts [format "eco: worst setup %.3f ns, worst hold %.3f ns, %d electrical violations, %d edit scripts" \
-    $setup $hold $electrical [llength $edits]]
+puts [format "eco: worst setup %.3f ns, worst hold %.3f ns, %d electrical violations, %d tie chain drivers within the margin%s, %d edit scripts" \
+    $setup $hold $electrical [llength $ties] [expr {[llength $ties] ? " ([join $ties {, }])" : ""}] [llength $edits]]
 
-if {$setup < 0 || $hold < 0 || $electrical || [llength $edits]} {
+if {$setup < 0 || $hold < 0 || $electrical || [llength $ties] || [llength $edits]} {
     # Fill cells come out and go back after routing; decap stays where it is.
     foreach inst [$block getInsts] {
         if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
@@ -48,6 +51,11 @@ if {$setup < 0 || $hold < 0 || $electrical || [llength $edits]} {
     repair_design
     repair_timing -setup
     repair_timing -hold -hold_margin 0.05
+    foreach driver $ties {
+        set name [lindex $driver 0]
+        regexp {^(sg13g2_(?:buf|inv))_\d+$} [[[$block findInst $name] getMaster] getName] -> family
+        replace_cell $name ${family}_4
+    }
     set locked {}
     dict for {name master} $masters {
         set inst [$block findInst $name]

@@ -53,3 +53,8 @@ set ::place_density 0.60
 # spare-cell groups, columns by rows
 set ::spare_columns 7
 set ::spare_rows 4
+
+# ECO
+# Sign-off's slew limit ([electrical] max_slew_ns), and the share of it that the ECO keeps free
+set ::slew_limit 1.0
+set ::eco_slew_margin 30

@@ -31,7 +31,7 @@ proc eco_violations {} {
         if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
         if {$verdict eq "VIOLATED" || ($limit > 0 && $value > $limit * $keep)} { lappend found "$name $value/$limit" }
     }
-    return $found
+    return [concat $found [tie_chain_slews [expr {$::slew_limit * $keep}]]]
 }
 
 # A round's setup repair and rerouting can leave a net near its limit again, so a second round

@@ -135,6 +135,8 @@ set ::tap_limits [expr {[info exists ::env(FLOW_TAP_LIMITS)] ? $::env(FLOW_TAP_L
 set ::clock_max_skew 0.15
 set ::hold_margin 0.1
 set ::eco_slew_margin 30
+# sign-off's slew limit, which chains from tie cells are judged against
+set ::slew_limit 1.0
 # Sign-off's largest RC reads paths slower than this extraction: 0.076 ns on a host_awready path of
 # 1.4 ns of wire and logic, and 0.17 ns on a descriptor-offset compare whose two weak drivers see
 # slews of 0.5 to 1.1 ns, where the extra 7% of wire load compounds. An aim of 0.2 ns left that
