@@ -150,8 +150,10 @@ set ::decap_share 0.055
 # The vertical layers keep nearly all their tracks: in the strip they carry the partitions' long
 # nets, which have few pins, and a reserve of 0.1 to 0.2 there left the strip overflowing. Metal3
 # carries most pin access and keeps the most. A reserve of 0.3 on it left single gcells of the
-# strip one horizontal track short; 0.25 routes them.
-set ::route_adjustments {Metal2 0.05 Metal3 0.25 Metal4 0.0 Metal5 0.1 TopMetal1 0.0}
+# strip one horizontal track short; 0.25 routes them. Metal2 kept 0.05 until the gcell of the strip
+# beside link 1's core_clk pin, where the top's tree meets the pin and the strip's long nets pass
+# the partition's edge, came out one vertical track short of 22 with the partition's final views.
+set ::route_adjustments {Metal2 0.0 Metal3 0.25 Metal4 0.0 Metal5 0.1 TopMetal1 0.0}
 
 # power estimate
 # Before the full-load workload runs on a netlist, a partition is counted as 14,000 cells (the first
