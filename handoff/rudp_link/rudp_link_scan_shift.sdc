@@ -37,19 +37,19 @@ set_max_fanout 8 [current_design]
 # one nearest the clock's mean arrival at the registers, at the slow and fast corners together.
 
 # link interface
-set_input_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][0]$_DFFE_PP_/CLK}] -max 18.0 [get_ports {link_tdata[*] link_tvalid link_tlast}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][0]$_DFFE_PP_/CLK}] -min -0.2 [get_ports {link_tdata[*] link_tvalid link_tlast}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][0]$_DFFE_PP_/CLK}] -max 18.0 [get_ports link_tready]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][0]$_DFFE_PP_/CLK}] -min 0.0 [get_ports link_tready]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][1]$_DFFE_PP_/CLK}] -max 18.0 [get_ports {link_tdata[*] link_tvalid link_tlast}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][1]$_DFFE_PP_/CLK}] -min -0.2 [get_ports {link_tdata[*] link_tvalid link_tlast}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][1]$_DFFE_PP_/CLK}] -max 18.0 [get_ports link_tready]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][1]$_DFFE_PP_/CLK}] -min 0.0 [get_ports link_tready]
 
 # boundary groups toward the top
-set_input_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][0]$_DFFE_PP_/CLK}] -max 24.0 [get_ports {core_rst_n pkt_ready word_ready verdict_valid verdict_ok range_ready rbus_req_valid rbus_req_data[*] mbist_start}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][0]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {core_rst_n pkt_ready word_ready verdict_valid verdict_ok range_ready rbus_req_valid rbus_req_data[*] mbist_start}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][0]$_DFFE_PP_/CLK}] -max 24.0 [get_ports {pkt_valid pkt_stream[*] pkt_offset[*] pkt_length[*] word_valid word_data[*] word_last word_abort range_valid range_data[*] range_last rbus_rsp_valid rbus_rsp_data[*] mbist_done mbist_fail}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][0]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {pkt_valid pkt_stream[*] pkt_offset[*] pkt_length[*] word_valid word_data[*] word_last word_abort range_valid range_data[*] range_last rbus_rsp_valid rbus_rsp_data[*] mbist_done mbist_fail}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][1]$_DFFE_PP_/CLK}] -max 24.0 [get_ports {core_rst_n pkt_ready word_ready verdict_valid verdict_ok range_ready rbus_req_valid rbus_req_data[*] mbist_start}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][1]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {core_rst_n pkt_ready word_ready verdict_valid verdict_ok range_ready rbus_req_valid rbus_req_data[*] mbist_start}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][1]$_DFFE_PP_/CLK}] -max 24.0 [get_ports {pkt_valid pkt_stream[*] pkt_offset[*] pkt_length[*] word_valid word_data[*] word_last word_abort range_valid range_data[*] range_last rbus_rsp_valid rbus_rsp_data[*] mbist_done mbist_fail}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][1]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {pkt_valid pkt_stream[*] pkt_offset[*] pkt_length[*] word_valid word_data[*] word_last word_abort range_valid range_data[*] range_last rbus_rsp_valid rbus_rsp_data[*] mbist_done mbist_fail}]
 
 # scan chains
-set_input_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][0]$_DFFE_PP_/CLK}] -max 20.0 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][0]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][0]$_DFFE_PP_/CLK}] -max 20.0 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][0]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][1]$_DFFE_PP_/CLK}] -max 20.0 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][1]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][1]$_DFFE_PP_/CLK}] -max 20.0 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_pending_ranges.entry_stream[1][1]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
