@@ -5,18 +5,18 @@ rudp_link,bench_idle_start_ns,22159
 rudp_link,bench_latency_max_cycles,10
 rudp_link,bench_load_end_ns,76328
 rudp_link,bench_load_start_ns,26394
-rudp_link,cell_area_um2,383198
+rudp_link,cell_area_um2,381583
 rudp_link,core_area_um2,758739
 rudp_link,die_area_um2,1.10603e+06
 rudp_link,excepted_endpoints,0
 rudp_link,exceptions,12
-rudp_link,hold_slack_ns,0.057252
+rudp_link,hold_slack_ns,0.093325
 rudp_link,period_ns,8.695
-rudp_link,power_mw,21.492
-rudp_link,setup_slack_ns,0.086846
-rudp_link,synth_cells,12428
+rudp_link,power_mw,21.2252
+rudp_link,setup_slack_ns,0.253862
+rudp_link,synth_cells,12437
 rudp_link,timed_endpoints,35971
-rudp_link,wire_length_um,1.0333e+06
+rudp_link,wire_length_um,1.05476e+06
 rudp_link-eco1,bench_host_busy_pct,94.12
 rudp_link-eco1,bench_idle_end_ns,56939
 rudp_link-eco1,bench_idle_start_ns,22159

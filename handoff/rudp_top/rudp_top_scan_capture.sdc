@@ -31,39 +31,39 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 # one nearest the clock's mean arrival at the registers, at the slow and fast corners together.
 
 # Link streams, MACs beside the west edge
-set_input_delay -clock core_clk -reference_pin [get_pins {g_port[0].u_port.g_slot[1].g_lane[3].lane_data[2]$_DFF_P_/CLK}] -max 3.5 [get_ports {link*_tdata[*] link*_tvalid link*_tlast}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_port[0].u_port.g_slot[1].g_lane[3].lane_data[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {link*_tdata[*] link*_tvalid link*_tlast}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_port[0].u_port.g_slot[1].g_lane[3].lane_data[2]$_DFF_P_/CLK}] -max 3.5 [get_ports link*_tready]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_port[0].u_port.g_slot[1].g_lane[3].lane_data[2]$_DFF_P_/CLK}] -min 0.0 [get_ports link*_tready]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_port[2].u_port.g_slot[0].g_lane[0].lane_data[20]$_DFF_P_/CLK}] -max 3.5 [get_ports {link*_tdata[*] link*_tvalid link*_tlast}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_port[2].u_port.g_slot[0].g_lane[0].lane_data[20]$_DFF_P_/CLK}] -min 0.0 [get_ports {link*_tdata[*] link*_tvalid link*_tlast}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_port[2].u_port.g_slot[0].g_lane[0].lane_data[20]$_DFF_P_/CLK}] -max 3.5 [get_ports link*_tready]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_port[2].u_port.g_slot[0].g_lane[0].lane_data[20]$_DFF_P_/CLK}] -min 0.0 [get_ports link*_tready]
 
 # NACK stream
-set_output_delay -clock core_clk -reference_pin [get_pins {g_port[0].u_port.g_slot[1].g_lane[3].lane_data[2]$_DFF_P_/CLK}] -max 3.5 [get_ports {nack_tdata[*] nack_tvalid nack_tlast nack_tdest[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_port[0].u_port.g_slot[1].g_lane[3].lane_data[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {nack_tdata[*] nack_tvalid nack_tlast nack_tdest[*]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_port[0].u_port.g_slot[1].g_lane[3].lane_data[2]$_DFF_P_/CLK}] -max 3.5 [get_ports nack_tready]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_port[0].u_port.g_slot[1].g_lane[3].lane_data[2]$_DFF_P_/CLK}] -min 0.0 [get_ports nack_tready]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_port[2].u_port.g_slot[0].g_lane[0].lane_data[20]$_DFF_P_/CLK}] -max 3.5 [get_ports {nack_tdata[*] nack_tvalid nack_tlast nack_tdest[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_port[2].u_port.g_slot[0].g_lane[0].lane_data[20]$_DFF_P_/CLK}] -min 0.0 [get_ports {nack_tdata[*] nack_tvalid nack_tlast nack_tdest[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_port[2].u_port.g_slot[0].g_lane[0].lane_data[20]$_DFF_P_/CLK}] -max 3.5 [get_ports nack_tready]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_port[2].u_port.g_slot[0].g_lane[0].lane_data[20]$_DFF_P_/CLK}] -min 0.0 [get_ports nack_tready]
 
 # Host AXI4 write master, fabric across the die
-set_input_delay -clock core_clk -reference_pin [get_pins {g_port[0].u_port.g_slot[1].g_lane[3].lane_data[2]$_DFF_P_/CLK}] -max 4.8 [get_ports {host_awready host_wready host_bid[*] host_bresp[*] host_bvalid}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_port[0].u_port.g_slot[1].g_lane[3].lane_data[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {host_awready host_wready host_bid[*] host_bresp[*] host_bvalid}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_port[0].u_port.g_slot[1].g_lane[3].lane_data[2]$_DFF_P_/CLK}] -max 4.8 [get_ports {host_awaddr[*] host_awid[*] host_awvalid host_wdata[*] host_wstrb[*] host_wlast host_wvalid host_bready}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_port[0].u_port.g_slot[1].g_lane[3].lane_data[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {host_awaddr[*] host_awid[*] host_awvalid host_wdata[*] host_wstrb[*] host_wlast host_wvalid host_bready}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_port[2].u_port.g_slot[0].g_lane[0].lane_data[20]$_DFF_P_/CLK}] -max 4.8 [get_ports {host_awready host_wready host_bid[*] host_bresp[*] host_bvalid}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_port[2].u_port.g_slot[0].g_lane[0].lane_data[20]$_DFF_P_/CLK}] -min 0.0 [get_ports {host_awready host_wready host_bid[*] host_bresp[*] host_bvalid}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_port[2].u_port.g_slot[0].g_lane[0].lane_data[20]$_DFF_P_/CLK}] -max 4.8 [get_ports {host_awaddr[*] host_awid[*] host_awvalid host_wdata[*] host_wstrb[*] host_wlast host_wvalid host_bready}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_port[2].u_port.g_slot[0].g_lane[0].lane_data[20]$_DFF_P_/CLK}] -min 0.0 [get_ports {host_awaddr[*] host_awid[*] host_awvalid host_wdata[*] host_wstrb[*] host_wlast host_wvalid host_bready}]
 
 # Register port
-set_input_delay -clock reg_clk -reference_pin [get_pins {u_cfg.cfg_rdata[14]$_DFFE_PP0P_/CLK}] -max 20.0 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
-set_input_delay -clock reg_clk -reference_pin [get_pins {u_cfg.cfg_rdata[14]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
-set_output_delay -clock reg_clk -reference_pin [get_pins {u_cfg.cfg_rdata[14]$_DFFE_PP0P_/CLK}] -max 20.0 [get_ports {cfg_ack cfg_rdata[*]}]
-set_output_delay -clock reg_clk -reference_pin [get_pins {u_cfg.cfg_rdata[14]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay -clock reg_clk -reference_pin [get_pins {u_cfg.core_address[12]$_DFFE_PP_/CLK}] -max 20.0 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay -clock reg_clk -reference_pin [get_pins {u_cfg.core_address[12]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_output_delay -clock reg_clk -reference_pin [get_pins {u_cfg.core_address[12]$_DFFE_PP_/CLK}] -max 20.0 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay -clock reg_clk -reference_pin [get_pins {u_cfg.core_address[12]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {cfg_ack cfg_rdata[*]}]
 
 # Test ports
 # Chains 0 to 18 shift on core_clk and chain 19 on reg_clk.
-set_input_delay -clock core_clk -reference_pin [get_pins {g_port[0].u_port.g_slot[1].g_lane[3].lane_data[2]$_DFF_P_/CLK}] -max 4.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_port[0].u_port.g_slot[1].g_lane[3].lane_data[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_port[0].u_port.g_slot[1].g_lane[3].lane_data[2]$_DFF_P_/CLK}] -max 4.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] mbist_done mbist_fail}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_port[0].u_port.g_slot[1].g_lane[3].lane_data[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] mbist_done mbist_fail}]
-set_input_delay -clock reg_clk -reference_pin [get_pins {u_cfg.cfg_rdata[14]$_DFFE_PP0P_/CLK}] -max 4.0 [get_ports {scan_in[19]}]
-set_input_delay -clock reg_clk -reference_pin [get_pins {u_cfg.cfg_rdata[14]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {scan_in[19]}]
-set_output_delay -clock reg_clk -reference_pin [get_pins {u_cfg.cfg_rdata[14]$_DFFE_PP0P_/CLK}] -max 4.0 [get_ports {scan_out[19]}]
-set_output_delay -clock reg_clk -reference_pin [get_pins {u_cfg.cfg_rdata[14]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {scan_out[19]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_port[2].u_port.g_slot[0].g_lane[0].lane_data[20]$_DFF_P_/CLK}] -max 4.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_port[2].u_port.g_slot[0].g_lane[0].lane_data[20]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_port[2].u_port.g_slot[0].g_lane[0].lane_data[20]$_DFF_P_/CLK}] -max 4.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] mbist_done mbist_fail}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_port[2].u_port.g_slot[0].g_lane[0].lane_data[20]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] mbist_done mbist_fail}]
+set_input_delay -clock reg_clk -reference_pin [get_pins {u_cfg.core_address[12]$_DFFE_PP_/CLK}] -max 4.0 [get_ports {scan_in[19]}]
+set_input_delay -clock reg_clk -reference_pin [get_pins {u_cfg.core_address[12]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[19]}]
+set_output_delay -clock reg_clk -reference_pin [get_pins {u_cfg.core_address[12]$_DFFE_PP_/CLK}] -max 4.0 [get_ports {scan_out[19]}]
+set_output_delay -clock reg_clk -reference_pin [get_pins {u_cfg.core_address[12]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[19]}]
 
 # exceptions
 # Crossings between core_clk and reg_clk
