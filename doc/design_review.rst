@@ -8,8 +8,8 @@ review of the first plan and S1 to S4 from the review of the fixed plan, whose
 cases a second reading of the plan raised again. S1 to S3 now have directed
 bench cases. S5 onwards were found by the bench, by sign-off runs or by
 tracing a bench run. T1 to T5 come from the review of the first full pass
-of both levels through sign-off. U1 is the change of release 1.1, and V1 to
-V5 are the faults repaired in release 1.2.
+of both levels through sign-off. U1 is the change of release 1.1, V1 to V5
+are the faults repaired in release 1.2, and W1 to W3 those of release 1.3.
 Bench runs are named by their plusarg (``+test=NAME``). The status column
 says whether the covering test exists and has passed.
 
@@ -468,3 +468,34 @@ says whether the covering test exists and has passed.
      - The check judges 1,000 ``core_clk`` cycles after release.
      - ``make check-xprop-rtl``, ``make check-xprop-netlist``
      - done: run record 27
+   * - W1
+     - A table access that memory BIST catches after the fabric has started
+       it waits in the partition's link registers or in the fabric's
+       descriptor state until ``mbist_en`` falls, so after ``reg_rst_n``
+       during BIST the core side is not idle and the next access waits for
+       the end of BIST.
+     - serious
+     - The descriptor table refuses a request that it has not issued while
+       BIST blocks it, the link registers leave a table operation on
+       ``bist_busy``, and the fabric acknowledges the dropped access, a read
+       with 0.
+     - ``test=bist_cut``
+     - done: fails on the RTL before the repair, passes after it; run record 28
+   * - W2
+     - Spare groups beside a link pin zone of the top's west rows are
+       legalized up to 121 um from their points, leaving west-row cells
+       155 um from a group (limit 150).
+     - minor
+     - The west groups go on legal sites at their points and stay locked
+       through the placement stage.
+     - ``make check-spares LEVEL=rudp_top``
+     - done: 147.7 um; run record 28
+   * - W3
+     - Nets fed from a tie cell through buffer chains have no slew in the
+       flow's timer, so the ECO never judges them, while sign-off reads
+       1.046 ns against 1 ns on one of them.
+     - serious
+     - Both ECO stages judge those drivers by the delay calculator and size
+       a driver over 70% of the limit to 4.
+     - sign-off ``electrical`` at both levels
+     - done: run record 28

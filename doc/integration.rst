@@ -8,9 +8,9 @@ the Cordonbleu-RUDP interface, and sizes and budgets in the Cordonbleu-RUDP
 specification. These notes cover what the chip needs in order to place,
 supply, clock, drive and test the block.
 
-Every figure below comes from release 1.2 at commit ``07f1538``: the
-sign-off runs of both levels in the working build at that commit, and the
-project checks on the same layouts. Its record is ``runs/27_release_1_2.rst``,
+Every figure below comes from release 1.3 at commit ``8c69b95``: the
+sign-off runs of both levels in the working build, and the project checks
+on the same layouts. Its record is ``runs/28_release_1_3.rst``,
 which names the runs, the time of each step and the logs that each figure is
 read from.
 
@@ -184,24 +184,24 @@ tap's centre from the block's lower-left corner.
 Net  Edge      x (um)     y (um)     full load (mA)  1.25 x full load
                                                      (mA)
 ==== ========= ========== ========== =============== ==================
-VDD  north     249.60     3,300.50   17.885          22.356
-VDD  north     889.60     3,300.50   17.886          22.357
-VDD  north     1,401.60   3,300.50   17.889          22.361
-VDD  south     377.60     7.00       21.376          26.720
-VDD  south     1,273.60   7.00       21.376          26.720
-VSS  north     313.60     3,300.50   17.849          22.311
-VSS  north     953.60     3,300.50   17.850          22.312
-VSS  north     1,465.60   3,300.50   17.854          22.318
-VSS  south     441.60     7.00       21.429          26.786
-VSS  south     1,337.60   7.00       21.431          26.789
+VDD  north     249.60     3,300.50   17.636          22.045
+VDD  north     889.60     3,300.50   17.636          22.045
+VDD  north     1,401.60   3,300.50   17.638          22.047
+VDD  south     377.60     7.00       21.236          26.545
+VDD  south     1,273.60   7.00       21.236          26.545
+VSS  north     313.60     3,300.50   17.601          22.001
+VSS  north     953.60     3,300.50   17.601          22.001
+VSS  north     1,465.60   3,300.50   17.606          22.008
+VSS  south     441.60     7.00       21.286          26.608
+VSS  south     1,337.60   7.00       21.288          26.610
 ==== ========= ========== ========== =============== ==================
 
-The taps of each rail carry 96.41 mA together, the 115.70 mW of full load at
+The taps of each rail carry 95.38 mA together, the 114.46 mW of full load at
 1.20 V. The block's static IR budget is 2% per rail at 1.25 times full-load
 power, counted from the taps inward (0.8% in the top, 1.2% in the
-partitions). The release reads a worst drop from the taps of 0.582% on
-``VDD`` and 0.555% on ``VSS`` at full load (0.728% and 0.694% at 1.25
-times), and 0.303% at 1.25 times summed over both levels along the worst
+partitions). The release reads a worst drop from the taps of 0.427% on
+``VDD`` and 0.492% on ``VSS`` at full load (0.534% and 0.615% at 1.25
+times), and 0.305% at 1.25 times summed over both levels along the worst
 partition. The drop in the chip grid up to the taps is outside that budget
 and belongs to the chip. Full load is the window of the bench run
 ``test=full_load`` in which all four links are saturated with 64-byte
@@ -231,18 +231,18 @@ late rising arrivals, in ns):
 ============ ======== ============================== ==============================
 Clock        Corner   Registers: min / mean / max    SRAMs: min / mean / max
 ============ ======== ============================== ==============================
-``core_clk`` slow     4.422 / 4.552 / 4.660          4.458 / 4.588 / 4.648
-``core_clk`` typical  2.792 / 2.873 / 2.953          2.815 / 2.892 / 2.928
-``core_clk`` fast     1.896 / 1.958 / 2.021          1.934 / 1.970 / 2.004
-``reg_clk``  slow     0.434 / 0.438 / 0.442          none
-``reg_clk``  typical  0.277 / 0.280 / 0.284          none
-``reg_clk``  fast     0.189 / 0.193 / 0.197          none
+``core_clk`` slow     3.960 / 4.094 / 4.258          4.016 / 4.103 / 4.193
+``core_clk`` typical  2.496 / 2.586 / 2.687          2.529 / 2.589 / 2.647
+``core_clk`` fast     1.697 / 1.763 / 1.839          1.727 / 1.766 / 1.802
+``reg_clk``  slow     0.430 / 0.432 / 0.435          none
+``reg_clk``  typical  0.275 / 0.278 / 0.280          none
+``reg_clk``  fast     0.190 / 0.193 / 0.195          none
 ============ ======== ============================== ==============================
 
 ``core_clk`` reaches 17,523 registers, 3,516 in each partition and 3,459 of
 the top's own, and the 22 SRAM clock pins. ``reg_clk`` reaches the 89
 registers of the top's register port. Inside a partition alone the
-insertion is 2.928 ns slow, 1.841 ns typical and 1.236 ns fast (mean at its
+insertion is 2.652 ns slow, 1.672 ns typical and 1.129 ns fast (mean at its
 registers, from its own clock pin).
 
 The port budgets count from the clock's arrival at the block's registers,
@@ -391,13 +391,15 @@ Metal-only fixes with the spare groups
 
 Both levels carry spare-cell groups: a NAND2, a NOR2, an inverter and a
 mux2, and a flop on ``core_clk``, with every input on one of two tie cells.
-The partition has 26 groups (196 cells, 1.11% of its instances, every cell
-within 132.7 um of a group). The top has 48 groups (313 cells, 1.36%, every
-cell within 136.1 um), of which the 23 in the narrow rows west of the
+The partition has 28 groups (196 cells, 1.11% of its instances, every cell
+within 133.1 um of a group). The top has 44 groups (289 cells, 1.25%, every
+cell within 147.7 um), of which the 19 in the narrow rows west of the
 partitions have no flop. Each level's spare-cell report under ``handoff/``
-lists every group with its location and cells. It joins groups whose cells
-lie within 20 um of each other, so two of the top's west groups
-(``spare_35`` and ``spare_36``) appear there as one and the report counts 47.
+lists every group with its location and cells. It joins cells that lie
+within 20 um of each other into one group, so the partition's ``spare_2_6``
+and ``spare_3_6`` appear there as one (27 groups), and the top's west group
+``spare_34``, whose mux sits on the next west row below the rest, 64 um
+away, as two (45).
 
 A first-silicon fix is made on metal alone with ``flow/lib/spare_eco.tcl``:
 
@@ -440,66 +442,60 @@ passed on the fixed layout
 layout. ``make check-spare-eco-faults-link`` runs the script on a fix that
 resizes a cell, which it must refuse; CI runs that case.
 
-Taking release 1.2
+Taking release 1.3
 ------------------
 
-Release 1.2 is laid out again at both levels from the RTL, which accepts
-header versions 0x01 and 0x02 and carries three repairs that the
-Cordonbleu-RUDP interface describes: a restart also cancels a packet whose
-word 0 waits in the partition's input registers, a pending range counts as
-taken when the top takes its last beat and an offer not yet taken is
-withdrawn once ``head`` passes it, and the register port is defined across
-a reset of one domain. Both levels are placed and routed again, so the
-release needs a full mask set, and every view of both levels is replaced:
-GDS, abstract LEF, Liberty views at the three corners, netlists, SPICE
-netlists, SPEF, SDC, IR reports, the top's tap list, spare-cell reports and
-manifests.
+Release 1.3 is laid out again at both levels from the RTL, so it needs a
+full mask set, and every view of both levels is replaced: GDS, abstract
+LEF, Liberty views at the three corners, netlists, SPICE netlists, SPEF,
+SDC, IR reports, the top's tap list, spare-cell reports and manifests. The
+outlines, the supply taps, the TopMetal1 supply shapes and the edge of
+every signal pin are those of release 1.0. Against release 1.2, 466 of the
+top's 514 signal pins and 164 of the partition's 177 lie at new places along
+their edges (by up to 369 um), and 36 pins of the top's south edge have
+changed between Metal2 and Metal4, so chip-level routing to the block must
+follow the new LEF. The SDC keeps its clocks, budgets and exceptions.
 
-The outlines, the supply taps and the TopMetal1 supply shapes are those of
-release 1.0, and every signal pin is on the same edge as before. The pins
-have moved along their edges, though (466 of the top's 514 signal pins and
-167 of the partition's 177, by up to 774 um), and 44 pins of the top's south
-edge have changed between Metal2 and Metal4, among them ``reg_clk`` (now
-Metal4) and ``mbist_fail`` (now Metal2). Chip-level routing to the block
-must therefore follow the new LEF. The SDC keeps its clocks, budgets and
-exceptions.
+Against release 1.2 the register port differs in one case. A descriptor or
+stream-state access that memory BIST catches after it has started is
+dropped within a few cycles and acknowledged, a read with 0, where release
+1.2 held it until ``mbist_en`` fell. Software that reads ``STATUS`` during
+BIST, or after a ``reg_rst_n`` during BIST, is therefore never held. BIST
+leaves test data in the tables in either release, so a core reset must
+follow it before functional use.
 
-Sign-off now reads full-load power over the saturated window of
-``test=full_load`` (see Supply), where releases 1.0 and 1.1 read it over the
-whole run. The figures are higher for that reason:
+Full-load power is read over the saturated window of ``test=full_load``
+(see Supply), as in release 1.2. Releases 1.0 and 1.1 read it over the
+whole run, so the chip grid up to the taps must be sized for the currents
+in Supply when coming from one of them:
 
 =============================== ================== ==================
-Figure                          Releases 1.0, 1.1  Release 1.2
+Figure                          Releases 1.0, 1.1  Release 1.3
 =============================== ================== ==================
-full-load power, block          61.47 mW           115.70 mW
-full-load power, a partition    10.75 mW           21.49 mW
-current of one tap              9.37 to 11.55 mA   17.85 to 21.43 mA
-current of the taps of one rail 51.23 mA           96.41 mA
+full-load power, block          61.47 mW           114.46 mW
+full-load power, a partition    10.75 mW           21.23 mW
+current of one tap              9.37 to 11.55 mA   17.60 to 21.29 mA
+current of the taps of one rail 51.23 mA           95.38 mA
 =============================== ================== ==================
-
-The chip grid up to the taps must be sized for the new currents. The
-block's own drop from the taps stays within the top's share, at 0.582%
-(``VDD``) and 0.555% (``VSS``) of 1.2 V at full load against 0.64%.
 
 The register port follows the Cordonbleu-RUDP interface, section Clocks and
 resets, across a reset of one domain. Either reset clears the port's
 request, so an access that a core reset interrupts before ``cfg_ack`` rises
 is performed again after the reset, and a ``reg_rst_n`` of the minimum
-length covers a core-side access that has already started. A ``RESTART`` and
-a stream-state read wait in the block, not yet started, while the
+length covers a core-side access that has already started. A ``RESTART``
+and a stream-state read wait in the block, not yet started, while the
 partitions' sweep or memory BIST runs, and are dropped if ``cfg_req`` falls
 first. After a core reset their ``cfg_ack`` therefore comes only once the
-sweep has ended, about 515 ``core_clk`` cycles after the release, and during
-BIST only once BIST has ended. A descriptor or stream-state access that BIST
-catches after it has started is dropped and acknowledged within a few cycles,
-a read with 0, so software that reads ``STATUS`` during BIST is never held. The host interconnect must return each write
-response within 31 cycles of the write's AW and W handshakes to keep the
-host port full (Cordonbleu-RUDP interface, section Host writes).
+sweep has ended, about 515 ``core_clk`` cycles after the release, and for
+one raised during BIST only once BIST has ended. The host
+interconnect must return each write response within 31 cycles of the
+write's AW and W handshakes to keep the host port full (Cordonbleu-RUDP
+interface, section Host writes).
 
 Release 1.1's metal-only change applies to release 1.0's layouts alone.
 Its ECO scripts, sign-off configurations and design descriptions are kept
 under ``eco/`` and run at commit ``9f23af2``, where ``make release-1.1``
-builds its views. No spare cell of release 1.2 is in use.
+builds its views. No spare cell of release 1.3 is in use.
 
 Figures from the layout
 -----------------------
@@ -510,19 +506,19 @@ Figure                             Value
 ``rudp_top`` die                   1,736.64 x 3,307.50 um
 ``rudp_link`` die                  1,540.00 x 718.20 um, four instances in the
                                    west column, 11.34 um channels
-placed cells                       17,710 a partition; 23,038 of the top's own
-utilization                        53.38% a partition, 54.28% the top
+placed cells                       17,683 a partition; 23,167 of the top's own
+utilization                        53.15% a partition, 53.94% the top
 partition supply pins              TopMetal1 straps 10 um wide, full height,
                                    VSS centred at x = 33.6 + 128k um and VDD
                                    64 um east of each
-full-load power                    21.49 mW a partition, 115.70 mW the top
+full-load power                    21.23 mW a partition, 114.46 mW the top
                                    with its partitions (sign-off power);
-                                   85.15 mW of standard cells in the
+                                   84.00 mW of standard cells in the
                                    idle-power check
-idle standard-cell power           10.12 mW, 11.89% of full load
-worst setup, slow corner           +0.087 ns partition (recovery at a reset
-                                   pin, +0.204 ns on data paths), +0.217 ns
-                                   top, +0.204 ns flat across both levels
-worst hold                         +0.057 ns partition, +0.122 ns top, +0.057
+idle standard-cell power           9.84 mW, 11.72% of full load
+worst setup, slow corner           +0.254 ns partition, +0.076 ns top (core
+                                   reset release to a partition's reset
+                                   pin), +0.100 ns flat across both levels
+worst hold                         +0.093 ns partition, +0.127 ns top, +0.093
                                    ns flat across both levels
 ================================== ===========================================

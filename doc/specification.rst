@@ -21,8 +21,8 @@ Levels and names
 ========= ============= ===================== ================= =======
 Level     Module        Instances             Placed cells      Macros
 ========= ============= ===================== ================= =======
-partition ``rudp_link`` ``u_link0..u_link3``  17,710 each       3 each
-top       ``rudp_top``  one                   23,038 of its own 4
+partition ``rudp_link`` ``u_link0..u_link3``  17,683 each       3 each
+top       ``rudp_top``  one                   23,167 of its own 4
 ========= ============= ===================== ================= =======
 
 The placed cells are the measured figures of the final layouts, without
@@ -41,7 +41,7 @@ The first synthesis measured about 156 cells an entry, not 120. At 24 entries
 a partition placed 16,903 cells (18,900 after the clock tree and repairs) and
 held 3,944 flops, close to the scan limit. ``PENDING_RANGES`` is therefore set
 to 16, the low end of the accepted range, which synthesizes to 12,428 cells
-and places 17,710 (with 196 spare cells, without decap and fill). The
+and places 17,683 (with 196 spare cells, without decap and fill). The
 partition stays above the planned 14,000 with the parameter at its minimum,
 and no function is cut to close the difference.
 
@@ -351,7 +351,7 @@ one point.
 The height was set from the scan-swapped cell area, a growth of 1.19 for
 the tree, repairs and spares measured on the routed layout, and 53%, at the
 fixed width of 1,540 um. The outline is now frozen at 1,540 x 718.20 um,
-with 53.38% utilization on the routed layout. The floorplan script still
+with 53.15% utilization on the routed layout. The floorplan script still
 derives the height from the netlist, but only as a report: it prints the
 utilization expected in the frozen outline and warns when that is more than
 one point from 53%, so that an ECO or a netlist change can never move the
@@ -509,20 +509,20 @@ placed cells are the total less decap.
 =================== ========= ========= ================================================
 Class               Partition Top       What sets it
 =================== ========= ========= ================================================
-logic               7,692     9,979     synthesis, as sized by repair
+logic               7,698     10,028    synthesis, as sized by repair
 flops               3,488     3,523     the RTL, as scan flops
 clock gates         599       37        inferred and RTL root gates
-clock tree          1,616     1,314     fanout limit of 8 at every gate's leaves
-setup repair        2,888     3,730     timing-driven placement and setup repair
-electrical repair   137       430       slew, capacitance and length repair
-hold                623       1,710     SRAM hold times, clock skew, scan shift
+clock tree          1,569     1,249     fanout limit of 8 at every gate's leaves
+setup repair        2,844     3,843     timing-driven placement and setup repair
+electrical repair   140       361       slew, capacitance and length repair
+hold                678       1,808     SRAM hold times, clock skew, scan shift
 port buffers        175       501       one buffer at every switching port
-antenna diodes      0         957       one at each partition input and driven gate
-spare cells         196       313       groups within 150 um of every cell
-decap               1,763     2,023     5% of the cell area
+antenna diodes      0         984       one at each partition input and driven gate
+spare cells         196       289       groups within 150 um of every cell
+decap               1,751     1,998     5% of the cell area
 tie cells           296       544       constant pins, resets of flops without one
-total               19,473    25,061
-placed (no decap)   17,710    23,038
+total               19,434    25,165
+placed (no decap)   17,683    23,167
 =================== ========= ========= ================================================
 
 The partition's clock tree is large because synthesis infers 598 clock gates
@@ -541,15 +541,13 @@ hung on different leaves and every such shift path took hold buffers
 built, with the same flops, ends and lengths. On the same floorplan that took
 the shift paths to 428 hold buffers and the top to 22,886 placed cells, and
 utilization fell below its band (52.72%), so the core's east edge moved one
-gcell west within the frozen die. The final layout has 402 hold buffers on
-shift paths and 1,710 in all. Of the rest, 407 meet the SRAMs' own hold
-times of up to 1 ns on their data and address pins, 219 hold the output
-ports' zero hold budget against registers that the tree clocks ahead of its
-mean, 680 sit on register-to-register paths, many of them from the
-partitions' outputs, and 2 at partition inputs. The spread of the deep tree
-causes most of these, and the next step would be a shallower partition tree,
-so that the top's tree needs less insertion delay. In the partition, 315 of
-its 623 hold buffers meet the SRAMs' hold times.
+gcell west within the frozen die. The final layout has 1,808 hold buffers.
+They meet the SRAMs' own hold times of up to 1 ns on their data and address
+pins, the output ports' zero hold budget against registers that the tree
+clocks ahead of its mean, register-to-register paths (many of them from the
+partitions' outputs) and the remaining shift paths. The spread of the deep
+tree causes most of them, and the next step would be a shallower partition
+tree, so that the top's tree needs less insertion delay.
 
 Clocking and power
 ------------------
@@ -568,7 +566,7 @@ must be at most 15% of full-load standard-cell power. With every root gate
 closed what remains is the top's trunk to the four partitions' clock pins,
 the always-on parts, ``cfg_port`` on ``reg_clk`` and leakage. The ratio is
 measured by the bench runs ``test=idle`` and ``test=full_load`` at the typical
-corner (``make check-idle-power``): 10.12 mW against 85.15 mW, 11.89%.
+corner (``make check-idle-power``): 9.84 mW against 84.00 mW, 11.72%.
 
 Test
 ----

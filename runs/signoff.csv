@@ -41,19 +41,19 @@ rudp_top,bench_idle_start_ns,22159
 rudp_top,bench_latency_max_cycles,10
 rudp_top,bench_load_end_ns,76328
 rudp_top,bench_load_start_ns,26394
-rudp_top,cell_area_um2,422585
+rudp_top,cell_area_um2,419956
 rudp_top,core_area_um2,5.6049e+06
 rudp_top,die_area_um2,5.74394e+06
 rudp_top,excepted_endpoints,4586
 rudp_top,exceptions,20
-rudp_top,hold_slack_ns,0.12193
+rudp_top,hold_slack_ns,0.127365
 rudp_top,max_delays_ns,98.695
 rudp_top,period_ns,8.695
-rudp_top,power_mw,115.698
-rudp_top,setup_slack_ns,0.216808
-rudp_top,synth_cells,14286
+rudp_top,power_mw,114.46
+rudp_top,setup_slack_ns,0.076278
+rudp_top,synth_cells,14280
 rudp_top,timed_endpoints,36643
-rudp_top,wire_length_um,2.37251e+06
+rudp_top,wire_length_um,2.36155e+06
 rudp_top-eco1,bench_host_busy_pct,94.12
 rudp_top-eco1,bench_idle_end_ns,56939
 rudp_top-eco1,bench_idle_start_ns,22159
