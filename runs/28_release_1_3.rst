@@ -232,8 +232,13 @@ Not run, and noticed
 --------------------
 
 - ``make signoff`` and ``signoff run --release`` were not run from a fresh
-  clone for this release; neither was a fresh-clone rebuild of the final
-  DEFs compared with the working build.
+  clone for this release. A fresh clone of ``f032eea`` rebuilt both levels'
+  final DEFs (``make gds-link views-link gds-top``, 12 min) with the working
+  build's sha256 (``139e6931...`` for the partition, ``4db0e735...`` for
+  the top), and CI passed in that clone's twin in 24 min 9 s.
+- ``make gds-top`` alone in an empty build stops on the partition's missing
+  timing views; the top's partition stamp does not ask for them. The
+  README gives the order that works.
 - The pin placer put 466 of the top's 514 signal pins and 164 of the
   partition's 177 at new places along their edges, and 36 of the top's south
   pins changed between Metal2 and Metal4. Pins held at release 1.2's places

@@ -121,8 +121,8 @@ It runs the sign-off command's function checks (lock, design, bench, coverage, m
 partition's flow through global placement with the floorplan and scan check, equivalence of that
 netlist with the RTL and the early sign-off of both levels, the project checks on their bad
 inputs, the proofs of the surviving mutants and the spare ECO script on a fix that it must refuse.
-It took 26 min 24 s from a fresh clone with an empty home folder at commit `6574a64`, beside a
-sign-off run of the partition on the same machine.
+It took 24 min 9 s from a fresh clone with an empty home folder at commit `f032eea`, beside a
+rebuild of both levels' layouts in another clone on the same machine.
 
 | Target | What it does |
 |---|---|
@@ -208,9 +208,13 @@ Nothing is open in `signoff/pending`, and nothing fails. What remains is listed 
   on the other of Metal2 and Metal4; the outline and the supply taps did not move. Chip-level
   routing to the block follows the new abstract. Pins held at release 1.2's places were not tried.
 - **Sign-off not repeated from a clean checkout**: the sign-off runs of release 1.3 were made in
-  the working build, stage by stage (run record 28), and sign-off's `rebuilt` check finds the
+  the working build, stage by stage (run record 28). A fresh clone of `f032eea` rebuilt both
+  levels' final DEFs with the working build's sha256, and sign-off's `rebuilt` check finds the
   committed hand-off views equal to the ones built, but `make signoff` and the release runs were
   not repeated in a fresh clone for this release.
+- **`make gds-top` in an empty build**: it stops with `stamp: missing input
+  build/flow_link/views/rudp_link_slow.lib`, since the top's partition stamp does not ask for the
+  partition's views. `make gds-link views-link gds-top` (the order of `make signoff`) builds both.
 - **IR margin at the top**: at 114.46 mW the top reads 0.427% (VDD) and 0.492% (VSS) against its
   share of 0.64%. The strip's rows reach their straps through one via column each, which the
   strip's vertical tracks leave no room to widen.
