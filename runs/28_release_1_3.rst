@@ -85,7 +85,7 @@ and 465 um, had been legalized to 272 and 586 um, because the detailed
 placer moves the cells that global placement leaves in the narrow west rows
 along the column. The west groups now go on legal sites of the two west
 rows nearest their points and stay locked until the end of the placement
-stage (``423665b``). A first try that legalized the whole placement once
+stage (``a0465e3``). A first try that legalized the whole placement once
 more before the port buffers left one strip gcell one track short at global
 route (capacity 27, usage 28), and was not kept.
 

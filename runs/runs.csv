@@ -39,7 +39,7 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 27,2026-12-28,07f1538,rudp_link,signoff,0.087,0.000,0.057,,0,383198,release 1.2 third whole run SIGNOFF PASS with the BIST case that catches mutant 30 (29 of 30 and 16 of 20 mutants); 21.49 mW over the full-load window; rebuilt 8 of 8; 2218 s
 28,2026-12-28,838f6d7,rudp_link,signoff,,,,,,,release 1.3 first whole run SIGNOFF FAIL on electrical alone: 9 RESET_B pins at 1.046 ns (limit 1) behind a chain from a tie cell that the flow's timer leaves without slew; 2563 s
 28,2026-12-28,5f0f3e2,rudp_link,eco,0.284,0.000,0.104,,0,,tie-chain drivers over 70% of the 1 ns limit to size 4 (4 drivers at 0.79 to 0.95 ns in the flow's extraction)
-28,2026-12-28,423665b,rudp_top,place,,,,0,,,west spare groups locked at their points; spare distance 155.0 um before (limit 150) and 147.7 um after
+28,2026-12-28,a0465e3,rudp_top,place,,,,0,,,west spare groups locked at their points; spare distance 155.0 um before (limit 150) and 147.7 um after
 28,2026-12-28,b3dd690,rudp_top,eco,0.249,0.000,0.132,0,0,,no Metal2 global-route reserve: one strip gcell beside link 1's core_clk pin was one vertical track short with the partition's final views
 28,2026-12-28,6574a64,rudp_link,signoff,0.254,0.000,0.093,,0,,release 1.3 whole run SIGNOFF PASS (29 of 30 and 16 of 20 mutants; 21.23 mW over the full-load window; rebuilt 8 of 8); 2653 s
 28,2026-12-28,8c69b95,rudp_top,signoff,0.076,0.000,0.127,0,0,,release 1.3 whole run SIGNOFF PASS at 114.46 mW over the full-load window (27 of 30 and 19 of 20 mutants; rebuilt 9 of 9); 2620 s
